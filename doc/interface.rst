@@ -1,0 +1,270 @@
+Interface
+=========
+
+This page gives what is seen at the ports and registers of ``abe``, fully
+enough to verify the block from outside. The function and the arithmetic are
+in the specification (doc/plan.rst). Every input port drives a register inside
+the block, and every output comes from one.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Side
+     - Meaning
+   * - ``clk_core``
+     - 1
+     - in
+     - 
+     - south
+     - processing clock, 140 MHz
+   * - ``clk_cfg``
+     - 1
+     - in
+     - 
+     - south
+     - register-port clock, 25 MHz, asynchronous
+   * - ``rst_core_n``
+     - 1
+     - in
+     - async
+     - south
+     - processing reset, active low
+   * - ``rst_cfg_n``
+     - 1
+     - in
+     - async
+     - south
+     - register-port reset, active low
+   * - ``hit_valid``
+     - 1
+     - in
+     - ``clk_core``
+     - west
+     - hit word strobe
+   * - ``hit_sof``
+     - 1
+     - in
+     - ``clk_core``
+     - west
+     - start-of-event on the hit bus
+   * - ``hit_data``
+     - 41
+     - in
+     - ``clk_core``
+     - west
+     - hit word
+   * - ``trk_valid``
+     - 1
+     - in
+     - ``clk_core``
+     - west
+     - seed strobe
+   * - ``trk_sof``
+     - 1
+     - in
+     - ``clk_core``
+     - west
+     - start-of-event on the track bus
+   * - ``trk_data``
+     - 37
+     - in
+     - ``clk_core``
+     - west
+     - track seed
+   * - ``res_valid``
+     - 1
+     - out
+     - ``clk_core``
+     - east
+     - result strobe
+   * - ``res_sof``
+     - 1
+     - out
+     - ``clk_core``
+     - east
+     - first result of an event
+   * - ``res_data``
+     - 40
+     - out
+     - ``clk_core``
+     - east
+     - result
+   * - ``cfg_req``
+     - 1
+     - in
+     - ``clk_cfg``
+     - south
+     - register request
+   * - ``cfg_we``
+     - 1
+     - in
+     - ``clk_cfg``
+     - south
+     - 1 for a write
+   * - ``cfg_addr``
+     - 16
+     - in
+     - ``clk_cfg``
+     - south
+     - register address (word address)
+   * - ``cfg_wdata``
+     - 32
+     - in
+     - ``clk_cfg``
+     - south
+     - write data
+   * - ``cfg_ack``
+     - 1
+     - out
+     - ``clk_cfg``
+     - south
+     - acknowledge
+   * - ``cfg_rdata``
+     - 32
+     - out
+     - ``clk_cfg``
+     - south
+     - read data, valid while ``cfg_ack`` is high
+   * - ``scan_en``, ``test_mode``
+     - 1
+     - in
+     - static
+     - south
+     - 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - 9
+     - in, out
+     - shift
+     - west, east
+     - scan chains 0 to 8
+
+Port timing budgets are 2.5 ns of input delay on the west buses, 3.2 ns of
+output delay on the east bus and 16 ns both ways on the register port, counted
+from the clock's mean arrival at the registers.
+
+Buses
+-----
+
+A word is transferred in each cycle in which its valid is high at a rising edge
+of ``clk_core``. There is no back-pressure. ``hit_sof`` and ``trk_sof`` are read
+only with their valid. The formats of hit words, seeds and results, and the
+rules by which words open events or are dropped, are in the specification.
+
+Results of one event leave on consecutive cycles in seed order. Result k is on
+the bus at T0 + 2S + k, where T0 is the cycle in which the event's first word
+was sampled, and only the first carries ``res_sof``. Between results
+``res_valid`` is low and ``res_sof`` and ``res_data`` are 0.
+
+Register port
+-------------
+
+The register port is a four-phase handshake in the ``clk_cfg`` domain:
+
+#. The master raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and
+   ``cfg_wdata`` stable.
+#. The block performs the access in ``clk_core`` and raises ``cfg_ack``; for a
+   read, ``cfg_rdata`` is valid while ``cfg_ack`` is high.
+#. The master lowers ``cfg_req``.
+#. The block lowers ``cfg_ack``. The master may raise the next request in the
+   cycle after it sees ``cfg_ack`` low.
+
+Address, write enable and data must stay stable from the rise of ``cfg_req``
+until ``cfg_ack`` rises. An access takes about six ``clk_cfg`` cycles. Every
+access is performed exactly once. ``cfg_rdata`` is 0 while ``cfg_ack`` is low.
+
+Registers
+---------
+
+Addresses are word addresses, and all 16 bits are decoded. An address that is
+not listed reads 0 and ignores writes. Writes to read-only registers are
+ignored. Counters are 16 bits and stop at 65,535. A write of any value to a
+counter clears it; an event counted in the same cycle is kept, so the counter
+then reads 1 (or 2, for two dropped words).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ID
+     - RO
+     - 0x0ABE0100
+     - block identifier
+   * - 0x0001
+     - BANDS
+     - RW
+     - 0x00000301
+     - [3:0] signal half-width hs, [11:8] sideband half-width hb; other bits
+       read 0
+   * - 0x0002
+     - SLOT
+     - RO
+     - 0x00020800
+     - [15:0] slot length S in cycles, [19:16] RASTERIZERS
+   * - 0x0003
+     - EVENTS
+     - RO, write clears
+     - 0
+     - [15:0] events opened
+   * - 0x0004
+     - DROPPED
+     - RO, write clears
+     - 0
+     - [15:0] words dropped on both buses
+   * - 0x0005
+     - EARLY
+     - RO, write clears
+     - 0
+     - [15:0] early events (a second start-of-event inside a slot)
+   * - 0x0006
+     - LATE
+     - RO, write clears
+     - 0
+     - [15:0] results sent with the late flag
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - BANDS written near a slot start
+     - a write acknowledged at or before cycle T0 + S applies to the event; a
+       request that rises after T0 + S applies to the next one; between, the
+       order is free
+   * - A counter written while it counts
+     - the counter holds the counts of that cycle, so none is lost
+   * - Hit words that repeat a half-row in one event
+     - their bitmaps are ORed, in any order
+   * - Claims of several tracks on one pixel
+     - the saturated sum is the same in any order
+   * - Start-of-event on both buses in one cycle
+     - one event, opened by both
+   * - ``rst_core_n`` during a register access
+     - no acknowledge while the core is in reset; the request is served once
+       after the reset
+   * - ``rst_cfg_n`` during a register access
+     - ``cfg_ack`` falls at once; whether a write in flight was done is free
+   * - Register access during processing
+     - free; accesses never disturb events
+
+Resets
+------
+
+Each reset must be held low for at least 160 ns with both clocks running. Words
+are accepted from the third rising edge of ``clk_core`` after ``rst_core_n``
+rises, and a register request from the third rising edge of ``clk_cfg`` after
+``rst_cfg_n`` rises. What each reset clears is in the specification.

@@ -1,0 +1,536 @@
+Bologna-ABE specification
+=========================
+
+Bologna-ABE estimates, for every track seed of a RICH event, how many photons
+belong to the track's ring and how much background lies under it. Photons that
+fall in several rings are shared in proportion to the tracks' weights. Hit
+bitmaps and track seeds arrive from the west, and one 40-bit result per track
+leaves to the east, exactly two slots after the event's first word.
+
+The block is built on IHP SG13G2 at 140 MHz as a top level (``abe``) that holds
+four copies of one hardened sector partition (``abe_sector``). Each sector
+serves one 64 x 64-pixel quarter of the 128 x 128-pixel plane. This document is
+the specification. What is seen at the ports and registers, and the order of
+requests that meet, is in the interface notes (doc/interface.rst).
+
+Clocks and sizing
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - ``clk_core``
+     - 7.142 ns (140 MHz), all processing
+   * - ``clk_cfg``
+     - 40 ns (25 MHz), register-port front end only, asynchronous to ``clk_core``
+   * - Scan shift
+     - every clock at 50 ns (20 MHz)
+   * - ``RASTERIZERS``
+     - 2 (package ``abe_pkg``); 1 to 3 are accepted
+   * - Slot length S
+     - floor(4096 / RASTERIZERS) = 2,048 cycles of ``clk_core``
+
+Modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift``
+(``scan_en`` = 1, ``test_mode`` = 1). Timing is closed at the slow corner
+(1.08 V, 125 C) with 5% OCV for setup, and at the fast corner (1.32 V, -40 C)
+for hold.
+
+Data formats
+------------
+
+All coordinates are whole pixels of the 128 x 128 plane. Rows run 0 to 127 and
+columns 0 to 127.
+
+.. list-table:: Hit word (``hit_data[40:0]``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 40:39
+     - sector (0 to 3)
+   * - 38:33
+     - row within the sector (0 to 63)
+   * - 32
+     - half-row: 0 for columns 0 to 31 of the sector, 1 for columns 32 to 63
+   * - 31:0
+     - bitmap, bit i is column 32 x half + i of the sector
+
+.. list-table:: Track seed (``trk_data[36:0]``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 36:29
+     - ID
+   * - 28:21
+     - weight w (0 to 255)
+   * - 20:14
+     - radius R (0 to 127)
+   * - 13:7
+     - centre row
+   * - 6:0
+     - centre column
+
+.. list-table:: Result (``res_data[39:0]``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 39:32
+     - ID of the seed
+   * - 31:16
+     - signal, unsigned 10.6
+   * - 15:2
+     - background, unsigned 10.4
+   * - 1
+     - late
+   * - 0
+     - overflow
+
+Sector s covers rows 64 x (s / 2) to 64 x (s / 2) + 63 and columns
+64 x (s mod 2) to 64 x (s mod 2) + 63. A hit word therefore names the global
+pixel row 64 x (s / 2) + row and column 64 x (s mod 2) + 32 x half + i.
+
+Function
+--------
+
+Bands
+~~~~~
+
+Two band half-widths come from the BANDS register: the signal half-width hs and
+the sideband half-width hb, each 0 to 15. For a track with centre (cr, cc) and
+radius R, a pixel at row y and column x has the squared distance
+d2 = (x - cc)^2 + (y - cr)^2. The pixel is
+
+* in the signal band when max(R - hs, 0)^2 <= d2 <= (R + hs)^2;
+* in the sideband when max(R - hb, 0)^2 <= d2 <= (R + hb)^2 and it is not in the
+  signal band;
+* outside otherwise.
+
+With hb <= hs the sideband is empty. Only pixels of the plane count.
+
+Claim sums
+~~~~~~~~~~
+
+Every accepted track of the event claims every pixel of its signal band. The
+claim sum of a pixel is C = min(255, sum of the weights of the tracks whose
+signal band holds it). Because every weight is non-negative, the saturated sum
+does not depend on the order in which claims are added.
+
+Sharing
+~~~~~~~
+
+The reciprocal table holds, for c = 1 to 255, recip(c) = floor((1024 +
+floor(c / 2)) / c), and recip(0) = 0. A track with weight w collects
+
+  Q = sum over the hit pixels p of its signal band of w x recip(C(p))
+
+in units of 2^-10 photons. Then, with A_sig the number of pixels in its signal
+band, A_sb the number of pixels in its sideband and N_sb the number of hit
+pixels in its sideband (all counted over the whole plane):
+
+* signal = min(65535, floor((Q + 8) / 16)), which is Q rounded to 10.6;
+* background = min(16383, floor(16 x N_sb x A_sig / A_sb)), which is
+  N_sb x A_sig / A_sb truncated to 10.4; background is 0 when A_sb = 0;
+* overflow = 1 when a hit pixel of the signal band has C = 255, when signal or
+  background saturated, or when A_sb = 0.
+
+Sharing is exact only while the weights on a pixel sum to at most 254. A claim
+sum that reached 255 flags every track that read it.
+
+Late results
+~~~~~~~~~~~~
+
+A result is either exact, equal to the reference model, or flagged late with
+signal, background and overflow at 0 and the ID kept. A result is late when its
+event lost words (see below), or when the partial sums of some sector that its
+annulus box touches did not reach the top by the deadline.
+
+Event framing
+-------------
+
+The cycle numbers below count rising edges of ``clk_core`` at which the ports
+are sampled. An event opens at the first word with start-of-event, on either
+bus, that is sampled while no input slot is open. That cycle is T0 and the
+input slot is the S cycles T0 to T0 + S - 1.
+
+* A bus's part of the event starts at its start-of-event word, in T0 for the
+  bus that opened it. The other bus's part starts at its start-of-event word if
+  that is sampled in T0 to T0 + 63.
+* Every start-of-event word carries data. A hit word that repeats a half-row
+  ORs its bitmap into it.
+* Up to 16 seeds are accepted in arrival order. They are results 0 to 15 of the
+  event.
+
+The sources must start events at least S cycles apart, counted between the
+first start-of-event words. Words are dropped, and counted in the DROPPED
+register, in these cases:
+
+* a word without start-of-event on a bus whose part has not started, inside or
+  outside a slot;
+* a start-of-event word on the other bus later than T0 + 63, and every later
+  word of that bus until the slot closes;
+* a second start-of-event word on a bus inside the slot (an early event, also
+  counted in EARLY), and every later word of that bus until the slot closes;
+* the 17th and later seeds of an event.
+
+A word dropped while a slot is open makes its event lose words, and every
+result of that event is then late. A word dropped with no slot open touches no
+event. Two events are never merged.
+
+Timing of an event
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - T0 to T0 + S - 1
+     - hits are written into the sectors' hit maps and seeds into one bank of
+       the track table
+   * - T0 + S
+     - slot start: the hit-map and track-table buffers swap, the band widths
+       are snapshotted, the sectors' first-touch flags clear
+   * - T0 + S to T0 + S + 31
+     - each seed is sent, with the band snapshot, to every sector that its
+       outer annulus box touches, in sector-local coordinates
+   * - from T0 + S + 32
+     - in each sector, the claim pass over its tracks, a barrier until every
+       claim write has landed, then the collect pass; a sector sends one
+       partial-sum record per track as the track ends
+   * - T0 + 2S - 64
+     - deadline: records that have not reached the top make their tracks late
+   * - T0 + 2S - 64 to T0 + 2S - 40
+     - the top finishes each track: background by a radix-4 pipelined divider,
+       rounding, saturation and formatting; the results, IDs included, are held
+       in the output stage
+   * - T0 + 2S + k
+     - result k of the event is on ``res_data`` with ``res_valid``; result 0
+       also has ``res_sof``
+
+An event without seeds sends nothing. The latency from the event's first word
+to its first result is therefore exactly 2S cycles.
+
+The band snapshot is taken from the BANDS register at T0 + S, and the same
+values are used for dispatch and in the sectors. A write acknowledged at or
+before cycle T0 + S applies to the event. A write whose request rises after
+cycle T0 + S applies to the next one. For a write in between, either outcome
+is allowed.
+
+Budget
+~~~~~~
+
+The sustained workload is 16 tracks of radius 12 to 32 with centres anywhere,
+hs = 1, hb = 3 and 512 hit words, in every slot. A track of radius 22 touches
+about 80 tiles of its signal band and 150 of its whole band. The claim pass is
+bound by the banks, at about two tiles a cycle per sector where rings do not
+overlap and one where they do. The collect pass runs one tile a cycle per
+rasterizer. The busiest sector of a random event needs roughly 500 to 700
+cycles against about 1,950 available (S - 32 - 64 less the pipelines) at
+RASTERIZERS = 2. At 3, S is 1,365 and about 1,269 cycles are available, and at
+1, S is 4,096. Every accepted setting therefore holds the workload.
+
+Top level (``abe``)
+-------------------
+
+* Input stage at the west end: port registers of both buses, event framing,
+  the slot timer and the error counters.
+* Track table: two banks of 16 seeds of 37 bits in flops, one written during
+  the input slot while the other is dispatched.
+* Dispatch: in cycles 0 to 31 of the slot, seed k goes to every sector whose
+  rows and columns meet the box cr - (R + hb) to cr + (R + hb) and
+  cc - (R + hb) to cc + (R + hb). The sector receives the weight, the radius
+  and the centre in sector-local coordinates, 8-bit signed (-64 to 127).
+* Hit steering: each hit word goes to its sector over a pipeline with a
+  register stage at each pair of partition windows. Hit words reach a sector
+  no earlier than the slot bus, so a hit-map buffer's written flags are always
+  cleared before the first hit of the event that writes it.
+* Accumulation: a table of 16 track sums. Records come from the four sectors'
+  lanes, one record a cycle taken in turn; a sector sends at most one record
+  every four cycles, so no lane is ever overrun. Each track keeps a mask of the
+  sectors it was sent to and of those whose record arrived before the
+  deadline.
+* Finalize: a radix-4 pipelined divider, one track a cycle, then rounding,
+  saturation and formatting, done by T0 + 2S - 40.
+* Output stage at the east end, which sends result k at T0 + 2S + k.
+* Register block in ``clk_core`` at the spine's centre, and the register-port
+  front end in ``clk_cfg`` beside it.
+
+Sector partition (``abe_sector``)
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - Hit map
+     - one RM_IHPSG13_2P_256x32_c2_bm_bist, address {buffer, row, half}. Port
+       A writes arriving hits; the first write of a word in an event writes the
+       whole bitmap and later ones OR into it by the bit mask. 256 written
+       flags in flops make an unwritten word read as zero. The flags of a
+       buffer clear at the slot start that makes it the write buffer. Port B,
+       and port A when idle, fill the rasterizers' row buffers.
+   * - Ownership
+     - four RM_IHPSG13_1P_256x32_c2_bm_bist banks of 8-bit claim sums. Pixel
+       (x, y) in sector coordinates is in bank {y[0], x[2]}, at address
+       {y[5:1], x[5:3]}, byte x[1:0]. A 4 x 2 tile is two words in two banks at
+       one address.
+   * - First-touch flags
+     - 512 flops, one per tile, cleared in one cycle at the slot start. A claim
+       on an untouched tile writes both of its words without reading them, so
+       no claim sum of the last event is ever read and no clear sweep is
+       needed.
+   * - Rasterizers
+     - RASTERIZERS copies. Each walks the tile rows of its track's annulus box
+       inside the sector, takes the column spans between the inner and outer
+       circles from an integer square root, and classifies the 8 pixels of one
+       tile a cycle as signal band, sideband or outside by squared distance.
+   * - Bank arbiter
+     - grants each bank to one rasterizer a cycle, round robin. A claim on a
+       touched tile is a read-modify-write: request, grant, read, registered
+       read data, saturating add, write, at most five cycles without
+       contention. A claim whose read came before the write of an older claim
+       to the same word takes the youngest such sum through the bypass, which
+       compares its address with every claim in flight. Writes own the port in
+       their cycle.
+   * - Collect
+     - two lanes per rasterizer. Each signal-band hit pixel adds
+       w x recip(C) from the 256-entry table to its track. Sideband hits,
+       signal-band pixels and sideband pixels are counted.
+   * - Track store
+     - up to 16 seeds in flops with the band snapshot, written in cycles 0 to
+       31 of the slot.
+   * - Control
+     - claim pass over all tracks, barrier, collect pass, and one record per
+       track to the top as the track ends, at most one every four cycles.
+
+Every SRAM output goes straight into a register, since a read takes about
+5.2 ns of the 7.14 ns period at the slow corner. SRAM inputs are driven from
+registers. The delay pins are tied high and the BIST pins tied off inside the
+SRAM wrappers.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+The buses are registered on both sides of the boundary. Clock, reset,
+``scan_en`` and ``test_mode`` are only buffered, so that the reset asserts at
+once and scan never shifts through a control.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Meaning
+   * - ``clk_core``
+     - 1
+     - in
+     - clock
+   * - ``rst_core_n``
+     - 1
+     - in
+     - the top's synchronized core reset, active low
+   * - ``scan_en``, ``test_mode``
+     - 1
+     - in
+     - scan controls
+   * - ``scan_in``, ``scan_out``
+     - 2
+     - in, out
+     - the two scan chains
+   * - ``hit_valid``
+     - 1
+     - in
+     - hit word strobe
+   * - ``hit_buffer``
+     - 1
+     - in
+     - hit-map buffer of the open event
+   * - ``hit_addr``
+     - 7
+     - in
+     - {row[5:0], half}
+   * - ``hit_bitmap``
+     - 32
+     - in
+     - bitmap of the half-row
+   * - ``trk_valid``
+     - 1
+     - in
+     - seed strobe
+   * - ``trk_index``
+     - 4
+     - in
+     - seed index k in the event
+   * - ``trk_seed``
+     - 31
+     - in
+     - weight [30:23], radius [22:16], centre row [15:8] and column [7:0],
+       sector-local and signed
+   * - ``slot_start``
+     - 1
+     - in
+     - one-cycle pulse at the slot start
+   * - ``slot_buffer``
+     - 1
+     - in
+     - hit-map buffer of the event that the slot processes
+   * - ``slot_signal_width``, ``slot_sideband_width``
+     - 4 each
+     - in
+     - band snapshot hs and hb
+   * - ``sum_valid``
+     - 1
+     - out
+     - record strobe
+   * - ``sum_index``
+     - 4
+     - out
+     - seed index
+   * - ``sum_signal``
+     - 23
+     - out
+     - partial Q of the sector
+   * - ``sum_sideband_hits``, ``sum_signal_area``, ``sum_sideband_area``
+     - 13 each
+     - out
+     - partial N_sb, A_sig and A_sb of the sector
+   * - ``sum_overflow``
+     - 1
+     - out
+     - a signal-band hit of the track read a claim sum of 255
+
+Resets
+------
+
+Both resets assert asynchronously and are released through a two-flop
+synchronizer in their own clock. Each must be held low for at least 160 ns
+(four ``clk_cfg`` cycles, 23 ``clk_core`` cycles) with both clocks running.
+That length clears the register-port handshake on both sides of the crossing.
+
+* ``rst_core_n`` clears all of the processing: open events and events in
+  flight are discarded and send no results, the counters clear and BANDS
+  returns to hs = 1, hb = 3. Words are accepted from the third rising edge of
+  ``clk_core`` after ``rst_core_n`` rises. While the core is in reset the
+  register port gives no acknowledge, and a request that is pending through a
+  core reset is served once, after it.
+* ``rst_cfg_n`` clears the register-port front end only. ``cfg_ack`` falls at
+  once, and a request in flight is abandoned; whether its write was done is
+  free, and the master repeats it. A request is taken from the third rising
+  edge of ``clk_cfg`` after ``rst_cfg_n`` rises. Processing goes on.
+
+With ``test_mode`` high the reset synchronizers pass the reset ports straight
+through, so that scan controls every reset.
+
+Clocks, scan and power
+----------------------
+
+* ``clk_core`` enters at the south edge in the central channel, runs north on
+  Metal4 to the spine centre, then west and east on Metal5 to the four
+  partition clock pins and the spine's register groups. Insertion delay is at
+  most 5.1 ns and skew at most 0.6 ns over every register of both levels,
+  measured by flat timing. The top's tree is balanced to the sector's latency.
+* ``clk_cfg`` enters beside it and serves only the register-port front end.
+* Above the leaf buffers, clock nets route on Metal4 and Metal5 only. The
+  clock pins of both levels are on Metal4.
+* Full scan, with clock gates of the kit's test-enable type (sg13g2_slgcp_1).
+  Each sector has two chains. Top chain k (0 to 7) is a top segment followed by
+  chain k mod 2 of sector k / 2. Chain 8 holds the ``clk_cfg`` registers.
+  Chains are stitched by location after global placement and never end on a
+  synchronizer's first stage.
+* Static IR drop: 2% inside a sector and 1% in the top, 3% in all per rail.
+
+Manufacturability rules
+-----------------------
+
+These are product-line yield rules, applied by a build step to a copy of the
+installed platform. They only tighten it.
+
+* Every cell with five or more signal pins gets one site of padding on each
+  side, in every placement and legalization.
+* Every fifth Metal5 track of the die's grid is kept free of every shape of
+  the block, the partitions and their LEF abstracts included. Power straps and
+  pins avoid it.
+* Clock nets above the leaf buffers use Metal4 and Metal5 only.
+* A rule report, written by the project's own script from the routed
+  databases, lists clock trunk layers, padding and reserved tracks at both
+  levels.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+    north  +-----------------------+--+-----------------------+
+           | sector 2 (R0)         |  | sector 3 (R0)         |
+           |  banks 1-3, pins down |  |                       |
+           |  street: arbiter      |  |                       |
+           |  hit map + bank 0 up  |  |                       |
+           |  rasterizers, collect |  |                       |
+    west   +-----------------------+--+-----------------------+  east
+    hit_,  | spine: inputs, track table -> hit steering -> sums, divider, output | res_
+    trk_   +-----------------------+--+-----------------------+
+           | sector 0 (MX)         |  | sector 1 (MX)         |
+           +-----------------------+--+-----------------------+
+    south            cfg_, clocks, resets, scan_en, test_mode
+
+Metal1 to Metal5 are re-tracked at both levels by the project's own script at
+the LEF pitches, 0.48 um for vertical layers and 0.42 um for horizontal ones,
+offset 0. A Metal5 reservation period is then 5 x 0.42 = 2.1 um. A standard
+cell row is 3.78 um, so 18.9 um is five rows and nine reservation periods. All
+heights and y offsets of partitions, spine and channels are multiples of
+18.9 um, so that mirrored copies keep the row, track and reservation grids.
+
+Sizes
+~~~~~
+
+* Sector macros: the hit map is 702.83 x 136.97 um and a bank 416.64 x
+  118.78 um, 294,200 um2 in all.
+* Sector outline: 1,410 x 812.7 um (43 x 18.9 um high). With about 300,000 um2
+  of cells at 52% utilization, counted as cells plus macros over the core.
+* Spine: 264.6 um (14 x 18.9 um). North and south channels 18.9 um, channels
+  between the sector columns 30 um, west and east edge channels 20 um.
+* Die: 20 + 1,410 + 30 + 1,410 + 20 = 2,890 um wide and
+  2 x 18.9 + 2 x 812.7 + 264.6 = 1,927.8 um high, 3:2.
+
+Sector floorplan
+~~~~~~~~~~~~~~~~
+
+The three banks of the outer row face inward (R0 in sectors 2 and 3) and the
+hit map and bank 0 of the inner row face outward, so all five macros face a
+street about 100 um high that holds the bank arbiter, read-modify-write
+pipelines and hit-map ports. The inner row is about 1,140 um long, which
+leaves a passage about 260 um wide at its east end to the main region. The
+main region holds the rasterizers, collect lanes, track store and control,
+and the partition pins on the spine edge: inputs at the west end, ``sum_`` at
+the east end, the clock in the middle.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+Sectors 2 and 3 are placed R0 and sectors 0 and 1 mirrored (MX), so that every
+SRAM strip is on the die edge and every pin edge faces the spine. The spine
+holds the input stage and track table in its west quarter, the hit steering
+along it, and accumulation, divider and output stage in its east quarter.
+South pins sit in a window about 300 um wide centred on the central channel,
+which carries the register port, clocks, resets, ``scan_en`` and
+``test_mode``. The 18 scan data pins sit further out and climb the west and
+east edge channels.
+
+Power grid
+~~~~~~~~~~
+
+* Sector: Metal1 rails; vertical Metal4 straps joined to the rails by Via1 to
+  Via3 stacks; Metal5 straps over the SRAMs and logic, each between two
+  reserved tracks, joined to Metal4 and to the SRAMs' Metal4 supply pins;
+  TopMetal1 straps and pins joined to Metal5 only. No stack passes through
+  Metal5 except under a Metal5 strap, because a rail's stack to TopMetal1
+  would otherwise land on a reserved track one rail in five.
+* Top: the same in the spine and channels, with TopMetal2 straps over
+  everything joining the sectors' TopMetal1 pins. The top is fed at its
+  TopMetal2 pins.
