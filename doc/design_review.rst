@@ -1,0 +1,144 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, in three
+passes: ordinary operation, limits and mode changes, and budgets. Each finding
+below has its failing case, its severity, the fix that the specification now
+carries, and the test or run that covers it. No requirement was eased.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Claims A (word 0x25, weight 100), B (word 0x0D) and C (word 0x25,
+       weight 60) are read in three successive cycles of one bank. C's read
+       precedes A's write, and at C's add the stage ahead holds B, so C writes
+       60 and A's weight is lost.
+     - serious
+     - The bypass compares against every older claim in flight to the same
+       word and takes the youngest sum.
+     - Bank test ``tests/bank`` (same-word claims at distances 1, 2 and 3
+       grants, both rasterizers, every weight in the final sum); bench runs
+       ``test=cases`` and ``test=workload``.
+   * - R2
+     - Two tracks of weight 200 cross. Their claim sum saturates at 255, and
+       one hit gives each track 200/255, 1.57 photons in all, with no flag.
+     - serious
+     - A track's overflow bit is set when one of its signal-band hits reads a
+       claim sum of 255. The specification states that sharing is exact only
+       while the weights on a pixel sum to at most 254.
+     - Bench run ``test=cases`` (crossing heavy tracks), model and RTL agree
+       on the overflow bits.
+   * - R3
+     - The core raises its acknowledge, and ``rst_core_n`` asserts 20 ns later
+       between the two ``clk_cfg`` synchronizer stages. ``cfg_ack`` rises into
+       the reset with cleared read data, and a write is acknowledged after the
+       reset erased it.
+     - serious
+     - A core-in-reset flag on the ``clk_cfg`` side, set at once by
+       ``rst_core_n`` and released through a synchronizer, holds back
+       ``cfg_ack`` and the read-data capture. A pending request is served once
+       after the reset. The minimum reset length is given in ``clk_cfg``
+       cycles too.
+     - Bench run ``test=resets`` (core reset in each phase of a register
+       transfer, and an access in the first cycle after the reset).
+   * - R4
+     - Event N+1 starts 10 cycles early, and only its start-of-event words are
+       dropped, so its later words join event N. Separately, with track starts
+       drifting 2 cycles ahead of hit starts, a whole event's tracks are lost.
+     - serious
+     - A second start-of-event on a bus inside the slot drops that bus's words
+       until the slot closes. The two buses of one event must start within 64
+       cycles. An event that lost words flags its results late. Event spacing
+       is stated between first start-of-event words.
+     - Bench run ``test=framing`` (early event on each bus, doubled
+       start-of-event, skew of 0, 63 and 64 cycles, missing start on each bus,
+       17 tracks).
+   * - R5
+     - With full scan, a registered ``rst_core_n`` or ``test_mode`` at the
+       partition boundary carries pattern bits during shift and resets the
+       sector mid-shift. A registered reset also asserts two cycles late.
+     - serious
+     - Only the data buses are registered at the boundary. Clock, reset,
+       ``scan_en`` and ``test_mode`` are buffered only.
+     - Scan shift simulation through every chain of the top with both resets
+       inactive (``make scan-sim``); bench run ``test=resets``.
+   * - R6
+     - The platform's track script puts Metal5 at 0.48 um, so mirrored
+       sectors put their reserved tracks 1.2 um off the die's. Even at
+       0.42 um, an 808 um sector and a 260 um spine are off the 18.9 um grid.
+     - serious
+     - The project's own track script at the LEF pitches, sector 812.7 um,
+       spine 264.6 um, north and south channels 18.9 um, die 1,927.8 um high.
+     - Rule report on the routed databases of both levels; floorplan check
+       in CI.
+   * - R7
+     - Metal1 rails reach TopMetal1 through full via stacks. With rails every
+       3.78 um and reservations every 2.1 um, every fifth rail's stacks sit on
+       a reserved track, about 500 per sector.
+     - serious
+     - Vertical Metal4 straps are joined to the rails below Metal5, Metal5
+       straps lie between reserved tracks, and TopMetal1 joins Metal5 only.
+     - Rule report; sign-off grid check at both levels.
+   * - R8
+     - 16 tracks that each touch four sectors make 64 records. At one record a
+       cycle at the end of the slot they fill S - 64 to S - 1, and a 14-stage
+       divider then makes results 14 and 15 late.
+     - minor
+     - Records are sent as each track ends; the divider is radix 4 and all
+       results are finished by S - 40.
+     - Bench run ``test=cases`` (16 tracks centred near the middle, each
+       touching four sectors, every result at T0 + 2S + k).
+   * - R9
+     - Column 50 with radius 22, sent to sector 1 as column -14, wraps to 114
+       in an unsigned 7-bit field.
+     - minor
+     - Sector-local centres are 8-bit signed (-64 to 127).
+     - Bench run ``test=cases`` (rings across every sector boundary and
+       corner, centres at columns and rows 0 and 127).
+   * - R10
+     - A write shrinks the sideband width in the cycle before the slot start.
+       The top dispatches with the new width and a sector uses the old one.
+     - minor
+     - One snapshot at the slot start, used for dispatch and sent to the
+       sectors on the slot bus.
+     - Bench run ``test=registers`` (BANDS written in the last cycles of an
+       input slot, checked with the snapshot rule).
+   * - R11
+     - Radius 0 with signal half-width 1 gives an inner bound of 1, which
+       excludes the centre pixel.
+     - minor
+     - Inner bounds are max(R - w, 0).
+     - Bench run ``test=cases`` (radii 0 to 3, half-widths 1 to 3).
+   * - R12
+     - At RASTERIZERS = 3 the slot is 1,365 cycles and the busiest sector
+       needs about 1,270 for a bank-bound claim pass. Clock, scan-enable and
+       hold repair add about 5,000 cells after synthesis.
+     - minor
+     - First-touch flags make a claim on an untouched tile a single write and
+       remove the clear sweep. RASTERIZERS is set from placed cells.
+     - Bench run ``test=workload`` (late_tracks, slot_cycles and
+       latency_cycles); cell counts at synthesis and placement in runs/.
+
+Raised and left to the design
+-----------------------------
+
+* Zero sideband area (hb = hs, or a ring clipped away) is defined as zero
+  background with overflow set. Covered by bench run ``test=cases``.
+* The SRAMs' fast view is characterized at -55 C and stands in for the -40 C
+  fast corner. Hold figures at the fast corner rest on it, and the run records
+  say so.
+* Written-flag clearing against the next event's first hit write is covered by
+  back-to-back events in bench run ``test=workload``, whose next event's first
+  hit word is sampled in cycle T0 + S.
+* Row-buffer latency in the busiest sector and street density are judged at
+  the first placement and recorded in runs/.
