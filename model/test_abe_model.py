@@ -1,0 +1,124 @@
+"""Hand-computed checks of the reference model."""
+
+import os
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import abe_model as model
+from abe_model import Result, encode_hit, encode_seed
+
+
+def hit_at(row, col):
+    sector = 2 * (row // 64) + col // 64
+    return encode_hit(sector, row % 64, (col % 64) // 32, 1 << (col % 32))
+
+
+class Arithmetic(unittest.TestCase):
+
+    def test_reciprocal_table(self):
+        self.assertEqual(model.recip(0), 0)
+        self.assertEqual(model.recip(1), 1024)
+        self.assertEqual(model.recip(2), 512)
+        self.assertEqual(model.recip(3), 341)
+        self.assertEqual(model.recip(160), 6)
+        self.assertEqual(model.recip(200), 5)
+        self.assertEqual(model.recip(255), 4)
+
+    def test_single_pixel_ring(self):
+        # R = 0, hs = 0: the centre alone; hb = 1 adds its four neighbours
+        seed = encode_seed(0x2A, 5, 0, 10, 10)
+        hits = [hit_at(10, 10), hit_at(9, 10)]
+        result = model.evaluate(hits, [seed], 0, 1)
+        # Q = 5 x 205 = 1025, signal = 1033 / 16 = 64, background = 16 x 1 x 1 / 4
+        self.assertEqual(result, [Result(0x2A, 64, 4, 0, 0)])
+        word = model.encode_result(result[0])
+        self.assertEqual(word, 0x2A << 32 | 64 << 16 | 4 << 2)
+
+    def test_shared_pixel(self):
+        seeds = [encode_seed(1, 100, 0, 70, 70), encode_seed(2, 60, 0, 70, 70)]
+        result = model.evaluate([hit_at(70, 70)], seeds, 0, 2)
+        # C = 160, recip = 6: Q = 600 and 360
+        self.assertEqual([r.signal for r in result], [38, 23])
+        self.assertEqual([r.overflow for r in result], [0, 0])
+
+    def test_saturated_claim_sets_overflow(self):
+        seeds = [encode_seed(1, 200, 0, 70, 70), encode_seed(2, 100, 0, 70, 70)]
+        result = model.evaluate([hit_at(70, 70)], seeds, 0, 2)
+        # C = min(255, 300), recip = 4: Q = 800 and 400
+        self.assertEqual([r.signal for r in result], [50, 25])
+        self.assertEqual([r.overflow for r in result], [1, 1])
+
+    def test_claim_of_255_without_hit_is_no_overflow(self):
+        seeds = [encode_seed(1, 255, 0, 70, 70)]
+        result = model.evaluate([hit_at(71, 70)], seeds, 0, 1)
+        self.assertEqual(result, [Result(1, 0, 4, 0, 0)])
+
+    def test_radius_zero_keeps_centre(self):
+        seed = model.decode_seed(encode_seed(3, 9, 0, 40, 40))
+        signal, sideband = model.band_pixels(seed, 1, 2)
+        self.assertIn((40, 40), signal)
+        self.assertEqual(len(signal), 5)
+        # d2 from 2 to 4: eight pixels
+        self.assertEqual(len(sideband), 8)
+
+    def test_corner_clips_to_plane(self):
+        seed = model.decode_seed(encode_seed(3, 9, 0, 0, 0))
+        signal, _ = model.band_pixels(seed, 1, 1)
+        self.assertEqual(sorted(signal), [(0, 0), (0, 1), (1, 0)])
+
+    def test_equal_widths_zero_sideband(self):
+        seed = encode_seed(7, 50, 10, 64, 64)
+        result = model.evaluate([hit_at(64, 74)], [seed], 2, 2)
+        self.assertEqual(result[0].background, 0)
+        self.assertEqual(result[0].overflow, 1)
+
+    def test_background_truncates(self):
+        # signal band 5 pixels, sideband d2 in 2..4 is 8 pixels, 3 of them hit: 16 x 3 x 5 / 8 = 30
+        seed = encode_seed(4, 10, 0, 100, 20)
+        hits = [hit_at(101, 21), hit_at(98, 20), hit_at(99, 19)]
+        result = model.evaluate(hits, [seed], 1, 2)
+        self.assertEqual(result, [Result(4, 0, 30, 0, 0)])
+
+    def test_lost_event_is_late(self):
+        seeds = [encode_seed(9, 50, 10, 64, 64), encode_seed(10, 50, 10, 64, 64)]
+        result = model.evaluate([hit_at(64, 74)], seeds, 1, 3, lost=True)
+        self.assertEqual(result, [Result(9, 0, 0, 1, 0), Result(10, 0, 0, 1, 0)])
+
+    def test_dispatch_local_centres(self):
+        sent = model.dispatch(encode_seed(1, 8, 22, 10, 50), 1, 3)
+        self.assertEqual(sent, [(0, 8, 22, 10, 50), (1, 8, 22, 10, -14)])
+
+
+class Framing(unittest.TestCase):
+    SLOT = 2048
+
+    def test_skew_window(self):
+        seed = encode_seed(1, 8, 3, 5, 5)
+        for skew, seeds_kept in ((63, 1), (64, 0)):
+            events, counts = model.frame([(0, "hit", 1, hit_at(5, 5)),
+                                          (skew, "trk", 1, seed)], self.SLOT)
+            self.assertEqual(len(events[0].seeds), seeds_kept)
+            self.assertEqual(counts["dropped"], 1 - seeds_kept)
+
+    def test_early_start_drops_rest_of_bus(self):
+        seed = encode_seed(1, 8, 3, 5, 5)
+        stream = [(0, "trk", 1, seed), (10, "trk", 1, seed), (11, "trk", 0, seed),
+                  (self.SLOT + 1, "trk", 0, seed), (self.SLOT + 2, "trk", 1, seed)]
+        events, counts = model.frame(stream, self.SLOT)
+        self.assertEqual([event.start for event in events], [0, self.SLOT + 2])
+        self.assertEqual([event.lost for event in events], [True, False])
+        self.assertEqual(counts, {"events": 2, "dropped": 3, "early": 1})
+
+    def test_seventeenth_seed(self):
+        stream = [(cycle, "trk", int(cycle == 0), encode_seed(cycle, 1, 1, 1, 1))
+                  for cycle in range(17)]
+        events, counts = model.frame(stream, self.SLOT)
+        self.assertEqual(len(events[0].seeds), 16)
+        self.assertTrue(events[0].lost)
+        self.assertEqual(counts["dropped"], 1)
+
+
+if __name__ == "__main__":
+    unittest.main()
