@@ -1,0 +1,15 @@
+# TOOL COMMANDS
+SYNTH_EXE ?= /usr/local/bin/gatesyn
+PNR_EXE ?= /usr/local/bin/laypnr
+SIM_EXE ?= /usr/local/bin/poppy
+EQUIV_EXE ?= /usr/local/bin/eqcheck
+
+TOOLS_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+
+# SYNTHESIS
+# $(call run_synth,TOP,OUTDIR,SDC,RTL files)
+run_synth = $(SYNTH_EXE) --run-record $(2)/synth_record.json $(TOOLS_DIR)synth.tcl $(1) $(2) $(3) $(4)
+
+# PLACE AND ROUTE
+# The stock flow runs on the router's own executable.
+PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE)
