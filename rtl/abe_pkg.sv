@@ -31,4 +31,10 @@ package abe_pkg;
   localparam logic [3:0] RESET_SIGNAL_WIDTH = 4'd1;
   localparam logic [3:0] RESET_SIDEBAND_WIDTH = 4'd3;
 
+  // SECTOR INTERNALS
+  localparam int REQUESTER_WIDTH = (RASTERIZERS > 1) ? $clog2(RASTERIZERS) : 1;
+  localparam int CLAIM_START = 32;               // cycles after the slot start
+  localparam int GROUP_SLOTS = 3;                // hit groups buffered per rasterizer
+  localparam int SQUARE_WIDTH = 15;              // squared distances up to 142^2
+
 endpackage

@@ -1,0 +1,237 @@
+// Hit-map ports: hit writes with written flags, and row fetches for the rasterizers.
+module abe_hit_map
+  import abe_pkg::*;
+(
+  input  logic                                        clk,
+  input  logic                                        rst_n,
+  input  logic                                        scan_en,
+  input  logic                                        test_mode,
+
+  input  logic                                        hit_valid,
+  input  logic                                        hit_buffer,
+  input  logic [6:0]                                  hit_addr,
+  input  logic [31:0]                                 hit_bitmap,
+
+  input  logic                                        slot_start,
+  input  logic                                        slot_buffer,
+
+  input  logic [RASTERIZERS-1:0]                      fetch_valid,
+  input  logic [RASTERIZERS-1:0][6:0]                 fetch_address,   // {row, half}
+  input  logic [RASTERIZERS-1:0][2:0]                 fetch_tag,
+  output logic [RASTERIZERS-1:0]                      fetch_grant,
+
+  output logic [1:0]                                  load_valid,
+  output logic [1:0][REQUESTER_WIDTH-1:0]             load_requester,
+  output logic [1:0][2:0]                             load_tag,
+  output logic [1:0][31:0]                            load_data,
+
+  output logic                                        a_enable,
+  output logic                                        a_write,
+  output logic                                        a_read,
+  output logic [7:0]                                  a_address,
+  output logic [31:0]                                 a_write_data,
+  output logic [31:0]                                 a_bit_mask,
+  input  logic [31:0]                                 a_read_data,
+
+  output logic                                        b_enable,
+  output logic [7:0]                                  b_address,
+  input  logic [31:0]                                 b_read_data
+);
+
+  localparam int PORT_A = 0;
+  localparam int PORT_B = 1;
+
+  logic [255:0] written;
+  logic         read_buffer;
+  logic         first_write;
+
+  // WRITTEN FLAGS
+  // A hit for the next event can arrive in the cycle of the slot start, so it
+  // counts as a first write even though its flag is only cleared by that edge.
+  assign first_write = !written[{hit_buffer, hit_addr}] || (slot_start && hit_buffer != slot_buffer);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written <= '0;
+    end else begin
+      for (int word = 0; word < 256; word++) begin
+        if (hit_valid && {hit_buffer, hit_addr} == 8'(word)) begin
+          written[word] <= 1'b1;
+        end else if (slot_start && word[7] != slot_buffer) begin
+          written[word] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_buffer <= 1'b0;
+    end else if (slot_start) begin
+      read_buffer <= slot_buffer;
+    end
+  end
+
+  // FETCH ARBITER
+  // Port B serves one rasterizer a cycle in turn, port A the next one when no hit is written.
+  logic [REQUESTER_WIDTH-1:0] pointer;
+  logic                       b_found;
+  logic [REQUESTER_WIDTH-1:0] b_choice;
+  logic                       a_found;
+  logic [REQUESTER_WIDTH-1:0] a_choice;
+
+  always_comb begin
+    b_found = 1'b0;
+    b_choice = '0;
+    a_found = 1'b0;
+    a_choice = '0;
+    for (int offset = 0; offset < RASTERIZERS; offset++) begin
+      logic [REQUESTER_WIDTH-1:0] candidate;
+      candidate = REQUESTER_WIDTH'((int'(pointer) + offset) % RASTERIZERS);
+      if (fetch_valid[candidate]) begin
+        if (!b_found) begin
+          b_found = 1'b1;
+          b_choice = candidate;
+        end else if (!a_found && !hit_valid) begin
+          a_found = 1'b1;
+          a_choice = candidate;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    fetch_grant = '0;
+    if (b_found) begin
+      fetch_grant[b_choice] = 1'b1;
+    end
+    if (a_found) begin
+      fetch_grant[a_choice] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pointer <= '0;
+    end else if (b_found) begin
+      pointer <= (int'(b_choice) == RASTERIZERS - 1) ? '0 : b_choice + 1'b1;
+    end
+  end
+
+  // PORT A INPUTS
+  logic data_clock;
+
+  abe_clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (hit_valid),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .clk_gated (data_clock)
+  );
+
+  always_ff @(posedge data_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      a_write_data <= '0;
+      a_bit_mask <= '0;
+    end else begin
+      a_write_data <= hit_bitmap;
+      a_bit_mask <= first_write ? '1 : hit_bitmap;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_enable <= 1'b0;
+      a_write <= 1'b0;
+      a_read <= 1'b0;
+      a_address <= '0;
+    end else begin
+      a_enable <= hit_valid || a_found;
+      a_write <= hit_valid;
+      a_read <= a_found;
+      if (hit_valid) begin
+        a_address <= {hit_buffer, hit_addr};
+      end else if (a_found) begin
+        a_address <= {read_buffer, fetch_address[a_choice]};
+      end
+    end
+  end
+
+  // PORT B INPUTS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      b_enable <= 1'b0;
+      b_address <= '0;
+    end else begin
+      b_enable <= b_found;
+      if (b_found) begin
+        b_address <= {read_buffer, fetch_address[b_choice]};
+      end
+    end
+  end
+
+  // READ TAGS
+  logic [1:0]                             read_valid;
+  logic [1:0][REQUESTER_WIDTH-1:0]        read_requester;
+  logic [1:0][2:0]                        read_tag;
+  logic [1:0]                             read_blank;
+  logic [1:0]                             data_valid;
+  logic [1:0][REQUESTER_WIDTH-1:0]        data_requester;
+  logic [1:0][2:0]                        data_tag;
+  logic [1:0]                             data_blank;
+  logic [1:0][31:0]                       data_word;
+  logic [1:0]                             issue_valid;
+  logic [1:0][REQUESTER_WIDTH-1:0]        issue_requester;
+
+  assign issue_valid[PORT_A] = a_found;
+  assign issue_valid[PORT_B] = b_found;
+  assign issue_requester[PORT_A] = a_choice;
+  assign issue_requester[PORT_B] = b_choice;
+
+  for (genvar port = 0; port < 2; port++) begin : g_port
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_valid[port] <= 1'b0;
+        read_requester[port] <= '0;
+        read_tag[port] <= '0;
+        read_blank[port] <= 1'b0;
+        data_valid[port] <= 1'b0;
+        data_requester[port] <= '0;
+        data_tag[port] <= '0;
+        data_blank[port] <= 1'b0;
+      end else begin
+        read_valid[port] <= issue_valid[port];
+        read_requester[port] <= issue_requester[port];
+        read_tag[port] <= fetch_tag[issue_requester[port]];
+        read_blank[port] <= !written[{read_buffer, fetch_address[issue_requester[port]]}];
+        data_valid[port] <= read_valid[port];
+        data_requester[port] <= read_requester[port];
+        data_tag[port] <= read_tag[port];
+        data_blank[port] <= read_blank[port];
+      end
+    end
+  end
+
+  // READ DATA
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_word <= '0;
+    end else begin
+      if (read_valid[PORT_A]) begin
+        data_word[PORT_A] <= a_read_data;
+      end
+      if (read_valid[PORT_B]) begin
+        data_word[PORT_B] <= b_read_data;
+      end
+    end
+  end
+
+  // An unwritten word of this event reads as zero.
+  for (genvar port = 0; port < 2; port++) begin : g_load
+    assign load_valid[port] = data_valid[port];
+    assign load_requester[port] = data_requester[port];
+    assign load_tag[port] = data_tag[port];
+    assign load_data[port] = data_blank[port] ? 32'd0 : data_word[port];
+  end
+
+endmodule

@@ -1,0 +1,284 @@
+// Unit test of one ownership bank pair: same-word claims from every rasterizer at short distances.
+module abe_claim_bank_tb;
+  import abe_pkg::*;
+
+  localparam int CLAIMS = 4000;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic slot_start = 1'b0;
+  logic collect = 1'b0;
+
+  always #5 clk = !clk;
+
+  logic [RASTERIZERS-1:0]          request_valid;
+  logic [RASTERIZERS-1:0][7:0]     request_address;
+  logic [RASTERIZERS-1:0][7:0]     request_mask;
+  logic [RASTERIZERS-1:0][7:0]     request_weight;
+  logic [RASTERIZERS-1:0]          grant;
+  logic                            deliver_valid;
+  logic [REQUESTER_WIDTH-1:0]      deliver_requester;
+  logic [7:0]                      deliver_mask;
+  logic [63:0]                     deliver_data;
+  logic [RASTERIZERS-1:0]          pending;
+  logic                            busy;
+  logic                            memory_enable;
+  logic                            memory_write;
+  logic                            memory_read;
+  logic [7:0]                      memory_address;
+  logic [63:0]                     memory_data;
+  logic [63:0]                     memory_read_data;
+
+  abe_claim_bank dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .slot_start        (slot_start),
+    .collect           (collect),
+    .request_valid     (request_valid),
+    .request_address   (request_address),
+    .request_mask      (request_mask),
+    .request_weight    (request_weight),
+    .grant             (grant),
+    .deliver_valid     (deliver_valid),
+    .deliver_requester (deliver_requester),
+    .deliver_mask      (deliver_mask),
+    .deliver_data      (deliver_data),
+    .pending           (pending),
+    .busy              (busy),
+    .memory_enable     (memory_enable),
+    .memory_write      (memory_write),
+    .memory_read       (memory_read),
+    .memory_address    (memory_address),
+    .memory_data       (memory_data),
+    .memory_read_data  (memory_read_data)
+  );
+
+  for (genvar row = 0; row < 2; row++) begin : g_bank
+    abe_sram_1p u_bank (
+      .clk        (clk),
+      .enable     (memory_enable),
+      .write      (memory_write),
+      .read       (memory_read),
+      .address    (memory_address),
+      .write_data (memory_data[32*row +: 32]),
+      .bit_mask   ('1),
+      .read_data  (memory_read_data[32*row +: 32])
+    );
+  end
+
+  // REFERENCE SUMS
+  int unsigned expected [256][8];
+  bit          claimed [256];
+
+  function automatic void reference_clear();
+    for (int word = 0; word < 256; word++) begin
+      claimed[word] = 1'b0;
+      for (int pixel = 0; pixel < 8; pixel++) begin
+        expected[word][pixel] = 0;
+      end
+    end
+  endfunction
+
+  function automatic void reference_add(input logic [7:0] address, input logic [7:0] mask, input logic [7:0] weight);
+    claimed[address] = 1'b1;
+    for (int pixel = 0; pixel < 8; pixel++) begin
+      if (mask[pixel]) begin
+        expected[address][pixel] = expected[address][pixel] + weight;
+        if (expected[address][pixel] > 255) begin
+          expected[address][pixel] = 255;
+        end
+      end
+    end
+  endfunction
+
+  // CLAIM SCRIPTS
+  typedef struct packed {
+    logic       idle;
+    logic [7:0] address;
+    logic [7:0] mask;
+    logic [7:0] weight;
+  } claim_t;
+
+  claim_t script [RASTERIZERS][$];
+
+  function automatic claim_t make_claim(input logic [7:0] address, input logic [7:0] weight);
+    claim_t claim;
+    claim.idle = 1'b0;
+    claim.address = address;
+    claim.mask = 8'($urandom_range(1, 255));
+    claim.weight = weight;
+    return claim;
+  endfunction
+
+  // Same word at distances 1, 2 and 3 claims, with other words between.
+  task automatic directed_scripts();
+    for (int round = 0; round < 40; round++) begin
+      for (int requester = 0; requester < RASTERIZERS; requester++) begin
+        logic [7:0] word;
+        word = 8'($urandom_range(0, 7));
+        script[requester].push_back(make_claim(word, 8'($urandom_range(0, 40))));
+        script[requester].push_back(make_claim(word, 8'($urandom_range(0, 40))));
+        script[requester].push_back(make_claim(word + 8'd8, 8'($urandom_range(0, 40))));
+        script[requester].push_back(make_claim(word, 8'($urandom_range(0, 40))));
+        script[requester].push_back(make_claim(word + 8'd16, 8'($urandom_range(0, 40))));
+        script[requester].push_back(make_claim(word + 8'd24, 8'($urandom_range(0, 40))));
+        script[requester].push_back(make_claim(word, 8'($urandom_range(0, 40))));
+      end
+    end
+  endtask
+
+  task automatic random_scripts(input int words, input int weight_limit);
+    for (int index = 0; index < CLAIMS; index++) begin
+      for (int requester = 0; requester < RASTERIZERS; requester++) begin
+        claim_t claim;
+        claim = make_claim(8'($urandom_range(0, words - 1)), 8'($urandom_range(0, weight_limit)));
+        claim.idle = ($urandom_range(0, 3) == 0);
+        script[requester].push_back(claim);
+      end
+    end
+  endtask
+
+  // REQUEST DRIVERS
+  logic [7:0] read_order [$];
+
+  always_ff @(posedge clk) begin
+    for (int requester = 0; requester < RASTERIZERS; requester++) begin
+      if (grant[requester] && !collect) begin
+        reference_add(request_address[requester], request_mask[requester], request_weight[requester]);
+      end
+      if (grant[requester] && collect) begin
+        read_order.push_back(request_address[requester]);
+      end
+      if (!request_valid[requester] || grant[requester]) begin
+        request_valid[requester] <= 1'b0;
+        if (script[requester].size() > 0) begin
+          claim_t claim;
+          claim = script[requester].pop_front();
+          request_valid[requester] <= !claim.idle;
+          request_address[requester] <= claim.address;
+          request_mask[requester] <= claim.mask;
+          request_weight[requester] <= claim.weight;
+        end
+      end
+    end
+  end
+
+  // READ-BACK CHECK
+  int checked = 0;
+  int errors = 0;
+  int stalls = 0;
+
+  always_ff @(posedge clk) begin
+    if (deliver_valid) begin
+      logic [7:0] word;
+      word = read_order.pop_front();
+      for (int pixel = 0; pixel < 8; pixel++) begin
+        if (int'(deliver_data[8*pixel +: 8]) != expected[word][pixel]) begin
+          $display("ERROR: word %0d pixel %0d holds %0d, expected %0d", word, pixel, deliver_data[8*pixel +: 8], expected[word][pixel]);
+          errors <= errors + 1;
+        end
+      end
+      checked <= checked + 1;
+    end
+  end
+
+  // BYPASS COVERAGE
+  int near_bypasses = 0;
+  int far_bypasses = 0;
+
+  always_ff @(posedge clk) begin
+    if (dut.stage3_valid && dut.stage3_modify) begin
+      if (dut.memory_write && dut.memory_address == dut.stage3_address) begin
+        near_bypasses <= near_bypasses + 1;
+      end else if (dut.last_valid && dut.last_address == dut.stage3_address) begin
+        far_bypasses <= far_bypasses + 1;
+      end
+    end
+  end
+
+  // CHECKS
+  task automatic run_claims();
+    int cycles;
+    cycles = 0;
+    while (cycles < 200000) begin
+      @(posedge clk);
+      cycles++;
+      if (script[0].size() == 0 && script[RASTERIZERS-1].size() == 0 && request_valid == '0 && !busy) begin
+        break;
+      end
+    end
+    if (cycles >= 200000) begin
+      $display("ERROR: claims did not finish");
+      stalls++;
+    end
+  endtask
+
+  task automatic check_sums(input string name);
+    int previous;
+    previous = checked;
+    @(negedge clk);
+    collect = 1'b1;
+    for (int word = 0; word < 256; word++) begin
+      if (claimed[word]) begin
+        claim_t claim;
+        claim = make_claim(8'(word), 8'd0);
+        script[word % RASTERIZERS].push_back(claim);
+      end
+    end
+    run_claims();
+    repeat (4) @(posedge clk);
+    @(negedge clk);
+    collect = 1'b0;
+    $display("%s: %0d words checked", name, checked - previous);
+  endtask
+
+  task automatic new_slot();
+    @(negedge clk);
+    slot_start = 1'b1;
+    @(negedge clk);
+    slot_start = 1'b0;
+    reference_clear();
+  endtask
+
+  initial begin
+    request_valid = '0;
+    request_address = '0;
+    request_mask = '0;
+    request_weight = '0;
+    reference_clear();
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+
+    directed_scripts();
+    run_claims();
+    check_sums("directed");
+
+    new_slot();
+    random_scripts(6, 30);
+    run_claims();
+    check_sums("dense");
+
+    new_slot();
+    random_scripts(40, 255);
+    run_claims();
+    check_sums("saturating");
+
+    new_slot();
+    random_scripts(256, 8);
+    run_claims();
+    check_sums("spread");
+
+    $display("bypass from the write stage %0d, from the last write %0d", near_bypasses, far_bypasses);
+    if (near_bypasses == 0 || far_bypasses == 0) begin
+      $display("ERROR: a bypass path was never used");
+      stalls++;
+    end
+    if (errors == 0 && stalls == 0) begin
+      $display("BANK TEST PASS");
+    end else begin
+      $display("BANK TEST FAIL");
+    end
+    $finish;
+  end
+
+endmodule
