@@ -1,0 +1,122 @@
+include flow/platform.mk
+
+PROJECT_ROOT ?= $(abspath .)
+SECTOR_WORK ?= $(PROJECT_ROOT)/build/abe_sector
+SECTOR_CORES ?= 8
+SECTOR_SYNTH = $(SECTOR_WORK)/synth
+SECTOR_NETLIST ?= $(SECTOR_SYNTH)/abe_sector.v
+SECTOR_SDC_FILE = flow/sector/abe_sector.sdc
+SECTOR_RESULTS = $(SECTOR_WORK)/results/ihp-sg13g2/abe_sector/base
+SECTOR_LOGS = $(SECTOR_WORK)/logs/ihp-sg13g2/abe_sector/base
+SECTOR_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/abe_sector.json"))["files"]))' 2>/dev/null)
+
+SECTOR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/sector/config.mk \
+  WORK_HOME=$(SECTOR_WORK) PROJECT_ROOT=$(PROJECT_ROOT) \
+  PLATFORM_COPY=$(PLATFORM_COPY) SECTOR_NETLIST=$(SECTOR_NETLIST) \
+  NUM_CORES=$(SECTOR_CORES) $(PNR_FLOW_VARS)
+
+SECTOR_SCRIPTS = flow/sector/config.mk $(wildcard flow/rules/*.tcl flow/common/*.tcl)
+
+.PHONY: sector sector-synth sector-floorplan sector-place sector-cts sector-grt sector-route \
+        sector-final sector-gds sector-views sector-check
+
+sector: sector-views sector-check
+
+# SYNTHESIS
+sector-synth: $(SECTOR_NETLIST)
+
+$(SECTOR_SYNTH)/abe_sector.v: $(SECTOR_RTL) $(SECTOR_SDC_FILE) tools/synth.tcl | $(PLATFORM_COPY)/config.mk
+	@test -n "$(SECTOR_RTL)" || { echo "sector: no RTL files (designs/abe_sector.json)"; exit 1; }
+	mkdir -p $(SECTOR_SYNTH)
+	PLATFORM_DIR=$(PLATFORM_COPY) SRAM_DIR=$(PLATFORM_COPY) NUM_CORES=$(SECTOR_CORES) \
+	  $(call run_synth,abe_sector,$(SECTOR_SYNTH),$(SECTOR_SDC_FILE),$(SECTOR_RTL))
+
+# LAYOUT STAGES
+# Each stage starts from the database that the one before saved.
+$(SECTOR_RESULTS)/2_floorplan.odb: $(SECTOR_NETLIST) $(SECTOR_SDC_FILE) $(SECTOR_SCRIPTS) \
+    flow/sector/floorplan.tcl flow/sector/pins.tcl flow/sector/pdn.tcl flow/sector/fastroute.tcl \
+    flow/sector/hooks/post_floorplan.tcl | $(PLATFORM_COPY)/config.mk
+	mkdir -p $(SECTOR_RESULTS)
+	rm -f $(SECTOR_RESULTS)/[2-6]_*
+	cp $(SECTOR_NETLIST) $(SECTOR_RESULTS)/1_2_yosys.v
+	cp $(SECTOR_SDC_FILE) $(SECTOR_RESULTS)/1_2_yosys.sdc
+	$(SECTOR_FLOW) do-1_synth do-floorplan
+
+$(SECTOR_RESULTS)/3_place.odb: $(SECTOR_RESULTS)/2_floorplan.odb flow/sector/hooks/post_global_place.tcl
+	$(SECTOR_FLOW) do-place
+
+$(SECTOR_RESULTS)/4_cts.odb: $(SECTOR_RESULTS)/3_place.odb flow/sector/hooks/pre_cts.tcl flow/sector/hooks/post_cts.tcl
+	$(SECTOR_FLOW) do-cts
+
+$(SECTOR_RESULTS)/5_1_grt.odb: $(SECTOR_RESULTS)/4_cts.odb flow/sector/hooks/pre_global_route.tcl \
+    flow/sector/hooks/post_global_route.tcl
+	$(SECTOR_FLOW) do-5_1_grt
+
+$(SECTOR_RESULTS)/5_route.odb: $(SECTOR_RESULTS)/5_1_grt.odb
+	$(SECTOR_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(SECTOR_RESULTS)/6_final.def: $(SECTOR_RESULTS)/5_route.odb
+	$(SECTOR_FLOW) do-finish
+
+$(SECTOR_RESULTS)/6_final.gds: $(SECTOR_RESULTS)/6_final.def
+	$(SECTOR_FLOW) do-gds
+
+sector-floorplan: $(SECTOR_RESULTS)/2_floorplan.odb
+sector-place: $(SECTOR_RESULTS)/3_place.odb
+sector-cts: $(SECTOR_RESULTS)/4_cts.odb
+sector-grt: $(SECTOR_RESULTS)/5_1_grt.odb
+sector-route: $(SECTOR_RESULTS)/5_route.odb
+sector-final: $(SECTOR_RESULTS)/6_final.def
+sector-gds: $(SECTOR_RESULTS)/6_final.gds
+
+# PICTURES
+.SECONDARY:
+# The router's databases open only in the router, so a stage goes out as DEF
+# and the picture is drawn from that.
+SECTOR_LEFS = $(PLATFORM_COPY)/lef/sg13g2_tech.lef $(PLATFORM_COPY)/lef/sg13g2_stdcell.lef \
+  $(PLATFORM_COPY)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(PLATFORM_COPY)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+$(SECTOR_WORK)/pictures/%.def: $(SECTOR_RESULTS)/%.odb
+	mkdir -p $(dir $@)
+	STAGE_DB=$< STAGE_DEF=$@ $(PNR_EXE) -exit flow/common/write_def.tcl
+
+$(SECTOR_WORK)/pictures/%.png: $(SECTOR_WORK)/pictures/%.def
+	PICTURE_LEFS="$(SECTOR_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/common/picture.tcl
+
+# FLOORPLAN CHECK
+sector-check: $(SECTOR_RESULTS)/3_place.odb
+	CHECK_DB=$< $(PNR_EXE) -exit scripts/check_floorplan.tcl
+
+# VIEWS
+# GDS, LEF abstract and one Liberty view per corner, each written in a
+# session of its own.
+SECTOR_VIEWS = $(SECTOR_WORK)/views
+SECTOR_VIEW_CORNERS = slow typ fast
+sector_view_libs = $(PLATFORM_COPY)/lib/sg13g2_stdcell_$(1).lib \
+  $(PLATFORM_COPY)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$(2).lib \
+  $(PLATFORM_COPY)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$(2).lib
+SECTOR_LIBS_slow = $(call sector_view_libs,slow_1p08V_125C,slow_1p08V_125C)
+SECTOR_LIBS_typ = $(call sector_view_libs,typ_1p20V_25C,typ_1p20V_25C)
+SECTOR_LIBS_fast = $(call sector_view_libs,fast_1p32V_m40C,fast_1p32V_m55C)
+
+$(SECTOR_VIEWS)/abe_sector_%.lib: $(SECTOR_RESULTS)/6_final.def flow/sector/views.tcl
+	mkdir -p $(SECTOR_VIEWS)
+	VIEW_LIBS="$(SECTOR_LIBS_$*)" VIEW_DB=$(SECTOR_RESULTS)/6_final.odb VIEW_SPEF=$(SECTOR_RESULTS)/6_final.spef \
+	  VIEW_LIB=$@ $(if $(filter slow,$*),VIEW_LEF=$(SECTOR_VIEWS)/abe_sector.lef) \
+	  SECTOR_SDC=$(PROJECT_ROOT)/$(SECTOR_SDC_FILE) $(PNR_EXE) -exit flow/sector/views.tcl
+
+$(SECTOR_VIEWS)/abe_sector.lef: $(SECTOR_VIEWS)/abe_sector_slow.lib
+	python3 scripts/check_abstract.py $@
+
+$(SECTOR_VIEWS)/abe_sector.gds: $(SECTOR_RESULTS)/6_final.gds
+	mkdir -p $(SECTOR_VIEWS)
+	cp $< $@
+
+$(SECTOR_VIEWS)/abe_sector.def: $(SECTOR_RESULTS)/6_final.def
+	mkdir -p $(SECTOR_VIEWS)
+	cp $< $@
+
+sector-views: $(foreach corner,$(SECTOR_VIEW_CORNERS),$(SECTOR_VIEWS)/abe_sector_$(corner).lib) \
+  $(SECTOR_VIEWS)/abe_sector.lef $(SECTOR_VIEWS)/abe_sector.gds $(SECTOR_VIEWS)/abe_sector.def

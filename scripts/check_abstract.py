@@ -1,0 +1,72 @@
+import re
+import sys
+
+PERIOD = 2.1
+HALF_WIDTH = 0.1
+TOLERANCE = 1e-3
+
+
+def read_abstract(path):
+    text = open(path).read()
+    size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text)
+    if not size or "\n  OBS" not in text:
+        raise ValueError("no SIZE or no OBS section")
+    width, height = map(float, size.groups())
+    rects = []
+    layer = None
+    for line in text[text.index("\n  OBS"):].splitlines():
+        match = re.match(r"\s*LAYER\s+(\S+)", line)
+        if match:
+            layer = match.group(1)
+            continue
+        match = re.match(r"\s*RECT\s+([\d.\-]+)\s+([\d.\-]+)\s+([\d.\-]+)\s+([\d.\-]+)", line)
+        if match and layer == "Metal5":
+            rects.append(tuple(map(float, match.groups())))
+    return width, height, rects
+
+
+def check(path):
+    width, height, rects = read_abstract(path)
+    tracks = int(height / PERIOD + TOLERANCE) + 1
+    covered = set()
+    intruders = []
+    for x0, y0, x1, y1 in rects:
+        for track in range(int(y0 // PERIOD), int(y1 // PERIOD) + 2):
+            y = track * PERIOD
+            band = (max(0.0, y - HALF_WIDTH), min(height, y + HALF_WIDTH))
+            if y0 >= band[1] - TOLERANCE or y1 <= band[0] + TOLERANCE:
+                continue
+            exact = abs(y0 - band[0]) < TOLERANCE and abs(y1 - band[1]) < TOLERANCE
+            if exact and x0 <= TOLERANCE and x1 >= width - TOLERANCE:
+                covered.add(track)
+            elif not exact:
+                intruders.append((x0, y0, x1, y1))
+    return tracks, covered, intruders
+
+
+def main():
+    if len(sys.argv) != 2:
+        print("usage: check_abstract.py BLOCK.lef")
+        return 1
+    try:
+        tracks, covered, intruders = check(sys.argv[1])
+    except (OSError, ValueError) as error:
+        print(f"FAIL abstract: {error}")
+        return 1
+    failed = 0
+    if len(covered) == tracks:
+        print(f"PASS reserved tracks: {tracks} obstructions over the whole width")
+    else:
+        failed += 1
+        print(f"FAIL reserved tracks: {len(covered)} of {tracks} covered")
+    if intruders:
+        failed += 1
+        print(f"FAIL clear tracks: {len(intruders)} obstructions reach a reserved track, first {intruders[0]}")
+    else:
+        print("PASS clear tracks: no other Metal5 obstruction on a reserved track")
+    print(f"{2 - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
