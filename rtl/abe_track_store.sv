@@ -57,7 +57,8 @@ module abe_track_store
 
   // SEED ENTRIES
   for (genvar index = 0; index < MAX_TRACKS; index++) begin : g_entry
-    logic entry_clock;
+    logic                         entry_clock;
+    logic [SECTOR_SEED_WIDTH-1:0] stored;
 
     abe_clock_gate u_gate (
       .clk       (clk),
@@ -69,11 +70,13 @@ module abe_track_store
 
     always_ff @(posedge entry_clock or negedge rst_n) begin
       if (!rst_n) begin
-        seed[index] <= '0;
+        stored <= '0;
       end else begin
-        seed[index] <= write_seed;
+        stored <= write_seed;
       end
     end
+
+    assign seed[index] = stored;
   end
 
   // READ PORTS

@@ -1,0 +1,220 @@
+// Claim and collect requests of one rasterizer, its two reciprocal lanes and the track's sums.
+module abe_collect
+  import abe_pkg::*;
+#(
+  parameter int REQUESTER = 0
+) (
+  input  logic                             clk,
+  input  logic                             rst_n,
+  input  logic                             flush,
+  input  logic                             collect,
+  input  logic                             clear,
+
+  input  logic                             in_valid,
+  output logic                             in_ready,
+  input  logic [4:0]                       in_row,
+  input  logic [3:0]                       in_column,
+  input  logic [7:0]                       in_hits,
+  input  logic [7:0]                       in_signal,
+  input  logic [7:0]                       in_sideband,
+
+  output logic                             request_valid,
+  output logic                             request_pair,
+  output logic [7:0]                       request_address,
+  output logic [7:0]                       request_mask,
+  input  logic                             request_grant,
+
+  input  logic [1:0]                       deliver_valid,
+  input  logic [1:0][REQUESTER_WIDTH-1:0]  deliver_requester,
+  input  logic [1:0][7:0]                  deliver_mask,
+  input  logic [1:0][63:0]                 deliver_data,
+  input  logic                             pending,
+
+  output logic [SIGNAL_SUM_WIDTH-2:0]      signal_sum,
+  output logic [COUNT_WIDTH-1:0]           sideband_hits,
+  output logic [COUNT_WIDTH-1:0]           signal_area,
+  output logic [COUNT_WIDTH-1:0]           sideband_area,
+  output logic                             overflow,
+
+  output logic                             busy
+);
+
+  function automatic logic [3:0] population(input logic [7:0] bits);
+    logic [3:0] count;
+    count = '0;
+    for (int pixel = 0; pixel < 8; pixel++) begin
+      count = count + {3'd0, bits[pixel]};
+    end
+    return count;
+  endfunction
+
+  function automatic logic [7:0] lowest(input logic [7:0] bits);
+    return bits & (~bits + 8'd1);
+  endfunction
+
+  // TILE STAGE
+  // A collect tile sends its signal-band hits two at a time, one bank read each.
+  logic       started;
+  logic [7:0] remaining;
+  logic [7:0] wanted;
+  logic [7:0] chunk;
+  logic       request_ready;
+  logic       send;
+  logic       done;
+
+  assign wanted = !collect ? in_signal : (started ? remaining : (in_signal & in_hits));
+  assign chunk = !collect ? wanted : (lowest(wanted) | lowest(wanted & ~lowest(wanted)));
+  assign request_ready = !request_valid || request_grant;
+  assign send = in_valid && wanted != 8'd0 && request_ready;
+  assign done = in_valid && (wanted == 8'd0 || (send && (wanted & ~chunk) == 8'd0));
+  assign in_ready = done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+      remaining <= '0;
+    end else if (flush || done) begin
+      started <= 1'b0;
+    end else if (send) begin
+      started <= 1'b1;
+      remaining <= wanted & ~chunk;
+    end
+  end
+
+  // REQUEST
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+      request_pair <= 1'b0;
+      request_address <= '0;
+      request_mask <= '0;
+    end else if (flush) begin
+      request_valid <= 1'b0;
+    end else if (request_ready) begin
+      request_valid <= send;
+      if (send) begin
+        request_pair <= in_column[0];
+        request_address <= {in_row, in_column[3:1]};
+        request_mask <= chunk;
+      end
+    end
+  end
+
+  // LANE SELECT
+  logic        take;
+  logic [7:0]  take_mask;
+  logic [63:0] take_data;
+  logic [2:0]  first_pixel;
+  logic [2:0]  second_pixel;
+
+  always_comb begin
+    take = 1'b0;
+    take_mask = deliver_mask[0];
+    take_data = deliver_data[0];
+    for (int pair = 0; pair < 2; pair++) begin
+      if (deliver_valid[pair] && int'(deliver_requester[pair]) == REQUESTER) begin
+        take = 1'b1;
+        take_mask = deliver_mask[pair];
+        take_data = deliver_data[pair];
+      end
+    end
+  end
+
+  always_comb begin
+    first_pixel = '0;
+    second_pixel = '0;
+    for (int pixel = 7; pixel >= 0; pixel--) begin
+      if (take_mask[pixel]) begin
+        first_pixel = 3'(pixel);
+      end
+    end
+    for (int pixel = 0; pixel < 8; pixel++) begin
+      if (take_mask[pixel]) begin
+        second_pixel = 3'(pixel);
+      end
+    end
+  end
+
+  // LANE STAGE 1: CLAIM SUMS
+  logic       sums_valid;
+  logic [7:0] first_sum;
+  logic [7:0] second_sum;
+  logic       second_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sums_valid <= 1'b0;
+      first_sum <= '0;
+      second_sum <= '0;
+      second_valid <= 1'b0;
+    end else begin
+      sums_valid <= take && !flush;
+      if (take) begin
+        first_sum <= take_data[8*first_pixel +: 8];
+        second_sum <= take_data[8*second_pixel +: 8];
+        second_valid <= first_pixel != second_pixel;
+      end
+    end
+  end
+
+  // LANE STAGE 2: RECIPROCALS
+  logic [10:0] first_reciprocal;
+  logic [10:0] second_reciprocal;
+  logic        shares_valid;
+  logic [11:0] shares;
+  logic        saturated;
+
+  abe_recip_table u_first_table (
+    .claim_sum  (first_sum),
+    .reciprocal (first_reciprocal)
+  );
+
+  abe_recip_table u_second_table (
+    .claim_sum  (second_sum),
+    .reciprocal (second_reciprocal)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shares_valid <= 1'b0;
+      shares <= '0;
+      saturated <= 1'b0;
+    end else begin
+      shares_valid <= sums_valid && !flush;
+      if (sums_valid) begin
+        shares <= {1'b0, first_reciprocal} + (second_valid ? {1'b0, second_reciprocal} : 12'd0);
+        saturated <= first_sum == 8'hff || (second_valid && second_sum == 8'hff);
+      end
+    end
+  end
+
+  // TRACK SUMS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      signal_sum <= '0;
+      sideband_hits <= '0;
+      signal_area <= '0;
+      sideband_area <= '0;
+      overflow <= 1'b0;
+    end else if (clear) begin
+      signal_sum <= '0;
+      sideband_hits <= '0;
+      signal_area <= '0;
+      sideband_area <= '0;
+      overflow <= 1'b0;
+    end else begin
+      if (shares_valid) begin
+        signal_sum <= signal_sum + (SIGNAL_SUM_WIDTH-1)'(shares);
+        overflow <= overflow || saturated;
+      end
+      if (done && collect) begin
+        signal_area <= signal_area + COUNT_WIDTH'(population(in_signal));
+        sideband_area <= sideband_area + COUNT_WIDTH'(population(in_sideband));
+        sideband_hits <= sideband_hits + COUNT_WIDTH'(population(in_sideband & in_hits));
+      end
+    end
+  end
+
+  assign busy = in_valid || request_valid || pending || sums_valid || shares_valid;
+
+endmodule
