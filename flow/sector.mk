@@ -19,7 +19,7 @@ SECTOR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SECTOR_SCRIPTS = flow/sector/config.mk $(wildcard flow/rules/*.tcl flow/common/*.tcl)
 
 .PHONY: sector sector-synth sector-floorplan sector-place sector-cts sector-grt sector-route \
-        sector-final sector-gds sector-views sector-check
+        sector-final sector-gds sector-views sector-check sector-rules
 
 sector: sector-views sector-check
 
@@ -53,7 +53,7 @@ $(SECTOR_RESULTS)/5_1_grt.odb: $(SECTOR_RESULTS)/4_cts.odb flow/sector/hooks/pre
     flow/sector/hooks/post_global_route.tcl
 	$(SECTOR_FLOW) do-5_1_grt
 
-$(SECTOR_RESULTS)/5_route.odb: $(SECTOR_RESULTS)/5_1_grt.odb
+$(SECTOR_RESULTS)/5_route.odb: $(SECTOR_RESULTS)/5_1_grt.odb flow/sector/hooks/pre_detail_route.tcl
 	$(SECTOR_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(SECTOR_RESULTS)/6_final.def: $(SECTOR_RESULTS)/5_route.odb
@@ -120,3 +120,8 @@ $(SECTOR_VIEWS)/abe_sector.def: $(SECTOR_RESULTS)/6_final.def
 
 sector-views: $(foreach corner,$(SECTOR_VIEW_CORNERS),$(SECTOR_VIEWS)/abe_sector_$(corner).lib) \
   $(SECTOR_VIEWS)/abe_sector.lef $(SECTOR_VIEWS)/abe_sector.gds $(SECTOR_VIEWS)/abe_sector.def
+
+# RULE REPORT
+# Clock trunk layers, padding and reserved tracks of the routed sector.
+sector-rules: $(SECTOR_RESULTS)/6_final.def
+	python3 scripts/check_rules.py $< $(foreach lef,$(SECTOR_LEFS),--lef $(lef))

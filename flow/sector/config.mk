@@ -69,7 +69,7 @@ export TNS_END_PERCENT = 100
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(SECTOR_DIR)/hooks/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(SECTOR_DIR)/hooks/post_global_route.tcl
-export PRE_DETAIL_ROUTE_TCL = $(RULES_DIR)/padding.tcl
+export PRE_DETAIL_ROUTE_TCL = $(SECTOR_DIR)/hooks/pre_detail_route.tcl
 export SKIP_ANTENNA_REPAIR_PRE_GRT = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
