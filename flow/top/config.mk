@@ -1,52 +1,79 @@
-TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
-PROJECT_DIR := $(abspath $(TOP_FLOW_DIR)/../..)
+PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+PLATFORM_COPY ?= $(PROJECT_ROOT)/build/platform
 
 # DESIGN
 export DESIGN_NAME = abe
 export DESIGN_NICKNAME = abe
 export PLATFORM = ihp-sg13g2
-export PLATFORM_DIR ?= $(PROJECT_DIR)/build/platform
-export SDC_FILE = $(TOP_FLOW_DIR)/abe.sdc
-export TOP_SDC = $(SDC_FILE)
-export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/abe/synth/abe.v
+export PLATFORM_DIR = $(PLATFORM_COPY)
+
+export TOP_DIR := $(PROJECT_ROOT)/flow/top
+export RULES_DIR := $(PROJECT_ROOT)/flow/rules
+export COMMON_DIR := $(PROJECT_ROOT)/flow/common
+export TOOL_HOOKS_DIR := $(PROJECT_ROOT)/tools
+
+# NETLIST AND CONSTRAINTS
+TOP_NETLIST ?= $(PROJECT_ROOT)/build/abe/synth/abe.v
+export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
+export SDC_FILE = $(TOP_DIR)/abe.sdc
+export TOP_SDC = $(TOP_DIR)/abe.sdc
 
 # SECTOR VIEWS
-SECTOR_VIEWS ?= $(PROJECT_DIR)/build/abe_sector/views
-export SECTOR_LEF ?= $(SECTOR_VIEWS)/abe_sector.lef
-export SECTOR_GDS ?= $(SECTOR_VIEWS)/abe_sector.gds
-SECTOR_SLOW_LIB ?= $(SECTOR_VIEWS)/abe_sector_slow.lib
-SECTOR_FAST_LIB ?= $(SECTOR_VIEWS)/abe_sector_fast.lib
-SECTOR_TYP_LIB ?= $(SECTOR_VIEWS)/abe_sector_typ.lib
-export ADDITIONAL_LEFS = $(SECTOR_LEF)
-export ADDITIONAL_GDS = $(SECTOR_GDS)
-export CORNERS = slow fast
-export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SECTOR_SLOW_LIB)
-export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SECTOR_FAST_LIB)
-export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SECTOR_TYP_LIB)
+SECTOR_VIEWS ?= $(PROJECT_ROOT)/build/abe_sector/views
+export ADDITIONAL_LEFS = $(SECTOR_VIEWS)/abe_sector.lef
+export ADDITIONAL_GDS = $(SECTOR_VIEWS)/abe_sector.gds
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SECTOR_VIEWS)/abe_sector_slow.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SECTOR_VIEWS)/abe_sector_fast.lib
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(SECTOR_VIEWS)/abe_sector_typ.lib
+export CORNERS ?= slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # FLOORPLAN
-# The core is the whole die less the part of a site at the east edge. There is
+# The core is the whole die less one row at the north and south edges, which
+# keeps the rails inside the die, and part of a site at the east edge. There is
 # no ring: the grid is fed at its TopMetal2 pins.
 export DIE_AREA = 0 0 2890 1927.8
-export CORE_AREA = 0 0 2889.6 1927.8
-export MAKE_TRACKS = $(PROJECT_DIR)/flow/common/make_tracks.tcl
-export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
-export IO_CONSTRAINTS = $(TOP_FLOW_DIR)/pins.tcl
-export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export CORE_AREA = 0 3.78 2889.6 1924.02
+export MAKE_TRACKS = $(COMMON_DIR)/make_tracks.tcl
+export FASTROUTE_TCL = $(TOP_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(TOP_DIR)/hooks/post_floorplan.tcl
+export IO_CONSTRAINTS = $(TOP_DIR)/pins.tcl
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
 export MACRO_PLACE_HALO = 0 0
-
-# PLACEMENT
-export PLACE_DENSITY = 0.55
-export GPL_ROUTABILITY_DRIVEN = 1
-export GPL_TIMING_DRIVEN = 0
-
-# TIMING REPAIR
-export HOLD_SLACK_MARGIN = 0.05
-export SETUP_SLACK_MARGIN = 0.0
-
-# ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+# PLACEMENT
+export PLACE_DENSITY ?= 0.55
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(RULES_DIR)/padding.tcl
+export PRE_GLOBAL_PLACE_TCL = $(RULES_DIR)/padding.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/hooks/post_global_place.tcl
+export PRE_RESIZE_TCL = $(RULES_DIR)/padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(RULES_DIR)/padding.tcl
+
+# CLOCK TREE
+export CTS_ARGS = -sink_clustering_size 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TOP_DIR)/hooks/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_DIR)/hooks/post_cts.tcl
+export HOLD_SLACK_MARGIN ?= 0.1
+export SETUP_SLACK_MARGIN ?= 0.05
+export TNS_END_PERCENT = 100
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/hooks/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/hooks/post_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(TOP_DIR)/hooks/pre_detail_route.tcl
+export SKIP_ANTENNA_REPAIR_PRE_GRT = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# FINISH
+# Decap cells break Metal1 spacing after routing, so the rows get fill cells only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PRE_FILLCELL_TCL = $(RULES_DIR)/padding.tcl
 export SKIP_REPORT_METRICS = 1

@@ -65,3 +65,15 @@ foreach {name x y orient} $placements {
     # PLACEMENT BLOCKAGE
     odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
+
+# CHANNEL BLOCKAGES
+# Soft blockages keep the placer's logic out of the channels around the
+# sectors, which carry the south pins' nets to the spine. Buffers and the
+# legalizer may still use them.
+set spine_bottom [expr {round(($south_y + $sector_height) * $dbu)}]
+set spine_top [expr {round($north_y * $dbu)}]
+set die [$block getDieArea]
+foreach {bottom top} [list [$die yMin] $spine_bottom $spine_top [$die yMax]] {
+    set blockage [odb::dbBlockage_create $block [$die xMin] $bottom [$die xMax] $top]
+    $blockage setSoft
+}

@@ -1,0 +1,122 @@
+PROJECT_ROOT ?= $(abspath .)
+TOP_WORK ?= $(PROJECT_ROOT)/build/abe
+TOP_CORES ?= 4
+TOP_SYNTH = $(TOP_WORK)/synth
+TOP_NETLIST ?= $(TOP_SYNTH)/abe.v
+TOP_SDC_FILE = flow/top/abe.sdc
+TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/abe/base
+TOP_LOGS = $(TOP_WORK)/logs/ihp-sg13g2/abe/base
+
+# SECTOR VIEWS
+# The top is built on the sector's abstract, timing views and GDS. To try the
+# top on other views, give TOP_SECTOR_VIEWS and an empty TOP_SECTOR_DEPS.
+TOP_SECTOR_VIEWS ?= $(PROJECT_ROOT)/build/abe_sector/views
+TOP_SECTOR_DEPS ?= $(addprefix $(TOP_SECTOR_VIEWS)/,abe_sector.lef abe_sector_slow.lib abe_sector_fast.lib abe_sector_typ.lib)
+TOP_SECTOR_GDS_DEP ?= $(TOP_SECTOR_VIEWS)/abe_sector.gds
+
+# RTL
+# The top's own files: those of designs/abe.json that the sector does not use
+# alone, less the sector's own top. The sector comes from its views.
+TOP_RTL ?= $(shell python3 -c 'import json, os, re; \
+  top = json.load(open("designs/abe.json"))["files"]; \
+  block = json.load(open("designs/abe_sector.json")); \
+  sector = set(block["files"]); \
+  own = " ".join(open(f).read() for f in top if f not in sector); \
+  used = lambda f: re.search(r"\b%s\b" % os.path.basename(f)[:-3], own); \
+  print(" ".join(f for f in top if f.endswith(".sv") and (f not in sector or used(f)) \
+    and os.path.basename(f) != block["top"] + ".sv"))' 2>/dev/null)
+
+TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/top/config.mk \
+  WORK_HOME=$(TOP_WORK) PROJECT_ROOT=$(PROJECT_ROOT) \
+  PLATFORM_COPY=$(PLATFORM_COPY) TOP_NETLIST=$(TOP_NETLIST) \
+  SECTOR_VIEWS=$(TOP_SECTOR_VIEWS) NUM_CORES=$(TOP_CORES) $(PNR_FLOW_VARS)
+
+TOP_SCRIPTS = flow/top/config.mk $(wildcard flow/rules/*.tcl flow/common/*.tcl) \
+  $(wildcard tools/top_*.tcl)
+
+.PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds \
+        top-timing
+
+top: top-gds top-timing
+
+# SYNTHESIS
+# The sector is a black box, known by its slow timing view.
+top-synth: $(TOP_NETLIST)
+
+$(TOP_SYNTH)/abe.v: $(TOP_RTL) $(TOP_SDC_FILE) tools/synth.tcl $(TOP_SECTOR_DEPS) | $(PLATFORM_COPY)/config.mk
+	@test -n "$(TOP_RTL)" || { echo "top: no RTL files (designs/abe.json)"; exit 1; }
+	mkdir -p $(TOP_SYNTH)
+	PLATFORM_DIR=$(PLATFORM_COPY) SRAM_DIR=$(PLATFORM_COPY) NUM_CORES=$(TOP_CORES) \
+	  SYNTH_BLOCK_LIBS=$(TOP_SECTOR_VIEWS)/abe_sector_slow.lib \
+	  $(call run_synth,abe,$(TOP_SYNTH),$(TOP_SDC_FILE),$(TOP_RTL))
+
+# LAYOUT STAGES
+# Each stage starts from the database that the one before saved.
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC_FILE) $(TOP_SCRIPTS) $(TOP_SECTOR_DEPS) \
+    flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl flow/top/fastroute.tcl \
+    flow/top/hooks/post_floorplan.tcl | $(PLATFORM_COPY)/config.mk
+	mkdir -p $(TOP_RESULTS)
+	rm -f $(TOP_RESULTS)/[2-6]_*
+	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC_FILE) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_FLOW) do-1_synth do-floorplan
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb flow/top/scan_chains.tcl \
+    flow/top/hooks/post_global_place.tcl
+	$(TOP_FLOW) do-place
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/top/hooks/pre_cts.tcl flow/top/hooks/post_cts.tcl
+	$(TOP_FLOW) do-cts
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/top/antenna_cells.tcl \
+    flow/top/hooks/pre_global_route.tcl flow/top/hooks/post_global_route.tcl
+	$(TOP_FLOW) do-5_1_grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/top/hooks/pre_detail_route.tcl
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The final step writes the DEF, the netlist and the SPEF beside the database.
+$(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/5_route.odb
+	$(TOP_FLOW) do-finish
+
+# The GDS takes in the sector's own.
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(TOP_SECTOR_GDS_DEP)
+	$(TOP_FLOW) do-gds
+
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place: $(TOP_RESULTS)/3_place.odb
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.def
+top-gds: $(TOP_RESULTS)/6_final.gds
+
+# PICTURES
+TOP_LEFS = $(PLATFORM_COPY)/lef/sg13g2_tech.lef $(PLATFORM_COPY)/lef/sg13g2_stdcell.lef \
+  $(TOP_SECTOR_VIEWS)/abe_sector.lef
+
+$(TOP_WORK)/pictures/%.def: $(TOP_RESULTS)/%.odb
+	mkdir -p $(dir $@)
+	STAGE_DB=$< STAGE_DEF=$@ $(PNR_EXE) -exit flow/common/write_def.tcl
+
+$(TOP_WORK)/pictures/%.png: $(TOP_WORK)/pictures/%.def
+	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/common/picture.tcl
+
+# FLAT TIMING
+# Both levels' final netlists and parasitics, timed as one design, a corner at
+# a time. It always runs, so that a miss is never taken as done.
+TOP_FLAT_CORNERS = slow fast
+SECTOR_FINAL = $(PROJECT_ROOT)/build/abe_sector/results/ihp-sg13g2/abe_sector/base
+
+top-timing: $(TOP_RESULTS)/6_final.def
+	mkdir -p $(TOP_WORK)/flat
+	status=0; for corner in $(TOP_FLAT_CORNERS); do \
+	  FLAT_CORNER=$$corner FLAT_PLATFORM=$(PLATFORM_COPY) \
+	  FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  FLAT_SECTOR_NETLIST=$(SECTOR_FINAL)/6_final.v FLAT_SECTOR_SPEF=$(SECTOR_FINAL)/6_final.spef \
+	  FLAT_SDC=$(PROJECT_ROOT)/$(TOP_SDC_FILE) FLAT_REPORTS=$(TOP_WORK)/flat \
+	  sta -no_splash -exit scripts/flat_timing.tcl > $(TOP_WORK)/flat/$$corner.log 2>&1 || status=1; \
+	  grep -v '^Warning' $(TOP_WORK)/flat/$$corner.log | tail -7; \
+	done; exit $$status

@@ -1,0 +1,1 @@
+source $::env(TOP_DIR)/scan_chains.tcl

@@ -1,0 +1,2 @@
+source $::env(RULES_DIR)/padding.tcl
+source $::env(RULES_DIR)/clock_layers.tcl

@@ -1,0 +1,3 @@
+source $::env(RULES_DIR)/padding.tcl
+source $::env(TOP_DIR)/fastroute.tcl
+source $::env(TOP_DIR)/antenna_cells.tcl

@@ -1,0 +1,137 @@
+# INPUTS
+foreach name {FLAT_PLATFORM FLAT_CORNER FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_SECTOR_NETLIST
+              FLAT_SECTOR_SPEF FLAT_SDC FLAT_REPORTS} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        puts "flat timing: FAIL, $name is not set"
+        exit 1
+    }
+}
+set platform $::env(FLAT_PLATFORM)
+set corner $::env(FLAT_CORNER)
+set reports $::env(FLAT_REPORTS)
+set sectors {u_sector0 u_sector1 u_sector2 u_sector3}
+set srams {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set latency_limit 5.1
+set skew_limit 0.6
+
+# The SRAMs' fast view is characterized at -55 C and stands in for -40 C.
+set corner_views {
+    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+if {![dict exists $corner_views $corner]} {
+    puts "flat timing: FAIL, no corner $corner (slow or fast)"
+    exit 1
+}
+lassign [dict get $corner_views $corner] cell_view sram_view
+set libs [concat $platform/lib/$cell_view.lib \
+    [lmap sram $srams {file join $platform lib ${sram}_$sram_view.lib}]]
+set missing {}
+foreach file [concat $libs $::env(FLAT_TOP_NETLIST) $::env(FLAT_TOP_SPEF) \
+        $::env(FLAT_SECTOR_NETLIST) $::env(FLAT_SECTOR_SPEF) $::env(FLAT_SDC)] {
+    if {![file readable $file]} {
+        lappend missing $file
+    }
+}
+if {[llength $missing]} {
+    puts "flat timing: FAIL, missing [join $missing {, }]"
+    exit 1
+}
+file mkdir $reports
+
+# DESIGN
+# The sector is linked from its own netlist, so its registers and clock tree
+# are timed with the top's. The timer keeps the hierarchy, so the top's
+# parasitics meet the sectors' at their pins.
+foreach lib $libs {
+    read_liberty $lib
+}
+read_verilog $::env(FLAT_SECTOR_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design abe
+
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(FLAT_TOP_SPEF)
+foreach sector $sectors {
+    read_spef -path $sector $::env(FLAT_SECTOR_SPEF)
+}
+
+# SLACK
+proc figure {command pattern} {
+    with_output_to_variable text $command
+    if {![regexp $pattern $text -> value]} {
+        puts "flat timing: FAIL, no figure in the report of '$command': [string trim $text]"
+        exit 1
+    }
+    return $value
+}
+set setup [figure {report_worst_slack -max -digits 4} {worst slack max (-?[0-9.]+)}]
+set hold [figure {report_worst_slack -min -digits 4} {worst slack min (-?[0-9.]+)}]
+set setup_total [figure {report_tns -digits 4} {tns max (-?[0-9.]+)}]
+report_checks -path_delay max -group_path_count 20 -digits 3 > $reports/setup_$corner.rpt
+report_checks -path_delay min -group_path_count 20 -digits 3 > $reports/hold_$corner.rpt
+
+# CLOCK INSERTION AND SKEW
+# Every rising-edge register of clk_core at both levels counts; SRAMs and
+# clock gates are no sinks of the tree.
+set latencies {}
+set sector_registers 0
+foreach pin [all_registers -clock clk_core -rise_clock clk_core -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro]} {
+        continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+        puts "flat timing: FAIL, no clock arrival at [get_full_name $pin]"
+        exit 1
+    }
+    lappend latencies [list $arrival [get_full_name $pin]]
+    if {[lsearch -exact $sectors [lindex [split [get_full_name $pin] /] 0]] >= 0} {
+        incr sector_registers
+    }
+}
+set top_registers [expr {[llength $latencies] - $sector_registers}]
+if {$sector_registers == 0 || $top_registers == 0} {
+    puts "flat timing: FAIL, $top_registers top and $sector_registers sector registers on clk_core"
+    exit 1
+}
+set latencies [lsort -real -index 0 $latencies]
+lassign [lindex $latencies 0] earliest earliest_pin
+lassign [lindex $latencies end] latest latest_pin
+set skew [expr {$latest - $earliest}]
+set channel [open $reports/clock_$corner.rpt w]
+foreach item $latencies {
+    puts $channel [format "%.4f %s" {*}$item]
+}
+close $channel
+
+# SUMMARY
+set checks [list \
+    setup_slack_ns $setup [expr {$corner ne "slow" || $setup >= 0}] \
+    hold_slack_ns $hold [expr {$corner ne "fast" || $hold >= 0}] \
+    setup_tns_ns $setup_total 1 \
+    clock_latency_ns $latest [expr {$latest <= $latency_limit}] \
+    clock_skew_ns $skew [expr {$skew <= $skew_limit}]]
+set channel [open $reports/summary_$corner.txt w]
+set failed 0
+foreach {name value passed} $checks {
+    set line [format "%-18s %9.4f %s" $name $value [expr {$passed ? "ok" : "FAIL"}]]
+    puts $line
+    puts $channel $line
+    if {!$passed} {
+        incr failed
+    }
+}
+puts $channel "registers: $top_registers top, $sector_registers sector"
+puts $channel "earliest: $earliest_pin"
+puts $channel "latest: $latest_pin"
+close $channel
+if {$failed} {
+    puts "flat timing: FAIL at $corner, $failed figures out of bounds"
+    exit 1
+}
+puts "flat timing: ok at $corner"
