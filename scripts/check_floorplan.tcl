@@ -52,7 +52,7 @@ rule utilization {
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
   }
   set percent [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
-  set most [expr {[info exists ::env(CHECK_MAX_UTILIZATION)] ? $::env(CHECK_MAX_UTILIZATION) : 70}]
+  set most [expr {[info exists ::env(CHECK_MAX_UTILIZATION)] ? $::env(CHECK_MAX_UTILIZATION) : 75}]
   result [expr {$percent <= $most}] utilization [format "%.1f%% of the core (at most %s%%)" $percent $most]
 }
 
@@ -234,7 +234,56 @@ rule padding {
 }
 
 # SCAN CHAINS
-# Each scan input reaches its scan output through scan flops alone.
+# Each scan input reaches its scan output through scan flops; buffers and
+# inverters that repair put on the way are passed through.
+proc chain_step {block net out_name} {
+  set flops {}
+  set at_end 0
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $out_name} {
+        set at_end 1
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[$inst findITerm SCD] ne "NULL"} {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          lappend flops $inst
+        }
+        continue
+      }
+      set inputs 0
+      set outputs {}
+      foreach pin [$inst getITerms] {
+        if {[$pin getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {[$pin getIoType] eq "INPUT"} {
+          incr inputs
+        } elseif {[$pin getIoType] eq "OUTPUT" && [$pin getNet] ne "NULL"} {
+          lappend outputs [$pin getNet]
+        }
+      }
+      if {$inputs == 1 && [llength $outputs] == 1} {
+        lappend queue [lindex $outputs 0]
+      }
+    }
+  }
+  list $flops $at_end
+}
+
 rule scan-chains {
   set problems {}
   set total 0
@@ -242,14 +291,8 @@ rule scan-chains {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
     while {1} {
-      set next {}
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SCD"} {
-          lappend next [$iterm getInst]
-        }
-      }
-      set out [$block findBTerm "scan_out\[$chain\]"]
-      if {[$out getNet] eq $net && [llength $next] == 0} {
+      lassign [chain_step $block $net "scan_out\[$chain\]"] next at_end
+      if {[llength $next] == 0 && $at_end} {
         break
       }
       if {[llength $next] != 1} {

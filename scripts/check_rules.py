@@ -7,7 +7,9 @@ RESERVED_LAYER = "Metal5"
 RESERVED_PERIOD = 2.1
 RESERVED_HALF = 0.1
 CLOCK_LAYERS = {"Metal4", "Metal5"}
-PIN_ACCESS_UM = 1.5
+# A trunk buffer's pins are on Metal1, so the stack up to Metal4 may step
+# aside on Metal2 or Metal3 by up to this much to reach its access point.
+PIN_ACCESS_UM = 2.0
 TOLERANCE = 1e-6
 
 

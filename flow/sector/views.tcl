@@ -15,9 +15,43 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model $::env(VIEW_LIB)
 
 # ABSTRACT
-# Shapes grow by one spacing at most, so that a Metal5 strap's outline stays
-# clear of the reserved tracks on either side; the obstructions over those
-# tracks go into the abstract as they are.
+# Metal1 to Metal4 and TopMetal1 are closed over the whole block. Metal5 keeps
+# its own shapes, unbloated, beside the obstructions over the reserved tracks,
+# so that the top sees which tracks are reserved and that nothing else of the
+# block lies on them.
+proc obstruction_layers {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set start [string first "\n  OBS\n" $text]
+  set end [string first "\n  END\n" $text $start]
+  set layers {}
+  set layer ""
+  foreach line [split [string range $text [expr {$start + 7}] $end] "\n"] {
+    if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+      dict set layers $layer {}
+    } elseif {$layer ne "" && [string match "*RECT*" $line]} {
+      dict lappend layers $layer $line
+    }
+  }
+  list [string range $text 0 $start] $layers [string range $text $end end]
+}
+
 if {[info exists ::env(VIEW_LEF)]} {
-  write_abstract_lef -bloat_factor 0 $::env(VIEW_LEF)
+  set closed $::env(VIEW_LEF).closed
+  set exact $::env(VIEW_LEF).exact
+  write_abstract_lef -bloat_occupied_layers $closed
+  write_abstract_lef -bloat_factor 0 $exact
+  lassign [obstruction_layers $closed] head layers tail
+  lassign [obstruction_layers $exact] - exact_layers -
+  dict set layers Metal5 [dict get $exact_layers Metal5]
+  set channel [open $::env(VIEW_LEF) w]
+  puts -nonewline $channel "$head  OBS\n"
+  dict for {layer rects} $layers {
+    puts $channel "    LAYER $layer ;"
+    puts $channel [join $rects "\n"]
+  }
+  puts -nonewline $channel $tail
+  close $channel
+  file delete $closed $exact
 }
