@@ -11,13 +11,15 @@ module abe_claim_bank
   input  logic [RASTERIZERS-1:0][7:0]           request_address,
   input  logic [RASTERIZERS-1:0][7:0]           request_mask,
   input  logic [RASTERIZERS-1:0][7:0]           request_weight,
+  input  logic [RASTERIZERS-1:0]                request_context,
   output logic [RASTERIZERS-1:0]                grant,
 
   output logic                                  deliver_valid,
   output logic [REQUESTER_WIDTH-1:0]            deliver_requester,
   output logic [7:0]                            deliver_mask,
+  output logic                                  deliver_context,
   output logic [63:0]                           deliver_data,
-  output logic [RASTERIZERS-1:0]                pending,
+  output logic [RASTERIZERS-1:0][1:0]           pending,
   output logic                                  busy,
 
   output logic                                  memory_enable,
@@ -46,6 +48,7 @@ module abe_claim_bank
   logic [7:0]                 stage3_mask;
   logic [7:0]                 stage3_weight;
   logic [7:0]                 stage3_address;
+  logic                       stage3_context;
 
   // ARBITER
   // A modify in stage 3 writes in the next cycle, and that write owns the port.
@@ -109,6 +112,7 @@ module abe_claim_bank
   logic [REQUESTER_WIDTH-1:0] stage1_requester;
   logic [7:0]                 stage1_mask;
   logic [7:0]                 stage1_weight;
+  logic                       stage1_context;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -117,12 +121,14 @@ module abe_claim_bank
       stage1_requester <= '0;
       stage1_mask <= '0;
       stage1_weight <= '0;
+      stage1_context <= 1'b0;
     end else begin
       stage1_valid <= found && !first_touch && !slot_start;
       stage1_modify <= !collect;
       stage1_requester <= choice;
       stage1_mask <= granted_mask;
       stage1_weight <= granted_weight;
+      stage1_context <= request_context[choice];
     end
   end
 
@@ -133,6 +139,7 @@ module abe_claim_bank
   logic [7:0]                 stage2_mask;
   logic [7:0]                 stage2_weight;
   logic [7:0]                 stage2_address;
+  logic                       stage2_context;
   logic [63:0]                read_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -143,6 +150,7 @@ module abe_claim_bank
       stage2_mask <= '0;
       stage2_weight <= '0;
       stage2_address <= '0;
+      stage2_context <= 1'b0;
     end else begin
       stage2_valid <= stage1_valid && !slot_start;
       stage2_modify <= stage1_modify;
@@ -150,6 +158,7 @@ module abe_claim_bank
       stage2_mask <= stage1_mask;
       stage2_weight <= stage1_weight;
       stage2_address <= memory_address;
+      stage2_context <= stage1_context;
     end
   end
 
@@ -176,6 +185,7 @@ module abe_claim_bank
       stage3_mask <= '0;
       stage3_weight <= '0;
       stage3_address <= '0;
+      stage3_context <= 1'b0;
     end else begin
       stage3_valid <= stage2_valid && !slot_start;
       stage3_modify <= stage2_modify;
@@ -183,6 +193,7 @@ module abe_claim_bank
       stage3_mask <= stage2_mask;
       stage3_weight <= stage2_weight;
       stage3_address <= stage2_address;
+      stage3_context <= stage2_context;
     end
   end
 
@@ -251,14 +262,19 @@ module abe_claim_bank
   assign deliver_valid = stage3_valid && !stage3_modify;
   assign deliver_requester = stage3_requester;
   assign deliver_mask = stage3_mask;
+  assign deliver_context = stage3_context;
   assign deliver_data = read_word;
 
   always_comb begin
     pending = '0;
-    for (int requester = 0; requester < RASTERIZERS; requester++) begin
-      pending[requester] = (stage1_valid && int'(stage1_requester) == requester)
-                        || (stage2_valid && int'(stage2_requester) == requester)
-                        || (stage3_valid && int'(stage3_requester) == requester);
+    if (stage1_valid) begin
+      pending[stage1_requester][stage1_context] = 1'b1;
+    end
+    if (stage2_valid) begin
+      pending[stage2_requester][stage2_context] = 1'b1;
+    end
+    if (stage3_valid) begin
+      pending[stage3_requester][stage3_context] = 1'b1;
     end
   end
 

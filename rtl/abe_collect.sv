@@ -1,42 +1,45 @@
-// Claim and collect requests of one rasterizer, its two reciprocal lanes and the track's sums.
+// Claim and collect requests of one rasterizer, its two reciprocal lanes and the sums of its two track contexts.
 module abe_collect
   import abe_pkg::*;
 #(
   parameter int REQUESTER = 0
 ) (
-  input  logic                             clk,
-  input  logic                             rst_n,
-  input  logic                             flush,
-  input  logic                             collect,
-  input  logic                             clear,
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+  input  logic                                  flush,
+  input  logic                                  collect,
+  input  logic [1:0]                            clear,
 
-  input  logic                             in_valid,
-  output logic                             in_ready,
-  input  logic [4:0]                       in_row,
-  input  logic [3:0]                       in_column,
-  input  logic [7:0]                       in_hits,
-  input  logic [7:0]                       in_signal,
-  input  logic [7:0]                       in_sideband,
+  input  logic                                  in_valid,
+  output logic                                  in_ready,
+  input  logic                                  in_context,
+  input  logic [4:0]                            in_row,
+  input  logic [3:0]                            in_column,
+  input  logic [7:0]                            in_hits,
+  input  logic [7:0]                            in_signal,
+  input  logic [7:0]                            in_sideband,
 
-  output logic                             request_valid,
-  output logic                             request_pair,
-  output logic [7:0]                       request_address,
-  output logic [7:0]                       request_mask,
-  input  logic                             request_grant,
+  output logic                                  request_valid,
+  output logic                                  request_context,
+  output logic                                  request_pair,
+  output logic [7:0]                            request_address,
+  output logic [7:0]                            request_mask,
+  input  logic                                  request_grant,
 
-  input  logic [1:0]                       deliver_valid,
-  input  logic [1:0][REQUESTER_WIDTH-1:0]  deliver_requester,
-  input  logic [1:0][7:0]                  deliver_mask,
-  input  logic [1:0][63:0]                 deliver_data,
-  input  logic                             pending,
+  input  logic [1:0]                            deliver_valid,
+  input  logic [1:0][REQUESTER_WIDTH-1:0]       deliver_requester,
+  input  logic [1:0][7:0]                       deliver_mask,
+  input  logic [1:0]                            deliver_context,
+  input  logic [1:0][63:0]                      deliver_data,
+  input  logic [1:0]                            pending,
 
-  output logic [SIGNAL_SUM_WIDTH-2:0]      signal_sum,
-  output logic [COUNT_WIDTH-1:0]           sideband_hits,
-  output logic [COUNT_WIDTH-1:0]           signal_area,
-  output logic [COUNT_WIDTH-1:0]           sideband_area,
-  output logic                             overflow,
+  output logic [1:0][SIGNAL_SUM_WIDTH-2:0]      signal_sum,
+  output logic [1:0][COUNT_WIDTH-1:0]           sideband_hits,
+  output logic [1:0][COUNT_WIDTH-1:0]           signal_area,
+  output logic [1:0][COUNT_WIDTH-1:0]           sideband_area,
+  output logic [1:0]                            overflow,
 
-  output logic                             busy
+  output logic [1:0]                            context_busy
 );
 
   function automatic logic [3:0] population(input logic [7:0] bits);
@@ -85,6 +88,7 @@ module abe_collect
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_valid <= 1'b0;
+      request_context <= 1'b0;
       request_pair <= 1'b0;
       request_address <= '0;
       request_mask <= '0;
@@ -93,6 +97,7 @@ module abe_collect
     end else if (request_ready) begin
       request_valid <= send;
       if (send) begin
+        request_context <= in_context;
         request_pair <= in_column[0];
         request_address <= {in_row, in_column[3:1]};
         request_mask <= chunk;
@@ -102,6 +107,7 @@ module abe_collect
 
   // LANE SELECT
   logic        take;
+  logic        take_context;
   logic [7:0]  take_mask;
   logic [63:0] take_data;
   logic [2:0]  first_pixel;
@@ -109,11 +115,13 @@ module abe_collect
 
   always_comb begin
     take = 1'b0;
+    take_context = deliver_context[0];
     take_mask = deliver_mask[0];
     take_data = deliver_data[0];
     for (int pair = 0; pair < 2; pair++) begin
       if (deliver_valid[pair] && int'(deliver_requester[pair]) == REQUESTER) begin
         take = 1'b1;
+        take_context = deliver_context[pair];
         take_mask = deliver_mask[pair];
         take_data = deliver_data[pair];
       end
@@ -137,6 +145,7 @@ module abe_collect
 
   // LANE STAGE 1: CLAIM SUMS
   logic       sums_valid;
+  logic       sums_context;
   logic [7:0] first_sum;
   logic [7:0] second_sum;
   logic       second_valid;
@@ -144,12 +153,14 @@ module abe_collect
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sums_valid <= 1'b0;
+      sums_context <= 1'b0;
       first_sum <= '0;
       second_sum <= '0;
       second_valid <= 1'b0;
     end else begin
       sums_valid <= take && !flush;
       if (take) begin
+        sums_context <= take_context;
         first_sum <= take_data[8*first_pixel +: 8];
         second_sum <= take_data[8*second_pixel +: 8];
         second_valid <= first_pixel != second_pixel;
@@ -161,6 +172,7 @@ module abe_collect
   logic [10:0] first_reciprocal;
   logic [10:0] second_reciprocal;
   logic        shares_valid;
+  logic        shares_context;
   logic [11:0] shares;
   logic        saturated;
 
@@ -177,11 +189,13 @@ module abe_collect
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       shares_valid <= 1'b0;
+      shares_context <= 1'b0;
       shares <= '0;
       saturated <= 1'b0;
     end else begin
       shares_valid <= sums_valid && !flush;
       if (sums_valid) begin
+        shares_context <= sums_context;
         shares <= {1'b0, first_reciprocal} + (second_valid ? {1'b0, second_reciprocal} : 12'd0);
         saturated <= first_sum == 8'hff || (second_valid && second_sum == 8'hff);
       end
@@ -189,32 +203,48 @@ module abe_collect
   end
 
   // TRACK SUMS
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      signal_sum <= '0;
-      sideband_hits <= '0;
-      signal_area <= '0;
-      sideband_area <= '0;
-      overflow <= 1'b0;
-    end else if (clear) begin
-      signal_sum <= '0;
-      sideband_hits <= '0;
-      signal_area <= '0;
-      sideband_area <= '0;
-      overflow <= 1'b0;
-    end else begin
-      if (shares_valid) begin
-        signal_sum <= signal_sum + (SIGNAL_SUM_WIDTH-1)'(shares);
-        overflow <= overflow || saturated;
-      end
-      if (done && collect) begin
-        signal_area <= signal_area + COUNT_WIDTH'(population(in_signal));
-        sideband_area <= sideband_area + COUNT_WIDTH'(population(in_sideband));
-        sideband_hits <= sideband_hits + COUNT_WIDTH'(population(in_sideband & in_hits));
+  for (genvar track = 0; track < 2; track++) begin : g_sums
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        signal_sum[track] <= '0;
+        sideband_hits[track] <= '0;
+        signal_area[track] <= '0;
+        sideband_area[track] <= '0;
+        overflow[track] <= 1'b0;
+      end else if (clear[track]) begin
+        signal_sum[track] <= '0;
+        sideband_hits[track] <= '0;
+        signal_area[track] <= '0;
+        sideband_area[track] <= '0;
+        overflow[track] <= 1'b0;
+      end else begin
+        if (shares_valid && shares_context == 1'(track)) begin
+          signal_sum[track] <= signal_sum[track] + (SIGNAL_SUM_WIDTH-1)'(shares);
+          overflow[track] <= overflow[track] || saturated;
+        end
+        if (done && collect && in_context == 1'(track)) begin
+          signal_area[track] <= signal_area[track] + COUNT_WIDTH'(population(in_signal));
+          sideband_area[track] <= sideband_area[track] + COUNT_WIDTH'(population(in_sideband));
+          sideband_hits[track] <= sideband_hits[track] + COUNT_WIDTH'(population(in_sideband & in_hits));
+        end
       end
     end
   end
 
-  assign busy = in_valid || request_valid || pending || sums_valid || shares_valid;
+  always_comb begin
+    context_busy = pending;
+    if (in_valid) begin
+      context_busy[in_context] = 1'b1;
+    end
+    if (request_valid) begin
+      context_busy[request_context] = 1'b1;
+    end
+    if (sums_valid) begin
+      context_busy[sums_context] = 1'b1;
+    end
+    if (shares_valid) begin
+      context_busy[shares_context] = 1'b1;
+    end
+  end
 
 endmodule

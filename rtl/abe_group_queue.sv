@@ -13,6 +13,7 @@ module abe_group_queue
 
   input  logic                             in_valid,
   output logic                             in_ready,
+  input  logic                             in_context,
   input  logic [4:0]                       in_row,
   input  logic                             in_half,
   input  logic [2:0]                       in_a_start,
@@ -23,6 +24,7 @@ module abe_group_queue
 
   output logic                             head_valid,
   input  logic                             head_pop,
+  output logic                             head_context,
   output logic [4:0]                       head_row,
   output logic                             head_half,
   output logic [2:0]                       head_a_start,
@@ -42,10 +44,11 @@ module abe_group_queue
   input  logic [1:0][2:0]                  load_tag,
   input  logic [1:0][31:0]                 load_data,
 
-  output logic                             busy
+  output logic [1:0]                       context_busy
 );
 
   typedef struct packed {
+    logic       track_context;
     logic [4:0] row;
     logic       half;
     logic [2:0] a_start;
@@ -99,7 +102,7 @@ module abe_group_queue
         entry_valid[slot] <= 1'b0;
       end else if (push && int'(tail) == slot) begin
         entry_valid[slot] <= 1'b1;
-        entry[slot] <= '{row: in_row, half: in_half, a_start: in_a_start, a_end: in_a_end,
+        entry[slot] <= '{track_context: in_context, row: in_row, half: in_half, a_start: in_a_start, a_end: in_a_end,
                          b_valid: in_b_valid, b_start: in_b_start, b_end: in_b_end};
       end else if (head_pop && int'(head) == slot) begin
         entry_valid[slot] <= 1'b0;
@@ -178,6 +181,7 @@ module abe_group_queue
 
   // HEAD
   assign head_valid = entry_valid[head] && (!collect || loaded[head] == 2'b11);
+  assign head_context = entry[head].track_context;
   assign head_row = entry[head].row;
   assign head_half = entry[head].half;
   assign head_a_start = entry[head].a_start;
@@ -187,6 +191,13 @@ module abe_group_queue
   assign head_b_end = entry[head].b_end;
   assign head_hits = hits[head];
 
-  assign busy = |entry_valid;
+  always_comb begin
+    context_busy = '0;
+    for (int slot = 0; slot < GROUP_SLOTS; slot++) begin
+      if (entry_valid[slot]) begin
+        context_busy[entry[slot].track_context] = 1'b1;
+      end
+    end
+  end
 
 endmodule

@@ -171,17 +171,22 @@ module abe_hit_map
   end
 
   // READ TAGS
+  // Stage 1 holds the port inputs, stage 2 sees the memory output, stage 3 its register.
+  logic [1:0]                             issue_valid;
+  logic [1:0][REQUESTER_WIDTH-1:0]        issue_requester;
   logic [1:0]                             read_valid;
   logic [1:0][REQUESTER_WIDTH-1:0]        read_requester;
   logic [1:0][2:0]                        read_tag;
   logic [1:0]                             read_blank;
+  logic [1:0]                             output_valid;
+  logic [1:0][REQUESTER_WIDTH-1:0]        output_requester;
+  logic [1:0][2:0]                        output_tag;
+  logic [1:0]                             output_blank;
   logic [1:0]                             data_valid;
   logic [1:0][REQUESTER_WIDTH-1:0]        data_requester;
   logic [1:0][2:0]                        data_tag;
   logic [1:0]                             data_blank;
   logic [1:0][31:0]                       data_word;
-  logic [1:0]                             issue_valid;
-  logic [1:0][REQUESTER_WIDTH-1:0]        issue_requester;
 
   assign issue_valid[PORT_A] = a_found;
   assign issue_valid[PORT_B] = b_found;
@@ -195,6 +200,10 @@ module abe_hit_map
         read_requester[port] <= '0;
         read_tag[port] <= '0;
         read_blank[port] <= 1'b0;
+        output_valid[port] <= 1'b0;
+        output_requester[port] <= '0;
+        output_tag[port] <= '0;
+        output_blank[port] <= 1'b0;
         data_valid[port] <= 1'b0;
         data_requester[port] <= '0;
         data_tag[port] <= '0;
@@ -204,10 +213,14 @@ module abe_hit_map
         read_requester[port] <= issue_requester[port];
         read_tag[port] <= fetch_tag[issue_requester[port]];
         read_blank[port] <= !written[{read_buffer, fetch_address[issue_requester[port]]}];
-        data_valid[port] <= read_valid[port];
-        data_requester[port] <= read_requester[port];
-        data_tag[port] <= read_tag[port];
-        data_blank[port] <= read_blank[port];
+        output_valid[port] <= read_valid[port];
+        output_requester[port] <= read_requester[port];
+        output_tag[port] <= read_tag[port];
+        output_blank[port] <= read_blank[port];
+        data_valid[port] <= output_valid[port];
+        data_requester[port] <= output_requester[port];
+        data_tag[port] <= output_tag[port];
+        data_blank[port] <= output_blank[port];
       end
     end
   end
@@ -217,10 +230,10 @@ module abe_hit_map
     if (!rst_n) begin
       data_word <= '0;
     end else begin
-      if (read_valid[PORT_A]) begin
+      if (output_valid[PORT_A]) begin
         data_word[PORT_A] <= a_read_data;
       end
-      if (read_valid[PORT_B]) begin
+      if (output_valid[PORT_B]) begin
         data_word[PORT_B] <= b_read_data;
       end
     end

@@ -36,12 +36,14 @@ module abe_rasterizer
   output logic [7:0]                       request_address,
   output logic [7:0]                       request_mask,
   output logic [7:0]                       request_weight,
+  output logic                             request_context,
   input  logic                             request_grant,
   input  logic [1:0]                       deliver_valid,
   input  logic [1:0][REQUESTER_WIDTH-1:0]  deliver_requester,
   input  logic [1:0][7:0]                  deliver_mask,
+  input  logic [1:0]                       deliver_context,
   input  logic [1:0][63:0]                 deliver_data,
-  input  logic                             pending,
+  input  logic [1:0]                       pending,
 
   output logic                             record_valid,
   input  logic                             record_taken,
@@ -54,37 +56,47 @@ module abe_rasterizer
   output logic                             record_overflow
 );
 
-  typedef enum logic [3:0] {
+  typedef enum logic [2:0] {
     IDLE,
     LOAD,
     SQUARE,
     RANGE,
     OFFSET,
     ORIGIN,
-    ROWS,
-    DRAIN,
-    RECORD
+    ROWS
   } state_t;
 
+  typedef enum logic [1:0] {
+    FREE,
+    FRONT,
+    DRAIN,
+    RECORD
+  } phase_t;
+
+  // TRACK CONTEXTS
+  // The front end sets up and issues the rows of one context while the other drains.
   state_t                  state;
+  logic                    front;
+  phase_t                  phase [2];
+  logic [1:0]              context_busy;
   logic [1:0]              step;
-  logic [3:0]              track_index;
-  logic [7:0]              weight;
   logic [6:0]              radius;
-  logic signed [7:0]       centre_row;
-  logic signed [7:0]       centre_column;
-  logic [SQUARE_WIDTH-1:0] signal_low;
-  logic [SQUARE_WIDTH-1:0] signal_high;
-  logic [SQUARE_WIDTH-1:0] union_low;
-  logic [SQUARE_WIDTH-1:0] union_high;
+  logic [3:0]              track_index [2];
+  logic [7:0]              weight [2];
+  logic signed [7:0]       centre_row [2];
+  logic signed [7:0]       centre_column [2];
+  logic [SQUARE_WIDTH-1:0] signal_low [2];
+  logic [SQUARE_WIDTH-1:0] signal_high [2];
+  logic [SQUARE_WIDTH-1:0] union_low [2];
+  logic [SQUARE_WIDTH-1:0] union_high [2];
 
   // SETUP SQUARES
-  logic [7:0]  square_operand;
+  logic [7:0]              square_operand;
   logic [SQUARE_WIDTH-1:0] square_result;
-  logic [7:0]  signal_inner;
-  logic [7:0]  signal_outer;
-  logic [7:0]  union_inner;
-  logic [7:0]  union_outer;
+  logic [7:0]              signal_inner;
+  logic [7:0]              signal_outer;
+  logic [7:0]              union_inner;
+  logic [7:0]              union_outer;
 
   assign signal_inner = (radius > 7'(signal_width)) ? 8'(radius - 7'(signal_width)) : 8'd0;
   assign signal_outer = {1'b0, radius} + {4'd0, signal_width};
@@ -92,19 +104,19 @@ module abe_rasterizer
   assign union_outer = {1'b0, radius} + {4'd0, union_width};
 
   // ROW SEQUENCER
-  logic [4:0]        row;
-  logic [4:0]        last_row;
-  logic signed [8:0] offset;
-  logic [13:0]       offset_square;
-  logic              inner_phase;
-  logic [14:0]       next_square;
-  logic [13:0]       near_square;
-  logic [13:0]       far_square;
-  logic [15:0]       outer_value;
+  logic [4:0]         row;
+  logic [4:0]         last_row;
+  logic signed [8:0]  offset;
+  logic [13:0]        offset_square;
+  logic               inner_phase;
+  logic [14:0]        next_square;
+  logic [13:0]        near_square;
+  logic [13:0]        far_square;
+  logic [15:0]        outer_value;
   logic signed [16:0] inner_value;
-  logic [15:0]       radicand;
-  logic              issue;
-  logic              root_ready;
+  logic [15:0]        radicand;
+  logic               issue;
+  logic               root_ready;
 
   always_comb begin
     case (step)
@@ -124,8 +136,8 @@ module abe_rasterizer
   assign next_square = 15'(signed'({1'b0, offset_square}) + 15'(offset) + 15'(offset) + 15'sd1);
   assign near_square = offset[8] ? next_square[13:0] : offset_square;
   assign far_square = offset[8] ? offset_square : next_square[13:0];
-  assign outer_value = (collect ? {1'b0, union_high} : {1'b0, signal_high}) - {2'b00, near_square};
-  assign inner_value = signed'({2'b00, collect ? union_low : signal_low}) - signed'({3'b000, far_square});
+  assign outer_value = (collect ? {1'b0, union_high[front]} : {1'b0, signal_high[front]}) - {2'b00, near_square};
+  assign inner_value = signed'({2'b00, collect ? union_low[front] : signal_low[front]}) - signed'({3'b000, far_square});
   assign radicand = inner_phase ? (inner_value[16] ? 16'd0 : inner_value[15:0]) : outer_value;
   assign issue = state == ROWS && root_ready;
 
@@ -133,25 +145,20 @@ module abe_rasterizer
   logic [7:0]        outer_radius;
   logic signed [9:0] low_row;
   logic signed [9:0] high_row;
-  logic              drained;
+  logic              handed_over;
 
   assign outer_radius = collect ? union_outer : signal_outer;
-  assign low_row = 10'(centre_row) - signed'({2'b00, outer_radius});
-  assign high_row = 10'(centre_row) + signed'({2'b00, outer_radius});
+  assign low_row = 10'(centre_row[front]) - signed'({2'b00, outer_radius});
+  assign high_row = 10'(centre_row[front]) + signed'({2'b00, outer_radius});
+  assign handed_over = (state == RANGE && (low_row > 63 || high_row < 0))
+                    || (issue && inner_phase && row == last_row);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
+      front <= 1'b0;
       step <= '0;
-      track_index <= '0;
-      weight <= '0;
       radius <= '0;
-      centre_row <= '0;
-      centre_column <= '0;
-      signal_low <= '0;
-      signal_high <= '0;
-      union_low <= '0;
-      union_high <= '0;
       row <= '0;
       last_row <= '0;
       offset <= '0;
@@ -159,30 +166,25 @@ module abe_rasterizer
       inner_phase <= 1'b0;
     end else if (flush) begin
       state <= IDLE;
+      front <= 1'b0;
       inner_phase <= 1'b0;
     end else begin
+      if (handed_over) begin
+        front <= !front;
+        state <= IDLE;
+      end
       case (state)
         IDLE: begin
           if (assign_valid) begin
-            track_index <= assign_index;
             state <= LOAD;
           end
         end
         LOAD: begin
-          weight <= seed[30:23];
           radius <= seed[22:16];
-          centre_row <= seed[15:8];
-          centre_column <= seed[7:0];
           step <= '0;
           state <= SQUARE;
         end
         SQUARE: begin
-          case (step)
-            2'd0: signal_low <= square_result;
-            2'd1: signal_high <= square_result;
-            2'd2: union_low <= square_result;
-            default: union_high <= square_result;
-          endcase
           step <= step + 2'd1;
           if (step == 2'd3) begin
             state <= RANGE;
@@ -191,10 +193,12 @@ module abe_rasterizer
         RANGE: begin
           row <= low_row < 0 ? 5'd0 : low_row[5:1];
           last_row <= high_row > 63 ? 5'd31 : high_row[5:1];
-          state <= (low_row > 63 || high_row < 0) ? DRAIN : OFFSET;
+          if (!handed_over) begin
+            state <= OFFSET;
+          end
         end
         OFFSET: begin
-          offset <= signed'({3'b000, row, 1'b0}) - 9'(centre_row);
+          offset <= signed'({3'b000, row, 1'b0}) - 9'(centre_row[front]);
           state <= ORIGIN;
         end
         ORIGIN: begin
@@ -209,20 +213,7 @@ module abe_rasterizer
               row <= row + 5'd1;
               offset <= offset + 9'sd2;
               offset_square <= 14'(next_square + 15'(offset) + 15'(offset) + 15'd3);
-              if (row == last_row) begin
-                state <= DRAIN;
-              end
             end
-          end
-        end
-        DRAIN: begin
-          if (drained) begin
-            state <= collect ? RECORD : IDLE;
-          end
-        end
-        RECORD: begin
-          if (record_taken) begin
-            state <= IDLE;
           end
         end
         default: begin
@@ -232,19 +223,79 @@ module abe_rasterizer
     end
   end
 
-  assign want = state == IDLE && pass_active;
-  assign idle = state == IDLE;
-  assign seed_index = track_index;
+  // CONTEXT PARAMETERS
+  for (genvar track = 0; track < 2; track++) begin : g_context
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        phase[track] <= FREE;
+        track_index[track] <= '0;
+        weight[track] <= '0;
+        centre_row[track] <= '0;
+        centre_column[track] <= '0;
+        signal_low[track] <= '0;
+        signal_high[track] <= '0;
+        union_low[track] <= '0;
+        union_high[track] <= '0;
+      end else if (flush) begin
+        phase[track] <= FREE;
+      end else begin
+        if (front == 1'(track)) begin
+          if (state == IDLE && assign_valid) begin
+            track_index[track] <= assign_index;
+          end
+          if (state == LOAD) begin
+            weight[track] <= seed[30:23];
+            centre_row[track] <= seed[15:8];
+            centre_column[track] <= seed[7:0];
+          end
+          if (state == SQUARE) begin
+            case (step)
+              2'd0: signal_low[track] <= square_result;
+              2'd1: signal_high[track] <= square_result;
+              2'd2: union_low[track] <= square_result;
+              default: union_high[track] <= square_result;
+            endcase
+          end
+        end
+        case (phase[track])
+          FREE: begin
+            if (front == 1'(track) && state == IDLE && assign_valid) begin
+              phase[track] <= FRONT;
+            end
+          end
+          FRONT: begin
+            if (front == 1'(track) && handed_over) begin
+              phase[track] <= DRAIN;
+            end
+          end
+          DRAIN: begin
+            if (!context_busy[track]) begin
+              phase[track] <= collect ? RECORD : FREE;
+            end
+          end
+          default: begin
+            if (record_taken && record_context == 1'(track)) begin
+              phase[track] <= FREE;
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  assign want = state == IDLE && phase[front] == FREE && pass_active;
+  assign idle = state == IDLE && phase[0] == FREE && phase[1] == FREE;
+  assign seed_index = track_index[front];
 
   // SQUARE ROOT
   logic        root_valid;
   logic [7:0]  root;
-  logic [5:0]  root_tag;
+  logic [6:0]  root_tag;
   logic        bounds_ready;
-  logic        root_busy;
+  logic [1:0]  root_busy;
 
   abe_square_root #(
-    .TAG_WIDTH (6)
+    .TAG_WIDTH (7)
   ) u_square_root (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -252,17 +303,18 @@ module abe_rasterizer
     .in_valid    (issue),
     .in_ready    (root_ready),
     .in_radicand (radicand),
-    .in_tag      ({inner_phase, row}),
+    .in_tag      ({front, inner_phase, row}),
     .out_valid   (root_valid),
     .out_ready   (bounds_ready),
     .out_root    (root),
     .out_tag     (root_tag),
-    .busy        (root_busy)
+    .context_busy (root_busy)
   );
 
   // SPAN BOUNDS
   logic       group_valid;
   logic       group_ready;
+  logic       group_context;
   logic [4:0] group_row;
   logic       group_half;
   logic [2:0] group_a_start;
@@ -270,7 +322,7 @@ module abe_rasterizer
   logic       group_b_valid;
   logic [2:0] group_b_start;
   logic [2:0] group_b_end;
-  logic       bounds_busy;
+  logic [1:0] bounds_busy;
 
   abe_span_bounds u_span_bounds (
     .clk           (clk),
@@ -281,9 +333,11 @@ module abe_rasterizer
     .in_ready      (bounds_ready),
     .in_root       (root),
     .in_inner      (root_tag[5]),
+    .in_context    (root_tag[6]),
     .in_row        (root_tag[4:0]),
     .out_valid     (group_valid),
     .out_ready     (group_ready),
+    .out_context   (group_context),
     .out_row       (group_row),
     .out_half      (group_half),
     .out_a_start   (group_a_start),
@@ -291,12 +345,13 @@ module abe_rasterizer
     .out_b_valid   (group_b_valid),
     .out_b_start   (group_b_start),
     .out_b_end     (group_b_end),
-    .busy          (bounds_busy)
+    .context_busy  (bounds_busy)
   );
 
   // GROUP QUEUE
   logic            head_valid;
   logic            head_pop;
+  logic            head_context;
   logic [4:0]      head_row;
   logic            head_half;
   logic [2:0]      head_a_start;
@@ -305,7 +360,7 @@ module abe_rasterizer
   logic [2:0]      head_b_start;
   logic [2:0]      head_b_end;
   logic [1:0][31:0] head_hits;
-  logic            queue_busy;
+  logic [1:0]      queue_busy;
 
   abe_group_queue #(
     .REQUESTER (REQUESTER)
@@ -318,6 +373,7 @@ module abe_rasterizer
     .collect        (collect),
     .in_valid       (group_valid),
     .in_ready       (group_ready),
+    .in_context     (group_context),
     .in_row         (group_row),
     .in_half        (group_half),
     .in_a_start     (group_a_start),
@@ -327,6 +383,7 @@ module abe_rasterizer
     .in_b_end       (group_b_end),
     .head_valid     (head_valid),
     .head_pop       (head_pop),
+    .head_context   (head_context),
     .head_row       (head_row),
     .head_half      (head_half),
     .head_a_start   (head_a_start),
@@ -343,16 +400,16 @@ module abe_rasterizer
     .load_requester (load_requester),
     .load_tag       (load_tag),
     .load_data      (load_data),
-    .busy           (queue_busy)
+    .context_busy   (queue_busy)
   );
 
   // TILE WALKER
   logic       tile_valid;
   logic       tile_ready;
+  logic       tile_context;
   logic [4:0] tile_row;
   logic [3:0] tile_column;
   logic [7:0] tile_hits;
-  logic       walker_busy;
 
   abe_tile_walker u_tile_walker (
     .clk          (clk),
@@ -360,6 +417,7 @@ module abe_rasterizer
     .flush        (flush),
     .head_valid   (head_valid),
     .head_pop     (head_pop),
+    .head_context (head_context),
     .head_row     (head_row),
     .head_half    (head_half),
     .head_a_start (head_a_start),
@@ -370,21 +428,22 @@ module abe_rasterizer
     .head_hits    (head_hits),
     .tile_valid   (tile_valid),
     .tile_ready   (tile_ready),
+    .tile_context (tile_context),
     .tile_row     (tile_row),
     .tile_column  (tile_column),
-    .tile_hits    (tile_hits),
-    .busy         (walker_busy)
+    .tile_hits    (tile_hits)
   );
 
   // CLASSIFIER
   logic       class_valid;
   logic       class_ready;
+  logic       class_context;
   logic [4:0] class_row;
   logic [3:0] class_column;
   logic [7:0] class_hits;
   logic [7:0] class_signal;
   logic [7:0] class_sideband;
-  logic       classifier_busy;
+  logic [1:0] classifier_busy;
 
   abe_classifier u_classifier (
     .clk           (clk),
@@ -398,21 +457,33 @@ module abe_rasterizer
     .union_high    (union_high),
     .in_valid      (tile_valid),
     .in_ready      (tile_ready),
+    .in_context    (tile_context),
     .in_row        (tile_row),
     .in_column     (tile_column),
     .in_hits       (tile_hits),
     .out_valid     (class_valid),
     .out_ready     (class_ready),
+    .out_context   (class_context),
     .out_row       (class_row),
     .out_column    (class_column),
     .out_hits      (class_hits),
     .out_signal    (class_signal),
     .out_sideband  (class_sideband),
-    .busy          (classifier_busy)
+    .context_busy  (classifier_busy)
   );
 
   // REQUESTS AND LANES
-  logic collect_busy;
+  logic [1:0]                           collect_busy;
+  logic                                 record_context;
+  logic [1:0][SIGNAL_SUM_WIDTH-2:0]     signal_sum;
+  logic [1:0][COUNT_WIDTH-1:0]          sideband_hits;
+  logic [1:0][COUNT_WIDTH-1:0]          signal_area;
+  logic [1:0][COUNT_WIDTH-1:0]          sideband_area;
+  logic [1:0]                           overflow;
+  logic [1:0]                           clear;
+
+  assign clear[0] = assign_valid && !front;
+  assign clear[1] = assign_valid && front;
 
   abe_collect #(
     .REQUESTER (REQUESTER)
@@ -421,15 +492,17 @@ module abe_rasterizer
     .rst_n             (rst_n),
     .flush             (flush),
     .collect           (collect),
-    .clear             (assign_valid),
+    .clear             (clear),
     .in_valid          (class_valid),
     .in_ready          (class_ready),
+    .in_context        (class_context),
     .in_row            (class_row),
     .in_column         (class_column),
     .in_hits           (class_hits),
     .in_signal         (class_signal),
     .in_sideband       (class_sideband),
     .request_valid     (request_valid),
+    .request_context   (request_context),
     .request_pair      (request_pair),
     .request_address   (request_address),
     .request_mask      (request_mask),
@@ -437,20 +510,29 @@ module abe_rasterizer
     .deliver_valid     (deliver_valid),
     .deliver_requester (deliver_requester),
     .deliver_mask      (deliver_mask),
+    .deliver_context   (deliver_context),
     .deliver_data      (deliver_data),
     .pending           (pending),
-    .signal_sum        (record_signal_sum),
-    .sideband_hits     (record_sideband_hits),
-    .signal_area       (record_signal_area),
-    .sideband_area     (record_sideband_area),
-    .overflow          (record_overflow),
-    .busy              (collect_busy)
+    .signal_sum        (signal_sum),
+    .sideband_hits     (sideband_hits),
+    .signal_area       (signal_area),
+    .sideband_area     (sideband_area),
+    .overflow          (overflow),
+    .context_busy      (collect_busy)
   );
 
-  assign drained = !(root_busy || bounds_busy || queue_busy || walker_busy || classifier_busy || collect_busy);
-  assign request_weight = weight;
-  assign record_valid = state == RECORD;
-  assign record_index = track_index;
-  assign record_weight = weight;
+  assign context_busy = root_busy | bounds_busy | queue_busy | classifier_busy | collect_busy;
+
+  // RECORD
+  assign record_context = phase[0] != RECORD;
+  assign record_valid = phase[0] == RECORD || phase[1] == RECORD;
+  assign request_weight = weight[request_context];
+  assign record_index = track_index[record_context];
+  assign record_weight = weight[record_context];
+  assign record_signal_sum = signal_sum[record_context];
+  assign record_sideband_hits = sideband_hits[record_context];
+  assign record_signal_area = signal_area[record_context];
+  assign record_sideband_area = sideband_area[record_context];
+  assign record_overflow = overflow[record_context];
 
 endmodule

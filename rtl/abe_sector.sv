@@ -199,12 +199,14 @@ module abe_sector
   logic [RASTERIZERS-1:0][7:0]                  request_address;
   logic [RASTERIZERS-1:0][7:0]                  request_mask;
   logic [RASTERIZERS-1:0][7:0]                  request_weight;
+  logic [RASTERIZERS-1:0]                       request_context;
   logic [RASTERIZERS-1:0]                       request_grant;
   logic [1:0]                                   deliver_valid;
   logic [1:0][REQUESTER_WIDTH-1:0]              deliver_requester;
   logic [1:0][7:0]                              deliver_mask;
+  logic [1:0]                                   deliver_context;
   logic [1:0][63:0]                             deliver_data;
-  logic [1:0][RASTERIZERS-1:0]                  pending;
+  logic [1:0][RASTERIZERS-1:0][1:0]             pending;
   logic [RASTERIZERS-1:0]                       record_valid;
   logic [RASTERIZERS-1:0]                       record_taken;
   logic [RASTERIZERS-1:0][3:0]                  record_index;
@@ -247,12 +249,14 @@ module abe_sector
       .request_address      (request_address[index]),
       .request_mask         (request_mask[index]),
       .request_weight       (request_weight[index]),
+      .request_context      (request_context[index]),
       .request_grant        (request_grant[index]),
       .deliver_valid        (deliver_valid),
       .deliver_requester    (deliver_requester),
       .deliver_mask         (deliver_mask),
+      .deliver_context      (deliver_context),
       .deliver_data         (deliver_data),
-      .pending              (pending[0][index] || pending[1][index]),
+      .pending              (pending[0][index] | pending[1][index]),
       .record_valid         (record_valid[index]),
       .record_taken         (record_taken[index]),
       .record_index         (record_index[index]),
@@ -291,10 +295,12 @@ module abe_sector
       .request_address   (request_address),
       .request_mask      (request_mask),
       .request_weight    (request_weight),
+      .request_context   (request_context),
       .grant             (pair_grant[pair]),
       .deliver_valid     (deliver_valid[pair]),
       .deliver_requester (deliver_requester[pair]),
       .deliver_mask      (deliver_mask[pair]),
+      .deliver_context   (deliver_context[pair]),
       .deliver_data      (deliver_data[pair]),
       .pending           (pending[pair]),
       .busy              (bank_busy[pair]),

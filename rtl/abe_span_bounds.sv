@@ -3,16 +3,18 @@ module abe_span_bounds (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              flush,
-  input  logic signed [7:0] centre_column,
+  input  logic signed [7:0] centre_column [2],
 
   input  logic              in_valid,
   output logic              in_ready,
   input  logic [7:0]        in_root,
   input  logic              in_inner,
+  input  logic              in_context,
   input  logic [4:0]        in_row,
 
   output logic              out_valid,
   input  logic              out_ready,
+  output logic              out_context,
   output logic [4:0]        out_row,
   output logic              out_half,
   output logic [2:0]        out_a_start,
@@ -21,7 +23,7 @@ module abe_span_bounds (
   output logic [2:0]        out_b_start,
   output logic [2:0]        out_b_end,
 
-  output logic              busy
+  output logic [1:0]        context_busy
 );
 
   function automatic logic [5:0] clip(input logic signed [9:0] column);
@@ -36,6 +38,7 @@ module abe_span_bounds (
 
   logic [7:0] outer_root;
   logic       span_valid;
+  logic       span_context;
   logic [4:0] span_row;
   logic [3:0] span_a_start;
   logic [3:0] span_a_end;
@@ -58,10 +61,13 @@ module abe_span_bounds (
   logic [4:0]        after_left;
   logic [4:0]        merged_start;
 
-  assign left_low = 10'(centre_column) - signed'({2'b00, outer_root});
-  assign left_high = 10'(centre_column) - signed'({2'b00, in_root});
-  assign right_low = 10'(centre_column) + signed'({2'b00, in_root});
-  assign right_high = 10'(centre_column) + signed'({2'b00, outer_root});
+  logic signed [9:0] centre;
+
+  assign centre = 10'(centre_column[in_context]);
+  assign left_low = centre - signed'({2'b00, outer_root});
+  assign left_high = centre - signed'({2'b00, in_root});
+  assign right_low = centre + signed'({2'b00, in_root});
+  assign right_high = centre + signed'({2'b00, outer_root});
 
   assign left_valid = left_high >= 0 && left_low <= 63;
   assign right_valid = right_low <= 63 && right_high >= 0;
@@ -93,6 +99,7 @@ module abe_span_bounds (
   assign done = out_ready && (half || !has_high);
 
   always_comb begin
+    out_context = span_context;
     out_row = span_row;
     out_half = half;
     if (!half) begin
@@ -124,6 +131,7 @@ module abe_span_bounds (
     if (!rst_n) begin
       outer_root <= '0;
       span_valid <= 1'b0;
+      span_context <= 1'b0;
       span_row <= '0;
       span_a_start <= '0;
       span_a_end <= '0;
@@ -143,6 +151,7 @@ module abe_span_bounds (
       end
       if (in_valid && in_inner && in_ready) begin
         span_valid <= left_valid || right_valid;
+        span_context <= in_context;
         span_row <= in_row;
         if (left_valid) begin
           span_a_start <= left_start;
@@ -162,6 +171,9 @@ module abe_span_bounds (
     end
   end
 
-  assign busy = span_valid;
+  always_comb begin
+    context_busy = '0;
+    context_busy[span_context] = span_valid;
+  end
 
 endmodule

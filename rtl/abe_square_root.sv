@@ -16,7 +16,7 @@ module abe_square_root #(
   output logic [7:0]           out_root,
   output logic [TAG_WIDTH-1:0] out_tag,
 
-  output logic                 busy
+  output logic [1:0]           context_busy    // by the tag's top bit
 );
 
   typedef struct packed {
@@ -143,6 +143,13 @@ module abe_square_root #(
   assign out_valid = valid[4];
   assign out_root = root4;
   assign out_tag = tag[4];
-  assign busy = |valid;
+  always_comb begin
+    context_busy = '0;
+    for (int stage = 0; stage < 5; stage++) begin
+      if (valid[stage]) begin
+        context_busy[tag[stage][TAG_WIDTH-1]] = 1'b1;
+      end
+    end
+  end
 
 endmodule

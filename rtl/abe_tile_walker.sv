@@ -6,6 +6,7 @@ module abe_tile_walker (
 
   input  logic             head_valid,
   output logic             head_pop,
+  input  logic             head_context,
   input  logic [4:0]       head_row,
   input  logic             head_half,
   input  logic [2:0]       head_a_start,
@@ -17,11 +18,10 @@ module abe_tile_walker (
 
   output logic             tile_valid,
   input  logic             tile_ready,
+  output logic             tile_context,
   output logic [4:0]       tile_row,
   output logic [3:0]       tile_column,
-  output logic [7:0]       tile_hits,
-
-  output logic             busy
+  output logic [7:0]       tile_hits
 );
 
   logic       started;
@@ -41,6 +41,7 @@ module abe_tile_walker (
 
   // TILE OUT
   assign tile_valid = head_valid;
+  assign tile_context = head_context;
   assign tile_row = head_row;
   assign tile_column = {head_half, column};
   assign tile_hits = {head_hits[1][4*column +: 4], head_hits[0][4*column +: 4]};
@@ -69,7 +70,5 @@ module abe_tile_walker (
       end
     end
   end
-
-  assign busy = started;
 
 endmodule

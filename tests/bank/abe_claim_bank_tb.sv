@@ -15,12 +15,14 @@ module abe_claim_bank_tb;
   logic [RASTERIZERS-1:0][7:0]     request_address;
   logic [RASTERIZERS-1:0][7:0]     request_mask;
   logic [RASTERIZERS-1:0][7:0]     request_weight;
+  logic [RASTERIZERS-1:0]          request_context;
   logic [RASTERIZERS-1:0]          grant;
   logic                            deliver_valid;
   logic [REQUESTER_WIDTH-1:0]      deliver_requester;
   logic [7:0]                      deliver_mask;
+  logic                            deliver_context;
   logic [63:0]                     deliver_data;
-  logic [RASTERIZERS-1:0]          pending;
+  logic [RASTERIZERS-1:0][1:0]     pending;
   logic                            busy;
   logic                            memory_enable;
   logic                            memory_write;
@@ -38,10 +40,12 @@ module abe_claim_bank_tb;
     .request_address   (request_address),
     .request_mask      (request_mask),
     .request_weight    (request_weight),
+    .request_context   (request_context),
     .grant             (grant),
     .deliver_valid     (deliver_valid),
     .deliver_requester (deliver_requester),
     .deliver_mask      (deliver_mask),
+    .deliver_context   (deliver_context),
     .deliver_data      (deliver_data),
     .pending           (pending),
     .busy              (busy),
@@ -158,6 +162,7 @@ module abe_claim_bank_tb;
           request_address[requester] <= claim.address;
           request_mask[requester] <= claim.mask;
           request_weight[requester] <= claim.weight;
+          request_context[requester] <= claim.address[0];
         end
       end
     end
@@ -172,6 +177,10 @@ module abe_claim_bank_tb;
     if (deliver_valid) begin
       logic [7:0] word;
       word = read_order.pop_front();
+      if (deliver_context != word[0]) begin
+        $display("ERROR: word %0d delivered with the wrong context", word);
+        errors <= errors + 1;
+      end
       for (int pixel = 0; pixel < 8; pixel++) begin
         if (int'(deliver_data[8*pixel +: 8]) != expected[word][pixel]) begin
           $display("ERROR: word %0d pixel %0d holds %0d, expected %0d", word, pixel, deliver_data[8*pixel +: 8], expected[word][pixel]);
@@ -245,6 +254,7 @@ module abe_claim_bank_tb;
     request_address = '0;
     request_mask = '0;
     request_weight = '0;
+    request_context = '0;
     reference_clear();
     repeat (3) @(negedge clk);
     rst_n = 1'b1;

@@ -1,0 +1,315 @@
+// Smoke test of one sector: random and workload events against a pixel-by-pixel model.
+module abe_sector_tb;
+  import abe_pkg::*;
+
+  localparam int MAX_EVENTS = 64;
+
+  // Run options: +sector=S (0 to 3), +events=N, +workload for the sustained workload only.
+  int sector = 0;
+  int event_count = 12;
+  bit workload_only = 1'b0;
+
+  logic clk_core = 1'b0;
+  logic rst_core_n = 1'b0;
+
+  always #5 clk_core = !clk_core;
+
+  logic                         hit_valid = 1'b0;
+  logic                         hit_buffer = 1'b0;
+  logic [6:0]                   hit_addr = '0;
+  logic [31:0]                  hit_bitmap = '0;
+  logic                         trk_valid = 1'b0;
+  logic [3:0]                   trk_index = '0;
+  logic [SECTOR_SEED_WIDTH-1:0] trk_seed = '0;
+  logic                         slot_start = 1'b0;
+  logic                         slot_buffer = 1'b0;
+  logic [3:0]                   slot_signal_width = '0;
+  logic [3:0]                   slot_sideband_width = '0;
+  logic [1:0]                   scan_out;
+  logic                         sum_valid;
+  logic [3:0]                   sum_index;
+  logic [SIGNAL_SUM_WIDTH-1:0]  sum_signal;
+  logic [COUNT_WIDTH-1:0]       sum_sideband_hits;
+  logic [COUNT_WIDTH-1:0]       sum_signal_area;
+  logic [COUNT_WIDTH-1:0]       sum_sideband_area;
+  logic                         sum_overflow;
+
+  abe_sector dut (
+    .clk_core            (clk_core),
+    .rst_core_n          (rst_core_n),
+    .scan_en             (1'b0),
+    .test_mode           (1'b0),
+    .scan_in             (2'b00),
+    .scan_out            (scan_out),
+    .hit_valid           (hit_valid),
+    .hit_buffer          (hit_buffer),
+    .hit_addr            (hit_addr),
+    .hit_bitmap          (hit_bitmap),
+    .trk_valid           (trk_valid),
+    .trk_index           (trk_index),
+    .trk_seed            (trk_seed),
+    .slot_start          (slot_start),
+    .slot_buffer         (slot_buffer),
+    .slot_signal_width   (slot_signal_width),
+    .slot_sideband_width (slot_sideband_width),
+    .sum_valid           (sum_valid),
+    .sum_index           (sum_index),
+    .sum_signal          (sum_signal),
+    .sum_sideband_hits   (sum_sideband_hits),
+    .sum_signal_area     (sum_signal_area),
+    .sum_sideband_area   (sum_sideband_area),
+    .sum_overflow        (sum_overflow)
+  );
+
+  // EVENT CONTENTS
+  typedef struct {
+    int       count;
+    bit       sent [16];
+    int       weight [16];
+    int       radius [16];
+    int       row [16];
+    int       column [16];
+    int       signal_width;
+    int       sideband_width;
+    bit [31:0] words [128];
+    bit        written [128];
+  } event_t;
+
+  typedef struct {
+    longint signal;
+    int     sideband_hits;
+    int     signal_area;
+    int     sideband_area;
+    bit     overflow;
+  } record_t;
+
+  event_t  events [MAX_EVENTS + 1];
+  record_t expected [16];
+  bit      outstanding [16];
+  int      errors = 0;
+  int      slowest = 0;
+  int      finish = 0;
+  int      slot_cycle = 0;
+
+  function automatic int reciprocal(input int sum);
+    return (sum == 0) ? 0 : (1024 + sum / 2) / sum;
+  endfunction
+
+  function automatic bit in_band(input int square, input int radius, input int width);
+    int inner;
+    inner = (radius > width) ? radius - width : 0;
+    return square >= inner * inner && square <= (radius + width) * (radius + width);
+  endfunction
+
+  // REFERENCE MODEL
+  // Loop bounds are variables so that the simulator does not unroll the model.
+  int side = 64;
+  int tracks = 16;
+  int claim [64][64];
+
+  task automatic model(input event_t slot_event);
+    for (int y = 0; y < side; y++) begin
+      for (int x = 0; x < side; x++) begin
+        claim[y][x] = 0;
+        for (int track = 0; track < tracks; track++) begin
+          if (slot_event.sent[track]) begin
+            int square;
+            square = (x - slot_event.column[track]) ** 2 + (y - slot_event.row[track]) ** 2;
+            if (in_band(square, slot_event.radius[track], slot_event.signal_width)) begin
+              claim[y][x] += slot_event.weight[track];
+            end
+          end
+        end
+        if (claim[y][x] > 255) begin
+          claim[y][x] = 255;
+        end
+      end
+    end
+    for (int track = 0; track < tracks; track++) begin
+      longint reciprocal_sum;
+      record_t record;
+      reciprocal_sum = 0;
+      record = '{default: 0};
+      outstanding[track] = slot_event.sent[track];
+      if (slot_event.sent[track]) begin
+        for (int y = 0; y < side; y++) begin
+          for (int x = 0; x < side; x++) begin
+            int  square;
+            bit  signal;
+            bit  sideband;
+            bit  hit;
+            square = (x - slot_event.column[track]) ** 2 + (y - slot_event.row[track]) ** 2;
+            signal = in_band(square, slot_event.radius[track], slot_event.signal_width);
+            sideband = !signal && in_band(square, slot_event.radius[track], slot_event.sideband_width);
+            hit = slot_event.written[2 * y + x / 32] && slot_event.words[2 * y + x / 32][x % 32];
+            record.signal_area += int'(signal);
+            record.sideband_area += int'(sideband);
+            record.sideband_hits += int'(sideband && hit);
+            if (signal && hit) begin
+              reciprocal_sum += reciprocal(claim[y][x]);
+              record.overflow |= claim[y][x] == 255;
+            end
+          end
+        end
+        record.signal = reciprocal_sum * slot_event.weight[track];
+      end
+      expected[track] = record;
+    end
+  endtask
+
+  // EVENT GENERATION
+  function automatic event_t make_event(input int kind);
+    event_t made;
+    made = '{default: 0};
+    made.signal_width = (kind == 0) ? 1 : $urandom_range(0, 6);
+    made.sideband_width = (kind == 0) ? 3 : $urandom_range(0, 9);
+    for (int track = 0; track < 16; track++) begin
+      int global_row;
+      int global_column;
+      int reach;
+      made.weight[track] = (kind == 2) ? $urandom_range(150, 255) : $urandom_range(0, 255);
+      made.radius[track] = (kind == 0) ? $urandom_range(12, 32) : $urandom_range(0, 50);
+      global_row = $urandom_range(0, 127);
+      global_column = $urandom_range(0, 127);
+      reach = made.radius[track] + ((made.sideband_width > made.signal_width) ? made.sideband_width : made.signal_width);
+      made.row[track] = global_row - 64 * (sector / 2);
+      made.column[track] = global_column - 64 * (sector % 2);
+      made.sent[track] = made.row[track] - reach <= 63 && made.row[track] + reach >= 0
+                      && made.column[track] - reach <= 63 && made.column[track] + reach >= 0
+                      && (kind != 1 || $urandom_range(0, 2) != 0);
+      made.count += int'(made.sent[track]);
+    end
+    for (int word = 0; word < 128; word++) begin
+      made.words[word] = (kind == 1) ? $urandom() & $urandom() : $urandom();
+      made.written[word] = (kind == 0) || $urandom_range(0, 3) != 0;
+    end
+    return made;
+  endfunction
+
+  // SUM BUS CHECK
+  int last_record = -10;
+
+  always @(posedge clk_core) begin
+    if (sum_valid) begin
+      int track;
+      track = int'(sum_index);
+      if (slot_cycle - last_record < 4) begin
+        $display("ERROR: records %0d cycles apart", slot_cycle - last_record);
+        errors++;
+      end
+      last_record = slot_cycle;
+      if (!outstanding[track]) begin
+        $display("ERROR: unexpected record for track %0d", track);
+        errors++;
+      end else if (longint'(sum_signal) != expected[track].signal
+                   || int'(sum_sideband_hits) != expected[track].sideband_hits
+                   || int'(sum_signal_area) != expected[track].signal_area
+                   || int'(sum_sideband_area) != expected[track].sideband_area
+                   || sum_overflow != expected[track].overflow) begin
+        $display("ERROR: track %0d got %0d %0d %0d %0d %0d, expected %0d %0d %0d %0d %0d", track,
+                 sum_signal, sum_sideband_hits, sum_signal_area, sum_sideband_area, sum_overflow,
+                 expected[track].signal, expected[track].sideband_hits, expected[track].signal_area,
+                 expected[track].sideband_area, expected[track].overflow);
+        errors++;
+      end
+      outstanding[track] = 1'b0;
+      finish = slot_cycle;
+    end
+  end
+
+  // DRIVERS
+  task automatic write_hits(input event_t made, input logic buffer, input int spread);
+    for (int word = 0; word < 128; word++) begin
+      if (made.written[word]) begin
+        bit [31:0] first;
+        first = made.words[word] & $urandom();
+        @(negedge clk_core);
+        hit_valid = 1'b1;
+        hit_buffer = buffer;
+        hit_addr = 7'(word);
+        hit_bitmap = first;
+        @(negedge clk_core);
+        hit_bitmap = made.words[word] & ~first;
+        @(negedge clk_core);
+        hit_valid = 1'b0;
+        repeat ($urandom_range(0, spread)) @(negedge clk_core);
+      end
+    end
+  endtask
+
+  task automatic send_tracks(input event_t made);
+    int sent;
+    sent = 0;
+    for (int track = 0; track < 16; track++) begin
+      if (made.sent[track]) begin
+        @(negedge clk_core);
+        trk_valid = 1'b1;
+        trk_index = 4'(track);
+        trk_seed = {8'(made.weight[track]), 7'(made.radius[track]), 8'(made.row[track]), 8'(made.column[track])};
+        sent++;
+      end
+    end
+    @(negedge clk_core);
+    trk_valid = 1'b0;
+  endtask
+
+  always @(posedge clk_core) begin
+    slot_cycle <= slot_start ? 0 : slot_cycle + 1;
+    if (slot_start) begin
+      last_record = -10;
+    end
+  end
+
+  initial begin
+    logic buffer;
+    buffer = 1'b0;
+    void'($value$plusargs("sector=%d", sector));
+    void'($value$plusargs("events=%d", event_count));
+    workload_only = $test$plusargs("workload");
+    for (int index = 0; index <= event_count; index++) begin
+      events[index] = make_event(workload_only ? 0 : index % 3);
+    end
+    repeat (4) @(negedge clk_core);
+    rst_core_n = 1'b1;
+    repeat (3) @(negedge clk_core);
+
+    write_hits(events[0], buffer, 2);
+    for (int index = 0; index < event_count; index++) begin
+      @(negedge clk_core);
+      model(events[index]);
+      slot_start = 1'b1;
+      slot_buffer = buffer;
+      slot_signal_width = 4'(events[index].signal_width);
+      slot_sideband_width = 4'(events[index].sideband_width);
+      @(negedge clk_core);
+      slot_start = 1'b0;
+      buffer = !buffer;
+      fork
+        send_tracks(events[index]);
+        write_hits(events[index + 1], buffer, 10);
+      join
+      while (slot_cycle < SLOT_CYCLES - 2) begin
+        @(negedge clk_core);
+      end
+      $display("event %0d: %0d tracks, last record at cycle %0d", index, events[index].count, finish);
+      if ((workload_only || index % 3 == 0) && finish > slowest) begin
+        slowest = finish;
+      end
+      for (int track = 0; track < 16; track++) begin
+        if (outstanding[track]) begin
+          $display("ERROR: event %0d track %0d sent no record", index, track);
+          errors++;
+          outstanding[track] = 1'b0;
+        end
+      end
+    end
+    $display("workload events: last record at cycle %0d of the slot", slowest);
+    if (errors == 0) begin
+      $display("SECTOR TEST PASS");
+    end else begin
+      $display("SECTOR TEST FAIL");
+    end
+    $finish;
+  end
+
+endmodule
