@@ -1,0 +1,977 @@
+// Self-checking testbench of the estimator top level.
+`timescale 1ns/1ps
+
+module abe_tb;
+  import abe_pkg::*;
+  import abe_tb_pkg::*;
+
+  localparam int S = SLOT_CYCLES;
+  localparam int ACK_TIMEOUT = 40;
+  localparam real CFG_PERIOD = 40.0;
+  localparam real RESET_MINIMUM = 160.0;
+
+  // PORTS
+  logic clk_core = 1'b0;
+  logic clk_cfg = 1'b0;
+  logic rst_core_n;
+  logic rst_cfg_n;
+  logic hit_valid;
+  logic hit_sof;
+  logic [40:0] hit_data;
+  logic trk_valid;
+  logic trk_sof;
+  logic [36:0] trk_data;
+  logic res_valid;
+  logic res_sof;
+  logic [39:0] res_data;
+  logic cfg_req;
+  logic cfg_we;
+  logic [15:0] cfg_addr;
+  logic [31:0] cfg_wdata;
+  logic cfg_ack;
+  logic [31:0] cfg_rdata;
+  logic scan_en;
+  logic test_mode;
+  logic [8:0] scan_in;
+  logic [8:0] scan_out;
+
+  abe dut (
+    .clk_core   (clk_core),
+    .clk_cfg    (clk_cfg),
+    .rst_core_n (rst_core_n),
+    .rst_cfg_n  (rst_cfg_n),
+    .hit_valid  (hit_valid),
+    .hit_sof    (hit_sof),
+    .hit_data   (hit_data),
+    .trk_valid  (trk_valid),
+    .trk_sof    (trk_sof),
+    .trk_data   (trk_data),
+    .res_valid  (res_valid),
+    .res_sof    (res_sof),
+    .res_data   (res_data),
+    .cfg_req    (cfg_req),
+    .cfg_we     (cfg_we),
+    .cfg_addr   (cfg_addr),
+    .cfg_wdata  (cfg_wdata),
+    .cfg_ack    (cfg_ack),
+    .cfg_rdata  (cfg_rdata),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // RUN STATE
+  abe_reference model;
+  abe_stimulus stimulus;
+  bit bench_ready = 1'b0;
+  bit checking = 1'b0;
+  bit idle_junk = 1'b1;
+  string test_name = "workload";
+  int seed_value = 1;
+  longint cycle = 0;
+  int release_edges = 0;
+  int cfg_release_edges = 0;
+  real core_period = 7.142;
+  real cfg_phase = 3.3;
+  realtime cfg_edge_time = 0.0;
+  longint unsigned junk_state = 64'h2545_F491_4F6C_DD1D;
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d mismatches in test=%s", errors, test_name);
+      $display("BENCH FAIL");
+      $error("test=%s failed", test_name);
+    end
+    $finish;
+  endtask
+
+  function automatic logic [63:0] junk();
+    junk_state = junk_state ^ (junk_state << 13);
+    junk_state = junk_state ^ (junk_state >> 7);
+    junk_state = junk_state ^ (junk_state << 17);
+    return junk_state;
+  endfunction
+
+  // CLOCKS
+  initial begin
+    if ($value$plusargs("period_ns=%f", core_period)) begin
+      if (core_period < 1.0) core_period = 7.142;
+    end
+    forever begin
+      #(core_period / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    int phase_seed;
+    phase_seed = 1;
+    if ($value$plusargs("seed=%d", phase_seed)) cfg_phase = 1.3 + real'((phase_seed * 7) % 37);
+    #(cfg_phase);
+    forever begin
+      #(CFG_PERIOD / 2.0);
+      clk_cfg = ~clk_cfg;
+    end
+  end
+
+  // BUS DRIVERS
+  always @(negedge clk_core) begin
+    if (bench_ready) begin
+      bus_word_t hit;
+      bus_word_t track;
+      logic [63:0] noise;
+      noise = junk();
+      hit = stimulus.take(1'b0, cycle + 1);
+      track = stimulus.take(1'b1, cycle + 1);
+      hit_valid = hit.valid;
+      trk_valid = track.valid;
+      if (hit.valid) begin
+        hit_sof = hit.sof;
+        hit_data = hit.data;
+      end else begin
+        hit_sof = idle_junk ? noise[0] : 1'b0;
+        if (idle_junk) hit_data = noise[41:1];
+      end
+      if (track.valid) begin
+        trk_sof = track.sof;
+        trk_data = track.data[36:0];
+      end else begin
+        trk_sof = idle_junk ? noise[42] : 1'b0;
+        if (idle_junk) trk_data = noise[63:27];
+      end
+    end
+  end
+
+  // CORE DOMAIN
+  always @(posedge clk_core) begin
+    if (bench_ready) begin
+      cycle++;
+      now_cycle = cycle;
+      if (rst_core_n !== 1'b1) begin
+        release_edges = 0;
+        if (checking) model.check_idle("in reset", res_valid, res_sof, res_data);
+      end else begin
+        if (release_edges < 1000) release_edges++;
+        if (release_edges == 1) model.core_release_cycle = cycle;
+        if (checking) model.check_outputs(cycle, res_valid, res_sof, res_data);
+        if (release_edges >= 3)
+          model.framing_step(cycle, cfg_ack === 1'b1, hit_valid, hit_sof, hit_data, trk_valid, trk_sof,
+                             trk_data);
+      end
+      model.record_history(cycle);
+    end
+  end
+
+  always @(negedge rst_core_n) begin
+    if (bench_ready) begin
+      model.core_reset($realtime);
+      #0.2;
+      if (checking) model.check_idle("at the reset assertion", res_valid, res_sof, res_data);
+    end
+  end
+
+  // REGISTER PORT MONITOR
+  logic ack_sample = 1'b0;
+  logic [31:0] rdata_sample = '0;
+
+  always @(posedge clk_cfg) begin
+    if (bench_ready) begin
+      cfg_edge_time = $realtime;
+      if (rst_cfg_n === 1'b1) begin
+        if (cfg_release_edges < 1000) cfg_release_edges++;
+      end else begin
+        cfg_release_edges = 0;
+      end
+      if (checking) begin
+        if (cfg_ack !== 1'b0 && cfg_ack !== 1'b1) fail("cfg_ack is unknown");
+        if (cfg_ack !== 1'b1 && cfg_rdata !== 32'd0)
+          fail($sformatf("cfg_rdata is %h while cfg_ack is low", cfg_rdata));
+        if (cfg_ack === 1'b1 && ack_sample === 1'b1 && cfg_rdata !== rdata_sample)
+          fail("cfg_rdata changed while cfg_ack was high");
+      end
+      ack_sample = cfg_ack;
+      rdata_sample = cfg_rdata;
+    end
+  end
+
+  always @(negedge clk_cfg) begin
+    if (bench_ready && checking && cfg_ack !== 1'b1 && cfg_rdata !== 32'd0)
+      fail($sformatf("cfg_rdata is %h while cfg_ack is low", cfg_rdata));
+  end
+
+  always @(posedge cfg_ack) begin
+    if (bench_ready) begin
+      model.ack_rise_time = $realtime;
+      model.ack_rise_cycle = cycle;
+      if (checking) begin
+        if (rst_core_n !== 1'b1) fail("cfg_ack rose while the core was in reset");
+        if (rst_cfg_n !== 1'b1) fail("cfg_ack rose while the register port was in reset");
+        if (cfg_req !== 1'b1) fail("cfg_ack rose without a request");
+      end
+    end
+  end
+
+  always @(negedge cfg_ack) begin
+    if (bench_ready && checking && cfg_req === 1'b1 && rst_cfg_n === 1'b1 &&
+        model.core_reset_time < model.ack_rise_time)
+      fail("cfg_ack fell while the request was still high");
+  end
+
+  // REGISTER MASTER
+  typedef struct {
+    bit write;
+    logic [15:0] address;
+    logic [31:0] data;
+  } request_t;
+
+  request_t requests [$];
+  int requests_issued = 0;
+  int requests_done = 0;
+  logic [31:0] answer_data = '0;
+  bit answer_abandoned = 1'b0;
+  bit cfg_abandon = 1'b0;
+
+  always @(negedge rst_cfg_n) begin
+    if (bench_ready) begin
+      cfg_req = 1'b0;
+      cfg_abandon = 1'b1;
+      #0.2;
+      if (checking && (cfg_ack !== 1'b0 || cfg_rdata !== 32'd0))
+        fail("cfg_ack or cfg_rdata did not clear at once with rst_cfg_n");
+    end
+  end
+
+  // One access at a time, raised at a falling edge of clk_cfg; a register-port reset abandons it.
+  initial begin : master
+    request_t request;
+    int waited;
+    wait (bench_ready);
+    forever begin
+      @(negedge clk_cfg);
+      if (requests.size() == 0) continue;
+      while (rst_cfg_n !== 1'b1 || cfg_release_edges < 2 || cfg_ack !== 1'b0) @(negedge clk_cfg);
+      request = requests.pop_front();
+      answer_data = '0;
+      answer_abandoned = 1'b0;
+      cfg_abandon = 1'b0;
+      cfg_we = request.write;
+      cfg_addr = request.address;
+      cfg_wdata = request.data;
+      cfg_req = 1'b1;
+      model.request_raised(request.write, request.address, request.data, $realtime, cycle);
+
+      // acknowledge
+      waited = 0;
+      while (!cfg_abandon && cfg_ack !== 1'b1 && waited <= ACK_TIMEOUT) begin
+        @(posedge clk_cfg);
+        if (rst_core_n === 1'b1) waited++;
+        else waited = 0;
+      end
+      if (cfg_abandon || waited > ACK_TIMEOUT) begin
+        if (!cfg_abandon) fail($sformatf("no cfg_ack for the access to %04h", request.address));
+        cfg_req = 1'b0;
+        answer_abandoned = 1'b1;
+        model.request_abandoned();
+        requests_done++;
+        continue;
+      end
+      answer_data = cfg_rdata;
+      model.register_done(request.write, request.address, request.data, cfg_rdata, cycle);
+
+      // release
+      @(negedge clk_cfg);
+      cfg_req = 1'b0;
+      waited = 0;
+      while (!cfg_abandon && cfg_ack !== 1'b0 && waited <= ACK_TIMEOUT) begin
+        @(posedge clk_cfg);
+        if (rst_core_n === 1'b1) waited++;
+      end
+      if (waited > ACK_TIMEOUT) fail("cfg_ack stayed high after the request fell");
+      requests_done++;
+    end
+  end
+
+  task automatic register_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                                 output logic [31:0] read_data, output bit abandoned);
+    request_t request;
+    int ticket;
+    request.write = write;
+    request.address = address;
+    request.data = data;
+    requests_issued++;
+    ticket = requests_issued;
+    requests.push_back(request);
+    wait (requests_done >= ticket);
+    read_data = answer_data;
+    abandoned = answer_abandoned;
+  endtask
+
+  task automatic write_register(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit abandoned;
+    register_access(1'b1, address, data, unused, abandoned);
+  endtask
+
+  task automatic read_register(input logic [15:0] address, output logic [31:0] data);
+    bit abandoned;
+    register_access(1'b0, address, '0, data, abandoned);
+  endtask
+
+  task automatic read_and_check(input logic [15:0] address);
+    logic [31:0] unused;
+    read_register(address, unused);
+  endtask
+
+  task automatic read_all_registers();
+    int address;
+    address = 0;
+    while (address <= 7) begin
+      read_and_check(16'(address));
+      address++;
+    end
+  endtask
+
+  // TIMING HELPERS
+  task automatic wait_cycle(input longint target);
+    while (cycle < target) @(negedge clk_core);
+  endtask
+
+  // A falling edge of clk_core at least a nanosecond away from any rising edge of clk_cfg
+  task automatic wait_release_point();
+    forever begin
+      @(negedge clk_core);
+      if ($realtime - cfg_edge_time > 1.0 && cfg_edge_time + CFG_PERIOD - $realtime > 1.0) break;
+    end
+  endtask
+
+  task automatic wait_drained();
+    wait_cycle(stimulus.last_planned(cycle) + 2);
+    while (model.slot_open || model.expect_queue.size() > 0) @(negedge clk_core);
+    repeat (8) @(negedge clk_core);
+  endtask
+
+  task automatic pulse_core_reset(input real length);
+    rst_core_n = 1'b0;
+    #(length);
+    wait_release_point();
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic pulse_cfg_reset(input real length);
+    rst_cfg_n = 1'b0;
+    #(length);
+    @(negedge clk_cfg);
+    rst_cfg_n = 1'b1;
+  endtask
+
+  // Core reset release with words in the first cycle that takes them, and a decoy one cycle before.
+  task automatic restart_core(input shape_t shape);
+    longint released;
+    wait_release_point();
+    rst_core_n = 1'b1;
+    released = cycle;
+    stimulus.plan_word(1'b0, released + 2, 1'b1, hit_word(1, 5, 0, 32'hFFFF_FFFF), cycle);
+    stimulus.plan_word(1'b1, released + 2, 1'b1, {4'd0, seed_word(8'hEE, 200, 20, 30, 30)}, cycle);
+    stimulus.plan_event(released + 3, shape, cycle);
+  endtask
+
+  // SUSTAINED WORKLOAD
+  task automatic run_workload();
+    logic [31:0] slot_value;
+    longint start;
+    shape_t shape;
+    int events;
+    events = 12;
+    idle_junk = 1'b0;
+    read_register(ADDRESS_SLOT, slot_value);
+    read_and_check(ADDRESS_BANDS);
+    start = cycle + 40;
+    shape = stimulus.ordinary_shape();
+    for (int e = 0; e < events; e++) begin
+      shape.first_ident = 16 * e;
+      shape.skew = stimulus.pick(-3, 3);
+      stimulus.plan_event(start + longint'(e) * S, shape, cycle);
+    end
+    wait_drained();
+    read_all_registers();
+    if (model.count_high[EVENTS_INDEX] != longint'(events)) fail("workload events were not all opened");
+    if (model.late_results != 0 || model.count_high[DROPPED_INDEX] != 0 || model.count_high[EARLY_INDEX] != 0)
+      fail("workload lost words or sent late results");
+    if (model.results_checked != 16 * events)
+      fail($sformatf("workload checked %0d results", model.results_checked));
+    $display("FIGURE slot_cycles %0d", slot_value[15:0]);
+    $display("FIGURE rasterizers %0d", slot_value[19:16]);
+    $display("FIGURE late_tracks %0d", model.late_results);
+    $display("FIGURE latency_cycles %0d", model.max_latency);
+  endtask
+
+  // DIRECTED CASES
+  task automatic run_case_file(input string path);
+    int handle;
+    int code;
+    string keyword;
+    string name;
+    string rest;
+    longint base;
+    longint next_base;
+    longint span;
+    longint offset;
+    int value;
+    int signal_width;
+    int sideband_width;
+    logic [40:0] data;
+    logic [39:0] result;
+    file_event_t expected;
+    int counts [4];
+    longint totals [4];
+    int cases;
+    logic [11:0] current_bands;
+
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail({"cannot open ", path});
+      return;
+    end
+    for (int i = 0; i < 4; i++) totals[i] = 0;
+    model.file_mode = 1'b1;
+    cases = 0;
+    current_bands = BANDS_RESET;
+    next_base = cycle + 60;
+    base = next_base;
+    signal_width = 1;
+    sideband_width = 3;
+    span = 0;
+    name = "";
+    forever begin
+      code = $fscanf(handle, "%s", keyword);
+      if (code != 1) begin
+        fail({"case file ends without done: ", path});
+        break;
+      end
+      if (keyword == "#") begin
+        code = $fgets(rest, handle);
+      end else if (keyword == "slot") begin
+        code = $fscanf(handle, "%d", value);
+        if (value != S) begin
+          fail($sformatf("%s was written for a slot of %0d cycles, the design has %0d", path, value, S));
+          break;
+        end
+      end else if (keyword == "case") begin
+        code = $fscanf(handle, "%s", name);
+        base = next_base;
+      end else if (keyword == "bands") begin
+        code = $fscanf(handle, "%d %d", signal_width, sideband_width);
+      end else if (keyword == "span") begin
+        code = $fscanf(handle, "%d", span);
+      end else if (keyword == "hit" || keyword == "trk") begin
+        code = $fscanf(handle, "%d %d %h", offset, value, data);
+        if (code != 3) fail({"bad word line in ", name});
+        stimulus.plan_word(keyword == "trk", base + offset, value[0], data, cycle);
+      end else if (keyword == "event") begin
+        code = $fscanf(handle, "%d %d", offset, value);
+        expected.start = base + offset;
+        expected.count = value;
+        expected.results = '0;
+        for (int k = 0; k < value; k++) begin
+          code = $fscanf(handle, "%s %h", keyword, result);
+          if (code != 2 || keyword != "result") fail({"bad result line in ", name});
+          expected.results[k] = result;
+        end
+        model.file_events.push_back(expected);
+      end else if (keyword == "counts") begin
+        code = $fscanf(handle, "%d %d %d %d", counts[0], counts[1], counts[2], counts[3]);
+        for (int i = 0; i < 4; i++) totals[i] += counts[i];
+      end else if (keyword == "end") begin
+        logic [11:0] bands;
+        cases++;
+        next_base = base + span;
+        bands = {4'(sideband_width), 4'd0, 4'(signal_width)};
+        wait_cycle(base);
+        if (bands != current_bands) begin
+          write_register(ADDRESS_BANDS, bands_register(bands));
+          current_bands = bands;
+        end
+        read_and_check(16'(stimulus.pick(0, 7)));
+      end else if (keyword == "done") begin
+        break;
+      end else begin
+        fail({"unknown keyword in case file: ", keyword});
+        break;
+      end
+    end
+    $fclose(handle);
+    wait_drained();
+    if (model.file_events.size() != 0)
+      fail($sformatf("%0d events of the case file were not framed", model.file_events.size()));
+    for (int i = 0; i < 4; i++)
+      if (model.count_high[i] != totals[i] || model.count_low[i] != totals[i])
+        fail($sformatf("model counter %0d is %0d, the case file gives %0d", i, model.count_high[i], totals[i]));
+    read_all_registers();
+    model.file_mode = 1'b0;
+    $display("%0d cases of %s run", cases, path);
+  endtask
+
+  task automatic run_cases(input string default_path);
+    string path;
+    path = default_path;
+    if ($value$plusargs("cases=%s", path)) begin end
+    run_case_file(path);
+  endtask
+
+  // REGISTERS
+  task automatic run_registers();
+    longint start;
+    shape_t shape;
+    int offsets [10];
+    int bit_index;
+    int event_index;
+
+    // reset values and full address decoding
+    start = cycle + 20;
+    stimulus.plan_drops(start, start + 40, 1'b0, cycle);
+    wait_cycle(start + 50);
+    read_all_registers();
+    bit_index = 3;
+    while (bit_index < 16) begin
+      read_and_check(16'(1 << bit_index));
+      read_and_check(16'((1 << bit_index) | 1));
+      read_and_check(16'((1 << bit_index) | 2));
+      write_register(16'((1 << bit_index) | 1), 32'h0000_0F0F);
+      write_register(16'((1 << bit_index) | 4), 32'h0000_FFFF);
+      bit_index++;
+    end
+    read_and_check(16'hFFFF);
+    write_register(ADDRESS_ID, 32'hFFFF_FFFF);
+    write_register(ADDRESS_SLOT, 32'h0000_0000);
+    read_all_registers();
+    write_register(ADDRESS_BANDS, 32'hFFFF_FFFF);
+    read_and_check(ADDRESS_BANDS);
+    bit_index = 0;
+    while (bit_index < 4) begin
+      write_register(ADDRESS_BANDS, 32'hA5A5_A0F0 | (32'd1 << bit_index) | (32'd1 << (11 - bit_index)));
+      read_and_check(ADDRESS_BANDS);
+      bit_index++;
+    end
+    write_register(ADDRESS_BANDS, 32'h0000_0000);
+    read_and_check(ADDRESS_BANDS);
+
+    // a counter cleared while it counts, then saturated
+    start = cycle + 20;
+    stimulus.plan_drops(start, start + 399, 1'b1, cycle);
+    wait_cycle(start + 100);
+    write_register(ADDRESS_EVENTS + 1, 32'h0);
+    wait_cycle(start + 410);
+    read_and_check(ADDRESS_EVENTS + 1);
+    write_register(ADDRESS_EVENTS + 1, 32'hFFFF_FFFF);
+    start = cycle + 20;
+    stimulus.plan_drops(start, start + 32770, 1'b1, cycle);
+    wait_cycle(start + 32780);
+    read_and_check(ADDRESS_EVENTS + 1);
+    if (model.count_low[DROPPED_INDEX] != COUNT_MAX) fail("DROPPED model did not reach saturation");
+    write_register(ADDRESS_EVENTS + 1, 32'h0);
+    read_and_check(ADDRESS_EVENTS + 1);
+
+    // events, early events and late results, then clears
+    write_register(ADDRESS_BANDS, bands_register(BANDS_RESET));
+    start = cycle + 20;
+    shape = stimulus.ordinary_shape();
+    shape.tracks = 3;
+    shape.hit_words = 40;
+    shape.full_plane = 1'b0;
+    shape.hit_window = 100;
+    shape.seed_window = 100;
+    stimulus.plan_event(start, shape, cycle);
+    stimulus.plan_word(1'b1, start + S - 20, 1'b1, {4'd0, seed_word(1, 1, 1, 1, 1)}, cycle);
+    shape.fault = FAULT_NO_HIT_START;
+    stimulus.plan_event(start + S, shape, cycle);
+    wait_drained();
+    read_all_registers();
+    for (int address = 3; address <= 6; address++) begin
+      write_register(16'(address), 32'h0);
+      read_and_check(16'(address));
+    end
+
+    // band snapshot near the slot start
+    offsets = '{-70, -44, -36, -30, -24, -18, -12, -6, 0, 4};
+    start = cycle + 40;
+    shape = stimulus.ordinary_shape();
+    shape.hit_words = 300;
+    shape.full_plane = 1'b0;
+    shape.density = 200;
+    shape.hit_window = S - 200;
+    shape.seed_window = 200;
+    shape.signal_width = 2;
+    shape.sideband_width = 7;
+    shape.check_load = 1'b1;
+    shape.radius_low = 2;
+    shape.radius_high = 14;
+    for (int e = 0; e < 10; e++) begin
+      shape.first_ident = 16 * e;
+      stimulus.plan_event(start + longint'(e) * S, shape, cycle);
+    end
+    event_index = 0;
+    while (event_index < 10) begin
+      wait_cycle(start + longint'(event_index) * S + S + offsets[event_index]);
+      write_register(ADDRESS_BANDS, (event_index % 2 == 0) ? 32'h0000_0702 : 32'h0000_0301);
+      event_index++;
+    end
+    wait_drained();
+    read_all_registers();
+  endtask
+
+  // RESETS
+  task automatic sweep_core_reset();
+    int step;
+    step = 0;
+    while (step < 48) begin
+      fork
+        begin
+          if (step % 3 != 2) write_register(ADDRESS_BANDS, 32'h0000_0100 * (step % 16) + (step % 13));
+          else read_and_check(ADDRESS_BANDS);
+        end
+        begin
+          @(posedge cfg_req);
+          #(9.7 * step);
+          pulse_core_reset(RESET_MINIMUM + 23.0 * (step % 4));
+        end
+      join
+      wait_cycle(cycle + 4);
+      read_and_check(ADDRESS_BANDS);
+      read_and_check(ADDRESS_ID);
+      write_register(ADDRESS_BANDS, 32'h0000_0502 + step % 3);
+      step++;
+    end
+  endtask
+
+  task automatic sweep_cfg_reset();
+    int step;
+    logic [31:0] data;
+    logic [31:0] value;
+    bit abandoned;
+    step = 0;
+    while (step < 40) begin
+      data = 32'h0000_0100 * ((step + 3) % 16) + ((step * 5) % 16);
+      abandoned = 1'b0;
+      fork
+        begin
+          logic [31:0] unused;
+          register_access(1'b1, ADDRESS_BANDS, data, unused, abandoned);
+        end
+        begin
+          @(posedge cfg_req);
+          #(11.3 * step);
+          pulse_cfg_reset(RESET_MINIMUM + 17.0 * (step % 3));
+        end
+      join
+      if (abandoned) write_register(ADDRESS_BANDS, data);
+      read_register(ADDRESS_BANDS, value);
+      if (value !== bands_register({data[11:8], 4'd0, data[3:0]})) fail("repeated BANDS write did not land");
+      step++;
+    end
+  endtask
+
+  task automatic run_resets();
+    shape_t shape;
+    longint start;
+    int order;
+
+    // core reset in every phase of a register transfer
+    sweep_core_reset();
+
+    // an access in the first cycle after the core reset ends
+    rst_core_n = 1'b0;
+    #(RESET_MINIMUM);
+    wait_release_point();
+    rst_core_n = 1'b1;
+    read_and_check(ADDRESS_BANDS);
+    rst_core_n = 1'b0;
+    #(RESET_MINIMUM);
+    wait_release_point();
+    rst_core_n = 1'b1;
+    write_register(ADDRESS_BANDS, 32'h0000_0402);
+    read_and_check(ADDRESS_BANDS);
+    read_and_check(ADDRESS_ID);
+
+    // register-port reset in every phase of a transfer, with events going on
+    shape = stimulus.ordinary_shape();
+    shape.tracks = 6;
+    shape.hit_words = 200;
+    shape.full_plane = 1'b0;
+    shape.hit_window = 600;
+    shape.seed_window = 300;
+    shape.signal_width = 15;
+    shape.sideband_width = 15;
+    shape.check_load = 1'b1;
+    start = cycle + 30;
+    for (int e = 0; e < 4; e++) begin
+      shape.first_ident = 16 * e;
+      stimulus.plan_event(start + longint'(e) * S, shape, cycle);
+    end
+    sweep_cfg_reset();
+    write_register(ADDRESS_BANDS, bands_register(BANDS_RESET));
+    wait_drained();
+    read_all_registers();
+
+    // core reset alone in mid-traffic, at the minimum length
+    shape = stimulus.ordinary_shape();
+    shape.check_load = 1'b1;
+    shape.signal_width = 2;
+    shape.sideband_width = 4;
+    start = cycle + 30;
+    for (int e = 0; e < 3; e++) begin
+      shape.first_ident = 16 * e;
+      stimulus.plan_event(start + longint'(e) * S, shape, cycle);
+    end
+    write_register(ADDRESS_BANDS, 32'h0000_0402);
+    wait_cycle(start + S + S / 2);
+    rst_core_n = 1'b0;
+    #(RESET_MINIMUM);
+    stimulus.forget();
+    shape.first_ident = 100;
+    restart_core(shape);
+    wait_drained();
+    read_all_registers();
+
+    // register-port reset alone in mid-traffic
+    start = cycle + 30;
+    for (int e = 0; e < 2; e++) begin
+      shape.first_ident = 16 * e + 7;
+      stimulus.plan_event(start + longint'(e) * S, shape, cycle);
+    end
+    wait_cycle(start + S - 300);
+    pulse_cfg_reset(RESET_MINIMUM);
+    read_all_registers();
+    wait_drained();
+
+    // both resets together, released in either order
+    order = 0;
+    while (order < 2) begin
+      start = cycle + 30;
+      stimulus.plan_event(start, shape, cycle);
+      stimulus.plan_event(start + S, shape, cycle);
+      write_register(ADDRESS_BANDS, 32'h0000_0401);
+      wait_cycle(start + S + 100 + 700 * order);
+      rst_core_n = 1'b0;
+      rst_cfg_n = 1'b0;
+      #(RESET_MINIMUM + 10.0 * order);
+      stimulus.forget();
+      if (order == 0) begin
+        @(negedge clk_cfg);
+        rst_cfg_n = 1'b1;
+        #(60.0);
+        restart_core(shape);
+      end else begin
+        restart_core(shape);
+        #(45.0);
+        @(negedge clk_cfg);
+        rst_cfg_n = 1'b1;
+      end
+      read_all_registers();
+      wait_drained();
+      order++;
+    end
+
+    // from a random start state
+    model.late_allowed_until = cycle + 4000;
+    start = cycle + 10;
+    stimulus.plan_noise(start, start + 3000, cycle);
+    for (int i = 0; i < 12; i++) begin
+      if (stimulus.chance(50)) write_register(16'(stimulus.pick(0, 7)), stimulus.next() | 32'h0000_0101);
+      else read_and_check(16'(stimulus.pick(0, 7)));
+    end
+    wait_cycle(start + 1000 + stimulus.pick(0, 1500));
+    rst_core_n = 1'b0;
+    if (stimulus.chance(50)) rst_cfg_n = 1'b0;
+    #(RESET_MINIMUM + real'(stimulus.pick(0, 100)));
+    stimulus.forget();
+    model.late_allowed_until = 0;
+    @(negedge clk_cfg);
+    rst_cfg_n = 1'b1;
+    shape = stimulus.ordinary_shape();
+    shape.check_load = 1'b1;
+    shape.first_ident = 200;
+    restart_core(shape);
+    read_all_registers();
+    wait_drained();
+    read_all_registers();
+  endtask
+
+  // RANDOM EVENTS AND REGISTER TRAFFIC
+  typedef struct {
+    longint at;
+    logic [11:0] bands;
+  } band_write_t;
+
+  task automatic run_random(input bit heavy);
+    shape_t shape;
+    longint start;
+    longint finish;
+    band_write_t writes [$];
+    band_write_t write;
+    logic [11:0] previous;
+    logic [11:0] current;
+    int events;
+    bit chaos;
+    bit chaos_done;
+
+    events = heavy ? 6 : 10;
+    chaos = !heavy && seed_value >= 3;
+    chaos_done = 1'b0;
+    start = cycle + 40;
+    previous = BANDS_RESET;
+    if (heavy) model.late_allowed_until = start + longint'(events - 2) * S;
+    for (int e = 0; e < events; e++) begin
+      int signal_width;
+      int sideband_width;
+      current = previous;
+      if (stimulus.chance(50)) begin
+        signal_width = stimulus.chance(60) ? stimulus.pick(0, 3) : stimulus.pick(0, 15);
+        sideband_width = signal_width + (stimulus.chance(70) ? stimulus.pick(0, 4) : stimulus.pick(0, 15 - signal_width));
+        if (sideband_width > 15) sideband_width = 15;
+        current = {4'(sideband_width), 4'd0, 4'(signal_width)};
+      end
+      shape = stimulus.ordinary_shape();
+      shape.first_ident = stimulus.pick(0, 255);
+      shape.tracks = stimulus.chance(20) ? 16 : stimulus.pick(0, 16);
+      shape.radius_low = stimulus.chance(30) ? 0 : stimulus.pick(0, 20);
+      shape.radius_high = shape.radius_low + stimulus.pick(0, 40);
+      shape.big_percent = stimulus.chance(30) ? 20 : 0;
+      shape.extreme_percent = stimulus.chance(50) ? 25 : 5;
+      shape.full_plane = stimulus.chance(40);
+      shape.hit_words = stimulus.chance(20) ? 0 : stimulus.pick(1, 600);
+      case (stimulus.pick(0, 5))
+        0: shape.density = 0;
+        1: shape.density = 8;
+        2: shape.density = 32;
+        3: shape.density = 128;
+        4: shape.density = 224;
+        default: shape.density = 256;
+      endcase
+      shape.hit_window = stimulus.pick(shape.full_plane ? 600 : min_int(shape.hit_words + 16, S - 1), S - 1);
+      shape.seed_window = stimulus.pick(100, S - 1);
+      shape.skew = stimulus.chance(30) ? stimulus.pick(-63, 63) : stimulus.pick(-3, 3);
+      shape.fault = stimulus.chance(25) ? stimulus.pick(1, FAULT_KINDS - 1) : FAULT_NONE;
+      shape.signal_width = max_int(int'(previous[3:0]), int'(current[3:0]));
+      shape.sideband_width = max_int(int'(previous[11:8]), int'(current[11:8]));
+      shape.check_load = 1'b1;
+      if (heavy && e < events - 2) begin
+        shape.tracks = 16;
+        shape.radius_low = 40;
+        shape.radius_high = 127;
+        shape.full_plane = 1'b1;
+        shape.density = 230;
+        shape.fault = FAULT_NONE;
+        shape.check_load = 1'b0;
+        current = {4'd15, 4'd0, 4'(stimulus.pick(8, 14))};
+        shape.signal_width = 15;
+        shape.sideband_width = 15;
+      end
+      stimulus.plan_event(start, shape, cycle);
+      if (current != previous) begin
+        write.bands = current;
+        write.at = stimulus.chance(40) ? start + S - stimulus.pick(0, 70) : start + stimulus.pick(1, S - 100);
+        if (heavy) write.at = start + 10;
+        writes.push_back(write);
+      end
+      previous = current;
+      start = start + S + (stimulus.chance(70) ? 0 : stimulus.pick(1, 400));
+      if (!heavy && stimulus.chance(10)) start = start - stimulus.pick(1, 40);
+    end
+    finish = start + 2 * S;
+
+    if (chaos) begin
+      fork
+        begin
+          wait_cycle(cycle + stimulus.pick(S, 4 * S));
+          rst_cfg_n = 1'b0;
+          #(RESET_MINIMUM + real'(stimulus.pick(0, 200)));
+          @(negedge clk_cfg);
+          rst_cfg_n = 1'b1;
+          wait_cycle(cycle + stimulus.pick(S, 3 * S));
+          pulse_core_reset(RESET_MINIMUM + real'(stimulus.pick(0, 300)));
+          chaos_done = 1'b1;
+        end
+      join_none
+    end
+
+    // register traffic around the band writes
+    while (cycle < finish) begin
+      if (writes.size() > 0 && cycle + 60 >= writes[0].at) begin
+        write = writes.pop_front();
+        wait_cycle(write.at);
+        write_register(ADDRESS_BANDS, bands_register(write.bands));
+      end else if (stimulus.chance(10)) begin
+        write_register(16'(int'(ADDRESS_EVENTS) + stimulus.pick(0, 3)), stimulus.next());
+      end else begin
+        read_and_check(stimulus.chance(20) ? 16'(stimulus.next()) : 16'(stimulus.pick(0, 7)));
+        wait_cycle(cycle + stimulus.pick(0, 300));
+      end
+    end
+    while (chaos && !chaos_done) @(negedge clk_core);
+    wait_drained();
+    read_all_registers();
+  endtask
+
+  // MAIN
+  initial begin
+    longint watchdog;
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    hit_valid = 1'b0;
+    hit_sof = 1'b0;
+    hit_data = '0;
+    trk_valid = 1'b0;
+    trk_sof = 1'b0;
+    trk_data = '0;
+    cfg_req = 1'b0;
+    cfg_we = 1'b0;
+    cfg_addr = '0;
+    cfg_wdata = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    if ($value$plusargs("test=%s", test_name)) begin end
+    if ($value$plusargs("seed=%d", seed_value)) begin end
+    junk_state = junk_state ^ 64'(seed_value);
+    model = new(S, RASTERIZERS);
+    stimulus = new(S, RASTERIZERS, seed_value);
+    bench_ready = 1'b1;
+
+    if (test_name == "workload") watchdog = 16 * S;
+    else if (test_name == "cases" || test_name == "framing") watchdog = 40 * S;
+    else if (test_name == "registers") watchdog = 50 * S;
+    else if (test_name == "resets") watchdog = 30 * S;
+    else watchdog = 20 * S;
+    fork
+      begin
+        wait_cycle(watchdog);
+        fail($sformatf("watchdog: test=%s still running after %0d cycles", test_name, watchdog));
+        finish_run();
+      end
+    join_none
+
+    // power-on reset
+    #0.5;
+    checking = 1'b1;
+    #(RESET_MINIMUM + 40.0);
+    wait_release_point();
+    rst_core_n = 1'b1;
+    @(negedge clk_cfg);
+    rst_cfg_n = 1'b1;
+    repeat (3) @(posedge clk_cfg);
+
+    if (test_name == "workload") run_workload();
+    else if (test_name == "cases") run_cases("tests/cases/arith.txt");
+    else if (test_name == "framing") run_cases("tests/cases/framing.txt");
+    else if (test_name == "registers") run_registers();
+    else if (test_name == "resets") run_resets();
+    else if (test_name == "random") run_random(1'b0);
+    else if (test_name == "stress") run_random(1'b1);
+    else fail({"unknown test ", test_name});
+    finish_run();
+  end
+
+endmodule
