@@ -4,6 +4,8 @@ module abe_claim_bank
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  scan_en,
+  input  logic                                  test_mode,
   input  logic                                  slot_start,
   input  logic                                  collect,
 
@@ -162,10 +164,20 @@ module abe_claim_bank
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic read_clock;
+
+  abe_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (stage2_valid),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .clk_gated (read_clock)
+  );
+
+  always_ff @(posedge read_clock or negedge rst_n) begin
     if (!rst_n) begin
       read_word <= '0;
-    end else if (stage2_valid) begin
+    end else begin
       read_word <= memory_read_data;
     end
   end
@@ -211,50 +223,67 @@ module abe_claim_bank
 
   assign modified_word = add_weight(source_word, stage3_mask, stage3_weight);
 
+  logic last_clock;
+
+  abe_clock_gate u_last_gate (
+    .clk       (clk),
+    .enable    (memory_write),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .clk_gated (last_clock)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_valid <= 1'b0;
+    end else begin
+      last_valid <= memory_write;
+    end
+  end
+
+  always_ff @(posedge last_clock or negedge rst_n) begin
+    if (!rst_n) begin
       last_address <= '0;
       last_word <= '0;
     end else begin
-      last_valid <= memory_write;
-      if (memory_write) begin
-        last_address <= memory_address;
-        last_word <= memory_data;
-      end
+      last_address <= memory_address;
+      last_word <= memory_data;
     end
   end
 
   // MEMORY INPUTS
+  logic access_clock;
+
+  abe_clock_gate u_access_gate (
+    .clk       (clk),
+    .enable    (blocked || found),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .clk_gated (access_clock)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       memory_enable <= 1'b0;
       memory_write <= 1'b0;
       memory_read <= 1'b0;
+    end else begin
+      memory_enable <= (blocked || found) && !slot_start;
+      memory_write <= (blocked || (found && first_touch)) && !slot_start;
+      memory_read <= !blocked && found && !first_touch && !slot_start;
+    end
+  end
+
+  always_ff @(posedge access_clock or negedge rst_n) begin
+    if (!rst_n) begin
       memory_address <= '0;
       memory_data <= '0;
-    end else if (slot_start) begin
-      memory_enable <= 1'b0;
-      memory_write <= 1'b0;
-      memory_read <= 1'b0;
     end else if (blocked) begin
-      memory_enable <= 1'b1;
-      memory_write <= 1'b1;
-      memory_read <= 1'b0;
       memory_address <= stage3_address;
       memory_data <= modified_word;
-    end else if (found) begin
-      memory_enable <= 1'b1;
-      memory_write <= first_touch;
-      memory_read <= !first_touch;
-      memory_address <= granted_address;
-      if (first_touch) begin
-        memory_data <= add_weight(64'd0, granted_mask, granted_weight);
-      end
     end else begin
-      memory_enable <= 1'b0;
-      memory_write <= 1'b0;
-      memory_read <= 1'b0;
+      memory_address <= granted_address;
+      memory_data <= add_weight(64'd0, granted_mask, granted_weight);
     end
   end
 

@@ -6,6 +6,8 @@ module abe_collect
 ) (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  scan_en,
+  input  logic                                  test_mode,
   input  logic                                  flush,
   input  logic                                  collect,
   input  logic [1:0]                            clear,
@@ -85,23 +87,29 @@ module abe_collect
   end
 
   // REQUEST
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic request_clock;
+
+  abe_clock_gate u_request_gate (
+    .clk       (clk),
+    .enable    (request_ready || flush),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .clk_gated (request_clock)
+  );
+
+  always_ff @(posedge request_clock or negedge rst_n) begin
     if (!rst_n) begin
       request_valid <= 1'b0;
       request_context <= 1'b0;
       request_pair <= 1'b0;
       request_address <= '0;
       request_mask <= '0;
-    end else if (flush) begin
-      request_valid <= 1'b0;
-    end else if (request_ready) begin
-      request_valid <= send;
-      if (send) begin
-        request_context <= in_context;
-        request_pair <= in_column[0];
-        request_address <= {in_row, in_column[3:1]};
-        request_mask <= chunk;
-      end
+    end else begin
+      request_valid <= send && !flush;
+      request_context <= in_context;
+      request_pair <= in_column[0];
+      request_address <= {in_row, in_column[3:1]};
+      request_mask <= chunk;
     end
   end
 
@@ -150,21 +158,35 @@ module abe_collect
   logic [7:0] second_sum;
   logic       second_valid;
 
+  logic sums_clock;
+
+  abe_clock_gate u_sums_gate (
+    .clk       (clk),
+    .enable    (take),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .clk_gated (sums_clock)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sums_valid <= 1'b0;
+    end else begin
+      sums_valid <= take && !flush;
+    end
+  end
+
+  always_ff @(posedge sums_clock or negedge rst_n) begin
+    if (!rst_n) begin
       sums_context <= 1'b0;
       first_sum <= '0;
       second_sum <= '0;
       second_valid <= 1'b0;
     end else begin
-      sums_valid <= take && !flush;
-      if (take) begin
-        sums_context <= take_context;
-        first_sum <= take_data[8*first_pixel +: 8];
-        second_sum <= take_data[8*second_pixel +: 8];
-        second_valid <= first_pixel != second_pixel;
-      end
+      sums_context <= take_context;
+      first_sum <= take_data[8*first_pixel +: 8];
+      second_sum <= take_data[8*second_pixel +: 8];
+      second_valid <= first_pixel != second_pixel;
     end
   end
 
@@ -186,49 +208,109 @@ module abe_collect
     .reciprocal (second_reciprocal)
   );
 
+  logic shares_clock;
+
+  abe_clock_gate u_shares_gate (
+    .clk       (clk),
+    .enable    (sums_valid),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .clk_gated (shares_clock)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       shares_valid <= 1'b0;
+    end else begin
+      shares_valid <= sums_valid && !flush;
+    end
+  end
+
+  always_ff @(posedge shares_clock or negedge rst_n) begin
+    if (!rst_n) begin
       shares_context <= 1'b0;
       shares <= '0;
       saturated <= 1'b0;
     end else begin
-      shares_valid <= sums_valid && !flush;
-      if (sums_valid) begin
-        shares_context <= sums_context;
-        shares <= {1'b0, first_reciprocal} + (second_valid ? {1'b0, second_reciprocal} : 12'd0);
-        saturated <= first_sum == 8'hff || (second_valid && second_sum == 8'hff);
-      end
+      shares_context <= sums_context;
+      shares <= {1'b0, first_reciprocal} + (second_valid ? {1'b0, second_reciprocal} : 12'd0);
+      saturated <= first_sum == 8'hff || (second_valid && second_sum == 8'hff);
     end
   end
 
   // TRACK SUMS
+  // One adder per sum serves both contexts, since a cycle adds to one context only.
+  logic [SIGNAL_SUM_WIDTH-2:0] next_signal_sum;
+  logic [COUNT_WIDTH-1:0]      next_sideband_hits;
+  logic [COUNT_WIDTH-1:0]      next_signal_area;
+  logic [COUNT_WIDTH-1:0]      next_sideband_area;
+  logic                        counted;
+
+  assign counted = done && collect;
+  assign next_signal_sum = signal_sum[shares_context] + (SIGNAL_SUM_WIDTH-1)'(shares);
+  assign next_signal_area = signal_area[in_context] + COUNT_WIDTH'(population(in_signal));
+  assign next_sideband_area = sideband_area[in_context] + COUNT_WIDTH'(population(in_sideband));
+  assign next_sideband_hits = sideband_hits[in_context] + COUNT_WIDTH'(population(in_sideband & in_hits));
+
   for (genvar track = 0; track < 2; track++) begin : g_sums
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic                        share_clock;
+    logic                        count_clock;
+    logic [SIGNAL_SUM_WIDTH-2:0] held_signal_sum;
+    logic                        held_overflow;
+    logic [COUNT_WIDTH-1:0]      held_sideband_hits;
+    logic [COUNT_WIDTH-1:0]      held_signal_area;
+    logic [COUNT_WIDTH-1:0]      held_sideband_area;
+
+    abe_clock_gate u_share_gate (
+      .clk       (clk),
+      .enable    (clear[track] || (shares_valid && shares_context == 1'(track))),
+      .scan_en   (scan_en),
+      .test_mode (test_mode),
+      .clk_gated (share_clock)
+    );
+
+    abe_clock_gate u_count_gate (
+      .clk       (clk),
+      .enable    (clear[track] || (counted && in_context == 1'(track))),
+      .scan_en   (scan_en),
+      .test_mode (test_mode),
+      .clk_gated (count_clock)
+    );
+
+    always_ff @(posedge share_clock or negedge rst_n) begin
       if (!rst_n) begin
-        signal_sum[track] <= '0;
-        sideband_hits[track] <= '0;
-        signal_area[track] <= '0;
-        sideband_area[track] <= '0;
-        overflow[track] <= 1'b0;
+        held_signal_sum <= '0;
+        held_overflow <= 1'b0;
       end else if (clear[track]) begin
-        signal_sum[track] <= '0;
-        sideband_hits[track] <= '0;
-        signal_area[track] <= '0;
-        sideband_area[track] <= '0;
-        overflow[track] <= 1'b0;
+        held_signal_sum <= '0;
+        held_overflow <= 1'b0;
       end else begin
-        if (shares_valid && shares_context == 1'(track)) begin
-          signal_sum[track] <= signal_sum[track] + (SIGNAL_SUM_WIDTH-1)'(shares);
-          overflow[track] <= overflow[track] || saturated;
-        end
-        if (done && collect && in_context == 1'(track)) begin
-          signal_area[track] <= signal_area[track] + COUNT_WIDTH'(population(in_signal));
-          sideband_area[track] <= sideband_area[track] + COUNT_WIDTH'(population(in_sideband));
-          sideband_hits[track] <= sideband_hits[track] + COUNT_WIDTH'(population(in_sideband & in_hits));
-        end
+        held_signal_sum <= next_signal_sum;
+        held_overflow <= held_overflow || saturated;
       end
     end
+
+    always_ff @(posedge count_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        held_sideband_hits <= '0;
+        held_signal_area <= '0;
+        held_sideband_area <= '0;
+      end else if (clear[track]) begin
+        held_sideband_hits <= '0;
+        held_signal_area <= '0;
+        held_sideband_area <= '0;
+      end else begin
+        held_sideband_hits <= next_sideband_hits;
+        held_signal_area <= next_signal_area;
+        held_sideband_area <= next_sideband_area;
+      end
+    end
+
+    assign signal_sum[track] = held_signal_sum;
+    assign overflow[track] = held_overflow;
+    assign sideband_hits[track] = held_sideband_hits;
+    assign signal_area[track] = held_signal_area;
+    assign sideband_area[track] = held_sideband_area;
   end
 
   always_comb begin

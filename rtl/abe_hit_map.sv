@@ -139,45 +139,73 @@ module abe_hit_map
     end
   end
 
+  logic a_address_clock;
+  logic b_address_clock;
+
+  abe_clock_gate u_a_address_gate (
+    .clk       (clk),
+    .enable    (hit_valid || a_found),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .clk_gated (a_address_clock)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       a_enable <= 1'b0;
       a_write <= 1'b0;
       a_read <= 1'b0;
-      a_address <= '0;
     end else begin
       a_enable <= hit_valid || a_found;
       a_write <= hit_valid;
       a_read <= a_found;
-      if (hit_valid) begin
-        a_address <= {hit_buffer, hit_addr};
-      end else if (a_found) begin
-        a_address <= {read_buffer, fetch_address[a_choice]};
-      end
+    end
+  end
+
+  always_ff @(posedge a_address_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      a_address <= '0;
+    end else if (hit_valid) begin
+      a_address <= {hit_buffer, hit_addr};
+    end else begin
+      a_address <= {read_buffer, fetch_address[a_choice]};
     end
   end
 
   // PORT B INPUTS
+  abe_clock_gate u_b_address_gate (
+    .clk       (clk),
+    .enable    (b_found),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .clk_gated (b_address_clock)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       b_enable <= 1'b0;
-      b_address <= '0;
     end else begin
       b_enable <= b_found;
-      if (b_found) begin
-        b_address <= {read_buffer, fetch_address[b_choice]};
-      end
+    end
+  end
+
+  always_ff @(posedge b_address_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      b_address <= '0;
+    end else begin
+      b_address <= {read_buffer, fetch_address[b_choice]};
     end
   end
 
   // READ TAGS
   // Stage 1 holds the port inputs, stage 2 sees the memory output, stage 3 its register.
+  // The written flag is looked up from the port's address register in stage 1.
   logic [1:0]                             issue_valid;
   logic [1:0][REQUESTER_WIDTH-1:0]        issue_requester;
+  logic [1:0][7:0]                        port_address;
   logic [1:0]                             read_valid;
   logic [1:0][REQUESTER_WIDTH-1:0]        read_requester;
   logic [1:0][2:0]                        read_tag;
-  logic [1:0]                             read_blank;
   logic [1:0]                             output_valid;
   logic [1:0][REQUESTER_WIDTH-1:0]        output_requester;
   logic [1:0][2:0]                        output_tag;
@@ -192,6 +220,8 @@ module abe_hit_map
   assign issue_valid[PORT_B] = b_found;
   assign issue_requester[PORT_A] = a_choice;
   assign issue_requester[PORT_B] = b_choice;
+  assign port_address[PORT_A] = a_address;
+  assign port_address[PORT_B] = b_address;
 
   for (genvar port = 0; port < 2; port++) begin : g_port
     always_ff @(posedge clk or negedge rst_n) begin
@@ -199,7 +229,6 @@ module abe_hit_map
         read_valid[port] <= 1'b0;
         read_requester[port] <= '0;
         read_tag[port] <= '0;
-        read_blank[port] <= 1'b0;
         output_valid[port] <= 1'b0;
         output_requester[port] <= '0;
         output_tag[port] <= '0;
@@ -212,11 +241,10 @@ module abe_hit_map
         read_valid[port] <= issue_valid[port];
         read_requester[port] <= issue_requester[port];
         read_tag[port] <= fetch_tag[issue_requester[port]];
-        read_blank[port] <= !written[{read_buffer, fetch_address[issue_requester[port]]}];
         output_valid[port] <= read_valid[port];
         output_requester[port] <= read_requester[port];
         output_tag[port] <= read_tag[port];
-        output_blank[port] <= read_blank[port];
+        output_blank[port] <= !written[port_address[port]];
         data_valid[port] <= output_valid[port];
         data_requester[port] <= output_requester[port];
         data_tag[port] <= output_tag[port];
@@ -226,17 +254,27 @@ module abe_hit_map
   end
 
   // READ DATA
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      data_word <= '0;
-    end else begin
-      if (output_valid[PORT_A]) begin
-        data_word[PORT_A] <= a_read_data;
-      end
-      if (output_valid[PORT_B]) begin
-        data_word[PORT_B] <= b_read_data;
+  for (genvar port = 0; port < 2; port++) begin : g_data
+    logic        word_clock;
+    logic [31:0] held_word;
+
+    abe_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (output_valid[port]),
+      .scan_en   (scan_en),
+      .test_mode (test_mode),
+      .clk_gated (word_clock)
+    );
+
+    always_ff @(posedge word_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        held_word <= '0;
+      end else begin
+        held_word <= (port == PORT_A) ? a_read_data : b_read_data;
       end
     end
+
+    assign data_word[port] = held_word;
   end
 
   // An unwritten word of this event reads as zero.

@@ -91,6 +91,7 @@ module abe_rasterizer
   logic [SQUARE_WIDTH-1:0] union_high [2];
 
   // SETUP SQUARES
+  // The claim pass needs the signal band only, so it squares two bounds instead of four.
   logic [7:0]              square_operand;
   logic [SQUARE_WIDTH-1:0] square_result;
   logic [7:0]              signal_inner;
@@ -118,12 +119,14 @@ module abe_rasterizer
   logic               issue;
   logic               root_ready;
 
+  // The union bounds are squared first so that the claim pass, which needs the
+  // signal band only, can start at step 2.
   always_comb begin
     case (step)
-      2'd0: square_operand = signal_inner;
-      2'd1: square_operand = signal_outer;
-      2'd2: square_operand = union_inner;
-      default: square_operand = union_outer;
+      2'd0: square_operand = union_inner;
+      2'd1: square_operand = union_outer;
+      2'd2: square_operand = signal_inner;
+      default: square_operand = signal_outer;
     endcase
     if (state == ORIGIN) begin
       square_operand = offset[8] ? 8'(-offset) : offset[7:0];
@@ -146,6 +149,7 @@ module abe_rasterizer
   logic signed [9:0] low_row;
   logic signed [9:0] high_row;
   logic              handed_over;
+  logic [3:0]        index;
 
   assign outer_radius = collect ? union_outer : signal_outer;
   assign low_row = 10'(centre_row[front]) - signed'({2'b00, outer_radius});
@@ -158,11 +162,8 @@ module abe_rasterizer
       state <= IDLE;
       front <= 1'b0;
       step <= '0;
+      index <= '0;
       radius <= '0;
-      row <= '0;
-      last_row <= '0;
-      offset <= '0;
-      offset_square <= '0;
       inner_phase <= 1'b0;
     end else if (flush) begin
       state <= IDLE;
@@ -176,12 +177,13 @@ module abe_rasterizer
       case (state)
         IDLE: begin
           if (assign_valid) begin
+            index <= assign_index;
             state <= LOAD;
           end
         end
         LOAD: begin
           radius <= seed[22:16];
-          step <= '0;
+          step <= collect ? 2'd0 : 2'd2;
           state <= SQUARE;
         end
         SQUARE: begin
@@ -191,29 +193,20 @@ module abe_rasterizer
           end
         end
         RANGE: begin
-          row <= low_row < 0 ? 5'd0 : low_row[5:1];
-          last_row <= high_row > 63 ? 5'd31 : high_row[5:1];
           if (!handed_over) begin
             state <= OFFSET;
           end
         end
         OFFSET: begin
-          offset <= signed'({3'b000, row, 1'b0}) - 9'(centre_row[front]);
           state <= ORIGIN;
         end
         ORIGIN: begin
-          offset_square <= square_result[13:0];
           inner_phase <= 1'b0;
           state <= ROWS;
         end
         ROWS: begin
           if (issue) begin
             inner_phase <= !inner_phase;
-            if (inner_phase) begin
-              row <= row + 5'd1;
-              offset <= offset + 9'sd2;
-              offset_square <= 14'(next_square + 15'(offset) + 15'(offset) + 15'd3);
-            end
           end
         end
         default: begin
@@ -223,40 +216,109 @@ module abe_rasterizer
     end
   end
 
+  // ROW REGISTERS
+  logic row_clock;
+
+  abe_clock_gate u_row_gate (
+    .clk       (clk),
+    .enable    (state == RANGE || state == OFFSET || state == ORIGIN || (issue && inner_phase)),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .clk_gated (row_clock)
+  );
+
+  always_ff @(posedge row_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      row <= '0;
+      last_row <= '0;
+      offset <= '0;
+      offset_square <= '0;
+    end else begin
+      case (state)
+        RANGE: begin
+          row <= low_row < 0 ? 5'd0 : low_row[5:1];
+          last_row <= high_row > 63 ? 5'd31 : high_row[5:1];
+        end
+        OFFSET: begin
+          offset <= signed'({3'b000, row, 1'b0}) - 9'(centre_row[front]);
+        end
+        ORIGIN: begin
+          offset_square <= square_result[13:0];
+        end
+        default: begin
+          row <= row + 5'd1;
+          offset <= offset + 9'sd2;
+          offset_square <= 14'(next_square + 15'(offset) + 15'(offset) + 15'd3);
+        end
+      endcase
+    end
+  end
+
   // CONTEXT PARAMETERS
+  // Bounds shift in as they are squared: union low, union high, signal low, signal high.
   for (genvar track = 0; track < 2; track++) begin : g_context
+    logic                         seed_clock;
+    logic                         bound_clock;
+    logic [3:0][SQUARE_WIDTH-1:0] bound;
+    logic [3:0]                   held_index;
+    logic [7:0]                   held_weight;
+    logic [7:0]                   held_row;
+    logic [7:0]                   held_column;
+
+    abe_clock_gate u_seed_gate (
+      .clk       (clk),
+      .enable    (state == LOAD && front == 1'(track)),
+      .scan_en   (scan_en),
+      .test_mode (test_mode),
+      .clk_gated (seed_clock)
+    );
+
+    abe_clock_gate u_bound_gate (
+      .clk       (clk),
+      .enable    (state == SQUARE && front == 1'(track)),
+      .scan_en   (scan_en),
+      .test_mode (test_mode),
+      .clk_gated (bound_clock)
+    );
+
+    always_ff @(posedge seed_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        held_index <= '0;
+        held_weight <= '0;
+        held_row <= '0;
+        held_column <= '0;
+      end else begin
+        held_index <= index;
+        held_weight <= seed[30:23];
+        held_row <= seed[15:8];
+        held_column <= seed[7:0];
+      end
+    end
+
+    assign track_index[track] = held_index;
+    assign weight[track] = held_weight;
+    assign centre_row[track] = held_row;
+    assign centre_column[track] = held_column;
+
+    always_ff @(posedge bound_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        bound <= '0;
+      end else begin
+        bound <= {bound[2:0], square_result};
+      end
+    end
+
+    assign union_low[track] = bound[3];
+    assign union_high[track] = bound[2];
+    assign signal_low[track] = bound[1];
+    assign signal_high[track] = bound[0];
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         phase[track] <= FREE;
-        track_index[track] <= '0;
-        weight[track] <= '0;
-        centre_row[track] <= '0;
-        centre_column[track] <= '0;
-        signal_low[track] <= '0;
-        signal_high[track] <= '0;
-        union_low[track] <= '0;
-        union_high[track] <= '0;
       end else if (flush) begin
         phase[track] <= FREE;
       end else begin
-        if (front == 1'(track)) begin
-          if (state == IDLE && assign_valid) begin
-            track_index[track] <= assign_index;
-          end
-          if (state == LOAD) begin
-            weight[track] <= seed[30:23];
-            centre_row[track] <= seed[15:8];
-            centre_column[track] <= seed[7:0];
-          end
-          if (state == SQUARE) begin
-            case (step)
-              2'd0: signal_low[track] <= square_result;
-              2'd1: signal_high[track] <= square_result;
-              2'd2: union_low[track] <= square_result;
-              default: union_high[track] <= square_result;
-            endcase
-          end
-        end
         case (phase[track])
           FREE: begin
             if (front == 1'(track) && state == IDLE && assign_valid) begin
@@ -285,7 +347,7 @@ module abe_rasterizer
 
   assign want = state == IDLE && phase[front] == FREE && pass_active;
   assign idle = state == IDLE && phase[0] == FREE && phase[1] == FREE;
-  assign seed_index = track_index[front];
+  assign seed_index = index;
 
   // SQUARE ROOT
   logic        root_valid;
@@ -299,6 +361,8 @@ module abe_rasterizer
   ) u_square_root (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
     .flush       (flush),
     .in_valid    (issue),
     .in_ready    (root_ready),
@@ -448,6 +512,8 @@ module abe_rasterizer
   abe_classifier u_classifier (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
     .flush         (flush),
     .centre_row    (centre_row),
     .centre_column (centre_column),
@@ -490,6 +556,8 @@ module abe_rasterizer
   ) u_collect (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
     .flush             (flush),
     .collect           (collect),
     .clear             (clear),

@@ -289,6 +289,8 @@ module abe_sector
     abe_claim_bank u_claim_bank (
       .clk               (clk_core),
       .rst_n             (rst_core_n),
+      .scan_en           (scan_en),
+      .test_mode         (test_mode),
       .slot_start        (slot_start_q),
       .collect           (collect),
       .request_valid     (pair_request),
@@ -363,6 +365,8 @@ module abe_sector
   abe_sum_output u_sum_output (
     .clk                  (clk_core),
     .rst_n                (rst_core_n),
+    .scan_en              (scan_en),
+    .test_mode            (test_mode),
     .flush                (slot_start_q),
     .record_valid         (record_valid),
     .record_taken         (record_taken),

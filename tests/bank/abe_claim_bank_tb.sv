@@ -34,6 +34,8 @@ module abe_claim_bank_tb;
   abe_claim_bank dut (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (1'b0),
+    .test_mode         (1'b0),
     .slot_start        (slot_start),
     .collect           (collect),
     .request_valid     (request_valid),
