@@ -956,10 +956,13 @@ module abe_tb;
       end
     join_none
 
-    // power-on reset
+    // Power-on reset. Outputs are judged once both clocks have passed two edges in reset,
+    // because a reset that is low from time zero acts only at a clock edge.
+    repeat (2) @(posedge clk_core);
+    repeat (2) @(posedge clk_cfg);
     #0.5;
     checking = 1'b1;
-    #(RESET_MINIMUM + 40.0);
+    #(RESET_MINIMUM);
     wait_release_point();
     rst_core_n = 1'b1;
     @(negedge clk_cfg);
