@@ -1,0 +1,58 @@
+# EQUIVALENCE
+# The sector's placed netlist, scan chains stitched, is proved equal to its
+# RTL with scan held off and the scan outputs taken off both sides. The
+# checker starts both designs from rst_core_n, because the RTL reads past the
+# end of a three-entry queue in states that no reset reaches. It refuses a
+# path through a symbolic link and inputs in its working folder, so it runs in
+# the real build folder with its inputs one folder below.
+EQUIV_DIR = $(realpath build)/equiv
+EQUIV_SECTOR_DB ?= $(SECTOR_RESULTS)/3_place.odb
+EQUIV_THREADS ?= 4
+EQUIV_BUDGET ?= 1200
+EQUIV_LIBS = $(realpath $(PDK_ROOT))/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(realpath $(PDK_ROOT))/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $(realpath $(PDK_ROOT))/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# $(call equiv_job,FOLDER,TOP,CLOCKS,RESET)
+equiv_job = sed -e "s|@TOP@|$(2)|" -e "s|@CLOCKS@|$(foreach clock,$(3),'$(clock)',)|" -e "s|,]|]|" \
+  -e "s|@RESET@|$(4)|" -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_LIBS),'$(lib)'))|" \
+  -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET)|" tools/equiv_job.yaml.in > $(1)/job.yaml
+
+# $(call equiv_run,FOLDER,TOP): the exit status is the checker's, and only 0 passes.
+equiv_run = cd $(1) && $(EQUIV_EXE) --config job.yaml > out/eqcheck.txt 2>&1; status=$$?; \
+  grep -h -m 1 'Verdict' out/eqcheck.txt | sed 's/.*Verdict: /equivalence $(2): /' | cut -c 1-300; \
+  test -s out/eqcheck.txt || echo "equivalence $(2): FAIL, the checker wrote nothing"; exit $$status
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+.PHONY: equiv-sector equiv-selftest
+
+equiv-sector: sector-place
+	@test -f $(EQUIV_SECTOR_DB) || { echo "equivalence abe_sector: FAIL, no placed database $(EQUIV_SECTOR_DB)"; exit 1; }
+	@test -n "$(SECTOR_RTL)" || { echo "equivalence abe_sector: FAIL, no RTL files"; exit 1; }
+	@rm -rf $(EQUIV_DIR)/sector && mkdir -p $(EQUIV_DIR)/sector/in $(EQUIV_DIR)/sector/out
+	@NETLIST_DB=$(EQUIV_SECTOR_DB) NETLIST_FILE=$(EQUIV_DIR)/sector/in/net.v NETLIST_REMOVE_PORTS='scan_out*' \
+	  $(PNR_EXE) -exit scripts/write_netlist.tcl > $(EQUIV_DIR)/sector/out/netlist.log 2>&1 || { \
+	  tail -5 $(EQUIV_DIR)/sector/out/netlist.log; echo "equivalence abe_sector: FAIL, no netlist"; exit 1; }
+	@$(SYNTH_EXE) ref --top abe_sector $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
+	  -o $(EQUIV_DIR)/sector/in/ref.v --findings $(EQUIV_DIR)/sector/in/ref.findings $(abspath $(SECTOR_RTL)) \
+	  > $(EQUIV_DIR)/sector/out/reference.log 2>&1 || { grep -m 5 -i error $(EQUIV_DIR)/sector/out/reference.log; \
+	  echo "equivalence abe_sector: FAIL, no reference"; exit 1; }
+	@$(call equiv_job,$(EQUIV_DIR)/sector,abe_sector,clk_core,rst_core_n)
+	@$(call equiv_run,$(EQUIV_DIR)/sector,abe_sector)
+
+# The self-check turns the first two-input NAND of the netlist into a NOR and
+# requires the checker to find the difference.
+equiv-selftest:
+	@test -f $(EQUIV_DIR)/sector/in/net.v || { echo "equivalence self-check: FAIL, run make equiv-sector first"; exit 1; }
+	@rm -rf $(EQUIV_DIR)/fault && mkdir -p $(EQUIV_DIR)/fault/in $(EQUIV_DIR)/fault/out
+	@cp $(EQUIV_DIR)/sector/in/ref.v $(EQUIV_DIR)/sector/in/ref.v.boxes $(EQUIV_DIR)/fault/in/
+	@awk '!done && /^ *sg13g2_nand2_1 / { sub(/sg13g2_nand2_1/, "sg13g2_nor2_1"); done = 1 } { print }' \
+	  $(EQUIV_DIR)/sector/in/net.v > $(EQUIV_DIR)/fault/in/net.v
+	@! cmp -s $(EQUIV_DIR)/sector/in/net.v $(EQUIV_DIR)/fault/in/net.v || { echo "equivalence self-check: FAIL, the fault did not apply"; exit 1; }
+	@$(call equiv_job,$(EQUIV_DIR)/fault,abe_sector,clk_core,rst_core_n)
+	@status=0; ( $(call equiv_run,$(EQUIV_DIR)/fault,abe_sector) ) || status=$$?; \
+	  if [ $$status -eq 1 ]; then echo "equivalence self-check: PASS, the broken netlist was found not equivalent"; \
+	  else echo "equivalence self-check: FAIL, exit $$status on a broken netlist"; exit 1; fi
