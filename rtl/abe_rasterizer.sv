@@ -63,6 +63,7 @@ module abe_rasterizer
     RANGE,
     OFFSET,
     ORIGIN,
+    FOLLOW,
     ROWS
   } state_t;
 
@@ -109,8 +110,8 @@ module abe_rasterizer
   logic [4:0]         last_row;
   logic signed [8:0]  offset;
   logic [13:0]        offset_square;
+  logic [13:0]        following_square;
   logic               inner_phase;
-  logic [14:0]        next_square;
   logic [13:0]        near_square;
   logic [13:0]        far_square;
   logic [15:0]        outer_value;
@@ -131,14 +132,16 @@ module abe_rasterizer
     if (state == ORIGIN) begin
       square_operand = offset[8] ? 8'(-offset) : offset[7:0];
     end
+    if (state == FOLLOW) begin
+      square_operand = offset[8] ? 8'(-offset - 9'sd1) : 8'(offset + 9'sd1);
+    end
   end
 
   assign square_result = SQUARE_WIDTH'(square_operand * square_operand);
 
   // Rows 2t and 2t + 1: the nearer one bounds the outer edge, the farther one the inner edge.
-  assign next_square = 15'(signed'({1'b0, offset_square}) + 15'(offset) + 15'(offset) + 15'sd1);
-  assign near_square = offset[8] ? next_square[13:0] : offset_square;
-  assign far_square = offset[8] ? offset_square : next_square[13:0];
+  assign near_square = offset[8] ? following_square : offset_square;
+  assign far_square = offset[8] ? offset_square : following_square;
   assign outer_value = (collect ? {1'b0, union_high[front]} : {1'b0, signal_high[front]}) - {2'b00, near_square};
   assign inner_value = signed'({2'b00, collect ? union_low[front] : signal_low[front]}) - signed'({3'b000, far_square});
   assign radicand = inner_phase ? (inner_value[16] ? 16'd0 : inner_value[15:0]) : outer_value;
@@ -201,6 +204,9 @@ module abe_rasterizer
           state <= ORIGIN;
         end
         ORIGIN: begin
+          state <= FOLLOW;
+        end
+        FOLLOW: begin
           inner_phase <= 1'b0;
           state <= ROWS;
         end
@@ -221,7 +227,7 @@ module abe_rasterizer
 
   abe_clock_gate u_row_gate (
     .clk       (clk),
-    .enable    (state == RANGE || state == OFFSET || state == ORIGIN || (issue && inner_phase)),
+    .enable    (state == RANGE || state == OFFSET || state == ORIGIN || state == FOLLOW || (issue && inner_phase)),
     .scan_en   (scan_en),
     .test_mode (test_mode),
     .clk_gated (row_clock)
@@ -233,6 +239,7 @@ module abe_rasterizer
       last_row <= '0;
       offset <= '0;
       offset_square <= '0;
+      following_square <= '0;
     end else begin
       case (state)
         RANGE: begin
@@ -245,10 +252,14 @@ module abe_rasterizer
         ORIGIN: begin
           offset_square <= square_result[13:0];
         end
+        FOLLOW: begin
+          following_square <= square_result[13:0];
+        end
         default: begin
           row <= row + 5'd1;
           offset <= offset + 9'sd2;
-          offset_square <= 14'(next_square + 15'(offset) + 15'(offset) + 15'd3);
+          offset_square <= 14'(signed'({1'b0, offset_square}) + 15'(offset) * 15'sd4 + 15'sd4);
+          following_square <= 14'(signed'({1'b0, following_square}) + 15'(offset) * 15'sd4 + 15'sd8);
         end
       endcase
     end
@@ -391,6 +402,8 @@ module abe_rasterizer
   abe_span_bounds u_span_bounds (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
     .flush         (flush),
     .centre_column (centre_column),
     .in_valid      (root_valid),
