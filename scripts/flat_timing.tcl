@@ -60,19 +60,28 @@ foreach sector $sectors {
 }
 
 # SLACK
-proc figure {command pattern} {
-    with_output_to_variable text $command
-    if {![regexp $pattern $text -> value]} {
-        puts "flat timing: FAIL, no figure in the report of '$command': [string trim $text]"
+# Paths between registers, across the sectors' edges too. Port paths are left
+# to the top's own timing, whose port budgets count from the mean arrival at
+# the top's registers alone.
+set ::path_starts [all_registers -clock_pins]
+set ::path_ends [all_registers]
+proc worst_slack {delay} {
+    with_output_to_variable text \
+        "report_checks -path_delay $delay -from \$::path_starts -to \$::path_ends -digits 4"
+    set slacks [lmap {match value} [regexp -all -inline {(-?[0-9.]+)\s+slack \((?:MET|VIOLATED)\)} $text] {
+        set value}]
+    if {[llength $slacks] == 0} {
+        puts "flat timing: FAIL, no slack in the $delay report: [string range [string trim $text] 0 300]"
         exit 1
     }
-    return $value
+    tcl::mathfunc::min {*}$slacks
 }
-set setup [figure {report_worst_slack -max -digits 4} {worst slack max (-?[0-9.]+)}]
-set hold [figure {report_worst_slack -min -digits 4} {worst slack min (-?[0-9.]+)}]
-set setup_total [figure {report_tns -digits 4} {tns max (-?[0-9.]+)}]
-report_checks -path_delay max -group_path_count 20 -digits 3 > $reports/setup_$corner.rpt
-report_checks -path_delay min -group_path_count 20 -digits 3 > $reports/hold_$corner.rpt
+set setup [worst_slack max]
+set hold [worst_slack min]
+report_checks -path_delay max -group_path_count 20 -from $::path_starts -to $::path_ends -digits 3 \
+    > $reports/setup_$corner.rpt
+report_checks -path_delay min -group_path_count 20 -from $::path_starts -to $::path_ends -digits 3 \
+    > $reports/hold_$corner.rpt
 
 # CLOCK INSERTION AND SKEW
 # Every rising-edge register of clk_core at both levels counts; SRAMs and
@@ -113,7 +122,6 @@ close $channel
 set checks [list \
     setup_slack_ns $setup [expr {$corner ne "slow" || $setup >= 0}] \
     hold_slack_ns $hold [expr {$corner ne "fast" || $hold >= 0}] \
-    setup_tns_ns $setup_total 1 \
     clock_latency_ns $latest [expr {$latest <= $latency_limit}] \
     clock_skew_ns $skew [expr {$skew <= $skew_limit}]]
 set channel [open $reports/summary_$corner.txt w]
