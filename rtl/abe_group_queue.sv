@@ -58,7 +58,7 @@ module abe_group_queue
     logic [2:0] b_end;
   } group_t;
 
-  group_t                                 entry [GROUP_SLOTS];
+  group_t [GROUP_SLOTS-1:0]               entry;
   logic [GROUP_SLOTS-1:0]                 entry_valid;
   logic [GROUP_SLOTS-1:0][1:0]            requested;
   logic [GROUP_SLOTS-1:0][1:0]            loaded;
@@ -73,7 +73,19 @@ module abe_group_queue
   // PUSH AND POP
   logic push;
 
-  assign in_ready = !entry_valid[tail];
+  // Pointers never reach GROUP_SLOTS; each read below defaults to the last slot.
+  logic tail_valid;
+
+  always_comb begin
+    tail_valid = entry_valid[GROUP_SLOTS-1];
+    for (int slot = 0; slot < GROUP_SLOTS - 1; slot++) begin
+      if (int'(tail) == slot) begin
+        tail_valid = entry_valid[slot];
+      end
+    end
+  end
+
+  assign in_ready = !tail_valid;
   assign push = in_valid && in_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -94,16 +106,38 @@ module abe_group_queue
   end
 
   for (genvar slot = 0; slot < GROUP_SLOTS; slot++) begin : g_slot
+    logic   fill;
+    logic   entry_clock;
+    group_t held_entry;
+
+    assign fill = push && int'(tail) == slot;
+
+    abe_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (fill),
+      .scan_en   (scan_en),
+      .test_mode (test_mode),
+      .clk_gated (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        held_entry <= '0;
+      end else begin
+        held_entry <= '{track_context: in_context, row: in_row, half: in_half, a_start: in_a_start, a_end: in_a_end,
+                        b_valid: in_b_valid, b_start: in_b_start, b_end: in_b_end};
+      end
+    end
+
+    assign entry[slot] = held_entry;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        entry[slot] <= '0;
         entry_valid[slot] <= 1'b0;
       end else if (flush) begin
         entry_valid[slot] <= 1'b0;
-      end else if (push && int'(tail) == slot) begin
+      end else if (fill) begin
         entry_valid[slot] <= 1'b1;
-        entry[slot] <= '{track_context: in_context, row: in_row, half: in_half, a_start: in_a_start, a_end: in_a_end,
-                         b_valid: in_b_valid, b_start: in_b_start, b_end: in_b_end};
       end else if (head_pop && int'(head) == slot) begin
         entry_valid[slot] <= 1'b0;
       end
@@ -119,17 +153,32 @@ module abe_group_queue
     fetch_valid = 1'b0;
     fetch_slot = head;
     for (int offset = GROUP_SLOTS - 1; offset >= 0; offset--) begin
-      logic [1:0] slot;
-      slot = 2'((int'(head) + offset) % GROUP_SLOTS);
-      if (collect && entry_valid[slot] && requested[slot] != 2'b11) begin
-        fetch_valid = 1'b1;
-        fetch_slot = slot;
+      for (int slot = 0; slot < GROUP_SLOTS; slot++) begin
+        if ((int'(head) + offset) % GROUP_SLOTS == slot && collect && entry_valid[slot] && requested[slot] != 2'b11) begin
+          fetch_valid = 1'b1;
+          fetch_slot = 2'(slot);
+        end
       end
     end
   end
 
-  assign fetch_word = requested[fetch_slot][0];
-  assign fetch_address = {entry[fetch_slot].row, fetch_word, entry[fetch_slot].half};
+  logic [4:0] fetch_row;
+  logic       fetch_half;
+
+  always_comb begin
+    fetch_row = entry[GROUP_SLOTS-1].row;
+    fetch_half = entry[GROUP_SLOTS-1].half;
+    fetch_word = requested[GROUP_SLOTS-1][0];
+    for (int slot = 0; slot < GROUP_SLOTS - 1; slot++) begin
+      if (int'(fetch_slot) == slot) begin
+        fetch_row = entry[slot].row;
+        fetch_half = entry[slot].half;
+        fetch_word = requested[slot][0];
+      end
+    end
+  end
+
+  assign fetch_address = {fetch_row, fetch_word, fetch_half};
   assign fetch_tag = {fetch_slot, fetch_word};
 
   for (genvar slot = 0; slot < GROUP_SLOTS; slot++) begin : g_fetch
@@ -180,16 +229,34 @@ module abe_group_queue
   end
 
   // HEAD
-  assign head_valid = entry_valid[head] && (!collect || loaded[head] == 2'b11);
-  assign head_context = entry[head].track_context;
-  assign head_row = entry[head].row;
-  assign head_half = entry[head].half;
-  assign head_a_start = entry[head].a_start;
-  assign head_a_end = entry[head].a_end;
-  assign head_b_valid = entry[head].b_valid;
-  assign head_b_start = entry[head].b_start;
-  assign head_b_end = entry[head].b_end;
-  assign head_hits = hits[head];
+  group_t     head_entry;
+  logic       head_filled;
+  logic [1:0] head_loaded;
+
+  always_comb begin
+    head_entry = entry[GROUP_SLOTS-1];
+    head_filled = entry_valid[GROUP_SLOTS-1];
+    head_loaded = loaded[GROUP_SLOTS-1];
+    head_hits = hits[GROUP_SLOTS-1];
+    for (int slot = 0; slot < GROUP_SLOTS - 1; slot++) begin
+      if (int'(head) == slot) begin
+        head_entry = entry[slot];
+        head_filled = entry_valid[slot];
+        head_loaded = loaded[slot];
+        head_hits = hits[slot];
+      end
+    end
+  end
+
+  assign head_valid = head_filled && (!collect || head_loaded == 2'b11);
+  assign head_context = head_entry.track_context;
+  assign head_row = head_entry.row;
+  assign head_half = head_entry.half;
+  assign head_a_start = head_entry.a_start;
+  assign head_a_end = head_entry.a_end;
+  assign head_b_valid = head_entry.b_valid;
+  assign head_b_start = head_entry.b_start;
+  assign head_b_end = head_entry.b_end;
 
   always_comb begin
     context_busy = '0;

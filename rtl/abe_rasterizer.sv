@@ -78,6 +78,7 @@ module abe_rasterizer
   // The front end sets up and issues the rows of one context while the other drains.
   state_t                  state;
   logic                    front;
+  logic                    record_context;
   phase_t                  phase [2];
   logic [1:0]              context_busy;
   logic [1:0]              step;
@@ -553,7 +554,6 @@ module abe_rasterizer
 
   // REQUESTS AND LANES
   logic [1:0]                           collect_busy;
-  logic                                 record_context;
   logic [1:0][SIGNAL_SUM_WIDTH-2:0]     signal_sum;
   logic [1:0][COUNT_WIDTH-1:0]          sideband_hits;
   logic [1:0][COUNT_WIDTH-1:0]          signal_area;

@@ -28,6 +28,7 @@ module abe_sum_output
 );
 
   logic                          busy;
+  logic                          load;
   logic [2:0]                    step;
   logic [7:0]                    multiplier;
   logic [SIGNAL_SUM_WIDTH-2:0]   multiplicand;
@@ -55,7 +56,6 @@ module abe_sum_output
   // SERIAL PRODUCT
   // The weight multiplies the reciprocal sum one bit a cycle, high bit first,
   // which also spaces the records at least nine cycles apart.
-  logic load;
   logic record_clock;
   logic product_clock;
 
