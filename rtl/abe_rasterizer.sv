@@ -93,7 +93,6 @@ module abe_rasterizer
   logic [SQUARE_WIDTH-1:0] union_high [2];
 
   // SETUP SQUARES
-  // The claim pass needs the signal band only, so it squares two bounds instead of four.
   logic [7:0]              square_operand;
   logic [SQUARE_WIDTH-1:0] square_result;
   logic [7:0]              signal_inner;
