@@ -373,14 +373,17 @@ line "  cells other than registers and partitions, or marked as a clock. A trunk
 line "  net has at least one sink that is not a register or macro clock pin. Its"
 line "  wires and vias lie on Metal4, Via4 and Metal5. Lower shapes are pin access"
 line "  when they lie wholly inside a pin of the same net grown by [um $halo] um."
+set failing_nets [llength [lsort -unique [lmap item $clock_violations {lindex [split $item :] 0}]]]
 line "  [array size clock_nets] clock nets, $trunk_nets trunk nets with $trunk_shapes shapes, $leaf_nets leaf nets"
+line "  $failing_nets trunk nets with shapes out of place"
 listing $clock_violations
 line ""
 
 # PADDING
-# Fill, decap and tap cells count as empty sites. A padded cell needs a free
-# site of its own row on each side, so a row end or a macro next to it
-# breaches the rule as well.
+# Fill, decap and tap cells count as free space. A padded cell needs one site
+# width of free space on each side, inside the die and clear of every other
+# cell and macro. Space beyond the end of a row is free when no cell can be
+# placed there, as between the core edge and the die edge.
 proc is_empty_master {master} {
   if {[$master isFiller]} {
     return 1
@@ -403,12 +406,7 @@ proc is_padded {master} {
   return $::padded_master($master)
 }
 
-set row_spans {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
-}
-if {[dict size $row_spans] == 0} {
+if {[llength [$block getRows]] == 0} {
   fail "[$block getName] has no rows"
 }
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -428,21 +426,11 @@ foreach inst [$block getInsts] {
     lappend blockers [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     continue
   }
-  dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] [is_padded $master] [$inst getName]]
+  dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] [is_padded $master] [$inst getName] [$box yMax]]
 }
 
-# A site is free when a row covers it and no cell or macro does.
-proc site_free {y x0 x1 neighbour_x0 neighbour_x1} {
-  set in_row 0
-  if {[dict exists $::row_spans $y]} {
-    foreach span [dict get $::row_spans $y] {
-      lassign $span row_x0 row_x1
-      if {$x0 >= $row_x0 && $x1 <= $row_x1} {
-        set in_row 1
-      }
-    }
-  }
-  if {!$in_row} {
+proc space_free {x0 x1 y0 y1 neighbour_x0 neighbour_x1} {
+  if {$x0 < [$::die xMin] || $x1 > [$::die xMax]} {
     return 0
   }
   if {$neighbour_x0 ne "" && $neighbour_x0 < $x1 && $neighbour_x1 > $x0} {
@@ -450,7 +438,7 @@ proc site_free {y x0 x1 neighbour_x0 neighbour_x1} {
   }
   foreach blocker $::blockers {
     lassign $blocker bx0 by0 bx1 by1
-    if {$bx0 < $x1 && $bx1 > $x0 && $by0 <= $y && $by1 > $y} {
+    if {$bx0 < $x1 && $bx1 > $x0 && $by0 < $y1 && $by1 > $y0} {
       return 0
     }
   }
@@ -463,7 +451,7 @@ dict for {y cells} $row_cells {
   set cells [lsort -integer -index 0 $cells]
   set count [llength $cells]
   for {set i 0} {$i < $count} {incr i} {
-    lassign [lindex $cells $i] x0 x1 padded name
+    lassign [lindex $cells $i] x0 x1 padded name y1
     if {!$padded} {
       continue
     }
@@ -471,14 +459,14 @@ dict for {y cells} $row_cells {
     lassign [expr {$i > 0 ? [lindex $cells [expr {$i - 1}]] : {"" ""}}] left_x0 left_x1
     lassign [expr {$i < $count - 1 ? [lindex $cells [expr {$i + 1}]] : {"" ""}}] right_x0 right_x1
     set sides {}
-    if {![site_free $y [expr {$x0 - $site_width}] $x0 $left_x0 $left_x1]} {
+    if {![space_free [expr {$x0 - $site_width}] $x0 $y $y1 $left_x0 $left_x1]} {
       lappend sides west
     }
-    if {![site_free $y $x1 [expr {$x1 + $site_width}] $right_x0 $right_x1]} {
+    if {![space_free $x1 [expr {$x1 + $site_width}] $y $y1 $right_x0 $right_x1]} {
       lappend sides east
     }
     if {[llength $sides] > 0} {
-      lappend padding_violations "$name at [place $x0 $y]: no free site [join $sides { and }]"
+      lappend padding_violations "$name at [place $x0 $y]: no free site width [join $sides { and }]"
     }
   }
 }
@@ -487,8 +475,9 @@ if {$padded_cells == 0} {
 }
 
 line "Padding: [llength $padding_violations] violations"
-line "  Every placed core cell with five or more signal pins has one free site of"
-line "  its row on each side. Fill, decap and tap cells count as free sites."
+line "  Every placed core cell with five or more signal pins has one site width"
+line "  of free space on each side, inside the die and clear of other cells and"
+line "  macros. Fill, decap and tap cells count as free space."
 line "  $padded_cells padded cells checked"
 listing $padding_violations
 line ""

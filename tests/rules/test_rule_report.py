@@ -25,6 +25,9 @@ FAULTS = {
     "padded flop without a free site": (
         "rule_report.def", "receiver sg13g2_inv_1 + PLACED ( 36960 3780 )",
         "receiver sg13g2_inv_1 + PLACED ( 36000 3780 )", (0, 1, 0, 0)),
+    "padded flop against the die edge": (
+        "rule_report.def", "flop_lower sg13g2_sdfrbpq_1 + PLACED ( 19200 0 )",
+        "flop_lower sg13g2_sdfrbpq_1 + PLACED ( 31200 0 )", (0, 1, 0, 0)),
     "signal wire on a reserved track": (
         "rule_report.def", "( 2000 5040 ) ( 47600 5040 )", "( 2000 4200 ) ( 47600 4200 )", (0, 0, 1, 0)),
     "wide strap inside the wide-metal spacing": (
