@@ -86,11 +86,27 @@ def main():
             if isinstance(bit, int):
                 names.setdefault(bit, []).append((name, index))
 
+    # Bits that something reads. A register that nothing reads is a
+    # temporary of a procedural block, which synthesis drops.
+    read_bits = set()
+    for cell in module["cells"].values():
+        for pin, bits in cell["connections"].items():
+            if cell.get("port_directions", {}).get(pin) == "input":
+                read_bits.update(bit for bit in bits if isinstance(bit, int))
+    for port in module["ports"].values():
+        if port["direction"] == "output":
+            read_bits.update(bit for bit in port["bits"] if isinstance(bit, int))
+
     problems = []
     variables = {}
     register_bits = 0
+    unread = 0
     for cell_name, cell in sorted(module["cells"].items()):
         kind = cell["type"]
+        if (kind in OTHER_STATE or kind in ASYNC_LOAD or kind in ASYNC_RESET) and "Q" in cell["connections"] \
+                and not read_bits.intersection(cell["connections"]["Q"]):
+            unread += 1
+            continue
         if kind in OTHER_STATE:
             problems.append(f"{cell_name}: {kind} has no asynchronous reset")
             continue
@@ -153,7 +169,7 @@ def main():
         print(f"  {problem}")
     status = "FAIL" if problems or register_bits == 0 else "PASS"
     print(f"reset assertion: {status}, {register_bits} register bits in {len(variables)} variables of {top} "
-          f"reset from {args.reset}, {len(problems)} problems")
+          f"reset from {args.reset}, {unread} unread temporaries left out, {len(problems)} problems")
     return 1 if status == "FAIL" else 0
 
 
