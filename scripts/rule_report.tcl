@@ -18,7 +18,7 @@ set libraries [need RULE_LIBS]
 set lefs [expr {[info exists ::env(RULE_LEFS)] ? $::env(RULE_LEFS) : ""}]
 set abstracts [expr {[info exists ::env(RULE_ABSTRACTS)] ? $::env(RULE_ABSTRACTS) : ""}]
 set clock_ports [expr {[info exists ::env(RULE_CLOCKS)] ? $::env(RULE_CLOCKS) : "clk_core clk_cfg"}]
-set shown 10
+set shown [expr {[info exists ::env(RULE_SHOWN)] ? $::env(RULE_SHOWN) : 10}]
 
 foreach file [concat $design $libraries $lefs $abstracts] {
   if {![file readable $file]} {
