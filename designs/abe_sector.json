@@ -59,7 +59,14 @@
     ],
     "instance": "dut.u_sector0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=cases",
+      "+test=framing",
+      "+test=registers",
+      "+test=resets",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=stress +seed=3"
     ]
   },
   "spec": "doc/plan.rst",

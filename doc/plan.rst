@@ -241,8 +241,9 @@ Top level (``abe``)
 * Track table: two banks of 16 seeds of 37 bits in flops, one written during
   the input slot while the other is dispatched.
 * Dispatch: in cycles 0 to 31 of the slot, seed k goes to every sector whose
-  rows and columns meet the box cr - (R + hb) to cr + (R + hb) and
-  cc - (R + hb) to cc + (R + hb). The sector receives the weight, the radius
+  rows and columns meet the box cr - (R + h) to cr + (R + h) and
+  cc - (R + h) to cc + (R + h), with h = max(hs, hb). The larger width is
+  taken because with hb < hs the signal band reaches past the sideband. The sector receives the weight, the radius
   and the centre in sector-local coordinates, 8-bit signed (-64 to 127).
 * Hit steering: each hit word goes to its sector over a pipeline with a
   register stage at each pair of partition windows. Hit words reach a sector
