@@ -11,5 +11,6 @@ TOOLS_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 run_synth = $(SYNTH_EXE) --run-record $(2)/synth_record.json $(TOOLS_DIR)synth.tcl $(1) $(2) $(3) $(4)
 
 # PLACE AND ROUTE
-# The stock flow runs on the router's own executable.
-PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE)
+# The stock flow runs on the router's own executable. Sign-off times routed
+# wires by tables at a late and an early reading, which -plain foretells.
+PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE) PNR_AIM=-plain
