@@ -18,10 +18,12 @@ equiv_job = sed -e "s|@TOP@|$(2)|" -e "s|@CLOCKS@|$(foreach clock,$(3),'$(clock)
   -e "s|@RESET@|$(4)|" -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_LIBS),'$(lib)'))|" \
   -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET)|" tools/equiv_job.yaml.in > $(1)/job.yaml
 
-# $(call equiv_run,FOLDER,TOP): the exit status is the checker's, and only 0 passes.
-equiv_run = cd $(1) && $(EQUIV_EXE) --config job.yaml > out/eqcheck.txt 2>&1; status=$$?; \
-  grep -h -m 1 'Verdict' out/eqcheck.txt | sed 's/.*Verdict: /equivalence $(2): /' | cut -c 1-300; \
-  test -s out/eqcheck.txt || echo "equivalence $(2): FAIL, the checker wrote nothing"; exit $$status
+# $(call equiv_run,FOLDER,TOP): the exit status is the checker's, and only 0
+# with a verdict of equivalent passes.
+equiv_run = cd $(1); status=0; $(EQUIV_EXE) --config job.yaml > out/eqcheck.txt 2>&1 || status=$$?; \
+  grep -h -m 1 'Verdict' out/eqcheck.txt | sed 's/.*Verdict: /equivalence $(2): /' | cut -c 1-300 || \
+  echo "equivalence $(2): FAIL, no verdict from the checker"; \
+  if [ $$status -eq 0 ] && ! grep -q 'Verdict: EQUIVALENT' out/eqcheck.txt; then status=1; fi; exit $$status
 
 comma := ,
 empty :=

@@ -28,22 +28,24 @@ scan_trace = python3 scripts/scan_chains.py $(foreach netlist,$(4),--netlist $(n
 scan_run = printf '%s\n' $(3) $(SCAN_MODELS) +incdir+$(1) +incdir+tests/scan tests/scan/$(2).sv > $(1)/files.f && \
   $(SIM_EXE) sim -f $(1)/files.f --top $(2) --seed 1 -nospecify > $(1)/run.log 2>&1
 
-# $(call scan_result,FOLDER)
+# $(call scan_result,FOLDER): after scan_run, whose status is in $$status
 scan_result = grep '^SCAN SHIFT' $(1)/run.log || echo "scan shift: FAIL, no result line in $(1)/run.log"; \
-  grep -q '^SCAN SHIFT PASS' $(1)/run.log
+  test $$status -eq 0 && grep -q '^SCAN SHIFT PASS' $(1)/run.log
 
 .PHONY: scan-sector scan-top scan-selftest
 
 scan-sector: sector-final $(SCAN_WORK)/cells.v
 	@test -f $(SCAN_SECTOR_NETLIST) || { echo "scan shift: FAIL, no netlist $(SCAN_SECTOR_NETLIST)"; exit 1; }
 	@$(call scan_trace,$(SCAN_WORK)/sector,abe_sector,2,$(SCAN_SECTOR_NETLIST))
-	@$(call scan_run,$(SCAN_WORK)/sector,abe_sector_scan_tb,$(SCAN_SECTOR_NETLIST)); $(call scan_result,$(SCAN_WORK)/sector)
+	@status=0; $(call scan_run,$(SCAN_WORK)/sector,abe_sector_scan_tb,$(SCAN_SECTOR_NETLIST)) || status=$$?; \
+	  $(call scan_result,$(SCAN_WORK)/sector)
 
 scan-top: top-final sector-final $(SCAN_WORK)/cells.v
 	@test -f $(SCAN_TOP_NETLIST) || { echo "scan shift: FAIL, no netlist $(SCAN_TOP_NETLIST)"; exit 1; }
 	@test -f $(SCAN_SECTOR_NETLIST) || { echo "scan shift: FAIL, no netlist $(SCAN_SECTOR_NETLIST)"; exit 1; }
 	@$(call scan_trace,$(SCAN_WORK)/top,abe,9,$(SCAN_TOP_NETLIST) $(SCAN_SECTOR_NETLIST))
-	@$(call scan_run,$(SCAN_WORK)/top,abe_scan_tb,$(SCAN_TOP_NETLIST) $(SCAN_SECTOR_NETLIST)); $(call scan_result,$(SCAN_WORK)/top)
+	@status=0; $(call scan_run,$(SCAN_WORK)/top,abe_scan_tb,$(SCAN_TOP_NETLIST) $(SCAN_SECTOR_NETLIST)) || status=$$?; \
+	  $(call scan_result,$(SCAN_WORK)/top)
 
 # The self-check takes the sector netlist twice: once with the scan enable of
 # its first scan flop tied low, which the trace cannot see and the shift must
