@@ -27,6 +27,9 @@ foreach file [concat $design $libraries $lefs $abstracts] {
 }
 
 # DATABASE
+# Abstract macros are the partitions; a clock pin on one of them leads into the
+# partition's own tree, so it never ends a trunk.
+set partition_masters {}
 if {[file extension $design] eq ".odb"} {
   read_db $design
 } else {
@@ -37,8 +40,22 @@ if {[file extension $design] eq ".odb"} {
     read_lef $lef
   }
 }
+# A saved database may hold the abstracts already.
 foreach lef $abstracts {
-  if {$lef ni $lefs} {
+  set channel [open $lef]
+  set names [regexp -all -inline -line {^\s*MACRO\s+(\S+)} [read $channel]]
+  close $channel
+  set loaded 0
+  foreach {match name} $names {
+    lappend partition_masters $name
+    if {[[ord::get_db] findMaster $name] ne "NULL"} {
+      set loaded 1
+    }
+  }
+  if {[llength $names] == 0} {
+    fail "no MACRO in $lef"
+  }
+  if {!$loaded && $lef ni $lefs} {
     read_lef $lef
   }
 }
@@ -65,21 +82,6 @@ proc place {x y} {
   return "([um $x], [um $y])"
 }
 
-# Abstract macros are the partitions; a clock pin on one of them leads into the
-# partition's own tree, so it never ends a trunk.
-set partition_masters {}
-foreach lef $abstracts {
-  set channel [open $lef]
-  foreach line [split [read $channel] \n] {
-    if {[regexp {^\s*MACRO\s+(\S+)} $line -> name]} {
-      lappend partition_masters $name
-    }
-  }
-  close $channel
-}
-if {$abstracts ne "" && [llength $partition_masters] == 0} {
-  fail "no MACRO in $abstracts"
-}
 
 # LAYERS
 foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
