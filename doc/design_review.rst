@@ -125,7 +125,7 @@ Findings
        hold repair add about 5,000 cells after synthesis.
      - minor
      - First-touch flags make a claim on an untouched tile a single write and
-       remove the clear sweep. RASTERIZERS is set from placed cells.
+       remove the clear sweep. RASTERIZERS is set from the cell count, and is 1.
      - Bench run ``test=workload`` (late_tracks, slot_cycles and
        latency_cycles); cell counts at synthesis and placement in runs/.
 

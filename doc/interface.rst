@@ -210,7 +210,7 @@ then reads 1 (or 2, for two dropped words).
    * - 0x0002
      - SLOT
      - RO
-     - 0x00020800
+     - 0x00011000
      - [15:0] slot length S in cycles, [19:16] RASTERIZERS
    * - 0x0003
      - EVENTS

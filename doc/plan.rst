@@ -28,9 +28,9 @@ Clocks and sizing
    * - Scan shift
      - every clock at 50 ns (20 MHz)
    * - ``RASTERIZERS``
-     - 2 (package ``abe_pkg``); 1 to 3 are accepted
+     - 1 (package ``abe_pkg``); 1 to 3 are accepted
    * - Slot length S
-     - floor(4096 / RASTERIZERS) = 2,048 cycles of ``clk_core``
+     - floor(4096 / RASTERIZERS) = 4,096 cycles of ``clk_core``
 
 Modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift``
 (``scan_en`` = 1, ``test_mode`` = 1). Timing is closed at the slow corner
@@ -228,10 +228,18 @@ hs = 1, hb = 3 and 512 hit words, in every slot. A track of radius 22 touches
 about 80 tiles of its signal band and 150 of its whole band. The claim pass is
 bound by the banks, at about two tiles a cycle per sector where rings do not
 overlap and one where they do. The collect pass runs one tile a cycle per
-rasterizer. The busiest sector of a random event needs roughly 500 to 700
-cycles against about 1,950 available (S - 32 - 64 less the pipelines) at
-RASTERIZERS = 2. At 3, S is 1,365 and about 1,269 cycles are available, and at
-1, S is 4,096. Every accepted setting therefore holds the workload.
+rasterizer.
+
+RASTERIZERS sets both the size and the slot. The first synthesis of the
+sector gave 14,956 cells with one rasterizer, 22,348 with two and 29,934 with
+three, and the top's own logic 10,934. With clock trees, scan and repair
+added, one rasterizer brings the placed design nearest to the planned 83,000
+cells, so RASTERIZERS is 1 and S is 4,096. The busiest sector of a random
+workload event then finishes in about 1,700 cycles, against about 3,990
+available (S - 32 - 64 less the pipelines). At 2, S is 2,048 and the busiest
+sector took 960 to 1,170 cycles of about 1,950; at 3, S is 1,365 and it takes
+820 to 1,000 of about 1,269. Every accepted setting therefore holds the
+workload.
 
 Top level (``abe``)
 -------------------

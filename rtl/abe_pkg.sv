@@ -2,7 +2,7 @@
 package abe_pkg;
 
   // SIZING
-  localparam int RASTERIZERS = 2;
+  localparam int RASTERIZERS = 1;
   localparam int SLOT_CYCLES = 4096 / RASTERIZERS;
   localparam int MAX_TRACKS = 16;
   localparam int SKEW_WINDOW = 64;
