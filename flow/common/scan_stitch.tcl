@@ -20,6 +20,9 @@ if {[llength $scan_flops] < [llength $::scan_chains]} {
   error "scan: [llength $scan_flops] scan flops for [llength $::scan_chains] chains"
 }
 set first_stages [expr {[info exists ::scan_first_stages] ? $::scan_first_stages : {}}]
+if {![info exists ::scan_out_buffer]} {
+  set ::scan_out_buffer sg13g2_buf_4
+}
 set band [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 
 proc scan_order {flops band upward} {
@@ -109,7 +112,15 @@ foreach ports $::scan_chains {
       }
     }
   }
-  $out_port connect $previous
+  # Each scan output gets a buffer of its own at its pin, as every port does.
+  set buffer_net [odb::dbNet_create $block "scan_out_${chain}_buffered"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_out_buffer] "scan_out_${chain}_buffer"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm X] connect $buffer_net
+  $out_port connect $buffer_net
+  set pin_box [[lindex [$out_port getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [expr {max([$pin_box yMax], [[$block getCoreArea] yMin])}]
+  $buffer setPlacementStatus PLACED
   puts "scan: chain $chain from $in_name to $out_name, [llength $order] flops"
   incr chain
 }

@@ -28,6 +28,7 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                        $(PLATFORM_DIR)/lib/$(SRAM_2P)_typ_1p20V_25C.lib
 export CORNERS ?= slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
+export LAYER_PARASITICS_FILE = $(COMMON_DIR)/layer_rc.tcl
 
 # FLOORPLAN
 # 1,410 x 812.7 um die; the core keeps 18.9 um (five rows, nine Metal5
@@ -57,11 +58,16 @@ export PRE_DETAIL_PLACE_TCL = $(RULES_DIR)/padding.tcl
 
 # CLOCK TREE
 # The kit's fanout limit of 8 binds the tree's leaves too, and a skew bound keeps
-# the tree builder from spending skew on paths that the top must balance.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15
+# the tree builder from spending skew on paths that the top must balance. A
+# leaf cluster spans at most 50 um, so that none reaches across an SRAM row.
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 50 -max_skew 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(SECTOR_DIR)/hooks/pre_cts.tcl
 export POST_CTS_TCL = $(SECTOR_DIR)/hooks/post_cts.tcl
+# Sign-off extracts afresh and has found up to 14% more load on a long net
+# than the estimates that repair goes by, so repair keeps that much back.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 10
 export HOLD_SLACK_MARGIN ?= 0.1
 export SETUP_SLACK_MARGIN ?= 0.05
 export TNS_END_PERCENT = 100

@@ -1,7 +1,7 @@
 # MACRO ROWS
 # The outer row (banks 1 to 3) sits at the north edge, pins down. The inner row
 # (hit map, then bank 0) faces it across a street of about 100 um, pins up, and
-# ends about 270 um short of the east edge. Both pin edges lie on row
+# ends about 220 um short of the east edge. Both pin edges lie on row
 # boundaries, and every origin on the site grid.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -55,9 +55,12 @@ foreach bank [lrange $banks 1 3] {
 }
 
 # INNER ROW
+# A channel of about 50 um at the west end gives the street above the hit map
+# a way south for clock trunks and signals, since no vertical layer crosses
+# an SRAM.
 set street [expr {100 * $units}]
 set inner_pins [snap_down [expr {$outer_pins - $street}] $row_height [$core yMin]]
-set x [$core xMin]
+set x [expr {[$core xMin] + 105 * $site_width}]
 foreach sram [list $hit_map [lindex $banks 0]] {
   set height [[$sram getMaster] getHeight]
   $sram setOrient MX
