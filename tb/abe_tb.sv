@@ -75,6 +75,7 @@ module abe_tb;
   real core_period = 7.142;
   real cfg_phase = 3.3;
   realtime cfg_edge_time = 0.0;
+  realtime core_edge_time = 0.0;
   longint unsigned junk_state = 64'h2545_F491_4F6C_DD1D;
 
   task automatic finish_run();
@@ -153,6 +154,7 @@ module abe_tb;
     if (bench_ready) begin
       cycle++;
       now_cycle = cycle;
+      core_edge_time = $realtime;
       if (rst_core_n !== 1'b1) begin
         release_edges = 0;
         if (checking) model.check_idle("in reset", res_valid, res_sof, res_data);
@@ -356,7 +358,16 @@ module abe_tb;
     repeat (8) @(negedge clk_core);
   endtask
 
+  // Asynchronous assertions are kept half a nanosecond clear of rising clock edges, so that
+  // the order of a reset and an edge at the same instant never decides a check.
+  task automatic clear_of_edges();
+    while ($realtime - core_edge_time < 0.5 || core_edge_time + core_period - $realtime < 0.5 ||
+           $realtime - cfg_edge_time < 0.5 || cfg_edge_time + CFG_PERIOD - $realtime < 0.5)
+      #0.5;
+  endtask
+
   task automatic pulse_core_reset(input real length);
+    clear_of_edges();
     rst_core_n = 1'b0;
     #(length);
     wait_release_point();
@@ -364,6 +375,7 @@ module abe_tb;
   endtask
 
   task automatic pulse_cfg_reset(input real length);
+    clear_of_edges();
     rst_cfg_n = 1'b0;
     #(length);
     @(negedge clk_cfg);
@@ -685,11 +697,13 @@ module abe_tb;
     sweep_core_reset();
 
     // an access in the first cycle after the core reset ends
+    clear_of_edges();
     rst_core_n = 1'b0;
     #(RESET_MINIMUM);
     wait_release_point();
     rst_core_n = 1'b1;
     read_and_check(ADDRESS_BANDS);
+    clear_of_edges();
     rst_core_n = 1'b0;
     #(RESET_MINIMUM);
     wait_release_point();
@@ -730,6 +744,7 @@ module abe_tb;
     end
     write_register(ADDRESS_BANDS, 32'h0000_0402);
     wait_cycle(start + S + S / 2);
+    clear_of_edges();
     rst_core_n = 1'b0;
     #(RESET_MINIMUM);
     stimulus.forget();
@@ -757,6 +772,7 @@ module abe_tb;
       stimulus.plan_event(start + S, shape, cycle);
       write_register(ADDRESS_BANDS, 32'h0000_0401);
       wait_cycle(start + S + 100 + 700 * order);
+      clear_of_edges();
       rst_core_n = 1'b0;
       rst_cfg_n = 1'b0;
       #(RESET_MINIMUM + 10.0 * order);
@@ -786,6 +802,7 @@ module abe_tb;
       else read_and_check(16'(stimulus.pick(0, 7)));
     end
     wait_cycle(start + 1000 + stimulus.pick(0, 1500));
+    clear_of_edges();
     rst_core_n = 1'b0;
     if (stimulus.chance(50)) rst_cfg_n = 1'b0;
     #(RESET_MINIMUM + real'(stimulus.pick(0, 100)));
@@ -821,7 +838,7 @@ module abe_tb;
     bit chaos_done;
 
     events = heavy ? 6 : 10;
-    chaos = !heavy && seed_value >= 3;
+    chaos = !heavy && seed_value >= 2;
     chaos_done = 1'b0;
     start = cycle + 40;
     previous = BANDS_RESET;
@@ -889,6 +906,7 @@ module abe_tb;
       fork
         begin
           wait_cycle(cycle + stimulus.pick(S, 4 * S));
+          clear_of_edges();
           rst_cfg_n = 1'b0;
           #(RESET_MINIMUM + real'(stimulus.pick(0, 200)));
           @(negedge clk_cfg);
