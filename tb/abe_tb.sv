@@ -2,10 +2,8 @@
 `timescale 1ns/1ps
 
 module abe_tb;
-  import abe_pkg::*;
   import abe_tb_pkg::*;
 
-  localparam int S = SLOT_CYCLES;
   localparam int ACK_TIMEOUT = 40;
   localparam real CFG_PERIOD = 40.0;
   localparam real RESET_MINIMUM = 160.0;
@@ -68,6 +66,7 @@ module abe_tb;
   bit checking = 1'b0;
   bit idle_junk = 1'b1;
   string test_name = "workload";
+  int slot = 0;
   int seed_value = 1;
   longint cycle = 0;
   int release_edges = 0;
@@ -408,7 +407,7 @@ module abe_tb;
     for (int e = 0; e < events; e++) begin
       shape.first_ident = 16 * e;
       shape.skew = stimulus.pick(-3, 3);
-      stimulus.plan_event(start + longint'(e) * S, shape, cycle);
+      stimulus.plan_event(start + longint'(e) * slot, shape, cycle);
     end
     wait_drained();
     read_all_registers();
@@ -470,8 +469,8 @@ module abe_tb;
         code = $fgets(rest, handle);
       end else if (keyword == "slot") begin
         code = $fscanf(handle, "%d", value);
-        if (value != S) begin
-          fail($sformatf("%s was written for a slot of %0d cycles, the design has %0d", path, value, S));
+        if (value != slot) begin
+          fail($sformatf("%s was written for a slot of %0d cycles, the design has %0d", path, value, slot));
           break;
         end
       end else if (keyword == "case") begin
@@ -599,9 +598,9 @@ module abe_tb;
     shape.hit_window = 100;
     shape.seed_window = 100;
     stimulus.plan_event(start, shape, cycle);
-    stimulus.plan_word(1'b1, start + S - 20, 1'b1, {4'd0, seed_word(1, 1, 1, 1, 1)}, cycle);
+    stimulus.plan_word(1'b1, start + slot - 20, 1'b1, {4'd0, seed_word(1, 1, 1, 1, 1)}, cycle);
     shape.fault = FAULT_NO_HIT_START;
-    stimulus.plan_event(start + S, shape, cycle);
+    stimulus.plan_event(start + slot, shape, cycle);
     wait_drained();
     read_all_registers();
     for (int address = 3; address <= 6; address++) begin
@@ -616,7 +615,7 @@ module abe_tb;
     shape.hit_words = 300;
     shape.full_plane = 1'b0;
     shape.density = 200;
-    shape.hit_window = S - 200;
+    shape.hit_window = slot - 200;
     shape.seed_window = 200;
     shape.signal_width = 2;
     shape.sideband_width = 7;
@@ -625,11 +624,11 @@ module abe_tb;
     shape.radius_high = 14;
     for (int e = 0; e < 10; e++) begin
       shape.first_ident = 16 * e;
-      stimulus.plan_event(start + longint'(e) * S, shape, cycle);
+      stimulus.plan_event(start + longint'(e) * slot, shape, cycle);
     end
     event_index = 0;
     while (event_index < 10) begin
-      wait_cycle(start + longint'(event_index) * S + S + offsets[event_index]);
+      wait_cycle(start + longint'(event_index) * slot + slot + offsets[event_index]);
       write_register(ADDRESS_BANDS, (event_index % 2 == 0) ? 32'h0000_0702 : 32'h0000_0301);
       event_index++;
     end
@@ -725,7 +724,7 @@ module abe_tb;
     start = cycle + 30;
     for (int e = 0; e < 4; e++) begin
       shape.first_ident = 16 * e;
-      stimulus.plan_event(start + longint'(e) * S, shape, cycle);
+      stimulus.plan_event(start + longint'(e) * slot, shape, cycle);
     end
     sweep_cfg_reset();
     write_register(ADDRESS_BANDS, bands_register(BANDS_RESET));
@@ -740,10 +739,10 @@ module abe_tb;
     start = cycle + 30;
     for (int e = 0; e < 3; e++) begin
       shape.first_ident = 16 * e;
-      stimulus.plan_event(start + longint'(e) * S, shape, cycle);
+      stimulus.plan_event(start + longint'(e) * slot, shape, cycle);
     end
     write_register(ADDRESS_BANDS, 32'h0000_0402);
-    wait_cycle(start + S + S / 2);
+    wait_cycle(start + slot + slot / 2);
     clear_of_edges();
     rst_core_n = 1'b0;
     #(RESET_MINIMUM);
@@ -757,9 +756,9 @@ module abe_tb;
     start = cycle + 30;
     for (int e = 0; e < 2; e++) begin
       shape.first_ident = 16 * e + 7;
-      stimulus.plan_event(start + longint'(e) * S, shape, cycle);
+      stimulus.plan_event(start + longint'(e) * slot, shape, cycle);
     end
-    wait_cycle(start + S - 300);
+    wait_cycle(start + slot - 300);
     pulse_cfg_reset(RESET_MINIMUM);
     read_all_registers();
     wait_drained();
@@ -769,9 +768,9 @@ module abe_tb;
     while (order < 2) begin
       start = cycle + 30;
       stimulus.plan_event(start, shape, cycle);
-      stimulus.plan_event(start + S, shape, cycle);
+      stimulus.plan_event(start + slot, shape, cycle);
       write_register(ADDRESS_BANDS, 32'h0000_0401);
-      wait_cycle(start + S + 100 + 700 * order);
+      wait_cycle(start + slot + 100 + 700 * order);
       clear_of_edges();
       rst_core_n = 1'b0;
       rst_cfg_n = 1'b0;
@@ -842,7 +841,7 @@ module abe_tb;
     chaos_done = 1'b0;
     start = cycle + 40;
     previous = BANDS_RESET;
-    if (heavy) model.late_allowed_until = start + longint'(events - 2) * S;
+    if (heavy) model.late_allowed_until = start + longint'(events - 2) * slot;
     for (int e = 0; e < events; e++) begin
       int signal_width;
       int sideband_width;
@@ -870,8 +869,8 @@ module abe_tb;
         4: shape.density = 224;
         default: shape.density = 256;
       endcase
-      shape.hit_window = stimulus.pick(shape.full_plane ? 600 : min_int(shape.hit_words + 16, S - 1), S - 1);
-      shape.seed_window = stimulus.pick(100, S - 1);
+      shape.hit_window = stimulus.pick(shape.full_plane ? 600 : min_int(shape.hit_words + 16, slot - 1), slot - 1);
+      shape.seed_window = stimulus.pick(100, slot - 1);
       shape.skew = stimulus.chance(30) ? stimulus.pick(-63, 63) : stimulus.pick(-3, 3);
       shape.fault = stimulus.chance(25) ? stimulus.pick(1, FAULT_KINDS - 1) : FAULT_NONE;
       shape.signal_width = max_int(int'(previous[3:0]), int'(current[3:0]));
@@ -892,26 +891,26 @@ module abe_tb;
       stimulus.plan_event(start, shape, cycle);
       if (current != previous) begin
         write.bands = current;
-        write.at = stimulus.chance(40) ? start + S - stimulus.pick(0, 70) : start + stimulus.pick(1, S - 100);
+        write.at = stimulus.chance(40) ? start + slot - stimulus.pick(0, 70) : start + stimulus.pick(1, slot - 100);
         if (heavy) write.at = start + 10;
         writes.push_back(write);
       end
       previous = current;
-      start = start + S + (stimulus.chance(70) ? 0 : stimulus.pick(1, 400));
+      start = start + slot + (stimulus.chance(70) ? 0 : stimulus.pick(1, 400));
       if (!heavy && stimulus.chance(10)) start = start - stimulus.pick(1, 40);
     end
-    finish = start + 2 * S;
+    finish = start + 2 * slot;
 
     if (chaos) begin
       fork
         begin
-          wait_cycle(cycle + stimulus.pick(S, 4 * S));
+          wait_cycle(cycle + stimulus.pick(slot, 4 * slot));
           clear_of_edges();
           rst_cfg_n = 1'b0;
           #(RESET_MINIMUM + real'(stimulus.pick(0, 200)));
           @(negedge clk_cfg);
           rst_cfg_n = 1'b1;
-          wait_cycle(cycle + stimulus.pick(S, 3 * S));
+          wait_cycle(cycle + stimulus.pick(slot, 3 * slot));
           pulse_core_reset(RESET_MINIMUM + real'(stimulus.pick(0, 300)));
           chaos_done = 1'b1;
         end
@@ -957,20 +956,16 @@ module abe_tb;
     if ($value$plusargs("test=%s", test_name)) begin end
     if ($value$plusargs("seed=%d", seed_value)) begin end
     junk_state = junk_state ^ 64'(seed_value);
-    model = new(S, RASTERIZERS);
-    stimulus = new(S, RASTERIZERS, seed_value);
+    model = new();
+    stimulus = new(seed_value);
     bench_ready = 1'b1;
-
-    if (test_name == "workload") watchdog = 16 * S;
-    else if (test_name == "cases" || test_name == "framing") watchdog = 40 * S;
-    else if (test_name == "registers") watchdog = 50 * S;
-    else if (test_name == "resets") watchdog = 30 * S;
-    else watchdog = 20 * S;
     fork
       begin
-        wait_cycle(watchdog);
-        fail($sformatf("watchdog: test=%s still running after %0d cycles", test_name, watchdog));
-        finish_run();
+        wait_cycle(2000);
+        if (slot == 0) begin
+          fail("the slot length was not read from SLOT");
+          finish_run();
+        end
       end
     join_none
 
@@ -986,6 +981,23 @@ module abe_tb;
     @(negedge clk_cfg);
     rst_cfg_n = 1'b1;
     repeat (3) @(posedge clk_cfg);
+
+    // slot length and rasterizers from SLOT, held to the sizing rule of the specification
+    read_and_check(ADDRESS_SLOT);
+    slot = model.slot;
+    stimulus.set_slot(model.slot, model.rasterizers);
+    if (test_name == "workload") watchdog = 16 * slot;
+    else if (test_name == "cases" || test_name == "framing") watchdog = 40 * slot;
+    else if (test_name == "registers") watchdog = 50 * slot;
+    else if (test_name == "resets") watchdog = 30 * slot;
+    else watchdog = 20 * slot;
+    fork
+      begin
+        wait_cycle(watchdog);
+        fail($sformatf("watchdog: test=%s still running after %0d cycles", test_name, watchdog));
+        finish_run();
+      end
+    join_none
 
     if (test_name == "workload") run_workload();
     else if (test_name == "cases") run_cases("tests/cases/arith.txt");

@@ -278,9 +278,9 @@ package abe_tb_pkg;
     file_event_t file_events [$];
     bit file_mode;
 
-    function new(input int slot_cycles, input int rasterizer_count);
-      slot = slot_cycles;
-      rasterizers = rasterizer_count;
+    function new();
+      slot = 0;
+      rasterizers = 0;
       event_sums = new();
       event_sums.clear();
       slot_open = 1'b0;
@@ -633,6 +633,12 @@ package abe_tb_pkg;
       end
       if (address == ADDRESS_ID) begin
         if (read_data !== ID_VALUE) fail($sformatf("ID reads %h", read_data));
+      end else if (address == ADDRESS_SLOT && slot == 0) begin
+        if (read_data[31:20] !== 12'd0 || read_data[19:16] < 4'd1 || read_data[19:16] > 4'd3 ||
+            int'(read_data[15:0]) != 4096 / int'(read_data[19:16]))
+          fail($sformatf("SLOT reads %h, which breaks the sizing rule", read_data));
+        rasterizers = int'(read_data[19:16]);
+        slot = (rasterizers == 0) ? 0 : 4096 / rasterizers;
       end else if (address == ADDRESS_SLOT) begin
         if (read_data !== {12'd0, 4'(rasterizers), 16'(slot)}) fail($sformatf("SLOT reads %h", read_data));
       end else if (address == ADDRESS_BANDS) begin
@@ -683,13 +689,17 @@ package abe_tb_pkg;
     bit tile_signal [64][32];
     bit tile_band [64][32];
 
-    function new(input int slot_cycles, input int rasterizer_count, input int seed);
-      slot = slot_cycles;
-      rasterizers = rasterizer_count;
-      load_limit = (slot_cycles - 100) * 6 / 10;
+    function new(input int seed);
+      set_slot(4096, 1);
       state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h1000_0000_01B3);
       trial_count = 0;
       for (int k = 0; k < TRACKS; k++) trial_seeds[k] = '0;
+    endfunction
+
+    function void set_slot(input int slot_cycles, input int rasterizer_count);
+      slot = slot_cycles;
+      rasterizers = (rasterizer_count < 1) ? 1 : rasterizer_count;
+      load_limit = (slot_cycles - 100) * 6 / 10;
     endfunction
 
     // RANDOM NUMBERS
