@@ -158,7 +158,7 @@ def evaluate(hit_words, seed_words, signal_width, sideband_width, lost=False):
 def dispatch(seed_word, signal_width, sideband_width):
     """Sectors that receive a seed, with the seed in sector-local coordinates."""
     seed = decode_seed(seed_word)
-    reach = seed.radius + sideband_width
+    reach = seed.radius + max(signal_width, sideband_width)
     sent = []
     for sector in range(4):
         top = SECTOR * (sector >> 1)

@@ -90,6 +90,11 @@ class Arithmetic(unittest.TestCase):
         sent = model.dispatch(encode_seed(1, 8, 22, 10, 50), 1, 3)
         self.assertEqual(sent, [(0, 8, 22, 10, 50), (1, 8, 22, 10, -14)])
 
+    def test_dispatch_by_wider_band(self):
+        # hb < hs: the signal band reaches column 67, past the sideband's 63
+        sent = model.dispatch(encode_seed(1, 8, 20, 30, 42), 5, 1)
+        self.assertEqual([sector for sector, *_ in sent], [0, 1])
+
 
 class Framing(unittest.TestCase):
     SLOT = 2048

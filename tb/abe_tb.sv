@@ -982,7 +982,7 @@ module abe_tb;
     rst_cfg_n = 1'b1;
     repeat (3) @(posedge clk_cfg);
 
-    // slot length and rasterizers from SLOT, held to the sizing rule of the specification
+    // slot length and rasterizers, held to S = floor(4096 / RASTERIZERS)
     read_and_check(ADDRESS_SLOT);
     slot = model.slot;
     stimulus.set_slot(model.slot, model.rasterizers);
