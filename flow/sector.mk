@@ -91,7 +91,7 @@ sector-check: $(SECTOR_RESULTS)/3_place.odb
 
 # VIEWS
 # GDS, LEF abstract and one Liberty view per corner, each written in a
-# session of its own.
+# session of its own. The abstract is kept only once its reserved tracks check.
 SECTOR_VIEWS = $(SECTOR_WORK)/views
 SECTOR_VIEW_CORNERS = slow typ fast
 sector_view_libs = $(PLATFORM_COPY)/lib/sg13g2_stdcell_$(1).lib \
@@ -100,15 +100,21 @@ sector_view_libs = $(PLATFORM_COPY)/lib/sg13g2_stdcell_$(1).lib \
 SECTOR_LIBS_slow = $(call sector_view_libs,slow_1p08V_125C,slow_1p08V_125C)
 SECTOR_LIBS_typ = $(call sector_view_libs,typ_1p20V_25C,typ_1p20V_25C)
 SECTOR_LIBS_fast = $(call sector_view_libs,fast_1p32V_m40C,fast_1p32V_m55C)
+SECTOR_CAP_slow = 1.12
+SECTOR_CAP_typ = 1.0
+SECTOR_CAP_fast = 0.88
 
 $(SECTOR_VIEWS)/abe_sector_%.lib: $(SECTOR_RESULTS)/6_final.def flow/sector/views.tcl
 	mkdir -p $(SECTOR_VIEWS)
 	VIEW_LIBS="$(SECTOR_LIBS_$*)" VIEW_DB=$(SECTOR_RESULTS)/6_final.odb VIEW_SPEF=$(SECTOR_RESULTS)/6_final.spef \
-	  VIEW_LIB=$@ $(if $(filter slow,$*),VIEW_LEF=$(SECTOR_VIEWS)/abe_sector.lef) \
-	  SECTOR_SDC=$(PROJECT_ROOT)/$(SECTOR_SDC_FILE) $(PNR_EXE) -exit flow/sector/views.tcl
+	  VIEW_CAP_SCALE=$(SECTOR_CAP_$*) VIEW_LIB=$@ SECTOR_SDC=$(PROJECT_ROOT)/$(SECTOR_SDC_FILE) \
+	  $(PNR_EXE) -exit flow/sector/views.tcl
 
-$(SECTOR_VIEWS)/abe_sector.lef: $(SECTOR_VIEWS)/abe_sector_slow.lib
-	python3 scripts/check_abstract.py $@
+$(SECTOR_VIEWS)/abe_sector.lef: $(SECTOR_RESULTS)/6_final.def flow/sector/views.tcl scripts/check_abstract.py
+	mkdir -p $(SECTOR_VIEWS)
+	VIEW_DB=$(SECTOR_RESULTS)/6_final.odb VIEW_LEF=$@.new $(PNR_EXE) -exit flow/sector/views.tcl
+	python3 scripts/check_abstract.py $@.new
+	mv $@.new $@
 
 $(SECTOR_VIEWS)/abe_sector.gds: $(SECTOR_RESULTS)/6_final.gds
 	mkdir -p $(SECTOR_VIEWS)

@@ -52,7 +52,7 @@ rule utilization {
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
   }
   set percent [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
-  set most [expr {[info exists ::env(CHECK_MAX_UTILIZATION)] ? $::env(CHECK_MAX_UTILIZATION) : 75}]
+  set most [expr {[info exists ::env(CHECK_MAX_UTILIZATION)] ? $::env(CHECK_MAX_UTILIZATION) : 65}]
   result [expr {$percent <= $most}] utilization [format "%.1f%% of the core (at most %s%%)" $percent $most]
 }
 

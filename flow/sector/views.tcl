@@ -2,17 +2,30 @@
 # One corner a session: with several corners loaded, every view would get the
 # slow corner's clock-to-output. The SDC is read with SECTOR_VIEW set, which
 # leaves out the port drivers, so that no arc counts a driver twice.
-foreach lib $::env(VIEW_LIBS) {
-  read_liberty $lib
-}
 read_db $::env(VIEW_DB)
-set ::env(SECTOR_VIEW) 1
-set ::clock_tree_built 1
-read_sdc $::env(SECTOR_SDC)
-set_propagated_clock [all_clocks]
-read_spef $::env(VIEW_SPEF)
-set_clock_latency -source 0 [all_clocks]
-write_timing_model $::env(VIEW_LIB)
+if {[info exists ::env(VIEW_LIB)]} {
+  foreach lib $::env(VIEW_LIBS) {
+    read_liberty $lib
+  }
+  set ::env(SECTOR_VIEW) 1
+  set ::clock_tree_built 1
+  read_sdc $::env(SECTOR_SDC)
+  set_propagated_clock [all_clocks]
+  # The flow extracts once; sign-off's corners scale capacitance by 1.12 at
+  # slow and 0.88 at fast, so the view's own copy of the SPEF does too.
+  set channel [open $::env(VIEW_SPEF)]
+  set spef [read $channel]
+  close $channel
+  regsub -line {^\*C_UNIT\s+(\S+)\s+(\S+)} $spef "*C_UNIT $::env(VIEW_CAP_SCALE) \\2" spef
+  set scaled $::env(VIEW_LIB).spef
+  set channel [open $scaled w]
+  puts -nonewline $channel $spef
+  close $channel
+  read_spef $scaled
+  file delete $scaled
+  set_clock_latency -source 0 [all_clocks]
+  write_timing_model $::env(VIEW_LIB)
+}
 
 # ABSTRACT
 # Metal1 to Metal4 and TopMetal1 are closed over the whole block. Metal5 keeps
