@@ -64,6 +64,8 @@ export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 50 -max_
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(SECTOR_DIR)/hooks/pre_cts.tcl
 export POST_CTS_TCL = $(SECTOR_DIR)/hooks/post_cts.tcl
+
+# REPAIR
 # Sign-off extracts afresh and has found up to 14% more load on a long net
 # than the estimates that repair goes by, so repair keeps that much back.
 export CAP_MARGIN = 20
