@@ -1,7 +1,9 @@
 # SECTOR ANTENNAS
-# The sector's abstract carries no antenna values, so the router cannot see
-# the gates behind its inputs. A diode goes beside each sector input, on the
-# spine side of its pin, and beside each gate that a sector output drives.
+# Nets that cross a sector's edge are judged in the merged GDS with the
+# sector's own gates, which the abstract may state only in part. A diode goes
+# beside each sector input, on the spine side of its pin, and beside each gate
+# that a sector output drives, so such nets are safe whatever the abstract
+# says.
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 if {$diode eq "NULL"} {
