@@ -26,3 +26,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by location after global placement"
+
+# PORT BUDGETS
+# The top registers every bus on its side of the edge, so each way gets 2.0 ns
+# of the period for the top's register and the wire across the spine.
+[[timing.port]]
+name = ["hit_*", "trk_*", "slot_*", "scan_in*", "scan_en", "test_mode", "rst_core_n"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["sum_*", "scan_out*"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20
