@@ -78,6 +78,9 @@ module abe_tb;
   longint unsigned junk_state = 64'h2545_F491_4F6C_DD1D;
 
   task automatic finish_run();
+    if (model.results_checked < 20 || requests_done < 5)
+      fail($sformatf("only %0d results and %0d register accesses were checked", model.results_checked,
+                     requests_done));
     $display("test=%s: %0d events framed, %0d results checked, %0d late, %0d register accesses, %0d core resets",
              test_name, model.event_serial, model.results_checked, model.late_results, requests_done,
              model.core_resets);
