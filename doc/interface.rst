@@ -178,6 +178,7 @@ The register port is a four-phase handshake in the ``clk_cfg`` domain:
 Address, write enable and data must stay stable from the rise of ``cfg_req``
 until ``cfg_ack`` rises. An access takes about six ``clk_cfg`` cycles. Every
 access is performed exactly once. ``cfg_rdata`` is 0 while ``cfg_ack`` is low.
+For a write, ``cfg_rdata`` returns the register's value before the write.
 
 Registers
 ---------
@@ -226,7 +227,9 @@ then reads 1 (or 2, for two dropped words).
      - EARLY
      - RO, write clears
      - 0
-     - [15:0] early events (a second start-of-event inside a slot)
+     - [15:0] early events: a second start-of-event inside a slot, counted
+       once for each bus whose part it ends (2 when both buses have one in
+       the same cycle)
    * - 0x0006
      - LATE
      - RO, write clears
@@ -254,8 +257,9 @@ Requests that meet
    * - Start-of-event on both buses in one cycle
      - one event, opened by both
    * - ``rst_core_n`` during a register access
-     - no acknowledge while the core is in reset; the request is served once
-       after the reset
+     - no acknowledge rises while the core is in reset; a request not yet
+       acknowledged is served once after the reset; an acknowledge that is
+       already high stays high until ``cfg_req`` falls
    * - ``rst_cfg_n`` during a register access
      - ``cfg_ack`` falls at once; whether a write in flight was done is free
    * - Register access during processing

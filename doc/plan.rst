@@ -134,8 +134,9 @@ pixels in its sideband (all counted over the whole plane):
 * signal = min(65535, floor((Q + 8) / 16)), which is Q rounded to 10.6;
 * background = min(16383, floor(16 x N_sb x A_sig / A_sb)), which is
   N_sb x A_sig / A_sb truncated to 10.4; background is 0 when A_sb = 0;
-* overflow = 1 when a hit pixel of the signal band has C = 255, when signal or
-  background saturated, or when A_sb = 0.
+* overflow = 1 when a hit pixel of the signal band has C = 255, when the
+  value of signal or background before the minimum exceeds its maximum, or
+  when A_sb = 0.
 
 Sharing is exact only while the weights on a pixel sum to at most 254. A claim
 sum that reached 255 flags every track that read it.
@@ -261,7 +262,8 @@ Top level (``abe``)
   lanes, one record a cycle taken in turn; a sector sends at most one record
   every four cycles, so no lane is ever overrun. Each track keeps a mask of the
   sectors it was sent to and of those whose record arrived before the
-  deadline.
+  deadline. A record counts when the top's boundary register samples it at
+  or before T0 + 2S - 68, so that it is summed by T0 + 2S - 64.
 * Finalize: a radix-4 pipelined divider, one track a cycle, then rounding,
   saturation and formatting, done by T0 + 2S - 40.
 * Output stage at the east end, which sends result k at T0 + 2S + k.
