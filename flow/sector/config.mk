@@ -45,6 +45,7 @@ export POST_FLOORPLAN_TCL = $(SECTOR_DIR)/hooks/post_floorplan.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export MACRO_PLACE_HALO = 4 4
+export TAPCELL_TCL = $(COMMON_DIR)/cut_rows.tcl
 
 # PLACEMENT
 export PLACE_DENSITY ?= 0.60
