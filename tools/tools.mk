@@ -13,5 +13,6 @@ run_synth = $(SYNTH_EXE) --run-record $(2)/synth_record.json $(TOOLS_DIR)synth.t
 # PLACE AND ROUTE
 # The stock flow runs on the router's own executable. Sign-off times routed
 # wires by tables at a late and an early reading, which -plain foretells.
+PNR_HOOKS = $(TOOLS_DIR)post_route.tcl
 PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE) PNR_AIM=-plain \
-  POST_DETAIL_ROUTE_TCL=$(abspath $(TOOLS_DIR)post_route.tcl)
+  POST_DETAIL_ROUTE_TCL=$(abspath $(PNR_HOOKS))
