@@ -7,7 +7,6 @@ SECTOR_SYNTH = $(SECTOR_WORK)/synth
 SECTOR_NETLIST ?= $(SECTOR_SYNTH)/abe_sector.v
 SECTOR_SDC_FILE = flow/sector/abe_sector.sdc
 SECTOR_RESULTS = $(SECTOR_WORK)/results/ihp-sg13g2/abe_sector/base
-SECTOR_LOGS = $(SECTOR_WORK)/logs/ihp-sg13g2/abe_sector/base
 SECTOR_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/abe_sector.json"))["files"]))' 2>/dev/null)
 
 SECTOR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -53,7 +52,7 @@ $(SECTOR_RESULTS)/5_1_grt.odb: $(SECTOR_RESULTS)/4_cts.odb flow/sector/hooks/pre
     flow/sector/hooks/post_global_route.tcl
 	$(SECTOR_FLOW) do-5_1_grt
 
-$(SECTOR_RESULTS)/5_route.odb: $(SECTOR_RESULTS)/5_1_grt.odb flow/sector/hooks/pre_detail_route.tcl
+$(SECTOR_RESULTS)/5_route.odb: $(SECTOR_RESULTS)/5_1_grt.odb flow/sector/hooks/pre_detail_route.tcl $(PNR_HOOKS)
 	$(SECTOR_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(SECTOR_RESULTS)/6_final.def: $(SECTOR_RESULTS)/5_route.odb
