@@ -8,7 +8,11 @@ export PDK_ROOT FLOW_HOME
 
 include tools/tools.mk
 include flow/sector.mk
--include flow/top.mk
+include flow/top.mk
+include tools/xprop.mk
+include tools/reset_assert.mk
+include tools/scan.mk
+include tools/equiv.mk
 
 SIGNOFF ?= signoff
 PYTHON ?= python3
@@ -42,3 +46,43 @@ model-test:
 
 clean:
 	rm -rf build/*
+
+# CONTINUOUS INTEGRATION
+# Each step runs even when one before it failed; the closing line counts them.
+CI_OUT = build/ci
+CI_STEPS = ci-model ci-function ci-sector-place ci-sector-checks ci-sector-early ci-equiv ci-xprop ci-reset-assert ci-rules
+SECTOR_PLACED_DEF = $(SECTOR_WORK)/pictures/3_place.def
+
+ci:
+	@mkdir -p $(CI_OUT); passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	test -z "$$failures" || echo "failed steps:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-model: model-test
+
+ci-function:
+	$(SIGNOFF) run signoff/abe.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/function
+
+ci-sector-place: sector-place
+
+ci-sector-checks: $(SECTOR_RESULTS)/3_place.odb
+	CHECK_DB=$< $(PNR_EXE) -exit scripts/check_placed.tcl
+	$(MAKE) --no-print-directory sector-check
+
+ci-sector-early: $(SECTOR_PLACED_DEF)
+	$(SIGNOFF) run signoff/abe_sector.toml --early $< --out $(CI_OUT)/sector-early
+
+ci-equiv: equiv-sector
+
+ci-xprop: xprop
+
+ci-reset-assert: reset-assert
+
+ci-rules:
+	$(PYTHON) -m unittest tests/rules/test_rule_report.py
