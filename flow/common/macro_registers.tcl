@@ -7,10 +7,13 @@
 # drives a macro's input through buffers alone moves there too, so that its
 # gate can follow and the gated branch does not reach round the macro row.
 # Other input registers stay: their paths have slack, and a full row of them
-# at every pin edge crowds the street.
+# at every pin edge crowds the street. With ::macro_registers_hold set, the
+# same registers are only fixed where they stand, so that later repairs
+# leave them, and their clock tree's clusters, at the pin edge.
 set block [ord::get_db_block]
 set moved 0
 set moved_behind {}
+set holding [expr {[info exists ::macro_registers_hold] && $::macro_registers_hold}]
 
 proc register_behind {iterm depth {steps 10}} {
   set found {}
@@ -121,6 +124,11 @@ foreach macro [$block getInsts] {
       lassign $item register gates
       set cells [concat $gates [list $register]]
       set y [expr {$pins_up ? [$box yMax] + 2000 : [$box yMin] - 2000 - [[$register getMaster] getHeight]}]
+      if {$holding} {
+        $register setPlacementStatus FIRM
+        incr moved
+        continue
+      }
       foreach cell $cells {
         if {[$cell getPlacementStatus] in {LOCKED FIRM COVER}} {
           continue
@@ -159,4 +167,8 @@ dict for {net_id places} $moved_behind {
   $gate setPlacementStatus PLACED
   incr gates
 }
-puts "macro registers: $moved moved to their macro pins, $gates clock gates with them"
+if {$holding} {
+  puts "macro registers: $moved held in place"
+} else {
+  puts "macro registers: $moved moved to their macro pins, $gates clock gates with them"
+}
