@@ -74,6 +74,7 @@
       "+test=workload",
       "+test=cases",
       "+test=framing",
+      "+test=deadline",
       "+test=registers",
       "+test=resets",
       "+test=random +seed=1",

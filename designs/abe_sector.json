@@ -62,6 +62,7 @@
       "+test=workload",
       "+test=cases",
       "+test=framing",
+      "+test=deadline",
       "+test=registers",
       "+test=resets",
       "+test=random +seed=1",

@@ -14,6 +14,13 @@ MAX_TRACKS = 16
 SKEW_WINDOW = 64
 RESET_BANDS = (1, 3)
 
+# Busiest sector's rough load as a fraction of S - 100: ordinary cases stay under
+# the first value, deadline cases fall between the two. With RASTERIZERS = 1 the
+# sector sends the last record of a deadline case 2,990 to 3,240 cycles after the
+# slot start, about 800 cycles before records stop counting at S - 69.
+ORDINARY_LOAD = 0.6
+DEADLINE_LOAD = (0.6, 0.66)
+
 SIGNAL_MAX = 65535
 BACKGROUND_MAX = 16383
 CLAIM_MAX = 255
@@ -608,18 +615,60 @@ def framing_cases(rng, slot):
     return cases
 
 
+def deadline_seed(rng, sector, ident):
+    """A seed of the budget's workload centred in the sector, its box starting inside it.
+
+    The box of the claim pass starts on a local row of 6 or 7 modulo 8 and that of
+    the collect pass two rows higher, so both walks begin on a tile row with its
+    second bit set, part way down the sector.
+    """
+    signal_width = RESET_BANDS[0]
+    radius = rng.randint(12, 32)
+    tops = [top for top in (6, 7, 14, 15, 22, 23, 30, 31) if top + radius + signal_width < SECTOR]
+    row = rng.choice(tops) + radius + signal_width
+    col = rng.randint(0, SECTOR - 1)
+    return encode_seed(ident, rng.randint(1, 254), radius, SECTOR * (sector >> 1) + row,
+                       SECTOR * (sector & 1) + col)
+
+
+def deadline_cases(rng, slot, rasterizers):
+    """Budget events with every centre in one sector, as heavy as the sector finishes with margin.
+
+    A sector that only loses cycles shows nothing but late results, so these events
+    fill one sector close to its budget and every result must still be exact.
+    """
+    low, high = (fraction * (slot - 100) for fraction in DEADLINE_LOAD)
+    cases = []
+    for index, sector in enumerate((0, 0, 1, 2, 3)):
+        for _ in range(100):
+            seeds = [deadline_seed(rng, sector, 16 * index + track) for track in range(MAX_TRACKS)]
+            while len(seeds) > 1 and sector_load(seeds, *RESET_BANDS, rasterizers) > high:
+                seeds.pop()
+            if sector_load(seeds, *RESET_BANDS, rasterizers) >= low:
+                break
+        else:
+            raise ValueError("no deadline event fits sector %d" % sector)
+        case = Case("deadline_sector%d_%d" % (sector, index))
+        case.hits(0, full_plane(rng, 0.5))
+        case.seeds(0, seeds, 3)
+        cases.append(case)
+    return cases
+
+
 def write_cases(directory, seed):
     rasterizers = rasterizers_from_package()
     slot = slot_cycles(rasterizers)
     command = "python3 model/abe_model.py cases %s --seed %d" % (directory, seed)
     groups = {"arith": arithmetic_cases(random.Random(seed)),
-              "framing": framing_cases(random.Random(seed + 1), slot)}
-    for cases in groups.values():
+              "framing": framing_cases(random.Random(seed + 1), slot),
+              "deadline": deadline_cases(random.Random(seed + 2), slot, rasterizers)}
+    for name, cases in groups.items():
+        limit = DEADLINE_LOAD[1] if name == "deadline" else ORDINARY_LOAD
         for case in cases:
             events, _ = frame(case.stream, slot)
             for event in events:
                 load = sector_load(event.seeds, *case.bands, rasterizers)
-                if load > 0.6 * (slot - 100):
+                if load > limit * (slot - 100):
                     raise ValueError("case %s needs about %d cycles in one sector" % (case.name, load))
     os.makedirs(directory, exist_ok=True)
     for name, cases in groups.items():

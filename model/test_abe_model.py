@@ -1,6 +1,7 @@
 """Hand-computed checks of the reference model."""
 
 import os
+import random
 import sys
 import unittest
 
@@ -123,6 +124,33 @@ class Framing(unittest.TestCase):
         self.assertEqual(len(events[0].seeds), 16)
         self.assertTrue(events[0].lost)
         self.assertEqual(counts["dropped"], 1)
+
+
+class DeadlineCases(unittest.TestCase):
+
+    def test_boxes_start_inside_the_sector(self):
+        rng = random.Random(3)
+        for sector in range(4):
+            for ident in range(40):
+                seed = model.decode_seed(model.deadline_seed(rng, sector, ident))
+                local_row = seed.row - 64 * (sector >> 1)
+                local_col = seed.col - 64 * (sector & 1)
+                self.assertTrue(0 <= local_row < 64 and 0 <= local_col < 64)
+                self.assertTrue(12 <= seed.radius <= 32)
+                # box tops of the claim pass (hs = 1) and the collect pass (hb = 3)
+                self.assertIn((local_row - seed.radius - 1) % 8, (6, 7))
+                self.assertIn((local_row - seed.radius - 3) % 8, (4, 5))
+                self.assertGreaterEqual(local_row - seed.radius - 3, 4)
+
+    def test_events_fill_the_load_window(self):
+        slot = 4096
+        low, high = (fraction * (slot - 100) for fraction in model.DEADLINE_LOAD)
+        for case in model.deadline_cases(random.Random(5), slot, 1):
+            events, counts = model.frame(case.stream, slot)
+            self.assertEqual(len(events), 1)
+            self.assertEqual(counts["dropped"], 0)
+            load = model.sector_load(events[0].seeds, *case.bands, 1)
+            self.assertTrue(low <= load <= high, "%s has a load of %d" % (case.name, load))
 
 
 if __name__ == "__main__":

@@ -1005,6 +1005,8 @@ module abe_tb;
     if (test_name == "workload") run_workload();
     else if (test_name == "cases") run_cases("tests/cases/arith.txt");
     else if (test_name == "framing") run_cases("tests/cases/framing.txt");
+    // Budget events packed into one sector: a sector that only loses cycles shows as late results.
+    else if (test_name == "deadline") run_cases("tests/cases/deadline.txt");
     else if (test_name == "registers") run_registers();
     else if (test_name == "resets") run_resets();
     else if (test_name == "random") run_random(1'b0);
