@@ -36,9 +36,9 @@ TOP_SCRIPTS = flow/top/config.mk $(wildcard flow/rules/*.tcl flow/common/*.tcl) 
   $(wildcard tools/top_*.tcl)
 
 .PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds \
-        top-timing
+        top-timing top-rules
 
-top: top-gds top-timing
+top: top-gds top-timing top-rules
 
 # SYNTHESIS
 # The sector is a black box, known by its slow timing view.
@@ -73,7 +73,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/top/antenna_cells.tcl 
     flow/top/hooks/pre_global_route.tcl flow/top/hooks/post_global_route.tcl
 	$(TOP_FLOW) do-5_1_grt
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/top/hooks/pre_detail_route.tcl
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/top/hooks/pre_detail_route.tcl $(PNR_HOOKS)
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The final step writes the DEF, the netlist and the SPEF beside the database.
@@ -103,6 +103,10 @@ $(TOP_WORK)/pictures/%.def: $(TOP_RESULTS)/%.odb
 $(TOP_WORK)/pictures/%.png: $(TOP_WORK)/pictures/%.def
 	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/common/picture.tcl
+
+# RULE REPORT
+top-rules: $(TOP_RESULTS)/6_final.def
+	python3 scripts/check_rules.py $< $(foreach lef,$(TOP_LEFS),--lef $(lef))
 
 # FLAT TIMING
 # Both levels' final netlists and parasitics, timed as one design, a corner at
