@@ -42,3 +42,6 @@ output_ns = [0.0, 2.0]
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+[decks]
+extra_rules = false
