@@ -25,6 +25,14 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# HARDENED BLOCKS
+# A level that instantiates a hardened block reads its timing view.
+if {[info exists ::env(SYNTH_BLOCK_LIBS)]} {
+  foreach lib $::env(SYNTH_BLOCK_LIBS) {
+    read_liberty $lib
+  }
+}
+
 # SOURCES
 read_rtl -top $top -unit_per_file {*}$rtl
 read_sdc -read_dir /opt/signoff $sdc
