@@ -242,6 +242,13 @@ sector took 960 to 1,170 cycles of about 1,950; at 3, S is 1,365 and it takes
 820 to 1,000 of about 1,269. Every accepted setting therefore holds the
 workload.
 
+The budget assumes centres spread over the plane. When all 16 workload tracks
+are centred in the middle of one sector (rows and columns 16 to 48 of it), that
+sector sent its last record about 4,090 cycles after the slot start, past the
+deadline, and the event's results were late. Five such events with the centres
+spread over the whole of one sector finish 2,988 to 3,235 cycles after the
+slot start, which the bench's ``deadline`` run checks.
+
 Top level (``abe``)
 -------------------
 
