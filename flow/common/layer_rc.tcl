@@ -12,8 +12,7 @@ set channel [open $::env(PLATFORM_DIR)/setRC.tcl]
 set platform_rc [read $channel]
 close $channel
 
-set corners [lmap scene [sta::scenes] {$scene name}]
-foreach corner $corners {
+foreach corner $::env(CORNERS) {
   set scale [expr {[dict exists $corner_scale $corner] ? [dict get $corner_scale $corner] : 1.0}]
   foreach {- layer resistance capacitance} [regexp -all -inline \
       {set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $platform_rc] {

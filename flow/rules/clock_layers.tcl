@@ -1,8 +1,8 @@
 # CLOCK LAYERS
 # Clock nets above the leaf buffers route on Metal4 and Metal5 only. The
-# global router takes the layer range for all such nets; each trunk net that
-# exists already also gets it as a net rule, which the detailed router keeps
-# outside the ways into pins.
+# global router takes the layer range for all such nets. The trunk nets that
+# exist already are listed in ::clock_trunks for CLOCK_TRUNK_HOOK, where the
+# router holds them to the range in detailed routing too.
 set_routing_layers -clock Metal4-Metal5
 
 set sinks {}
@@ -27,7 +27,8 @@ foreach net [[ord::get_db_block] getNets] {
     lappend trunks [$net getName]
   }
 }
-if {[llength $trunks] > 0} {
-  set_net_routing -layers Metal4-Metal5 [get_nets $trunks]
+set ::clock_trunks $trunks
+if {[info exists ::env(CLOCK_TRUNK_HOOK)]} {
+  source $::env(CLOCK_TRUNK_HOOK)
 }
 puts "clock layers: [llength $trunks] trunk nets on Metal4-Metal5"

@@ -58,10 +58,9 @@ export PRE_RESIZE_TCL = $(RULES_DIR)/padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(RULES_DIR)/padding.tcl
 
 # CLOCK TREE
-# The kit's fanout limit of 8 binds the tree's leaves too, and a skew bound keeps
-# the tree builder from spending skew on paths that the top must balance. A
-# leaf cluster spans at most 50 um, so that none reaches across an SRAM row.
-export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 50 -max_skew 0.15
+# The kit's fanout limit of 8 binds the tree's leaves too. A leaf cluster
+# spans at most 50 um, so that none reaches across an SRAM row.
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 50 $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(SECTOR_DIR)/hooks/pre_cts.tcl
 export POST_CTS_TCL = $(SECTOR_DIR)/hooks/post_cts.tcl
