@@ -129,6 +129,17 @@ Findings
      - Bench run ``test=workload`` (late_tracks, slot_cycles and
        latency_cycles); cell counts at synthesis and placement in runs/.
 
+   * - R13
+     - With the top segment ahead of the sector, as first planned, the
+       routed top drives each sector's scan input from a top flop, while the
+       RTL drives it from the scan port. Sign-off compares a hardened block's
+       input pins and finds 8 of 372 different.
+     - minor
+     - Chain k runs through the sector first and then through the top
+       segment, so the sector's scan inputs keep the RTL's nets.
+     - Sign-off ``equiv`` and ``rtl`` at the top; scan shift simulation of
+       the top (``make scan-top``).
+
 Raised and left to the design
 -----------------------------
 

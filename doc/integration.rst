@@ -98,7 +98,7 @@ Test
 ----
 
 Scan is full scan with nine chains of the kit's scan flops. Chains 0 to 7 run
-through a segment in the top and then through one chain of sector k / 2; chain
+through one chain of sector k / 2 and then through a segment in the top; chain
 8 holds the ``clk_cfg`` registers. Shift at 20 MHz with ``scan_en`` = 1 and
 ``test_mode`` = 1. With ``test_mode`` high the reset synchronizers pass the
 reset pins straight through, and the clock gates are held open. The SRAMs are

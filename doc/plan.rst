@@ -457,8 +457,10 @@ Clocks, scan and power
 * Above the leaf buffers, clock nets route on Metal4 and Metal5 only. The
   clock pins of both levels are on Metal4.
 * Full scan, with clock gates of the kit's test-enable type (sg13g2_slgcp_1).
-  Each sector has two chains. Top chain k (0 to 7) is a top segment followed by
-  chain k mod 2 of sector k / 2. Chain 8 holds the ``clk_cfg`` registers.
+  Each sector has two chains. Top chain k (0 to 7) is chain k mod 2 of sector
+  k / 2 followed by a top segment, so that a sector's scan inputs keep the
+  nets that the RTL gives them and the block's pins stay equivalent to the
+  RTL. Chain 8 holds the ``clk_cfg`` registers.
   Chains are stitched by location after global placement and never end on a
   synchronizer's first stage.
 * Static IR drop: 2% inside a sector and 1% in the top, 3% in all per rail.

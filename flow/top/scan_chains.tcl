@@ -1,8 +1,10 @@
 # TOP SCAN CHAINS
-# Chain k (0 to 7) runs from scan_in[k] through a segment of clk_core flops in
-# the spine into scan_in[k mod 2] of sector k / 2, whose scan_out already
-# drives scan_out[k]. Chain 8 holds the clk_cfg flops from scan_in[8] to
-# scan_out[8]. The spine is cut west to east into eight strips, the western
+# Chain k (0 to 7) runs from scan_in[k], which already drives scan_in[k mod 2]
+# of sector k / 2, through that sector's chain and then through a segment of
+# clk_core flops in the spine to scan_out[k]. The sector comes first so that
+# its scan inputs keep the nets that the RTL gives them, and the sign-off's
+# equivalence of the block's pins holds. Chain 8 holds the clk_cfg flops from
+# scan_in[8] to scan_out[8]. The spine is cut west to east into eight strips, the western
 # ones for the western sectors, and each strip is walked in columns of
 # alternating direction. No segment ends on a synchronizer's first stage.
 set block [ord::get_db_block]
@@ -98,14 +100,27 @@ foreach chain $strip_chains strip {0 1 2 3 4 5 6 7} {
     set group [lrange $core_flops [expr {$strip * $total / 8}] [expr {($strip + 1) * $total / 8 - 1}]]
     set order [last_not_first_stage [walk_columns $group $column_width] $first_stage_pattern]
     set sector [$block findInst u_sector[expr {$chain / 2}]]
-    set sector_input [$sector findITerm "scan_in\[[expr {$chain % 2}]\]"]
-    set start [$sector_input getNet]
-    if {$start eq "NULL"} {
-        error "scan: [$sector getName] scan_in[expr {$chain % 2}] is not driven"
+    set sector_output [$sector findITerm "scan_out\[[expr {$chain % 2}]\]"]
+    set end [$sector_output getNet]
+    if {$end eq "NULL"} {
+        error "scan: [$sector getName] scan_out[expr {$chain % 2}] drives nothing"
     }
-    $sector_input disconnect
-    $sector_input connect [stitch $block $start $order $chain]
-    puts "scan: chain $chain, [llength $order] top flops into [$sector getName]"
+    # The sector's output gets a net of its own that starts the segment; the
+    # loads of its old net, the port or its buffer, move to the segment's end.
+    $sector_output disconnect
+    set start [odb::dbNet_create $block "scan_chain${chain}_sector"]
+    $sector_output connect $start
+    set last [stitch $block $start $order $chain]
+    foreach iterm [$end getITerms] {
+        $iterm disconnect
+        $iterm connect $last
+    }
+    foreach bterm [$end getBTerms] {
+        $bterm disconnect
+        $bterm connect $last
+    }
+    odb::dbNet_destroy $end
+    puts "scan: chain $chain, [$sector getName] then [llength $order] top flops"
 }
 
 # CHAIN 8
