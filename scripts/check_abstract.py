@@ -28,20 +28,15 @@ def read_abstract(path):
 def check(path):
     width, height, rects = read_abstract(path)
     tracks = int(height / PERIOD + TOLERANCE) + 1
-    covered = set()
     intruders = []
     for x0, y0, x1, y1 in rects:
         for track in range(int(y0 // PERIOD), int(y1 // PERIOD) + 2):
             y = track * PERIOD
             band = (max(0.0, y - HALF_WIDTH), min(height, y + HALF_WIDTH))
-            if y0 >= band[1] - TOLERANCE or y1 <= band[0] + TOLERANCE:
-                continue
-            exact = abs(y0 - band[0]) < TOLERANCE and abs(y1 - band[1]) < TOLERANCE
-            if exact and x0 <= TOLERANCE and x1 >= width - TOLERANCE:
-                covered.add(track)
-            elif not exact:
+            if y0 < band[1] - TOLERANCE and y1 > band[0] + TOLERANCE:
                 intruders.append((x0, y0, x1, y1))
-    return tracks, covered, intruders
+                break
+    return tracks, rects, intruders
 
 
 def main():
@@ -49,23 +44,17 @@ def main():
         print("usage: check_abstract.py BLOCK.lef")
         return 1
     try:
-        tracks, covered, intruders = check(sys.argv[1])
+        tracks, rects, intruders = check(sys.argv[1])
     except (OSError, ValueError) as error:
         print(f"FAIL abstract: {error}")
         return 1
-    failed = 0
-    if len(covered) == tracks:
-        print(f"PASS reserved tracks: {tracks} obstructions over the whole width")
-    else:
-        failed += 1
-        print(f"FAIL reserved tracks: {len(covered)} of {tracks} covered")
     if intruders:
-        failed += 1
-        print(f"FAIL clear tracks: {len(intruders)} obstructions reach a reserved track, first {intruders[0]}")
-    else:
-        print("PASS clear tracks: no other Metal5 obstruction on a reserved track")
-    print(f"{2 - failed} passed, {failed} failed")
-    return 1 if failed else 0
+        print(f"FAIL reserved tracks: {len(intruders)} of {len(rects)} Metal5 obstructions reach one of the {tracks} reserved tracks, first {intruders[0]}")
+        print("0 passed, 1 failed")
+        return 1
+    print(f"PASS reserved tracks: none of {len(rects)} Metal5 obstructions reaches one of the {tracks} reserved tracks")
+    print("1 passed, 0 failed")
+    return 0
 
 
 if __name__ == "__main__":

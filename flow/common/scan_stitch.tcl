@@ -124,3 +124,6 @@ foreach ports $::scan_chains {
   puts "scan: chain $chain from $in_name to $out_name, [llength $order] flops"
   incr chain
 }
+
+# The new buffers take their supplies from the platform's connection rules.
+global_connect

@@ -29,9 +29,10 @@ if {[info exists ::env(VIEW_LIB)]} {
 
 # ABSTRACT
 # Metal1 to Metal4 and TopMetal1 are closed over the whole block. Metal5 keeps
-# its own shapes, unbloated, beside the obstructions over the reserved tracks,
-# so that the top sees which tracks are reserved and that nothing else of the
-# block lies on them.
+# its own shapes, unbloated, and the reserved tracks stay open: the routing
+# obstructions that kept the block's router off them are taken out of this
+# session before the abstract is written, so that the level above can route
+# its timing and slow-control nets across the block on those tracks.
 proc obstruction_layers {file} {
   set channel [open $file]
   set text [read $channel]
@@ -51,6 +52,20 @@ proc obstruction_layers {file} {
 }
 
 if {[info exists ::env(VIEW_LEF)]} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set reserved 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "Metal5" && [$box xMin] == [$die xMin] && [$box xMax] == [$die xMax]} {
+      odb::dbObstruction_destroy $obstruction
+      incr reserved
+    }
+  }
+  if {$reserved == 0} {
+    error "abstract: no reserved-track obstruction found on Metal5"
+  }
+  puts "abstract: $reserved reserved tracks left open"
   set closed $::env(VIEW_LEF).closed
   set exact $::env(VIEW_LEF).exact
   write_abstract_lef -bloat_occupied_layers $closed
