@@ -16,6 +16,7 @@ include tools/equiv.mk
 
 SIGNOFF ?= signoff
 PYTHON ?= python3
+PYTHON_EXE ?= /opt/eda/bin/python
 
 .PHONY: help lint model-test sim ci ci-function ci-sector ci-top signoff signoff-sector signoff-top handoff clean
 
@@ -90,3 +91,13 @@ ci-reset-assert: reset-assert
 
 ci-rules:
 	$(PYTHON) -m unittest tests/rules/test_rule_report.py
+
+# OWN CHECKS OF THE ROUTED LEVELS
+# The kit's SRAMs carry Metal1 pin shapes off the 5 nm grid, which the top's
+# DRC reads inside the sector's GDS; this check holds every other pin shape
+# to the grid.
+pin-grid: $(TOP_RESULTS)/6_final.gds
+	$(PYTHON_EXE) scripts/check_pin_grid.py $<
+
+pin-grid-selftest:
+	$(PYTHON_EXE) -m unittest tests/pin_grid/test_pin_grid.py
