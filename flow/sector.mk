@@ -128,5 +128,8 @@ sector-views: $(foreach corner,$(SECTOR_VIEW_CORNERS),$(SECTOR_VIEWS)/abe_sector
 
 # RULE REPORT
 # Clock trunk layers, padding and reserved tracks of the routed sector.
-sector-rules: $(SECTOR_RESULTS)/6_final.def
-	python3 scripts/check_rules.py $< $(foreach lef,$(SECTOR_LEFS),--lef $(lef))
+sector-rules: $(SECTOR_RESULTS)/6_final.def $(SECTOR_VIEWS)/abe_sector.lef
+	mkdir -p $(SECTOR_WORK)/reports
+	RULE_DESIGN=$< RULE_LEFS="$(SECTOR_LEFS)" RULE_ABSTRACTS=$(SECTOR_VIEWS)/abe_sector.lef \
+	  RULE_LIBS="$(SECTOR_LIBS_slow)" RULE_REPORT=$(SECTOR_WORK)/reports/rule_report.txt \
+	  openroad -no_splash -exit scripts/rule_report.tcl

@@ -106,7 +106,10 @@ $(TOP_WORK)/pictures/%.png: $(TOP_WORK)/pictures/%.def
 
 # RULE REPORT
 top-rules: $(TOP_RESULTS)/6_final.def
-	python3 scripts/check_rules.py $< $(foreach lef,$(TOP_LEFS),--lef $(lef))
+	mkdir -p $(TOP_WORK)/reports
+	RULE_DESIGN=$< RULE_LEFS="$(TOP_LEFS)" RULE_ABSTRACTS=$(TOP_SECTOR_VIEWS)/abe_sector.lef \
+	  RULE_LIBS="$(PLATFORM_COPY)/lib/sg13g2_stdcell_slow_1p08V_125C.lib" RULE_REPORT=$(TOP_WORK)/reports/rule_report.txt \
+	  openroad -no_splash -exit scripts/rule_report.tcl
 
 # FLAT TIMING
 # Both levels' final netlists and parasitics, timed as one design, a corner at
