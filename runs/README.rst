@@ -1,0 +1,93 @@
+Runs
+====
+
+Each row is one run that decided something. Slack is sign-off's, at the slow
+corner for setup and the fast corner for hold, in ns. TNS is the sum of
+negative setup slack over endpoints. Overflow is the global router's at the
+end of its last pass. DRC counts the kit's deck markers. Area is the placed
+standard-cell area, macros aside. ``runs/signoff.csv`` holds the figures of
+the last recorded sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - :doc:`01_rasterizers`
+     - ``9fef507``
+     - sector
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`02_sector_first`
+     - ``b2c1433``
+     - sector
+     - sign-off
+     - +0.387
+     - 0
+     - +0.103
+     - 0
+     - 132
+     - 372,329
+   * - :doc:`03_sector_rows`
+     - ``ebe8254``
+     - sector
+     - sign-off
+     - +0.282
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 376,958
+   * - :doc:`04_top_first`
+     - ``ebe8254``
+     - top
+     - sign-off
+     - +0.003
+     - 0
+     - +0.078
+     - 0
+     - 8,192
+     - 401,603
+   * - :doc:`05_signoff`
+     - ``f1d8cf5``
+     - sector
+     - sign-off, PASS
+     - +0.028
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 366,329
+   * - :doc:`05_signoff`
+     - ``f1d8cf5``
+     - top
+     - sign-off
+     - -0.137 (min period)
+     - -0.549
+     - +0.084
+     - 0
+     - 8,192
+     - 401,474
+   * - :doc:`06_reset_tree`
+     - not committed
+     - sector
+     - placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
