@@ -18,12 +18,11 @@ SIGNOFF ?= signoff
 PYTHON ?= python3
 PYTHON_EXE ?= /opt/eda/bin/python
 
-.PHONY: help lint model-test sim ci ci-function ci-sector ci-top signoff signoff-sector signoff-top handoff clean
+.PHONY: help lint model-test ci signoff signoff-sector signoff-top handoff pin-grid pin-grid-selftest clean
 
 help:
 	@echo "make lint          Verilator lint of both levels"
 	@echo "make model-test    unit checks of the reference model"
-	@echo "make sim           every bench run on the RTL (TEST=name for one)"
 	@echo "make ci            what CI runs on every landing"
 	@echo "make sector        the sector partition to GDS and views"
 	@echo "make top           the top level to GDS"
@@ -101,3 +100,46 @@ pin-grid: $(TOP_RESULTS)/6_final.gds
 
 pin-grid-selftest:
 	$(PYTHON_EXE) -m unittest tests/pin_grid/test_pin_grid.py
+
+# SIGN-OFF
+# Both levels from their sources to GDS, the sign-off command on each, then
+# the project's own checks. -k keeps going past a failure, so that one run
+# shows every miss.
+OWN_CHECKS = top-timing sector-rules top-rules scan-sector scan-top xprop reset-assert pin-grid
+
+signoff:
+	$(MAKE) -k signoff-sector signoff-top $(OWN_CHECKS)
+
+signoff-sector: sector
+	$(SIGNOFF) run signoff/abe_sector.toml -j 8
+
+signoff-top: top signoff-sector
+	$(SIGNOFF) run signoff/abe.toml -j 8
+
+# HAND-OFF VIEWS
+# The top's abstract and timing views come from the same writer as the
+# sector's, one corner a session.
+HANDOFF = build/handoff
+TOP_VIEW_LIBS_slow = $(PLATFORM_COPY)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SECTOR_VIEWS)/abe_sector_slow.lib
+TOP_VIEW_LIBS_typ = $(PLATFORM_COPY)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SECTOR_VIEWS)/abe_sector_typ.lib
+TOP_VIEW_LIBS_fast = $(PLATFORM_COPY)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SECTOR_VIEWS)/abe_sector_fast.lib
+
+handoff: sector-views top-gds
+	mkdir -p $(HANDOFF)
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/abe.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/abe.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/abe_typ.spef
+	cp $(SECTOR_VIEWS)/abe_sector.gds $(SECTOR_VIEWS)/abe_sector.lef $(HANDOFF)/
+	cp $(SECTOR_VIEWS)/abe_sector_slow.lib $(SECTOR_VIEWS)/abe_sector_typ.lib $(SECTOR_VIEWS)/abe_sector_fast.lib $(HANDOFF)/
+	cp $(SECTOR_RESULTS)/6_final.v $(HANDOFF)/abe_sector.v
+	cp $(SECTOR_RESULTS)/6_final.spef $(HANDOFF)/abe_sector_typ.spef
+	cp flow/top/abe.sdc $(HANDOFF)/abe.sdc
+	cp flow/sector/abe_sector.sdc $(HANDOFF)/abe_sector.sdc
+	VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_LEF=$(HANDOFF)/abe.lef $(PNR_EXE) -exit flow/sector/views.tcl
+	$(PYTHON) scripts/check_abstract.py $(HANDOFF)/abe.lef
+	for corner in slow typ fast; do \
+	  libs="$(TOP_VIEW_LIBS_slow)"; test $$corner = typ && libs="$(TOP_VIEW_LIBS_typ)"; test $$corner = fast && libs="$(TOP_VIEW_LIBS_fast)"; \
+	  scale=1.0; test $$corner = slow && scale=1.12; test $$corner = fast && scale=0.88; \
+	  VIEW_LIBS="$$libs" VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_RESULTS)/6_final.spef VIEW_CAP_SCALE=$$scale \
+	    VIEW_LIB=$(HANDOFF)/abe_$$corner.lib SECTOR_SDC=$(PROJECT_ROOT)/flow/top/abe.sdc $(PNR_EXE) -exit flow/sector/views.tcl || exit 1; \
+	done
