@@ -524,8 +524,10 @@ Sector floorplan
 The three banks of the outer row face inward (R0 in sectors 2 and 3) and the
 hit map and bank 0 of the inner row face outward, so all five macros face a
 street about 100 um high that holds the bank arbiter, read-modify-write
-pipelines and hit-map ports. The inner row is about 1,140 um long, which
-leaves a passage about 260 um wide at its east end to the main region. The
+pipelines and hit-map ports. The inner row is about 1,140 um long. It starts
+50 um in from the west edge, because no vertical layer crosses an SRAM and the
+clock and signals need a way into the street above the hit map, and it leaves
+a passage about 220 um wide at its east end to the main region. The
 main region holds the rasterizers, collect lanes, track store and control,
 and the partition pins on the spine edge: inputs at the west end, ``sum_`` at
 the east end, the clock in the middle.
