@@ -17,7 +17,19 @@ The top did not::
     OPEN  drc     fail rule/metal1_pin_Offgrid: 8192 of ...
 
 The two levels ran side by side, so the top judged lvs and levels before the
-sector's run had ended. They are run again once the sector's report exists.
+sector's run had ended. Both levels were then rebuilt from the committed flow
+(the sector's and the top's DEF came out byte for byte the same; the GDS
+differs only in its time stamp), the sector was signed off again (SIGNOFF
+PASS, same figures), and the top's two checks were run again::
+
+    PASS  lvs     10 of 10 items passed
+          note: black boxes, not checked inside: abe_sector (passed in
+          build/signoff/abe_sector/report.json)
+    PASS  levels  1 of 1 items passed
+
+So the top's remaining misses are slack (min period), mutants and DRC inside
+the kit's SRAMs, all listed in signoff/pending. A whole run of the top with
+that list was not repeated.
 
 The min-period miss comes from the sector's timing view. That view takes the
 sector's worst internal path, which is now the recovery path from
