@@ -153,3 +153,59 @@ Raised and left to the design
   hit word is sampled in cycle T0 + S.
 * Row-buffer latency in the busiest sector and street density are judged at
   the first placement and recorded in runs/.
+
+Second review
+-------------
+
+A second reading of the plan raised four cases. Each was checked against the
+design as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - Legal traffic has each event's track start 50 cycles after its hit
+       start. A core reset ends between the two. The track start then opens
+       the slot, every later hit start falls more than 64 cycles after T0,
+       and every later event loses its hits, until the traffic pauses.
+     - serious
+     - Open. The framing follows the specification, which has no rule to
+       realign. The fix planned is a quiet window of 64 cycles after reset
+       release and after every dropped start-of-event, in which no
+       start-of-event opens an event.
+     - Listed in signoff/pending; a framing case with the 50-cycle skew and
+       a mid-event core reset is to join the bench.
+   * - S2
+     - One track of weight 255 alone gives claim sums of exactly 255, which
+       cannot be told from a saturated sum.
+     - minor
+     - Already handled: the specification sets overflow for any sum of 255
+       read, exact or saturated, and says sharing is exact up to 254.
+     - Bench run ``test=cases`` (weights 0 and 255, crossing heavy tracks).
+   * - S3
+     - ``rst_cfg_n`` clears the held address and data while ``clk_core``
+       samples them for a crossing write, so the core can write a mixed
+       value. In the other direction ``rst_core_n`` clears the held read data
+       at a ``clk_cfg`` capture edge, while the core-in-reset flag, itself
+       asynchronous there, arrives at the same instant.
+     - serious
+     - Open. The held registers are reset. The fix planned keeps them in
+       flops without reset, loaded only when the handshake allows, and states
+       that a crossing write is either done whole or not done.
+     - Listed in signoff/pending; the bench's reset sweeps run at zero delay
+       and cannot show the race.
+   * - S4
+     - A write already acknowledged, with ``cfg_req`` still high, is served
+       again after a core reset.
+     - minor
+     - Already handled: once acknowledged, the request level to the core is
+       low and ``cfg_ack`` stays high until ``cfg_req`` falls, so the core
+       does not see the request again.
+     - Bench run ``test=resets`` (core reset in every phase of a transfer,
+       with the acknowledge high).

@@ -509,6 +509,12 @@ heights and y offsets of partitions, spine and channels are multiples of
 Sizes
 ~~~~~
 
+The RTL is frozen at commit ``ab646ae``; a later RTL change needs a reason from
+a report, a review or a failing test. The outline was fixed from the first
+synthesized areas: 14,956 sector cells with one rasterizer and the five SRAMs
+fill 51.6% of the 1,407.8 x 774.9 um core, and the top's own 11,146 cells take
+31% of the spine and channels after placement.
+
 * Sector macros: the hit map is 702.83 x 136.97 um and a bank 416.64 x
   118.78 um, 294,200 um2 in all.
 * Sector outline: 1,410 x 812.7 um (43 x 18.9 um high). With about 300,000 um2
