@@ -34,7 +34,13 @@ if {[info exists ::env(SYNTH_BLOCK_LIBS)]} {
 }
 
 # SOURCES
-read_rtl -top $top -unit_per_file {*}$rtl
+set boxes {}
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+  foreach box $::env(SYNTH_BLACKBOXES) {
+    lappend boxes -blackbox $box
+  }
+}
+read_rtl -top $top -unit_per_file {*}$boxes {*}$rtl
 read_sdc -read_dir /opt/signoff $sdc
 
 synthesize
