@@ -52,7 +52,7 @@ clean:
 # signoff/pending lists it under its own name (a key without a colon) counts
 # as open, so a known miss stays visible without stopping a landing.
 CI_OUT = build/ci
-CI_STEPS = ci-model ci-function ci-sector-place ci-sector-checks ci-sector-early ci-equiv ci-xprop ci-reset-assert ci-rules
+CI_STEPS = ci-model ci-function ci-sector-function ci-top-early ci-sector-place ci-sector-checks ci-sector-early ci-equiv ci-xprop ci-reset-assert ci-rules
 SECTOR_PLACED_DEF = $(SECTOR_WORK)/pictures/3_place.def
 
 ci:
@@ -72,6 +72,18 @@ ci-model: model-test
 
 ci-function:
 	$(SIGNOFF) run signoff/abe.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/function
+
+ci-sector-function:
+	$(SIGNOFF) run signoff/abe_sector.toml --only lock,design,bench -j 8 --out $(CI_OUT)/sector-function
+
+# The top is synthesized with the sector as a black box, since CI builds no
+# sector views, and its constraints are judged on that netlist.
+CI_TOP_SYNTH = $(CI_OUT)/top-synth
+ci-top-early: | $(PLATFORM_COPY)/config.mk
+	mkdir -p $(CI_TOP_SYNTH)
+	PLATFORM_DIR=$(PLATFORM_COPY) SRAM_DIR=$(PLATFORM_COPY) NUM_CORES=8 SYNTH_BLACKBOXES=abe_sector \
+	  $(call run_synth,abe,$(CI_TOP_SYNTH),$(TOP_SDC_FILE),$(TOP_FILES))
+	$(SIGNOFF) run signoff/abe.toml --early $(CI_TOP_SYNTH)/abe.v --out $(CI_OUT)/top-early
 
 ci-sector-place: sector-place
 
