@@ -62,3 +62,11 @@ figure = "latency_excess"
 value = "bench_latency_cycles - 2 * bench_slot_cycles"
 min = 0
 max = 0
+
+# OUTLINE
+# 2,890 x 1,927.8 um: two sector columns of 1,410 um, a 30 um central channel
+# and 20 um edge channels; two sector rows of 812.7 um, a 264.6 um spine and
+# 18.9 um north and south channels. Fixed at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 5571400

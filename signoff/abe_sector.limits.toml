@@ -20,3 +20,10 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.215]
+
+# OUTLINE
+# 1,410 x 812.7 um, the sector at 52% utilization counted as cells and macros
+# over the core. Fixed at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 1146000
