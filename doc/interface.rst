@@ -261,7 +261,18 @@ Requests that meet
        acknowledged is served once after the reset; an acknowledge that is
        already high stays high until ``cfg_req`` falls
    * - ``rst_cfg_n`` during a register access
-     - ``cfg_ack`` falls at once; whether a write in flight was done is free
+     - ``cfg_ack`` falls at once; a write in flight is done whole or not at
+       all, which of the two is free; a read in flight changes nothing
+   * - Both resets during a register access
+     - the access is abandoned and nothing of it remains
+   * - A counter read while it counts
+     - the read returns the count as it stood before that cycle's step
+   * - Two rasterizers on one claim-bank word
+     - does not arise with RASTERIZERS = 1, the built setting; each bank word
+       has one writer
+   * - Start-of-event after a core reset, or after a dropped start-of-event
+     - no event opens in the quiet window of 64 cycles; the word is dropped
+       and counted in DROPPED, and opens the next window
    * - Register access during processing
      - free; accesses never disturb events
 

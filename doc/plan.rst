@@ -154,8 +154,23 @@ Event framing
 
 The cycle numbers below count rising edges of ``clk_core`` at which the ports
 are sampled. An event opens at the first word with start-of-event, on either
-bus, that is sampled while no input slot is open. That cycle is T0 and the
-input slot is the S cycles T0 to T0 + S - 1.
+bus, that is sampled while no input slot is open and outside a quiet window.
+That cycle is T0 and the input slot is the S cycles T0 to T0 + S - 1.
+
+A quiet window is 64 cycles long. One opens at the first cycle in which words
+are sampled after a core reset (cycles 0 to 63 of the core after the reset),
+and one opens in the cycle after each dropped start-of-event word (cycles t + 1
+to t + 64 for a word dropped in cycle t), replacing a window that is still
+open. A start-of-event word sampled in a quiet window while no slot is open is
+dropped, and so opens the next window. The window only keeps events from
+opening: a slot that is already open goes on as below.
+
+Legal traffic never drops a start-of-event word, so after the first window the
+rule costs it nothing. Its purpose is realignment (design review, second
+review S1): when a core reset ends between an event's two start-of-event
+words, or a source loses one, the other start is dropped instead of opening a
+slot out of step, and the next event opens in step, so at most the event that
+was cut loses its results.
 
 * A bus's part of the event starts at its start-of-event word, in T0 for the
   bus that opened it. The other bus's part starts at its start-of-event word if
@@ -441,6 +456,44 @@ That length clears the register-port handshake on both sides of the crossing.
   once, and a request in flight is abandoned; whether its write was done is
   free, and the master repeats it. A request is taken from the third rising
   edge of ``clk_cfg`` after ``rst_cfg_n`` rises. Processing goes on.
+
+Register-port crossing under reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The values that cross between the clocks are held in registers without reset
+(design review, second review S3), so that no reset of one domain can change
+a value while the other domain samples it:
+
+* the request's write enable, address and data, held in ``clk_cfg``: loaded
+  only while the front end is out of reset, no request is open, ``cfg_ack`` is
+  low and the core's acknowledge is seen low; they stay fixed from then until
+  the core's acknowledge is seen low again after the access;
+* the read data, held in ``clk_core``: loaded only in the cycle in which the
+  core performs an access, and fixed until the next access.
+
+Each reset alone then does this to an access that crosses:
+
+* ``rst_cfg_n`` alone, during a write: the write is done whole, with the
+  address and data that the master gave, or not done at all. Which of the two
+  is free, and the master repeats the write after the reset.
+* ``rst_cfg_n`` alone, during a read: the read is abandoned; it changes no
+  state.
+* ``rst_core_n`` alone, during a read or write that is not yet acknowledged:
+  the access is not done before or during the reset, and is served once after
+  it, with the registers' reset values. If the core performed it just before
+  the reset, the acknowledge may still rise once with the read data of that
+  access; a write done so is cleared by the reset with everything else.
+* ``rst_core_n`` alone, with ``cfg_ack`` already high: ``cfg_ack`` and
+  ``cfg_rdata`` stay until ``cfg_req`` falls, as in the handshake.
+* Both resets together: the access is abandoned; nothing of it remains.
+
+The held registers' values are not defined after power-up, and are never
+used before they are loaded. The register values that a reset restores are
+given in the interface notes. A zero-delay simulation cannot show the race
+that the held registers remove; the bench's reset tests show the outcomes
+above for resets asserted in every cycle of a transfer, and the crossing
+check and the held registers' structure (no reset pin driven, load enable
+from the handshake) show the rest.
 
 With ``test_mode`` high the reset synchronizers pass the reset ports straight
 through, so that scan controls every reset.
