@@ -177,7 +177,8 @@ The register port is a four-phase handshake in the ``clk_cfg`` domain:
 
 Address, write enable and data must stay stable from the rise of ``cfg_req``
 until ``cfg_ack`` rises. An access takes about six ``clk_cfg`` cycles. Every
-access is performed exactly once. ``cfg_rdata`` is 0 while ``cfg_ack`` is low.
+access is performed exactly once, except across a reset, as the
+specification's Resets section gives. ``cfg_rdata`` is 0 while ``cfg_ack`` is low.
 For a write, ``cfg_rdata`` returns the register's value before the write.
 
 Registers
@@ -257,8 +258,9 @@ Requests that meet
    * - Start-of-event on both buses in one cycle
      - one event, opened by both
    * - ``rst_core_n`` during a register access
-     - no acknowledge rises while the core is in reset; a request not yet
-       acknowledged is served once after the reset; an acknowledge that is
+     - no acknowledge is captured after the ``clk_cfg`` edge at which the
+       reset falls; a request not yet acknowledged is served once after the
+       reset, also if the core performed it before; an acknowledge that is
        already high stays high until ``cfg_req`` falls
    * - ``rst_cfg_n`` during a register access
      - ``cfg_ack`` falls at once; a write in flight is done whole or not at
@@ -272,7 +274,8 @@ Requests that meet
        has one writer
    * - Start-of-event after a core reset, or after a dropped start-of-event
      - no event opens in the quiet window of 64 cycles; the word is dropped
-       and counted in DROPPED, and opens the next window
+       and counted in DROPPED, and opens the next window; a start that joins
+       an open slot is taken
    * - Register access during processing
      - free; accesses never disturb events
 

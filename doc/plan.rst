@@ -158,19 +158,23 @@ bus, that is sampled while no input slot is open and outside a quiet window.
 That cycle is T0 and the input slot is the S cycles T0 to T0 + S - 1.
 
 A quiet window is 64 cycles long. One opens at the first cycle in which words
-are sampled after a core reset (cycles 0 to 63 of the core after the reset),
-and one opens in the cycle after each dropped start-of-event word (cycles t + 1
-to t + 64 for a word dropped in cycle t), replacing a window that is still
-open. A start-of-event word sampled in a quiet window while no slot is open is
-dropped, and so opens the next window. The window only keeps events from
-opening: a slot that is already open goes on as below.
+are sampled after a core reset (cycles 0 to 63 after the reset, see Resets),
+and one opens in the cycle after each start-of-event word that is dropped for
+any reason, inside or outside a slot (cycles t + 1 to t + 64 for a word dropped
+in cycle t), replacing a window that is still open. A start-of-event word
+sampled in a quiet window while no slot is open is dropped, and so opens the
+next window. The window only keeps events from opening: a start-of-event that
+joins an open slot (the other bus's start in T0 to T0 + 63) is taken even
+inside a window.
 
-Legal traffic never drops a start-of-event word, so after the first window the
-rule costs it nothing. Its purpose is realignment (design review, second
-review S1): when a core reset ends between an event's two start-of-event
-words, or a source loses one, the other start is dropped instead of opening a
-slot out of step, and the next event opens in step, so at most the event that
-was cut loses its results.
+After a core reset the sources start no event before cycle 64. Legal traffic
+then never drops a start-of-event word, and the rule costs it nothing. Its
+purpose is realignment (design review, second review S1). When a core reset
+ends between an event's two start-of-event words, the second start is dropped
+and the next event opens in step. When a source loses an event's leading
+start, the trailing start opens a slot out of step, and the next event's
+leading start is then dropped inside it; that event is lost too, and the one
+after opens in step. So at most two events lose their results.
 
 * A bus's part of the event starts at its start-of-event word, in T0 for the
   bus that opened it. The other bus's part starts at its start-of-event word if
@@ -181,8 +185,10 @@ was cut loses its results.
   event.
 
 The sources must start events at least S cycles apart, counted between the
-first start-of-event words. Words are dropped, and counted in the DROPPED
-register, in these cases:
+first start-of-event words, and send every word of an event within its slot
+(T0 to T0 + S - 1). Words are dropped, and counted in the DROPPED register
+(one count a word, so two when both buses drop a word in one cycle), in these
+cases:
 
 * a word without start-of-event on a bus whose part has not started, inside or
   outside a slot;
@@ -190,10 +196,12 @@ register, in these cases:
   word of that bus until the slot closes;
 * a second start-of-event word on a bus inside the slot (an early event, also
   counted in EARLY), and every later word of that bus until the slot closes;
-* the 17th and later seeds of an event.
+* the 17th and later seeds of an event;
+* a start-of-event word in a quiet window while no slot is open.
 
-A word dropped while a slot is open makes its event lose words, and every
-result of that event is then late. A word dropped with no slot open touches no
+A word dropped while a slot is open makes the open event lose words, and every
+result of that event is then late, also where the word belonged to the next
+event (an early start). A word dropped with no slot open touches no
 event. Two events are never merged.
 
 Timing of an event
@@ -443,13 +451,15 @@ Resets
 
 Both resets assert asynchronously and are released through a two-flop
 synchronizer in their own clock. Each must be held low for at least 160 ns
-(four ``clk_cfg`` cycles, 23 ``clk_core`` cycles) with both clocks running.
+(four ``clk_cfg`` cycles, at least 22 ``clk_core`` rising edges) with both clocks running.
 That length clears the register-port handshake on both sides of the crossing.
 
 * ``rst_core_n`` clears all of the processing: open events and events in
   flight are discarded and send no results, the counters clear and BANDS
-  returns to hs = 1, hb = 3. Words are accepted from the third rising edge of
-  ``clk_core`` after ``rst_core_n`` rises. While the core is in reset the
+  returns to hs = 1, hb = 3. Words are sampled from the third rising edge of
+  ``clk_core`` after ``rst_core_n`` rises (cycle 0), for a release at least a
+  setup time before an edge; otherwise cycle 0 may be one edge later. Events
+  open from cycle 64 (see Event framing). While the core is in reset the
   register port gives no acknowledge, and a request that is pending through a
   core reset is served once, after it.
 * ``rst_cfg_n`` clears the register-port front end only. ``cfg_ack`` falls at
@@ -471,21 +481,40 @@ a value while the other domain samples it:
 * the read data, held in ``clk_core``: loaded only in the cycle in which the
   core performs an access, and fixed until the next access.
 
-Each reset alone then does this to an access that crosses:
+The held request values take the master's values at each edge while no
+request is open. The master holds them stable from the rise of ``cfg_req``,
+so they hold the same value at the edge at which the request to the core
+rises, and an assertion of ``rst_cfg_n`` at that edge cannot mix them. The
+core samples them only after its two-flop synchronizer has seen the request,
+and the ``clk_cfg`` side samples the read data only after its synchronizer
+has seen the acknowledge.
+
+The master is reset with the register port: it holds ``cfg_req`` low while
+``rst_cfg_n`` is low, and a ``cfg_req`` that is high after the third edge of
+``clk_cfg`` is a new request. The two resets are together when both are low
+at one instant. Each reset then does this to an access that crosses:
 
 * ``rst_cfg_n`` alone, during a write: the write is done whole, with the
   address and data that the master gave, or not done at all. Which of the two
   is free, and the master repeats the write after the reset.
 * ``rst_cfg_n`` alone, during a read: the read is abandoned; it changes no
   state.
-* ``rst_core_n`` alone, during a read or write that is not yet acknowledged:
-  the access is not done before or during the reset, and is served once after
-  it, with the registers' reset values. If the core performed it just before
-  the reset, the acknowledge may still rise once with the read data of that
-  access; a write done so is cleared by the reset with everything else.
+* ``rst_core_n`` alone, while ``cfg_ack`` is low: the access is performed once
+  after the reset, on the registers' reset values, and ``cfg_ack`` rises after
+  it. This holds even if the core had performed the access before the reset,
+  since the front end keeps its request to the core until it captures the
+  acknowledge. No acknowledge is captured after the ``clk_cfg`` edge at which
+  ``rst_core_n`` falls.
+* ``rst_core_n`` alone, at the edge at which the acknowledge is captured: the
+  access either completes, with ``cfg_ack`` and the read data of the access
+  performed before the reset, or is performed once after the reset as above.
+  A write that completes so is cleared by the reset with everything else.
 * ``rst_core_n`` alone, with ``cfg_ack`` already high: ``cfg_ack`` and
-  ``cfg_rdata`` stay until ``cfg_req`` falls, as in the handshake.
-* Both resets together: the access is abandoned; nothing of it remains.
+  ``cfg_rdata`` stay until ``cfg_req`` falls, as in the handshake, and the
+  access is not performed again.
+* Both resets together: the access is abandoned; no register keeps a value
+  from it, though the master may have seen an acknowledge before the later of
+  the two assertions.
 
 The held registers' values are not defined after power-up, and are never
 used before they are loaded. The register values that a reset restores are
