@@ -1,3 +1,4 @@
+# RESULTS
 set passed 0
 set failed 0
 
@@ -12,6 +13,7 @@ proc result {ok name detail} {
   }
 }
 
+# A rule that stops on an error counts as failed.
 proc rule {name body} {
   if {[catch {uplevel 1 $body} message]} {
     result 0 $name "could not run: $message"
@@ -19,9 +21,10 @@ proc rule {name body} {
 }
 
 proc um {value} {
-  format %.3f [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  format %.3f [expr {$value / double($::units)}]
 }
 
+# DATABASE
 if {![info exists ::env(CHECK_DB)] || ![file readable $::env(CHECK_DB)]} {
   puts "FAIL input: no readable database in CHECK_DB"
   puts "0 passed, 1 failed"
@@ -29,6 +32,7 @@ if {![info exists ::env(CHECK_DB)] || ![file readable $::env(CHECK_DB)]} {
 }
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set units [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -37,85 +41,106 @@ set core [$block getCoreArea]
 rule outline {
   set width [expr {[$die dx] / double($units)}]
   set height [expr {[$die dy] / double($units)}]
-  result [expr {abs($width - 1410) < 0.001 && abs($height - 812.7) < 0.001}] outline "die $width x $height um"
+  set exact [expr {abs($width - 1410) < 0.001 && abs($height - 812.7) < 0.001}]
+  result $exact outline "die $width x $height um"
 }
 
 # UTILIZATION
-# Cells and macros over the core, as sign-off counts it; fill and taps aside.
+# Fill and tap cells are left out, as sign-off counts it.
 rule utilization {
   set area 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
+  foreach instance [$block getInsts] {
+    set master [$instance getMaster]
     if {[$master isFiller] || [string match *tap* [$master getName]]} {
       continue
     }
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
   }
   set percent [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
-  set most [expr {[info exists ::env(CHECK_MAX_UTILIZATION)] ? $::env(CHECK_MAX_UTILIZATION) : 65}]
-  result [expr {$percent <= $most}] utilization [format "%.1f%% of the core (at most %s%%)" $percent $most]
+
+  set limit 65
+  if {[info exists ::env(CHECK_MAX_UTILIZATION)]} {
+    set limit $::env(CHECK_MAX_UTILIZATION)
+  }
+  set detail [format "%.1f%% of the core (at most %s%%)" $percent $limit]
+  result [expr {$percent <= $limit}] utilization $detail
 }
 
 # MACROS
-# The outer row (banks 1 to 3) is at the north edge in R0, pins down; the
-# inner row (hit map, bank 0) faces it in MX. All lie inside the die, on the
-# manufacturing grid, with their pin edges on row boundaries.
+# The outer row (banks 1 to 3) lies at the north edge in R0 with its pins
+# down, and the inner row (hit map and bank 0) faces it in MX.
 rule macros {
-  set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
+  set grid [expr {round([$tech getManufacturingGrid])}]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set problems {}
   set count 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+  foreach instance [$block getInsts] {
+    if {![[$instance getMaster] isBlock]} {
       continue
     }
     incr count
-    set name [$inst getName]
-    set box [$inst getBBox]
+    set name [$instance getName]
+    set box [$instance getBBox]
+
+    # row and orientation
     set outer [expr {[$box yMax] > [$die yMax] - [$die dy] / 10}]
-    set orient [$inst getOrient]
-    set want [expr {$outer ? "R0" : "MX"}]
-    if {$orient ne $want} {
-      lappend problems "$name is $orient, not $want"
+    set orientation [$instance getOrient]
+    if {$outer} {
+      set wanted R0
+      set pin_edge [$box yMin]
+    } else {
+      set wanted MX
+      set pin_edge [$box yMax]
     }
-    set pin_edge [expr {$outer ? [$box yMin] : [$box yMax]}]
+    if {$orientation ne $wanted} {
+      lappend problems "$name is $orientation, not $wanted"
+    }
     if {($pin_edge - [$core yMin]) % $row_height != 0} {
       lappend problems "$name has its pin edge off the rows"
     }
+
+    # grid, die and status
     if {[$box xMin] % $grid || [$box yMin] % $grid} {
       lappend problems "$name is off the manufacturing grid"
     }
-    if {[$box xMin] < [$die xMin] || [$box xMax] > [$die xMax] || [$box yMin] < [$die yMin] || [$box yMax] > [$die yMax]} {
+    if {[$box xMin] < [$die xMin] || [$box xMax] > [$die xMax]
+        || [$box yMin] < [$die yMin] || [$box yMax] > [$die yMax]} {
       lappend problems "$name leaves the die"
     }
-    if {[$inst getPlacementStatus] ni {LOCKED FIRM COVER}} {
+    if {[$instance getPlacementStatus] ni {LOCKED FIRM COVER}} {
       lappend problems "$name is not fixed"
     }
   }
   if {$count != 5} {
     lappend problems "$count macros, not 5"
   }
-  result [expr {[llength $problems] == 0}] macros [expr {[llength $problems] ? [join $problems {; }] : "$count in their rows and orientations"}]
+
+  set detail "$count in their rows and orientations"
+  if {[llength $problems] > 0} {
+    set detail [join $problems {; }]
+  }
+  result [expr {[llength $problems] == 0}] macros $detail
 }
 
 # KEEP-OUTS
-# No standard cell overlaps a macro.
 rule keep-outs {
   set macros {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend macros [$inst getBBox]
+  foreach instance [$block getInsts] {
+    if {[[$instance getMaster] isBlock]} {
+      lappend macros [$instance getBBox]
     }
   }
+
   set overlaps {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+  foreach instance [$block getInsts] {
+    if {[[$instance getMaster] isBlock] || ![$instance isPlaced]} {
       continue
     }
-    set box [$inst getBBox]
+    set box [$instance getBBox]
     foreach macro $macros {
-      if {[$box xMin] < [$macro xMax] && [$box xMax] > [$macro xMin] && [$box yMin] < [$macro yMax] && [$box yMax] > [$macro yMin]} {
-        lappend overlaps [$inst getName]
+      if {[$box xMin] < [$macro xMax] && [$box xMax] > [$macro xMin]
+          && [$box yMin] < [$macro yMax] && [$box yMax] > [$macro yMin]} {
+        lappend overlaps [$instance getName]
       }
     }
   }
@@ -123,90 +148,113 @@ rule keep-outs {
 }
 
 # PINS
-# Every signal pin is on the south edge; the clock pin is on Metal4.
 rule pins {
   set problems {}
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
       continue
     }
+    set name [$bterm getName]
     set bpins [$bterm getBPins]
     if {[llength $bpins] == 0} {
-      lappend problems "[$bterm getName] unplaced"
+      lappend problems "$name unplaced"
       continue
     }
     foreach box [[lindex $bpins 0] getBoxes] {
       if {[$box yMin] != [$die yMin]} {
-        lappend problems "[$bterm getName] off the south edge"
+        lappend problems "$name off the south edge"
       }
-      if {[$bterm getName] eq "clk_core" && [[$box getTechLayer] getName] ne "Metal4"} {
+      if {$name eq "clk_core" && [[$box getTechLayer] getName] ne "Metal4"} {
         lappend problems "clk_core not on Metal4"
       }
     }
   }
-  result [expr {[llength $problems] == 0}] pins [expr {[llength $problems] ? [join [lrange $problems 0 9] {; }] : "all on the south edge, clock on Metal4"}]
+
+  set detail "all on the south edge, clock on Metal4"
+  if {[llength $problems] > 0} {
+    set detail [join [lrange $problems 0 9] {; }]
+  }
+  result [expr {[llength $problems] == 0}] pins $detail
 }
 
 # ROUTING LAYERS
 rule routing-layers {
-  set tech [ord::get_db_tech]
-  set signal "[[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]-[[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]"
-  set clock_min [$block getMinLayerForClock]
-  set clock_max [$block getMaxLayerForClock]
-  set clock [expr {$clock_min > 0 ? "[[$tech findRoutingLayer $clock_min] getName]-[[$tech findRoutingLayer $clock_max] getName]" : "unset"}]
-  result [expr {$signal eq "Metal2-Metal5" && $clock eq "Metal4-Metal5"}] routing-layers "signal $signal, clock $clock"
+  set bottom [$tech findRoutingLayer [$block getMinRoutingLayer]]
+  set top [$tech findRoutingLayer [$block getMaxRoutingLayer]]
+  set signal "[$bottom getName]-[$top getName]"
+
+  set clock unset
+  set clock_bottom_level [$block getMinLayerForClock]
+  set clock_top_level [$block getMaxLayerForClock]
+  if {$clock_bottom_level > 0} {
+    set clock_bottom [$tech findRoutingLayer $clock_bottom_level]
+    set clock_top [$tech findRoutingLayer $clock_top_level]
+    set clock "[$clock_bottom getName]-[$clock_top getName]"
+  }
+
+  set as_planned [expr {$signal eq "Metal2-Metal5" && $clock eq "Metal4-Metal5"}]
+  result $as_planned routing-layers "signal $signal, clock $clock"
 }
 
 # RESERVED TRACKS
-# Every fifth Metal5 track from the die's lower edge has an obstruction over
-# the whole width, and no supply or signal shape on Metal5 touches one.
+# Every fifth Metal5 track from the die's lower edge is covered by an
+# obstruction over the whole width, and no supply strap on Metal5 touches one.
 rule reserved-tracks {
-  set layer [[ord::get_db_tech] findLayer Metal5]
-  set period [expr {round(2.1 * $units)}]
-  set half [expr {[$layer getWidth] / 2}]
+  set layer [$tech findLayer Metal5]
+  set period [expr {round(2.1 * $units)}]  ;# five 0.42 um pitches
+  set half_width [expr {[$layer getWidth] / 2}]
+
+  # obstructions
   set covered {}
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
     if {[$box getTechLayer] eq $layer && [$box xMin] <= [$die xMin] && [$box xMax] >= [$die xMax]} {
-      dict set covered [expr {([$box yMin] + $half) / $period}] 1
+      dict set covered [expr {([$box yMin] + $half_width) / $period}] 1
     }
   }
-  set expected [expr {[$die yMax] / $period + 1}]
+  set tracks [expr {[$die yMax] / $period + 1}]
   set problems {}
-  if {[dict size $covered] != $expected} {
-    lappend problems "[dict size $covered] of $expected tracks covered"
+  if {[dict size $covered] != $tracks} {
+    lappend problems "[dict size $covered] of $tracks tracks covered"
   }
-  set shapes 0
+
+  # supply straps
+  set straps 0
   foreach net [$block getNets] {
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
+    foreach special_wire [$net getSWires] {
+      foreach box [$special_wire getWires] {
         if {[$box isVia] || [$box getTechLayer] ne $layer} {
           continue
         }
-        incr shapes
-        set low [expr {([$box yMin] - $half) / $period}]
-        set high [expr {([$box yMax] + $half - 1) / $period}]
+        incr straps
+        set low [expr {([$box yMin] - $half_width) / $period}]
+        set high [expr {([$box yMax] + $half_width - 1) / $period}]
         for {set track $low} {$track <= $high} {incr track} {
           set y [expr {$track * $period}]
-          if {[$box yMin] < $y + $half && [$box yMax] > $y - $half} {
+          if {[$box yMin] < $y + $half_width && [$box yMax] > $y - $half_width} {
             lappend problems "[$net getName] strap at [um [$box yMin]] on the track at [um $y]"
           }
         }
       }
     }
   }
-  result [expr {[llength $problems] == 0}] reserved-tracks [expr {[llength $problems] ? [join [lrange $problems 0 9] {; }] : "$expected obstructions, $shapes Metal5 straps clear"}]
+
+  set detail "$tracks obstructions, $straps Metal5 straps clear"
+  if {[llength $problems] > 0} {
+    set detail [join [lrange $problems 0 9] {; }]
+  }
+  result [expr {[llength $problems] == 0}] reserved-tracks $detail
 }
 
 # PADDING
 # A placed cell with five or more signal pins has one free site on each side.
 rule padding {
-  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
   set rows {}
   set padded 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$inst isPlaced] || ![string match CORE* [$master getType]] || [$master isFiller]} {
+  foreach instance [$block getInsts] {
+    set master [$instance getMaster]
+    if {![$instance isPlaced] || ![string match CORE* [$master getType]] || [$master isFiller]} {
       continue
     }
     set signals 0
@@ -215,28 +263,33 @@ rule padding {
         incr signals
       }
     }
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [expr {$signals >= 5}] [$inst getName]]
-    incr padded [expr {$signals >= 5}]
+    set is_padded [expr {$signals >= 5}]
+    incr padded $is_padded
+    set box [$instance getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $is_padded [$instance getName]]
   }
+
+  # neighbours in each row
   set breaches {}
   dict for {y cells} $rows {
     set cells [lsort -integer -index 0 $cells]
     for {set i 1} {$i < [llength $cells]} {incr i} {
       lassign [lindex $cells [expr {$i - 1}]] left_x0 left_x1 left_padded left_name
       lassign [lindex $cells $i] right_x0 right_x1 right_padded right_name
-      if {($left_padded || $right_padded) && $right_x0 - $left_x1 < $site} {
+      if {($left_padded || $right_padded) && $right_x0 - $left_x1 < $site_width} {
         lappend breaches "$left_name|$right_name"
       }
     }
   }
-  result [expr {$padded > 0 && [llength $breaches] == 0}] padding "$padded padded cells, [llength $breaches] breaches [lrange $breaches 0 4]"
+
+  set passes [expr {$padded > 0 && [llength $breaches] == 0}]
+  result $passes padding "$padded padded cells, [llength $breaches] breaches [lrange $breaches 0 4]"
 }
 
 # SCAN CHAINS
-# Each scan input reaches its scan output through scan flops; buffers and
-# inverters that repair put on the way are passed through.
-proc chain_step {block net out_name} {
+# Scan flops reached from one net through buffers and inverters, which repair
+# may have put on the chain, and whether the chain's output port was reached.
+proc chain_step {net output_name} {
   set flops {}
   set at_end 0
   set queue [list $net]
@@ -248,25 +301,29 @@ proc chain_step {block net out_name} {
       continue
     }
     dict set seen [$net getId] 1
+
     foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq $out_name} {
+      if {[$bterm getName] eq $output_name} {
         set at_end 1
       }
     }
+
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] in {POWER GROUND}} {
         continue
       }
-      set inst [$iterm getInst]
-      if {[$inst findITerm SCD] ne "NULL"} {
+      set instance [$iterm getInst]
+      if {[$instance findITerm SCD] ne "NULL"} {
         if {[[$iterm getMTerm] getName] eq "SCD"} {
-          lappend flops $inst
+          lappend flops $instance
         }
         continue
       }
+
+      # pass through single-input cells
       set inputs 0
       set outputs {}
-      foreach pin [$inst getITerms] {
+      foreach pin [$instance getITerms] {
         if {[$pin getSigType] in {POWER GROUND}} {
           continue
         }
@@ -291,7 +348,7 @@ rule scan-chains {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
     while {1} {
-      lassign [chain_step $block $net "scan_out\[$chain\]"] next at_end
+      lassign [chain_step $net "scan_out\[$chain\]"] next at_end
       if {[llength $next] == 0 && $at_end} {
         break
       }
@@ -308,16 +365,22 @@ rule scan-chains {
     }
     incr total $length
   }
+
   set scan_flops 0
-  foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL"} {
+  foreach instance [$block getInsts] {
+    if {[$instance findITerm SCD] ne "NULL"} {
       incr scan_flops
     }
   }
   if {$total != $scan_flops} {
     lappend problems "$total of $scan_flops scan flops on the chains"
   }
-  result [expr {[llength $problems] == 0 && $total > 0}] scan-chains [expr {[llength $problems] ? [join $problems {; }] : "two chains, $total flops"}]
+
+  set detail "two chains, $total flops"
+  if {[llength $problems] > 0} {
+    set detail [join $problems {; }]
+  }
+  result [expr {[llength $problems] == 0 && $total > 0}] scan-chains $detail
 }
 
 puts "$passed passed, $failed failed"

@@ -1,24 +1,30 @@
 # INPUTS
-proc need {name} {
-  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
-    puts "rule report: FAIL, $name is not set"
-    exit 2
-  }
-  return $::env($name)
-}
-
 proc fail {message} {
   puts "rule report: FAIL, $message"
   exit 2
 }
 
-set design [need RULE_DESIGN]
-set report_file [need RULE_REPORT]
-set libraries [need RULE_LIBS]
-set lefs [expr {[info exists ::env(RULE_LEFS)] ? $::env(RULE_LEFS) : ""}]
-set abstracts [expr {[info exists ::env(RULE_ABSTRACTS)] ? $::env(RULE_ABSTRACTS) : ""}]
-set clock_ports [expr {[info exists ::env(RULE_CLOCKS)] ? $::env(RULE_CLOCKS) : "clk_core clk_cfg"}]
-set shown [expr {[info exists ::env(RULE_SHOWN)] ? $::env(RULE_SHOWN) : 10}]
+proc required {name} {
+  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+    fail "$name is not set"
+  }
+  return $::env($name)
+}
+
+proc optional {name default} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set design [required RULE_DESIGN]
+set report_file [required RULE_REPORT]
+set libraries [required RULE_LIBS]
+set lefs [optional RULE_LEFS ""]
+set abstracts [optional RULE_ABSTRACTS ""]
+set clock_ports [optional RULE_CLOCKS "clk_core clk_cfg"]
+set shown [optional RULE_SHOWN 10]
 
 foreach file [concat $design $libraries $lefs $abstracts] {
   if {![file readable $file]} {
@@ -27,9 +33,6 @@ foreach file [concat $design $libraries $lefs $abstracts] {
 }
 
 # DATABASE
-# Abstract macros are the partitions; a clock pin on one of them leads into the
-# partition's own tree, so it never ends a trunk.
-set partition_masters {}
 if {[file extension $design] eq ".odb"} {
   read_db $design
 } else {
@@ -40,11 +43,22 @@ if {[file extension $design] eq ".odb"} {
     read_lef $lef
   }
 }
-# A saved database may hold the abstracts already.
+
+# PARTITION ABSTRACTS
+# Every macro of an abstract is a partition. Its clock pin leads into the
+# partition's own tree, so it never ends a trunk. A saved database may hold
+# the abstract already, and then the LEF is not read again.
+set partition_masters {}
 foreach lef $abstracts {
   set channel [open $lef]
-  set names [regexp -all -inline -line {^\s*MACRO\s+(\S+)} [read $channel]]
+  set text [read $channel]
   close $channel
+
+  set names [regexp -all -inline -line {^\s*MACRO\s+(\S+)} $text]
+  if {[llength $names] == 0} {
+    fail "no MACRO in $lef"
+  }
+
   set loaded 0
   foreach {match name} $names {
     lappend partition_masters $name
@@ -52,13 +66,12 @@ foreach lef $abstracts {
       set loaded 1
     }
   }
-  if {[llength $names] == 0} {
-    fail "no MACRO in $lef"
-  }
   if {!$loaded && $lef ni $lefs} {
     read_lef $lef
   }
 }
+
+# NETLIST AND TIMING VIEWS
 if {[file extension $design] ne ".odb"} {
   read_def $design
 }
@@ -82,34 +95,34 @@ proc place {x y} {
   return "([um $x], [um $y])"
 }
 
-
 # LAYERS
 foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
   if {[$tech findLayer $name] eq "NULL"} {
     fail "the technology has no $name"
   }
 }
-set metal4_level [[$tech findLayer Metal4] getRoutingLevel]
+set metal4 [$tech findLayer Metal4]
 set metal5 [$tech findLayer Metal5]
+set metal4_level [$metal4 getRoutingLevel]
 set metal5_level [$metal5 getRoutingLevel]
 
-# Routing level of any layer; a cut layer takes the level of the metal below it.
-proc layer_level {layer} {
+# A cut layer sits half a level above the metal below it.
+array set layer_level {}
+foreach layer [$tech getLayers] {
+  set level 0
   if {[$layer getType] eq "ROUTING"} {
-    return [$layer getRoutingLevel]
+    set level [$layer getRoutingLevel]
+  } else {
+    set below [$layer getLowerLayer]
+    if {$below ne "NULL" && [$below getType] eq "ROUTING"} {
+      set level [expr {[$below getRoutingLevel] + 0.5}]
+    }
   }
-  set below [$layer getLowerLayer]
-  if {$below eq "NULL"} {
-    return 0
-  }
-  if {[$below getType] eq "ROUTING"} {
-    return [expr {[$below getRoutingLevel] + 0.5}]
-  }
-  return 0
+  set layer_level($layer) $level
 }
 
 # SHAPES OF A NET
-# Every wire segment and every box of every via, as {layer x0 y0 x1 y1}.
+# Each shape is a list of layer, x0, y0, x1 and y1.
 proc via_boxes {via x y} {
   set boxes {}
   foreach box [$via getBoxes] {
@@ -117,14 +130,19 @@ proc via_boxes {via x y} {
     if {$layer eq "NULL"} {
       continue
     }
-    lappend boxes [list $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-                       [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+    set x0 [expr {$x + [$box xMin]}]
+    set y0 [expr {$y + [$box yMin]}]
+    set x1 [expr {$x + [$box xMax]}]
+    set y1 [expr {$y + [$box yMax]}]
+    lappend boxes [list $layer $x0 $y0 $x1 $y1]
   }
   return $boxes
 }
 
 proc wire_shapes {net} {
   set shapes {}
+
+  # routed wire
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     set iterator [odb::dbWirePathItr]
@@ -142,13 +160,16 @@ proc wire_shapes {net} {
           lassign [$shape getViaXY] x y
           lappend shapes {*}[via_boxes $via $x $y]
         } else {
-          lappend shapes [list [$path_shape cget -layer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          set layer [$path_shape cget -layer]
+          lappend shapes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
         }
       }
     }
   }
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
+
+  # special wires
+  foreach special_wire [$net getSWires] {
+    foreach box [$special_wire getWires] {
       if {[$box isVia]} {
         set via [$box getTechVia]
         if {$via eq "NULL"} {
@@ -157,7 +178,8 @@ proc wire_shapes {net} {
         lassign [$box getViaXY] x y
         lappend shapes {*}[via_boxes $via $x $y]
       } else {
-        lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set layer [$box getTechLayer]
+        lappend shapes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
   }
@@ -165,46 +187,26 @@ proc wire_shapes {net} {
 }
 
 # MASTER SHAPES
-# Pin and obstruction boxes of a master in its own coordinates.
+# Pin and obstruction boxes in the master's own coordinates, each ending with
+# what the box is.
 proc master_boxes {master} {
   set boxes {}
   foreach mterm [$master getMTerms] {
     foreach mpin [$mterm getMPins] {
       foreach box [$mpin getGeometry] {
-        lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] "pin [$mterm getName]"]
+        set layer [$box getTechLayer]
+        lappend boxes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] "pin [$mterm getName]"]
       }
     }
   }
   foreach box [$master getObstructions] {
-    lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] obstruction]
+    set layer [$box getTechLayer]
+    lappend boxes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] obstruction]
   }
   return $boxes
 }
 
-# Master box into the design by the instance's orientation and placement.
-proc place_box {inst x0 y0 x1 y1} {
-  set master [$inst getMaster]
-  set width [$master getWidth]
-  set height [$master getHeight]
-  set corners {}
-  foreach {x y} [list $x0 $y0 $x1 $y1] {
-    switch [$inst getOrient] {
-      R0 { lappend corners $x $y }
-      MX { lappend corners $x [expr {$height - $y}] }
-      MY { lappend corners [expr {$width - $x}] $y }
-      R180 { lappend corners [expr {$width - $x}] [expr {$height - $y}] }
-      R90 { lappend corners [expr {$height - $y}] $x }
-      R270 { lappend corners $y [expr {$width - $x}] }
-      MXR90 { lappend corners $y $x }
-      MYR90 { lappend corners [expr {$height - $y}] [expr {$width - $x}] }
-    }
-  }
-  lassign [$inst getLocation] origin_x origin_y
-  lassign $corners ax ay bx by
-  return [list [expr {$origin_x + min($ax, $bx)}] [expr {$origin_y + min($ay, $by)}] \
-               [expr {$origin_x + max($ax, $bx)}] [expr {$origin_y + max($ay, $by)}]]
-}
-
+# REPORT
 set report {}
 proc line {text} {
   lappend ::report $text
@@ -223,9 +225,9 @@ line "Rule report for [$block getName] from [file tail $design]"
 line "Die [um [$die dx]] x [um [$die dy]] um"
 line ""
 
-# CLOCK TRUNK LAYERS
-# Register clock pins come from the timing views. A master without a view is
-# an error when it sits on a clock net, since its pins cannot be classified.
+# CLOCK NETWORK
+# Register clock pins come from the timing views. A master on a clock net
+# without a view fails the report because its pins cannot be classified.
 array set register_clocks {}
 proc register_clock_pins {master_name} {
   if {[info exists ::register_clocks($master_name)]} {
@@ -256,15 +258,15 @@ if {[llength $roots] == 0} {
   fail "none of the clock ports ($clock_ports) is in [$block getName]"
 }
 
-# Clock network: from the ports through every cell that is not a register or
-# a partition, plus every net marked as a clock.
-array set clock_nets {}
 set queue $roots
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} {
     lappend queue $net
   }
 }
+
+# The search stops at registers and partitions.
+array set clock_nets {}
 while {[llength $queue] > 0} {
   set net [lindex $queue 0]
   set queue [lrange $queue 1 end]
@@ -272,19 +274,20 @@ while {[llength $queue] > 0} {
     continue
   }
   set clock_nets($net) 1
+
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master getName] in $partition_masters} {
+    set instance [$iterm getInst]
+    set master_name [[$instance getMaster] getName]
+    if {$master_name in $partition_masters} {
       continue
     }
-    if {[llength [register_clock_pins [$master getName]]] > 0} {
+    if {[llength [register_clock_pins $master_name]] > 0} {
       continue
     }
-    foreach output [$inst getITerms] {
+    foreach output [$instance getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
         lappend queue [$output getNet]
       }
@@ -292,62 +295,76 @@ while {[llength $queue] > 0} {
   }
 }
 
-# A trunk net has a sink other than a register or macro clock pin. Its wires
-# are on Metal4 and Metal5, and lower layers are allowed only as pin access:
-# a shape wholly inside the box of one of the net's own pins grown by three
-# Metal4 pitches and one Metal4 width. That lets a via stack land on the pin
-# and jog to the third free Metal4 track, as the detailed router does when
-# the tracks above the pin are taken.
-set metal4 [$tech findLayer Metal4]
-set metal4_pitch [expr {[$metal4 getPitchX] > 0 ? [$metal4 getPitchX] : [$metal4 getPitch]}]
+# CLOCK TRUNK LAYERS
+# Pin access may run on lower layers inside a pin's box grown by three Metal4
+# pitches and one Metal4 width. The detailed router lands a via stack on the
+# pin and jogs to the third free Metal4 track when the ones above are taken.
+if {[$metal4 getPitchX] > 0} {
+  set metal4_pitch [$metal4 getPitchX]
+} else {
+  set metal4_pitch [$metal4 getPitch]
+}
 set halo [expr {3 * $metal4_pitch + [$metal4 getWidth]}]
+
+proc grown {box} {
+  list [expr {[$box xMin] - $::halo}] [expr {[$box yMin] - $::halo}] \
+       [expr {[$box xMax] + $::halo}] [expr {[$box yMax] + $::halo}]
+}
+
 set trunk_nets 0
 set leaf_nets 0
 set trunk_shapes 0
 set clock_violations {}
-foreach net [array names clock_nets] {
+# Nets are walked in name order, so that two runs print alike.
+proc net_order {first second} {
+  string compare [$first getName] [$second getName]
+}
+foreach net [lsort -command net_order [array names clock_nets]] {
   set sinks 0
   set trunk 0
   set windows {}
+
+  # sinks and pin windows
   foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    lappend windows [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-                          [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    lappend windows [grown [$iterm getBBox]]
     if {![$iterm isInputSignal]} {
       continue
     }
     incr sinks
-    set master [[$iterm getInst] getMaster]
-    if {[$master getName] in $partition_masters
-        || [[$iterm getMTerm] getName] ni [register_clock_pins [$master getName]]} {
+    set master_name [[[$iterm getInst] getMaster] getName]
+    if {$master_name in $partition_masters} {
+      set trunk 1
+    } elseif {[[$iterm getMTerm] getName] ni [register_clock_pins $master_name]} {
       set trunk 1
     }
   }
   foreach bterm [$net getBTerms] {
     foreach bpin [$bterm getBPins] {
-      set box [$bpin getBBox]
-      lappend windows [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-                            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+      lappend windows [grown [$bpin getBBox]]
     }
     if {[$bterm getIoType] eq "OUTPUT"} {
       incr sinks
       set trunk 1
     }
   }
+
   if {!$trunk} {
     incr leaf_nets
     continue
   }
   incr trunk_nets
+
   set shapes [wire_shapes $net]
   if {[llength $shapes] == 0 && $sinks > 0} {
     lappend clock_violations "[$net getName]: not routed"
     continue
   }
+
+  # shapes by layer
   foreach shape $shapes {
     lassign $shape layer x0 y0 x1 y1
     incr trunk_shapes
-    set level [layer_level $layer]
+    set level $layer_level($layer)
     if {$level >= $metal4_level && $level <= $metal5_level} {
       continue
     }
@@ -355,10 +372,11 @@ foreach net [array names clock_nets] {
       lappend clock_violations "[$net getName]: [$layer getName] at [place $x0 $y0]"
       continue
     }
+
     set inside 0
     foreach window $windows {
-      lassign $window wx0 wy0 wx1 wy1
-      if {$x0 >= $wx0 && $y0 >= $wy0 && $x1 <= $wx1 && $y1 <= $wy1} {
+      lassign $window window_x0 window_y0 window_x1 window_y1
+      if {$x0 >= $window_x0 && $y0 >= $window_y0 && $x1 <= $window_x1 && $y1 <= $window_y1} {
         set inside 1
         break
       }
@@ -369,45 +387,50 @@ foreach net [array names clock_nets] {
   }
 }
 
+set failing_nets {}
+foreach violation $clock_violations {
+  lappend failing_nets [lindex [split $violation :] 0]
+}
+set failing_nets [lsort -unique $failing_nets]
+
 line "Clock trunk layers: [llength $clock_violations] violations"
 line "  A clock net is any net reached from the clock ports ($clock_ports) through"
 line "  cells other than registers and partitions, or marked as a clock. A trunk"
 line "  net has at least one sink that is not a register or macro clock pin. Its"
 line "  wires and vias lie on Metal4, Via4 and Metal5. Lower shapes are pin access"
 line "  when they lie wholly inside a pin of the same net grown by [um $halo] um."
-set failing_nets [llength [lsort -unique [lmap item $clock_violations {lindex [split $item :] 0}]]]
 line "  [array size clock_nets] clock nets, $trunk_nets trunk nets with $trunk_shapes shapes, $leaf_nets leaf nets"
-line "  $failing_nets trunk nets with shapes out of place"
+line "  [llength $failing_nets] trunk nets with shapes out of place"
 listing $clock_violations
 line ""
 
-# PADDING
-# Fill, decap and tap cells count as free space. A padded cell needs one site
-# width of free space on each side, inside the die and clear of every other
-# cell and macro. Space beyond the end of a row is free when no cell can be
-# placed there, as between the core edge and the die edge.
-proc is_empty_master {master} {
-  if {[$master isFiller]} {
-    return 1
-  }
-  set name [$master getName]
-  return [expr {[string match *fill* $name] || [string match *decap* $name] || [string match *tap* $name]}]
-}
-
+# MASTER CLASSES
+# Fill, decap and tap cells count as free space. A core cell with five or
+# more signal pins is padded.
+array set empty_master {}
 array set padded_master {}
-proc is_padded {master} {
-  if {![info exists ::padded_master($master)]} {
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    set name [$master getName]
+    set empty [$master isFiller]
+    foreach pattern {*fill* *decap* *tap*} {
+      if {[string match $pattern $name]} {
+        set empty 1
+      }
+    }
+    set empty_master($master) $empty
+
     set signals 0
     foreach mterm [$master getMTerms] {
       if {[$mterm getSigType] ni {POWER GROUND}} {
         incr signals
       }
     }
-    set ::padded_master($master) [expr {[string match CORE* [$master getType]] && $signals >= 5}]
+    set padded_master($master) [expr {[string match CORE* [$master getType]] && $signals >= 5}]
   }
-  return $::padded_master($master)
 }
 
+# PADDING
 if {[llength [$block getRows]] == 0} {
   fail "[$block getName] has no rows"
 }
@@ -415,22 +438,25 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
 set row_cells {}
 set blockers {}
-foreach inst [$block getInsts] {
-  if {![$inst isPlaced]} {
+foreach instance [$block getInsts] {
+  if {![$instance isPlaced]} {
     continue
   }
-  set master [$inst getMaster]
-  if {[is_empty_master $master]} {
+  set master [$instance getMaster]
+  if {$empty_master($master)} {
     continue
   }
-  set box [$inst getBBox]
+  set box [$instance getBBox]
   if {[$master isBlock]} {
     lappend blockers [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     continue
   }
-  dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] [is_padded $master] [$inst getName] [$box yMax]]
+  set cell [list [$box xMin] [$box xMax] $padded_master($master) [$instance getName] [$box yMax]]
+  dict lappend row_cells [$box yMin] $cell
 }
 
+# Space past the end of a row is free when no cell could be placed there, as
+# between the core edge and the die edge.
 proc space_free {x0 x1 y0 y1 neighbour_x0 neighbour_x1} {
   if {$x0 < [$::die xMin] || $x1 > [$::die xMax]} {
     return 0
@@ -439,8 +465,8 @@ proc space_free {x0 x1 y0 y1 neighbour_x0 neighbour_x1} {
     return 0
   }
   foreach blocker $::blockers {
-    lassign $blocker bx0 by0 bx1 by1
-    if {$bx0 < $x1 && $bx1 > $x0 && $by0 < $y1 && $by1 > $y0} {
+    lassign $blocker blocker_x0 blocker_y0 blocker_x1 blocker_y1
+    if {$blocker_x0 < $x1 && $blocker_x1 > $x0 && $blocker_y0 < $y1 && $blocker_y1 > $y0} {
       return 0
     }
   }
@@ -458,8 +484,18 @@ dict for {y cells} $row_cells {
       continue
     }
     incr padded_cells
-    lassign [expr {$i > 0 ? [lindex $cells [expr {$i - 1}]] : {"" ""}}] left_x0 left_x1
-    lassign [expr {$i < $count - 1 ? [lindex $cells [expr {$i + 1}]] : {"" ""}}] right_x0 right_x1
+
+    set left_x0 ""
+    set left_x1 ""
+    if {$i > 0} {
+      lassign [lindex $cells [expr {$i - 1}]] left_x0 left_x1
+    }
+    set right_x0 ""
+    set right_x1 ""
+    if {$i < $count - 1} {
+      lassign [lindex $cells [expr {$i + 1}]] right_x0 right_x1
+    }
+
     set sides {}
     if {![space_free [expr {$x0 - $site_width}] $x0 $y $y1 $left_x0 $left_x1]} {
       lappend sides west
@@ -485,12 +521,9 @@ listing $padding_violations
 line ""
 
 # RESERVED TRACKS
-# Track k of Metal5 lies at k times the layer pitch from the die's lower edge,
-# and every fifth one is reserved. A shape breaches a reserved track when a
-# minimum-width wire on the track could not keep the spacing that the layer's
-# table asks for next to that shape.
-set pitch [$metal5 getPitchY]
-if {$pitch <= 0} {
+if {[$metal5 getPitchY] > 0} {
+  set pitch [$metal5 getPitchY]
+} else {
   set pitch [$metal5 getPitch]
 }
 if {$pitch <= 0} {
@@ -499,6 +532,8 @@ if {$pitch <= 0} {
 set period [expr {5 * $pitch}]
 set half_width [expr {[$metal5 getWidth] / 2}]
 
+# Centres of the reserved tracks that a box comes too close to, for tracks
+# counted from origin.
 proc track_breaches {origin x0 y0 x1 y1} {
   set width [expr {max(min($x1 - $x0, $y1 - $y0), [$::metal5 getWidth])}]
   set spacing [$::metal5 getSpacing $width [expr {$x1 - $x0}]]
@@ -524,6 +559,7 @@ proc check_track_shape {what x0 y0 x1 y1} {
   }
 }
 
+# nets
 foreach net [$block getNets] {
   foreach shape [wire_shapes $net] {
     lassign $shape layer x0 y0 x1 y1
@@ -533,6 +569,7 @@ foreach net [$block getNets] {
   }
 }
 
+# pins
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
@@ -543,24 +580,63 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-array set master_metal5 {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![info exists master_metal5($master)]} {
-    set master_metal5($master) {}
-    foreach box [master_boxes $master] {
-      if {[lindex $box 0] eq $metal5} {
-        lappend master_metal5($master) [lrange $box 1 end]
+# Metal5 boxes by master and orientation
+array set oriented_boxes {}
+foreach instance [$block getInsts] {
+  set master [$instance getMaster]
+  set orientation [$instance getOrient]
+  set key "$master,$orientation"
+  if {[info exists oriented_boxes($key)]} {
+    continue
+  }
+
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set boxes {}
+  foreach box [master_boxes $master] {
+    lassign $box layer x0 y0 x1 y1 what
+    if {$layer ne $metal5} {
+      continue
+    }
+    set corners {}
+    foreach {x y} [list $x0 $y0 $x1 $y1] {
+      switch $orientation {
+        R0 { lappend corners $x $y }
+        MX { lappend corners $x [expr {$height - $y}] }
+        MY { lappend corners [expr {$width - $x}] $y }
+        R180 { lappend corners [expr {$width - $x}] [expr {$height - $y}] }
+        R90 { lappend corners [expr {$height - $y}] $x }
+        R270 { lappend corners $y [expr {$width - $x}] }
+        MXR90 { lappend corners $y $x }
+        MYR90 { lappend corners [expr {$height - $y}] [expr {$width - $x}] }
       }
     }
+    lassign $corners first_x first_y second_x second_y
+    set low_x [expr {min($first_x, $second_x)}]
+    set low_y [expr {min($first_y, $second_y)}]
+    set high_x [expr {max($first_x, $second_x)}]
+    set high_y [expr {max($first_y, $second_y)}]
+    lappend boxes [list $low_x $low_y $high_x $high_y $what]
   }
-  foreach box $master_metal5($master) {
+  set oriented_boxes($key) $boxes
+}
+
+# placed masters
+foreach instance [$block getInsts] {
+  set master [$instance getMaster]
+  set key "$master,[$instance getOrient]"
+  lassign [$instance getLocation] origin_x origin_y
+  foreach box $oriented_boxes($key) {
     lassign $box x0 y0 x1 y1 what
-    set placed [place_box $inst $x0 $y0 $x1 $y1]
-    check_track_shape "[$inst getName] [$master getName] $what" {*}$placed
+    set x0 [expr {$origin_x + $x0}]
+    set y0 [expr {$origin_y + $y0}]
+    set x1 [expr {$origin_x + $x1}]
+    set y1 [expr {$origin_y + $y1}]
+    check_track_shape "[$instance getName] [$master getName] $what" $x0 $y0 $x1 $y1
   }
 }
 
+# fill
 foreach fill [$block getFills] {
   set box [$fill getRect]
   if {[$fill getTechLayer] eq $metal5} {
@@ -568,7 +644,7 @@ foreach fill [$block getFills] {
   }
 }
 
-# Routing blockages are never drawn, so they are counted here and not checked.
+# Routing blockages are never drawn, so they are counted and not checked.
 set keepouts 0
 foreach obstruction [$block getObstructions] {
   if {[[$obstruction getBBox] getTechLayer] eq $metal5} {
@@ -588,7 +664,7 @@ listing $track_violations
 line ""
 
 # ABSTRACTS
-# An abstract's own lower edge is its die's lower edge.
+# Tracks are counted from the abstract's own lower edge.
 set abstract_violations {}
 set abstract_shapes 0
 foreach name $partition_masters {
@@ -607,6 +683,7 @@ foreach name $partition_masters {
     }
   }
 }
+
 if {$abstracts ne ""} {
   line "Reserved tracks in the abstracts: [llength $abstract_violations] violations"
   line "  The same test on every Metal5 pin and obstruction of [join $partition_masters {, }],"
@@ -617,17 +694,26 @@ if {$abstracts ne ""} {
 }
 
 # RESULT
-set total [expr {[llength $clock_violations] + [llength $padding_violations] + [llength $track_violations] + [llength $abstract_violations]}]
-line "Result: [expr {$total == 0 ? "PASS" : "FAIL"}], $total violations"
+set total 0
+foreach violations [list $clock_violations $padding_violations $track_violations $abstract_violations] {
+  incr total [llength $violations]
+}
+set verdict FAIL
+if {$total == 0} {
+  set verdict PASS
+}
+line "Result: $verdict, $total violations"
 
 file mkdir [file dirname $report_file]
 set channel [open $report_file w]
 puts $channel [join $report \n]
 close $channel
 
-set summary "rule report [$block getName]: clock trunk [llength $clock_violations], padding [llength $padding_violations], reserved tracks [llength $track_violations]"
+set summary "rule report [$block getName]: clock trunk [llength $clock_violations]"
+append summary ", padding [llength $padding_violations]"
+append summary ", reserved tracks [llength $track_violations]"
 if {$abstracts ne ""} {
   append summary ", abstracts [llength $abstract_violations]"
 }
-puts "$summary violations, [expr {$total == 0 ? "PASS" : "FAIL"}] ($report_file)"
+puts "$summary violations, $verdict ($report_file)"
 exit [expr {$total == 0 ? 0 : 1}]
