@@ -503,11 +503,14 @@ at one instant. Each reset then does this to an access that crosses:
   after the reset, on the registers' reset values, and ``cfg_ack`` rises after
   it. This holds even if the core had performed the access before the reset,
   since the front end keeps its request to the core until it captures the
-  acknowledge. No acknowledge is captured after the ``clk_cfg`` edge at which
-  ``rst_core_n`` falls.
-* ``rst_core_n`` alone, at the edge at which the acknowledge is captured: the
-  access either completes, with ``cfg_ack`` and the read data of the access
-  performed before the reset, or is performed once after the reset as above.
+  acknowledge. The front end sees the core's reset as a level through a
+  two-flop synchronizer, so it captures no acknowledge from the second
+  ``clk_cfg`` edge after ``rst_core_n`` falls until two edges after it rises.
+* ``rst_core_n`` alone, while the acknowledge of an access that the core
+  performed before the reset crosses: the access either completes, with
+  ``cfg_ack`` and the read data of that access, or is performed once after
+  the reset as above. Every term of the capture is synchronous in
+  ``clk_cfg``, so ``cfg_ack``, the request and ``cfg_rdata`` change together.
   A write that completes so is cleared by the reset with everything else.
 * ``rst_core_n`` alone, with ``cfg_ack`` already high: ``cfg_ack`` and
   ``cfg_rdata`` stay until ``cfg_req`` falls, as in the handshake, and the

@@ -12,6 +12,7 @@ PLANE = 128
 SECTOR = 64
 MAX_TRACKS = 16
 SKEW_WINDOW = 64
+QUIET_CYCLES = 64
 RESET_BANDS = (1, 3)
 
 # Busiest sector's rough load as a fraction of S - 100: ordinary cases stay under
@@ -197,7 +198,11 @@ def sector_load(seed_words, signal_width, sideband_width, rasterizers):
 # EVENT FRAMING
 
 class Framing:
-    """Cycle-by-cycle event framing of the two input buses."""
+    """Cycle-by-cycle event framing of the two input buses.
+
+    Cycle 0 is the first cycle in which words are sampled after a core reset,
+    so cycles 0 to 63 are a quiet window.
+    """
 
     def __init__(self, slot):
         self.slot = slot
@@ -207,6 +212,7 @@ class Framing:
         self.dropped = 0
         self.early = 0
         self.current = None
+        self.quiet_end = QUIET_CYCLES - 1
 
     def _close(self):
         if self.current is not None:
@@ -218,7 +224,8 @@ class Framing:
         """words maps 'hit' or 'trk' to (sof, data) for the buses valid in this cycle."""
         if self.current is not None and cycle >= self.current["start"] + self.slot:
             self._close()
-        if self.current is None and any(sof for sof, _ in words.values()):
+        quiet = cycle <= self.quiet_end
+        if self.current is None and not quiet and any(sof for sof, _ in words.values()):
             self.opened += 1
             self.current = {"start": cycle, "hits": [], "seeds": [], "lost": False,
                             "started": {"hit": False, "trk": False},
@@ -228,17 +235,21 @@ class Framing:
                     self.current["started"][bus] = True
                     self._accept(bus, words[bus][1])
             words = {bus: word for bus, word in words.items() if not word[0]}
+        start_dropped = False
         for bus, (sof, data) in sorted(words.items()):
             event = self.current
             if event is None:
                 self.dropped += 1
+                start_dropped |= bool(sof)
             elif event["blocked"][bus]:
                 self._drop()
+                start_dropped |= bool(sof)
             elif event["started"][bus]:
                 if sof:
                     self.early += 1
                     event["blocked"][bus] = True
                     self._drop()
+                    start_dropped = True
                 else:
                     self._accept(bus, data)
             elif sof and cycle <= event["start"] + SKEW_WINDOW - 1:
@@ -247,8 +258,12 @@ class Framing:
             elif sof:
                 event["blocked"][bus] = True
                 self._drop()
+                start_dropped = True
             else:
                 self._drop()
+        # A dropped start opens a new window from the next cycle
+        if start_dropped:
+            self.quiet_end = cycle + QUIET_CYCLES
 
     def _drop(self):
         self.dropped += 1
@@ -284,13 +299,18 @@ def frame(stream, slot):
 # DIRECTED CASES
 
 class Case:
+    # Every case starts after a quiet window, both the one that follows a reset
+    # here and the one that a start dropped in the last cycle of the case before
+    # may leave open on the bench, which runs the cases back to back.
+    FIRST_CYCLE = QUIET_CYCLES
+
     def __init__(self, name, bands=RESET_BANDS):
         self.name = name
         self.bands = bands
         self.stream = []
 
     def word(self, cycle, bus, sof, data):
-        self.stream.append((cycle, bus, int(sof), data))
+        self.stream.append((self.FIRST_CYCLE + cycle, bus, int(sof), data))
 
     def hits(self, start, words, spacing=1, sof=True):
         for index, word in enumerate(words):
@@ -610,6 +630,26 @@ def framing_cases(rng, slot):
     case.seeds(0, ordinary(0xA4))
     case.hits(0, plane_half()[:1], sof=False)
     case.hits(4, plane_half())
+    cases.append(case)
+
+    # Track starts 50 cycles after the hit starts, and the second event's hit
+    # start is lost: the slot opens out of step, the third event's starts are
+    # dropped, and the fourth opens in step
+    case = Case("lost_hit_start_realigns")
+    for index in range(4):
+        case.hits(index * slot, plane_half(), sof=index != 1)
+        case.seeds(index * slot + 50, ordinary(0xA8 + 4 * index))
+    cases.append(case)
+
+    # Each start inside the window reopens it, up to its last cycle
+    case = Case("starts_in_quiet_window")
+    case.hits(0, plane_half())
+    case.seeds(0, ordinary(0xB8))
+    case.hits(slot - 10, plane_half()[:1])
+    case.seeds(slot + 20, ordinary(0xBC, 1))
+    case.hits(slot + 84, plane_half()[:1])
+    case.hits(slot + 149, plane_half())
+    case.seeds(slot + 149, ordinary(0xC0))
     cases.append(case)
 
     return cases

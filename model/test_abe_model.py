@@ -99,31 +99,98 @@ class Arithmetic(unittest.TestCase):
 
 class Framing(unittest.TestCase):
     SLOT = 2048
+    QUIET = model.QUIET_CYCLES
+
+    def traffic(self, events, hits=512, seeds=16, skew=50, lost_start=None):
+        """Full-rate events a slot apart, track start skew cycles after the hit start."""
+        stream = []
+        for index in range(events):
+            start = index * self.SLOT
+            for word in range(hits):
+                sof = word == 0 and index != lost_start
+                stream.append((start + word, "hit", int(sof), hit_at(word % 128, 5)))
+            for word in range(seeds):
+                stream.append((start + skew + word, "trk", int(word == 0),
+                               encode_seed(16 * index + word, 8, 3, 5, 5)))
+        return stream
 
     def test_skew_window(self):
         seed = encode_seed(1, 8, 3, 5, 5)
         for skew, seeds_kept in ((63, 1), (64, 0)):
-            events, counts = model.frame([(0, "hit", 1, hit_at(5, 5)),
-                                          (skew, "trk", 1, seed)], self.SLOT)
+            events, counts = model.frame([(self.QUIET, "hit", 1, hit_at(5, 5)),
+                                          (self.QUIET + skew, "trk", 1, seed)], self.SLOT)
             self.assertEqual(len(events[0].seeds), seeds_kept)
             self.assertEqual(counts["dropped"], 1 - seeds_kept)
 
     def test_early_start_drops_rest_of_bus(self):
         seed = encode_seed(1, 8, 3, 5, 5)
-        stream = [(0, "trk", 1, seed), (10, "trk", 1, seed), (11, "trk", 0, seed),
-                  (self.SLOT + 1, "trk", 0, seed), (self.SLOT + 2, "trk", 1, seed)]
+        first = self.QUIET
+        stream = [(first, "trk", 1, seed), (first + 10, "trk", 1, seed), (first + 11, "trk", 0, seed),
+                  (first + self.SLOT + 1, "trk", 0, seed), (first + self.SLOT + 2, "trk", 1, seed)]
         events, counts = model.frame(stream, self.SLOT)
-        self.assertEqual([event.start for event in events], [0, self.SLOT + 2])
+        self.assertEqual([event.start for event in events], [first, first + self.SLOT + 2])
         self.assertEqual([event.lost for event in events], [True, False])
         self.assertEqual(counts, {"events": 2, "dropped": 3, "early": 1})
 
     def test_seventeenth_seed(self):
-        stream = [(cycle, "trk", int(cycle == 0), encode_seed(cycle, 1, 1, 1, 1))
+        stream = [(self.QUIET + cycle, "trk", int(cycle == 0), encode_seed(cycle, 1, 1, 1, 1))
                   for cycle in range(17)]
         events, counts = model.frame(stream, self.SLOT)
         self.assertEqual(len(events[0].seeds), 16)
         self.assertTrue(events[0].lost)
         self.assertEqual(counts["dropped"], 1)
+
+    def test_legal_traffic_loses_nothing_after_first_window(self):
+        stream = [(cycle + self.QUIET, bus, sof, data) for cycle, bus, sof, data in self.traffic(4)]
+        events, counts = model.frame(stream, self.SLOT)
+        self.assertEqual([event.start for event in events],
+                         [self.QUIET + index * self.SLOT for index in range(4)])
+        self.assertEqual(counts, {"events": 4, "dropped": 0, "early": 0})
+
+    def test_reset_between_hit_and_track_start(self):
+        # Cycle 0 is the first sampled cycle after a reset that ended `cut` cycles
+        # after the hit start of event 1
+        for cut in (1, 14, 49, 50):
+            stream = [(cycle - self.SLOT - cut, bus, sof, data)
+                      for cycle, bus, sof, data in self.traffic(4)
+                      if cycle >= self.SLOT + cut]
+            events, counts = model.frame(stream, self.SLOT)
+            self.assertEqual([event.start for event in events],
+                             [self.SLOT - cut, 2 * self.SLOT - cut], "cut %d" % cut)
+            self.assertEqual([event.lost for event in events], [False, False])
+            self.assertEqual([len(event.seeds) for event in events], [16, 16])
+            # rest of the cut event's hits, its track start and 15 seeds
+            self.assertEqual(counts, {"events": 2, "dropped": 512 - cut + 16, "early": 0})
+
+    def test_start_in_window_is_dropped_and_reopens_it(self):
+        seed = encode_seed(1, 8, 3, 5, 5)
+        stream = [(self.QUIET - 1, "trk", 1, seed),
+                  (self.QUIET + 63, "hit", 1, hit_at(5, 5)),
+                  (self.QUIET + 127, "hit", 1, hit_at(5, 5)), (self.QUIET + 127, "trk", 1, seed),
+                  (self.QUIET + 191, "hit", 0, hit_at(5, 5)),
+                  (self.QUIET + 192, "trk", 1, seed)]
+        events, counts = model.frame(stream, self.SLOT)
+        self.assertEqual([event.start for event in events], [self.QUIET + 192])
+        self.assertEqual(counts, {"events": 1, "dropped": 5, "early": 0})
+        # one cycle later a start is outside the window after reset
+        events, counts = model.frame([(self.QUIET, "trk", 1, seed)], self.SLOT)
+        self.assertEqual([event.start for event in events], [self.QUIET])
+        self.assertEqual(counts, {"events": 1, "dropped": 0, "early": 0})
+
+    def test_dropped_late_start_realigns_next_event(self):
+        # Event 1 loses its hit start, so its track start opens the slot 50 cycles
+        # out of step. Event 2's hit start is then late and dropped, the window
+        # that it opens drops event 2's track start, and event 3 opens in step.
+        stream = [(cycle + self.QUIET, bus, sof, data)
+                  for cycle, bus, sof, data in self.traffic(4, lost_start=1)]
+        events, counts = model.frame(stream, self.SLOT)
+        self.assertEqual([event.start for event in events],
+                         [self.QUIET, self.QUIET + self.SLOT + 50, self.QUIET + 3 * self.SLOT])
+        self.assertEqual([event.lost for event in events], [False, True, False])
+        self.assertEqual([len(event.seeds) for event in events], [16, 16, 16])
+        self.assertEqual(len(events[2].hits), 512)
+        # event 1's hits, event 2's hits and seeds
+        self.assertEqual(counts, {"events": 3, "dropped": 512 + 512 + 16, "early": 0})
 
 
 class DeadlineCases(unittest.TestCase):

@@ -71,7 +71,6 @@ module abe
     .clk             (clk_cfg),
     .rst_n           (cfg_rst_n),
     .core_rst_n      (rst_core_n),
-    .test_mode       (test_mode),
     .cfg_req         (cfg_req),
     .cfg_we          (cfg_we),
     .cfg_addr        (cfg_addr),

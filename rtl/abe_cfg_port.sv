@@ -3,7 +3,6 @@ module abe_cfg_port (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        core_rst_n,         // raw rst_core_n
-  input  logic        test_mode,
 
   input  logic        cfg_req,
   input  logic        cfg_we,
@@ -21,8 +20,6 @@ module abe_cfg_port (
 );
 
   // PORT REGISTERS
-  // Address, write enable and data are taken only while no access is open,
-  // so they stay fixed while the core may read them.
   logic request_port;
   logic idle;
 
@@ -31,30 +28,23 @@ module abe_cfg_port (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_port <= 1'b0;
-      request_write <= 1'b0;
-      request_address <= 16'd0;
-      request_data <= 32'd0;
     end else begin
       request_port <= cfg_req;
-      if (idle) begin
-        request_write <= cfg_we;
-        request_address <= cfg_addr;
-        request_data <= cfg_wdata;
-      end
     end
   end
 
   // CORE STATE
-  // The core-in-reset flag is set at once by rst_core_n and released two clk_cfg edges
-  // after it, to keep an acknowledge from before the reset from being taken.
+  // The core's reset reaches this side through a plain synchronizer, so that every
+  // term of the capture below is synchronous here. An acknowledge seen before the
+  // flag falls belongs to an access that the core performed before its reset.
   logic core_ready;
   logic acknowledge_seen;
 
-  abe_reset_sync u_core_ready (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (core_ready)
+  abe_sync u_core_ready (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .level_in  (core_rst_n),
+    .level_out (core_ready)
   );
 
   abe_sync u_acknowledge_sync (
@@ -63,6 +53,29 @@ module abe_cfg_port (
     .level_in  (acknowledge),
     .level_out (acknowledge_seen)
   );
+
+  // HELD REQUEST
+  // These registers have no reset, so that neither domain's reset can change them while
+  // the core reads them. They load only with the front end out of reset and the transfer
+  // idle on both sides. The ready flag follows the reset one edge late, which costs nothing
+  // because a request cannot rise before that edge.
+  logic front_end_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      front_end_ready <= 1'b0;
+    end else begin
+      front_end_ready <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (front_end_ready && idle && !acknowledge_seen) begin
+      request_write <= cfg_we;
+      request_address <= cfg_addr;
+      request_data <= cfg_wdata;
+    end
+  end
 
   // HANDSHAKE
   // The request level and cfg_ack are the two states of the transfer, idle when both are low.

@@ -38,6 +38,7 @@ module abe_input_stage
 );
 
   localparam int TIMER_WIDTH = $clog2(SLOT_CYCLES);
+  localparam int QUIET_CYCLES = 64;
   localparam int HIT_BUS = 0;
   localparam int TRK_BUS = 1;
 
@@ -86,6 +87,7 @@ module abe_input_stage
 
   logic [1:0]  word_valid;
   logic [1:0]  word_sof;
+  logic        quiet;
   logic        opening;
   logic        in_slot;
   logic        in_window;
@@ -102,7 +104,7 @@ module abe_input_stage
   assign word_valid = {trk_valid_port, hit_valid_port};
   assign word_sof = word_valid & {trk_sof_port, hit_sof_port};
 
-  assign opening = !slot_active && (word_sof != 2'b00);
+  assign opening = !slot_active && !quiet && (word_sof != 2'b00);
   assign in_slot = slot_active || opening;
   assign in_window = slot_count < TIMER_WIDTH'(SKEW_WINDOW);
   assign closing = slot_active && (slot_count == TIMER_WIDTH'(SLOT_CYCLES - 1));
@@ -116,7 +118,7 @@ module abe_input_stage
       if (word_valid[bus]) begin
         case (bus_state[bus])
           BUS_IDLE: begin
-            if (word_sof[bus] && in_window) begin
+            if (word_sof[bus] && in_slot && in_window) begin
               word_taken[bus] = 1'b1;
               bus_next[bus] = BUS_ACTIVE;
             end else if (word_sof[bus]) begin
@@ -171,6 +173,25 @@ module abe_input_stage
       bus_state[TRK_BUS] <= bus_next[TRK_BUS];
       seed_count <= seed_count_next;
       event_lost <= event_lost_next;
+    end
+  end
+
+  // QUIET WINDOW
+  // The count starts one above the window because the port registers first
+  // sample a word at the edge after this stage leaves reset.
+  logic [6:0] quiet_left;
+  logic       start_dropped;
+
+  assign quiet = quiet_left != 7'd0;
+  assign start_dropped = (word_dropped & word_sof) != 2'b00;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quiet_left <= 7'(QUIET_CYCLES + 1);
+    end else if (start_dropped) begin
+      quiet_left <= 7'(QUIET_CYCLES);
+    end else if (quiet) begin
+      quiet_left <= quiet_left - 1'b1;
     end
   end
 

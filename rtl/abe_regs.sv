@@ -60,12 +60,18 @@ module abe_regs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acknowledge <= 1'b0;
-      read_data <= 32'd0;
     end else if (access) begin
       acknowledge <= 1'b1;
-      read_data <= read_value;
     end else if (!request_seen) begin
       acknowledge <= 1'b0;
+    end
+  end
+
+  // The read data has no reset, so that a core reset cannot change it while the front
+  // end captures it. It is loaded only in the access cycle.
+  always_ff @(posedge clk) begin
+    if (access) begin
+      read_data <= read_value;
     end
   end
 
