@@ -223,7 +223,8 @@ module abe_xprop_tb;
     rst_core_n = 1'b0;
     #(RESET_LENGTH);
     rst_core_n = 1'b1;
-    core_cycles(4);
+    // No event starts in the quiet window after a core reset.
+    core_cycles(70);
     send_event(2, 8);
     access(1'b0, ADDR_EVENTS, '0, read_data);
     core_cycles(2 * SLOT_CYCLES + 40);
