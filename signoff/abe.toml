@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/abe/synth/abe.v"
-def = "build/abe/results/ihp-sg13g2/abe/base/6_final.def"
-gds = "build/abe/results/ihp-sg13g2/abe/base/6_final.gds"
+def = "build/abe/results/ihp-sg13g2/abe/eco/6_final.def"
+gds = "build/abe/results/ihp-sg13g2/abe/eco/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -16,7 +16,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "abe_sector"
 lef = "build/abe_sector/views/abe_sector.lef"
-gds = "build/abe_sector/results/ihp-sg13g2/abe_sector/base/6_final.gds"
+gds = "build/abe_sector/results/ihp-sg13g2/abe_sector/eco/6_final.gds"
 lib = { slow = "build/abe_sector/views/abe_sector_slow.lib", typical = "build/abe_sector/views/abe_sector_typ.lib", fast = "build/abe_sector/views/abe_sector_fast.lib" }
 
 [[mode]]
@@ -85,9 +85,15 @@ reason = "the register-port reset, asserted at once and released through a two-f
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_cfg_port.u_core_ready.first_stage", "u_cfg_port.u_core_ready.second_stage", "u_core_reset.first_stage", "u_core_reset.second_stage"]
+to = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
 modes = ["func"]
-reason = "the core reset, released through a synchronizer in clk_core, and in clk_cfg as the core-in-reset flag that holds back the acknowledge"
+reason = "the core reset, asserted at once and released through a two-flop synchronizer in clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n"]
+to = ["u_cfg_port.u_core_ready.first_stage"]
+reason = "the core reset as a level in clk_cfg, through a two-flop synchronizer, which holds back the register port's capture while the core is in reset"
 
 [[crossing]]
 scheme = "qualified"
