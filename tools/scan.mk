@@ -4,8 +4,8 @@
 # models come from the kit's Liberty, so every register updates after all
 # clock buffers have switched and no bit is lost behind the clock tree.
 SCAN_WORK ?= build/scan
-SCAN_SECTOR_NETLIST ?= $(SECTOR_RESULTS)/6_final.v
-SCAN_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+SCAN_SECTOR_NETLIST ?= $(SECTOR_FINAL)/6_final.v
+SCAN_TOP_NETLIST ?= $(TOP_FINAL)/6_final.v
 SCAN_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
