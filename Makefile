@@ -36,9 +36,18 @@ BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("
 SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 # LINT
-lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module abe_sector $(SECTOR_FILES) -y $(SRAM_MODELS)
-	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module abe $(TOP_FILES) -y $(SRAM_MODELS)
+# The SRAMs are linted as the ports of the kit's models, written out as empty
+# modules, and the test-enable clock gate as the project's own model.
+LINT_WORK = build/lint
+LINT_MODELS = tests/lint/waivers.vlt $(LINT_WORK)/sram_ports.v tests/scan/sg13g2_slgcp_1.sv
+
+$(LINT_WORK)/sram_ports.v: $(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+	mkdir -p $(LINT_WORK)
+	yosys -q -p "read_verilog -lib -specify -DFUNCTIONAL $^; write_verilog -blackboxes -noattr $@"
+
+lint: $(LINT_WORK)/sram_ports.v
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module abe_sector $(LINT_MODELS) $(SECTOR_FILES)
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module abe $(LINT_MODELS) $(TOP_FILES)
 
 # MODEL
 model-test:
@@ -107,7 +116,7 @@ ci-rules:
 # The kit's SRAMs carry Metal1 pin shapes off the 5 nm grid, which the top's
 # DRC reads inside the sector's GDS; this check holds every other pin shape
 # to the grid.
-pin-grid: $(TOP_RESULTS)/6_final.gds
+pin-grid: $(TOP_FINAL)/6_final.gds
 	$(PYTHON_EXE) scripts/check_pin_grid.py $<
 
 pin-grid-selftest:
@@ -138,20 +147,20 @@ TOP_VIEW_LIBS_fast = $(PLATFORM_COPY)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(S
 
 handoff: sector-views top-gds
 	mkdir -p $(HANDOFF)
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/abe.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/abe.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/abe_typ.spef
+	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/abe.gds
+	cp $(TOP_FINAL)/6_final.v $(HANDOFF)/abe.v
+	cp $(TOP_FINAL)/6_final.spef $(HANDOFF)/abe_typ.spef
 	cp $(SECTOR_VIEWS)/abe_sector.gds $(SECTOR_VIEWS)/abe_sector.lef $(HANDOFF)/
 	cp $(SECTOR_VIEWS)/abe_sector_slow.lib $(SECTOR_VIEWS)/abe_sector_typ.lib $(SECTOR_VIEWS)/abe_sector_fast.lib $(HANDOFF)/
-	cp $(SECTOR_RESULTS)/6_final.v $(HANDOFF)/abe_sector.v
-	cp $(SECTOR_RESULTS)/6_final.spef $(HANDOFF)/abe_sector_typ.spef
+	cp $(SECTOR_FINAL)/6_final.v $(HANDOFF)/abe_sector.v
+	cp $(SECTOR_FINAL)/6_final.spef $(HANDOFF)/abe_sector_typ.spef
 	cp flow/top/abe.sdc $(HANDOFF)/abe.sdc
 	cp flow/sector/abe_sector.sdc $(HANDOFF)/abe_sector.sdc
-	VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_LEF=$(HANDOFF)/abe.lef $(PNR_EXE) -exit flow/sector/views.tcl
+	VIEW_DB=$(TOP_FINAL)/6_final.odb VIEW_LEF=$(HANDOFF)/abe.lef $(PNR_EXE) -exit flow/sector/views.tcl
 	$(PYTHON) scripts/check_abstract.py $(HANDOFF)/abe.lef
 	for corner in slow typ fast; do \
 	  libs="$(TOP_VIEW_LIBS_slow)"; test $$corner = typ && libs="$(TOP_VIEW_LIBS_typ)"; test $$corner = fast && libs="$(TOP_VIEW_LIBS_fast)"; \
 	  scale=1.0; test $$corner = slow && scale=1.12; test $$corner = fast && scale=0.88; \
-	  VIEW_LIBS="$$libs" VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_RESULTS)/6_final.spef VIEW_CAP_SCALE=$$scale \
+	  VIEW_LIBS="$$libs" VIEW_DB=$(TOP_FINAL)/6_final.odb VIEW_SPEF=$(TOP_FINAL)/6_final.spef VIEW_CAP_SCALE=$$scale \
 	    VIEW_LIB=$(HANDOFF)/abe_$$corner.lib SECTOR_SDC=$(PROJECT_ROOT)/flow/top/abe.sdc $(PNR_EXE) -exit flow/sector/views.tcl || exit 1; \
 	done

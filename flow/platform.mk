@@ -1,3 +1,5 @@
+include flow/stamps.mk
+
 PLATFORM_SOURCE ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 PLATFORM_COPY ?= $(abspath build/platform)
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -8,7 +10,7 @@ platform: $(PLATFORM_COPY)/config.mk
 
 # The clock gate with test enable is freed for the wrappers, and the SRAM views
 # of the sector join the copy so that every level finds them in one place.
-$(PLATFORM_COPY)/config.mk: $(PLATFORM_SOURCE)/config.mk flow/platform.mk
+$(PLATFORM_COPY)/config.mk: $(call stamp,platform,$(PLATFORM_SOURCE)/config.mk flow/platform.mk)
 	rm -rf $(PLATFORM_COPY)
 	mkdir -p $(dir $(PLATFORM_COPY))
 	cp -r $(PLATFORM_SOURCE) $(PLATFORM_COPY).tmp

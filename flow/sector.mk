@@ -15,17 +15,18 @@ SECTOR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   PLATFORM_COPY=$(PLATFORM_COPY) SECTOR_NETLIST=$(SECTOR_NETLIST) \
   NUM_CORES=$(SECTOR_CORES) $(PNR_FLOW_VARS)
 
-SECTOR_SCRIPTS = flow/sector/config.mk $(wildcard flow/rules/*.tcl flow/common/*.tcl)
+SECTOR_SETTINGS = flow/sector/config.mk tools/tools.mk $(SECTOR_SDC_FILE) $(wildcard flow/rules/*.tcl flow/common/*.tcl)
 
 .PHONY: sector sector-synth sector-floorplan sector-place sector-cts sector-grt sector-route \
-        sector-final sector-gds sector-views sector-check sector-rules
+        sector-eco sector-final sector-gds sector-views sector-check sector-rules
 
 sector: sector-views sector-check
 
 # SYNTHESIS
 sector-synth: $(SECTOR_NETLIST)
 
-$(SECTOR_SYNTH)/abe_sector.v: $(SECTOR_RTL) $(SECTOR_SDC_FILE) tools/synth.tcl | $(PLATFORM_COPY)/config.mk
+$(SECTOR_SYNTH)/abe_sector.v: $(call stamp,sector-synth,$(SECTOR_RTL) $(SECTOR_SDC_FILE) tools/synth.tcl tools/tools.mk) \
+    | $(PLATFORM_COPY)/config.mk
 	@test -n "$(SECTOR_RTL)" || { echo "sector: no RTL files (designs/abe_sector.json)"; exit 1; }
 	mkdir -p $(SECTOR_SYNTH)
 	PLATFORM_DIR=$(PLATFORM_COPY) SRAM_DIR=$(PLATFORM_COPY) NUM_CORES=$(SECTOR_CORES) \
@@ -33,41 +34,73 @@ $(SECTOR_SYNTH)/abe_sector.v: $(SECTOR_RTL) $(SECTOR_SDC_FILE) tools/synth.tcl |
 
 # LAYOUT STAGES
 # Each stage starts from the database that the one before saved.
-$(SECTOR_RESULTS)/2_floorplan.odb: $(SECTOR_NETLIST) $(SECTOR_SDC_FILE) $(SECTOR_SCRIPTS) \
-    flow/sector/floorplan.tcl flow/sector/pins.tcl flow/sector/pdn.tcl flow/sector/fastroute.tcl \
-    flow/sector/hooks/post_floorplan.tcl | $(PLATFORM_COPY)/config.mk
+$(SECTOR_RESULTS)/2_floorplan.odb: $(SECTOR_NETLIST) $(PLATFORM_COPY)/config.mk \
+    $(call stamp,sector-floorplan,$(SECTOR_SETTINGS) flow/sector/floorplan.tcl flow/sector/pins.tcl \
+      flow/sector/pdn.tcl flow/sector/fastroute.tcl flow/sector/hooks/post_floorplan.tcl)
 	mkdir -p $(SECTOR_RESULTS)
 	rm -f $(SECTOR_RESULTS)/[2-6]_*
 	cp $(SECTOR_NETLIST) $(SECTOR_RESULTS)/1_2_yosys.v
 	cp $(SECTOR_SDC_FILE) $(SECTOR_RESULTS)/1_2_yosys.sdc
 	$(SECTOR_FLOW) do-1_synth do-floorplan
 
-$(SECTOR_RESULTS)/3_place.odb: $(SECTOR_RESULTS)/2_floorplan.odb flow/sector/hooks/post_global_place.tcl
+$(SECTOR_RESULTS)/3_place.odb: $(SECTOR_RESULTS)/2_floorplan.odb \
+    $(call stamp,sector-place,flow/sector/hooks/post_global_place.tcl)
 	$(SECTOR_FLOW) do-place
 
-$(SECTOR_RESULTS)/4_cts.odb: $(SECTOR_RESULTS)/3_place.odb flow/sector/hooks/pre_cts.tcl flow/sector/hooks/post_cts.tcl
+$(SECTOR_RESULTS)/4_cts.odb: $(SECTOR_RESULTS)/3_place.odb \
+    $(call stamp,sector-cts,flow/sector/hooks/pre_cts.tcl flow/sector/hooks/post_cts.tcl)
 	$(SECTOR_FLOW) do-cts
 
-$(SECTOR_RESULTS)/5_1_grt.odb: $(SECTOR_RESULTS)/4_cts.odb flow/sector/hooks/pre_global_route.tcl \
-    flow/sector/hooks/post_global_route.tcl
+$(SECTOR_RESULTS)/5_1_grt.odb: $(SECTOR_RESULTS)/4_cts.odb \
+    $(call stamp,sector-grt,flow/sector/hooks/pre_global_route.tcl flow/sector/hooks/post_global_route.tcl)
 	$(SECTOR_FLOW) do-5_1_grt
 
-$(SECTOR_RESULTS)/5_route.odb: $(SECTOR_RESULTS)/5_1_grt.odb flow/sector/hooks/pre_detail_route.tcl $(PNR_HOOKS)
+$(SECTOR_RESULTS)/5_route.odb: $(SECTOR_RESULTS)/5_1_grt.odb \
+    $(call stamp,sector-route,flow/sector/hooks/pre_detail_route.tcl $(PNR_HOOKS))
 	$(SECTOR_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(SECTOR_RESULTS)/6_final.def: $(SECTOR_RESULTS)/5_route.odb
-	$(SECTOR_FLOW) do-finish
+# ECO
+# The routed sector is timed as its views and sign-off time it, and what still
+# misses is repaired on the routed database (flow/common/eco.tcl). The result
+# is a flow variant of its own, from which the final stages run.
+SECTOR_FINAL = $(SECTOR_WORK)/results/ihp-sg13g2/abe_sector/eco
+SECTOR_ECO_WORK = $(SECTOR_WORK)/eco
 
-$(SECTOR_RESULTS)/6_final.gds: $(SECTOR_RESULTS)/6_final.def
-	$(SECTOR_FLOW) do-gds
+SECTOR_ECO_SETUP_MARGIN = 0.05
+SECTOR_ECO_HOLD_MARGIN = 0.05
+SECTOR_ECO_ROUNDS = 3
+
+$(SECTOR_FINAL)/5_route.odb: $(SECTOR_RESULTS)/5_route.odb \
+    $(call stamp,sector-eco,flow/common/eco.tcl flow/common/layer_rc.tcl flow/rules/padding.tcl flow/rules/clock_cells.tcl flow/rules/clock_layers.tcl flow/rules/clock_jogs.tcl flow/sector.mk)
+	rm -rf $(SECTOR_FINAL) $(SECTOR_ECO_WORK)
+	mkdir -p $(SECTOR_FINAL) $(SECTOR_ECO_WORK)
+	ECO_INPUT=$< ECO_OUTPUT=$@.new ECO_SDC=$(PROJECT_ROOT)/$(SECTOR_SDC_FILE) \
+	  ECO_SLOW_LIBS="$(SECTOR_LIBS_slow)" ECO_FAST_LIBS="$(SECTOR_LIBS_fast)" \
+	  ECO_SETUP_MARGIN=$(SECTOR_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(SECTOR_ECO_HOLD_MARGIN) \
+	  ECO_ROUNDS=$(SECTOR_ECO_ROUNDS) ECO_WORK=$(SECTOR_ECO_WORK) ECO_REPORT=$(SECTOR_ECO_WORK)/eco.txt \
+	  ECO_MAX_TRANSITION=1.0 PLATFORM_DIR=$(PLATFORM_COPY) COMMON_DIR=$(PROJECT_ROOT)/flow/common RULES_DIR=$(PROJECT_ROOT)/flow/rules \
+	  RCX_RULES=$(PLATFORM_COPY)/rcx_patterns.rules FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  $(PNR_EXE) -threads $(SECTOR_CORES) -exit flow/common/eco.tcl > $(SECTOR_ECO_WORK)/eco.log 2>&1 \
+	  || { tail -20 $(SECTOR_ECO_WORK)/eco.log; exit 1; }
+	cat $(SECTOR_ECO_WORK)/eco.txt
+	cp $(SECTOR_RESULTS)/5_route.sdc $(SECTOR_FINAL)/5_route.sdc
+	mv $@.new $@
+
+$(SECTOR_FINAL)/6_final.def: $(SECTOR_FINAL)/5_route.odb
+	$(SECTOR_FLOW) FLOW_VARIANT=eco do-finish
+
+$(SECTOR_FINAL)/6_final.gds: $(SECTOR_FINAL)/6_final.def
+	$(SECTOR_FLOW) FLOW_VARIANT=eco do-gds
 
 sector-floorplan: $(SECTOR_RESULTS)/2_floorplan.odb
 sector-place: $(SECTOR_RESULTS)/3_place.odb
 sector-cts: $(SECTOR_RESULTS)/4_cts.odb
 sector-grt: $(SECTOR_RESULTS)/5_1_grt.odb
 sector-route: $(SECTOR_RESULTS)/5_route.odb
-sector-final: $(SECTOR_RESULTS)/6_final.def
-sector-gds: $(SECTOR_RESULTS)/6_final.gds
+sector-eco: $(SECTOR_FINAL)/5_route.odb
+sector-final: $(SECTOR_FINAL)/6_final.def
+sector-gds: $(SECTOR_FINAL)/6_final.gds
 
 # PICTURES
 .SECONDARY:
@@ -103,23 +136,23 @@ SECTOR_CAP_slow = 1.12
 SECTOR_CAP_typ = 1.0
 SECTOR_CAP_fast = 0.88
 
-$(SECTOR_VIEWS)/abe_sector_%.lib: $(SECTOR_RESULTS)/6_final.def flow/sector/views.tcl
+$(SECTOR_VIEWS)/abe_sector_%.lib: $(SECTOR_FINAL)/6_final.def $(call stamp,sector-views,flow/sector/views.tcl scripts/check_abstract.py)
 	mkdir -p $(SECTOR_VIEWS)
-	VIEW_LIBS="$(SECTOR_LIBS_$*)" VIEW_DB=$(SECTOR_RESULTS)/6_final.odb VIEW_SPEF=$(SECTOR_RESULTS)/6_final.spef \
+	VIEW_LIBS="$(SECTOR_LIBS_$*)" VIEW_DB=$(SECTOR_FINAL)/6_final.odb VIEW_SPEF=$(SECTOR_FINAL)/6_final.spef \
 	  VIEW_CAP_SCALE=$(SECTOR_CAP_$*) VIEW_LIB=$@ SECTOR_SDC=$(PROJECT_ROOT)/$(SECTOR_SDC_FILE) \
 	  $(PNR_EXE) -exit flow/sector/views.tcl
 
-$(SECTOR_VIEWS)/abe_sector.lef: $(SECTOR_RESULTS)/6_final.def flow/sector/views.tcl scripts/check_abstract.py
+$(SECTOR_VIEWS)/abe_sector.lef: $(SECTOR_FINAL)/6_final.def $(STAMP_DIR)/sector-views.sha256
 	mkdir -p $(SECTOR_VIEWS)
-	VIEW_DB=$(SECTOR_RESULTS)/6_final.odb VIEW_LEF=$@.new $(PNR_EXE) -exit flow/sector/views.tcl
+	VIEW_DB=$(SECTOR_FINAL)/6_final.odb VIEW_LEF=$@.new $(PNR_EXE) -exit flow/sector/views.tcl
 	python3 scripts/check_abstract.py $@.new
 	mv $@.new $@
 
-$(SECTOR_VIEWS)/abe_sector.gds: $(SECTOR_RESULTS)/6_final.gds
+$(SECTOR_VIEWS)/abe_sector.gds: $(SECTOR_FINAL)/6_final.gds
 	mkdir -p $(SECTOR_VIEWS)
 	cp $< $@
 
-$(SECTOR_VIEWS)/abe_sector.def: $(SECTOR_RESULTS)/6_final.def
+$(SECTOR_VIEWS)/abe_sector.def: $(SECTOR_FINAL)/6_final.def
 	mkdir -p $(SECTOR_VIEWS)
 	cp $< $@
 
@@ -128,7 +161,7 @@ sector-views: $(foreach corner,$(SECTOR_VIEW_CORNERS),$(SECTOR_VIEWS)/abe_sector
 
 # RULE REPORT
 # Clock trunk layers, padding and reserved tracks of the routed sector.
-sector-rules: $(SECTOR_RESULTS)/6_final.def $(SECTOR_VIEWS)/abe_sector.lef
+sector-rules: $(SECTOR_FINAL)/6_final.def $(SECTOR_VIEWS)/abe_sector.lef
 	mkdir -p $(SECTOR_WORK)/reports
 	RULE_DESIGN=$< RULE_LEFS="$(SECTOR_LEFS)" RULE_ABSTRACTS=$(SECTOR_VIEWS)/abe_sector.lef \
 	  RULE_LIBS="$(SECTOR_LIBS_slow)" RULE_REPORT=$(SECTOR_WORK)/reports/rule_report.txt \

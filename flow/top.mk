@@ -32,10 +32,10 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   PLATFORM_COPY=$(PLATFORM_COPY) TOP_NETLIST=$(TOP_NETLIST) \
   SECTOR_VIEWS=$(TOP_SECTOR_VIEWS) NUM_CORES=$(TOP_CORES) $(PNR_FLOW_VARS)
 
-TOP_SCRIPTS = flow/top/config.mk $(wildcard flow/rules/*.tcl flow/common/*.tcl) \
+TOP_SETTINGS = flow/top/config.mk tools/tools.mk $(TOP_SDC_FILE) $(wildcard flow/rules/*.tcl flow/common/*.tcl) \
   $(wildcard tools/top_*.tcl)
 
-.PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds \
+.PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-gds \
         top-timing top-rules
 
 top: top-gds top-timing top-rules
@@ -44,7 +44,8 @@ top: top-gds top-timing top-rules
 # The sector is a black box, known by its slow timing view.
 top-synth: $(TOP_NETLIST)
 
-$(TOP_SYNTH)/abe.v: $(TOP_RTL) $(TOP_SDC_FILE) tools/synth.tcl $(TOP_SECTOR_DEPS) | $(PLATFORM_COPY)/config.mk
+$(TOP_SYNTH)/abe.v: $(call stamp,top-synth,$(TOP_RTL) $(TOP_SDC_FILE) tools/synth.tcl tools/tools.mk) \
+    $(TOP_SECTOR_DEPS) | $(PLATFORM_COPY)/config.mk
 	@test -n "$(TOP_RTL)" || { echo "top: no RTL files (designs/abe.json)"; exit 1; }
 	mkdir -p $(TOP_SYNTH)
 	PLATFORM_DIR=$(PLATFORM_COPY) SRAM_DIR=$(PLATFORM_COPY) NUM_CORES=$(TOP_CORES) \
@@ -53,44 +54,75 @@ $(TOP_SYNTH)/abe.v: $(TOP_RTL) $(TOP_SDC_FILE) tools/synth.tcl $(TOP_SECTOR_DEPS
 
 # LAYOUT STAGES
 # Each stage starts from the database that the one before saved.
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC_FILE) $(TOP_SCRIPTS) $(TOP_SECTOR_DEPS) \
-    flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl flow/top/fastroute.tcl \
-    flow/top/hooks/post_floorplan.tcl | $(PLATFORM_COPY)/config.mk
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_SECTOR_DEPS) $(PLATFORM_COPY)/config.mk \
+    $(call stamp,top-floorplan,$(TOP_SETTINGS) flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl \
+      flow/top/fastroute.tcl flow/top/hooks/post_floorplan.tcl)
 	mkdir -p $(TOP_RESULTS)
 	rm -f $(TOP_RESULTS)/[2-6]_*
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_SDC_FILE) $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_FLOW) do-1_synth do-floorplan
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb flow/top/scan_chains.tcl \
-    flow/top/hooks/post_global_place.tcl
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb \
+    $(call stamp,top-place,flow/top/scan_chains.tcl flow/top/hooks/post_global_place.tcl)
 	$(TOP_FLOW) do-place
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/top/hooks/pre_cts.tcl flow/top/hooks/post_cts.tcl
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb \
+    $(call stamp,top-cts,flow/top/hooks/pre_cts.tcl flow/top/hooks/post_cts.tcl)
 	$(TOP_FLOW) do-cts
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/top/antenna_cells.tcl \
-    flow/top/hooks/pre_global_route.tcl flow/top/hooks/post_global_route.tcl
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb \
+    $(call stamp,top-grt,flow/top/antenna_cells.tcl flow/top/hooks/pre_global_route.tcl \
+      flow/top/hooks/post_global_route.tcl)
 	$(TOP_FLOW) do-5_1_grt
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/top/hooks/pre_detail_route.tcl $(PNR_HOOKS)
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb \
+    $(call stamp,top-route,flow/top/hooks/pre_detail_route.tcl $(PNR_HOOKS))
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# ECO
+# As at the sector (flow/common/eco.tcl), with the sector's timing views.
+TOP_FINAL = $(TOP_WORK)/results/ihp-sg13g2/abe/eco
+TOP_ECO_WORK = $(TOP_WORK)/eco
+TOP_ECO_SETUP_MARGIN = 0.05
+TOP_ECO_HOLD_MARGIN = 0.05
+TOP_ECO_ROUNDS = 3
+TOP_LIBS_slow = $(PLATFORM_COPY)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(TOP_SECTOR_VIEWS)/abe_sector_slow.lib
+TOP_LIBS_fast = $(PLATFORM_COPY)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(TOP_SECTOR_VIEWS)/abe_sector_fast.lib
+
+$(TOP_FINAL)/5_route.odb: $(TOP_RESULTS)/5_route.odb \
+    $(call stamp,top-eco,flow/common/eco.tcl flow/common/layer_rc.tcl flow/rules/padding.tcl flow/rules/clock_cells.tcl flow/rules/clock_layers.tcl flow/rules/clock_jogs.tcl flow/top.mk)
+	rm -rf $(TOP_FINAL) $(TOP_ECO_WORK)
+	mkdir -p $(TOP_FINAL) $(TOP_ECO_WORK)
+	ECO_INPUT=$< ECO_OUTPUT=$@.new ECO_SDC=$(PROJECT_ROOT)/$(TOP_SDC_FILE) \
+	  ECO_SLOW_LIBS="$(TOP_LIBS_slow)" ECO_FAST_LIBS="$(TOP_LIBS_fast)" \
+	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_WORK=$(TOP_ECO_WORK) ECO_REPORT=$(TOP_ECO_WORK)/eco.txt \
+	  ECO_MAX_TRANSITION=1.0 PLATFORM_DIR=$(PLATFORM_COPY) COMMON_DIR=$(PROJECT_ROOT)/flow/common \
+	  RULES_DIR=$(PROJECT_ROOT)/flow/rules RCX_RULES=$(PLATFORM_COPY)/rcx_patterns.rules PARTITION_MASTERS=abe_sector \
+	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  $(PNR_EXE) -threads $(TOP_CORES) -exit flow/common/eco.tcl > $(TOP_ECO_WORK)/eco.log 2>&1 \
+	  || { tail -20 $(TOP_ECO_WORK)/eco.log; exit 1; }
+	cat $(TOP_ECO_WORK)/eco.txt
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_FINAL)/5_route.sdc
+	mv $@.new $@
+
 # The final step writes the DEF, the netlist and the SPEF beside the database.
-$(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/5_route.odb
-	$(TOP_FLOW) do-finish
+$(TOP_FINAL)/6_final.def: $(TOP_FINAL)/5_route.odb
+	$(TOP_FLOW) FLOW_VARIANT=eco do-finish
 
 # The GDS takes in the sector's own.
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(TOP_SECTOR_GDS_DEP)
-	$(TOP_FLOW) do-gds
+$(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/6_final.def $(TOP_SECTOR_GDS_DEP)
+	$(TOP_FLOW) FLOW_VARIANT=eco do-gds
 
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
-top-final: $(TOP_RESULTS)/6_final.def
-top-gds: $(TOP_RESULTS)/6_final.gds
+top-eco: $(TOP_FINAL)/5_route.odb
+top-final: $(TOP_FINAL)/6_final.def
+top-gds: $(TOP_FINAL)/6_final.gds
 
 # PICTURES
 TOP_LEFS = $(PLATFORM_COPY)/lef/sg13g2_tech.lef $(PLATFORM_COPY)/lef/sg13g2_stdcell.lef \
@@ -105,7 +137,7 @@ $(TOP_WORK)/pictures/%.png: $(TOP_WORK)/pictures/%.def
 	  openroad -no_splash -exit flow/common/picture.tcl
 
 # RULE REPORT
-top-rules: $(TOP_RESULTS)/6_final.def
+top-rules: $(TOP_FINAL)/6_final.def
 	mkdir -p $(TOP_WORK)/reports
 	RULE_DESIGN=$< RULE_LEFS="$(TOP_LEFS)" RULE_ABSTRACTS=$(TOP_SECTOR_VIEWS)/abe_sector.lef \
 	  RULE_LIBS="$(PLATFORM_COPY)/lib/sg13g2_stdcell_slow_1p08V_125C.lib" RULE_REPORT=$(TOP_WORK)/reports/rule_report.txt \
@@ -115,13 +147,12 @@ top-rules: $(TOP_RESULTS)/6_final.def
 # Both levels' final netlists and parasitics, timed as one design, a corner at
 # a time. It always runs, so that a miss is never taken as done.
 TOP_FLAT_CORNERS = slow fast
-SECTOR_FINAL = $(PROJECT_ROOT)/build/abe_sector/results/ihp-sg13g2/abe_sector/base
 
-top-timing: $(TOP_RESULTS)/6_final.def
+top-timing: $(TOP_FINAL)/6_final.def
 	mkdir -p $(TOP_WORK)/flat
 	status=0; for corner in $(TOP_FLAT_CORNERS); do \
 	  FLAT_CORNER=$$corner FLAT_PLATFORM=$(PLATFORM_COPY) \
-	  FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  FLAT_TOP_NETLIST=$(TOP_FINAL)/6_final.v FLAT_TOP_SPEF=$(TOP_FINAL)/6_final.spef \
 	  FLAT_SECTOR_NETLIST=$(SECTOR_FINAL)/6_final.v FLAT_SECTOR_SPEF=$(SECTOR_FINAL)/6_final.spef \
 	  FLAT_SDC=$(PROJECT_ROOT)/$(TOP_SDC_FILE) FLAT_REPORTS=$(TOP_WORK)/flat \
 	  sta -no_splash -exit scripts/flat_timing.tcl > $(TOP_WORK)/flat/$$corner.log 2>&1 || status=1; \

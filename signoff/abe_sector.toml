@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/abe_sector/synth/abe_sector.v"
-def = "build/abe_sector/results/ihp-sg13g2/abe_sector/base/6_final.def"
-gds = "build/abe_sector/results/ihp-sg13g2/abe_sector/base/6_final.gds"
+def = "build/abe_sector/results/ihp-sg13g2/abe_sector/eco/6_final.def"
+gds = "build/abe_sector/results/ihp-sg13g2/abe_sector/eco/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"

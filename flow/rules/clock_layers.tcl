@@ -5,25 +5,47 @@
 # router holds them to the range in detailed routing too.
 set_routing_layers -clock Metal4-Metal5
 
-set sinks {}
-foreach pin [all_registers -clock_pins] {
-  dict set sinks [get_full_name $pin] 1
+# TRUNK NETS
+# A trunk net has a sink other than a register or macro clock pin, as the rule
+# report counts it: a buffer, a clock gate or a partition's clock pin
+# (PARTITION_MASTERS). A leaf net that also feeds a clock gate is a trunk too.
+set partitions {}
+if {[info exists ::env(PARTITION_MASTERS)]} {
+  set partitions $::env(PARTITION_MASTERS)
 }
+proc register_clock_pin {master_name pin_name} {
+  if {![info exists ::register_clock_pins($master_name)]} {
+    set pins {}
+    set cells [get_lib_cells -quiet */$master_name]
+    if {[llength $cells] > 0} {
+      foreach port [get_lib_pins -quiet -of_objects [lindex $cells 0]] {
+        if {[get_property $port is_register_clock]} {
+          lappend pins [get_property $port name]
+        }
+      }
+    }
+    set ::register_clock_pins($master_name) $pins
+  }
+  expr {$pin_name in $::register_clock_pins($master_name)}
+}
+
 set trunks {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
-  set leaf 0
+  set trunk 0
   foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set pin_name [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
-    if {[[$inst getMaster] isBlock] || [dict exists $sinks $pin_name]} {
-      set leaf 1
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] in $partitions || ![register_clock_pin [$master getName] [[$iterm getMTerm] getName]]} {
+      set trunk 1
       break
     }
   }
-  if {!$leaf} {
+  if {$trunk} {
     lappend trunks [$net getName]
   }
 }

@@ -22,6 +22,7 @@ export TOP_SDC = $(TOP_DIR)/abe.sdc
 SECTOR_VIEWS ?= $(PROJECT_ROOT)/build/abe_sector/views
 export ADDITIONAL_LEFS = $(SECTOR_VIEWS)/abe_sector.lef
 export ADDITIONAL_GDS = $(SECTOR_VIEWS)/abe_sector.gds
+export PARTITION_MASTERS = abe_sector
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(SECTOR_VIEWS)/abe_sector_slow.lib
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \

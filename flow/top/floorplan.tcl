@@ -77,3 +77,11 @@ foreach {bottom top} [list [$die yMin] $spine_bottom $spine_top [$die yMax]] {
     set blockage [odb::dbBlockage_create $block [$die xMin] $bottom [$die xMax] $top]
     $blockage setSoft
 }
+
+# EDGE SITES
+# The first and last site of each row stay empty, because a padded cell there
+# would have no free site between it and the die's edge.
+set core [$block getCoreArea]
+set site_width [expr {round($vertical_pitch * $dbu)}]
+odb::dbBlockage_create $block [$core xMin] [$core yMin] [expr {[$core xMin] + $site_width}] [$core yMax]
+odb::dbBlockage_create $block [expr {[$core xMax] - $site_width}] [$core yMin] [$core xMax] [$core yMax]

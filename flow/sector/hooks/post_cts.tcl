@@ -1,3 +1,6 @@
+# CLOCK CELLS
+source $::env(RULES_DIR)/clock_cells.tcl
+
 # REPAIR AFTER THE TREE
 # The port budgets count from the built tree's mean arrival, so the
 # constraints are read again before timing repair.

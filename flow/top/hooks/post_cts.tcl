@@ -68,6 +68,9 @@ foreach sector [$block getInsts] {
     puts [format "sector clock delay: %s by %d buffers, %.3f ns for %.3f ns" $name $count $shift $target]
 }
 
+# CLOCK CELLS
+source $::env(RULES_DIR)/clock_cells.tcl
+
 # REPAIR AFTER THE TREE
 # The port budgets count from the built tree's mean arrival, so the
 # constraints are read again before timing repair.
