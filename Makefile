@@ -13,12 +13,13 @@ include tools/xprop.mk
 include tools/reset_assert.mk
 include tools/scan.mk
 include tools/equiv.mk
+include flow/handoff.mk
 
 SIGNOFF ?= signoff
 PYTHON ?= python3
 PYTHON_EXE ?= /opt/eda/bin/python
 
-.PHONY: help lint model-test ci signoff signoff-sector signoff-top handoff pin-grid pin-grid-selftest clean
+.PHONY: help lint model-test ci signoff signoff-sector signoff-top pin-grid pin-grid-selftest clean
 
 help:
 	@echo "make lint          Verilator lint of both levels"
@@ -137,30 +138,3 @@ signoff-sector: sector
 signoff-top: top signoff-sector
 	$(SIGNOFF) run signoff/abe.toml -j 8
 
-# HAND-OFF VIEWS
-# The top's abstract and timing views come from the same writer as the
-# sector's, one corner a session.
-HANDOFF = build/handoff
-TOP_VIEW_LIBS_slow = $(PLATFORM_COPY)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SECTOR_VIEWS)/abe_sector_slow.lib
-TOP_VIEW_LIBS_typ = $(PLATFORM_COPY)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SECTOR_VIEWS)/abe_sector_typ.lib
-TOP_VIEW_LIBS_fast = $(PLATFORM_COPY)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SECTOR_VIEWS)/abe_sector_fast.lib
-
-handoff: sector-views top-gds
-	mkdir -p $(HANDOFF)
-	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/abe.gds
-	cp $(TOP_FINAL)/6_final.v $(HANDOFF)/abe.v
-	cp $(TOP_FINAL)/6_final.spef $(HANDOFF)/abe_typ.spef
-	cp $(SECTOR_VIEWS)/abe_sector.gds $(SECTOR_VIEWS)/abe_sector.lef $(HANDOFF)/
-	cp $(SECTOR_VIEWS)/abe_sector_slow.lib $(SECTOR_VIEWS)/abe_sector_typ.lib $(SECTOR_VIEWS)/abe_sector_fast.lib $(HANDOFF)/
-	cp $(SECTOR_FINAL)/6_final.v $(HANDOFF)/abe_sector.v
-	cp $(SECTOR_FINAL)/6_final.spef $(HANDOFF)/abe_sector_typ.spef
-	cp flow/top/abe.sdc $(HANDOFF)/abe.sdc
-	cp flow/sector/abe_sector.sdc $(HANDOFF)/abe_sector.sdc
-	VIEW_DB=$(TOP_FINAL)/6_final.odb VIEW_LEF=$(HANDOFF)/abe.lef $(PNR_EXE) -exit flow/sector/views.tcl
-	$(PYTHON) scripts/check_abstract.py $(HANDOFF)/abe.lef
-	for corner in slow typ fast; do \
-	  libs="$(TOP_VIEW_LIBS_slow)"; test $$corner = typ && libs="$(TOP_VIEW_LIBS_typ)"; test $$corner = fast && libs="$(TOP_VIEW_LIBS_fast)"; \
-	  scale=1.0; test $$corner = slow && scale=1.12; test $$corner = fast && scale=0.88; \
-	  VIEW_LIBS="$$libs" VIEW_DB=$(TOP_FINAL)/6_final.odb VIEW_SPEF=$(TOP_FINAL)/6_final.spef VIEW_CAP_SCALE=$$scale \
-	    VIEW_LIB=$(HANDOFF)/abe_$$corner.lib SECTOR_SDC=$(PROJECT_ROOT)/flow/top/abe.sdc $(PNR_EXE) -exit flow/sector/views.tcl || exit 1; \
-	done

@@ -1,13 +1,15 @@
 # TIMING VIEW
 # One corner a session: with several corners loaded, every view would get the
-# slow corner's clock-to-output. The SDC is read with SECTOR_VIEW set, which
-# leaves out the port drivers, so that no arc counts a driver twice.
+# slow corner's clock-to-output. The SDC is read with SECTOR_VIEW and
+# TIMING_VIEW set, which leave out the port drivers at either level, so that
+# no arc counts a driver twice.
 read_db $::env(VIEW_DB)
 if {[info exists ::env(VIEW_LIB)]} {
   foreach lib $::env(VIEW_LIBS) {
     read_liberty $lib
   }
   set ::env(SECTOR_VIEW) 1
+  set ::env(TIMING_VIEW) 1
   set ::clock_tree_built 1
   read_sdc $::env(SECTOR_SDC)
   set_propagated_clock [all_clocks]

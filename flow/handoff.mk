@@ -1,0 +1,100 @@
+# HAND-OFF SET
+# Every view of both levels from their final routed databases, one file a
+# rule and one corner or mode a session. The set's manifest lists each file
+# with its level, kind and corner or mode, and fails on any that is missing.
+HANDOFF = $(abspath build/handoff)
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_MODES = func shift
+HANDOFF_SCALE_slow = 1.12
+HANDOFF_SCALE_typ = 1.0
+HANDOFF_SCALE_fast = 0.88
+TOP_VIEW_LIBS_slow = $(PLATFORM_COPY)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SECTOR_VIEWS)/abe_sector_slow.lib
+TOP_VIEW_LIBS_typ = $(PLATFORM_COPY)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SECTOR_VIEWS)/abe_sector_typ.lib
+TOP_VIEW_LIBS_fast = $(PLATFORM_COPY)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SECTOR_VIEWS)/abe_sector_fast.lib
+
+HANDOFF_FILES = $(foreach level,abe abe_sector,$(addprefix $(HANDOFF)/$(level)/$(level), \
+  .gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) _rule_report.txt))
+
+.PHONY: handoff
+handoff: $(HANDOFF)/MANIFEST.txt
+
+# SECTOR
+$(HANDOFF)/abe_sector/abe_sector.gds: $(SECTOR_FINAL)/6_final.gds
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF)/abe_sector/abe_sector.v: $(SECTOR_FINAL)/6_final.def
+	mkdir -p $(dir $@)
+	cp $(SECTOR_FINAL)/6_final.v $@
+
+$(HANDOFF)/abe_sector/abe_sector.lef: $(SECTOR_VIEWS)/abe_sector.lef
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF)/abe_sector/abe_sector_%.lib: $(SECTOR_VIEWS)/abe_sector_%.lib
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF)/abe_sector/abe_sector_%.spef: $(SECTOR_FINAL)/6_final.def
+	mkdir -p $(dir $@)
+	sed -E 's/^\*C_UNIT[[:space:]]+[^[:space:]]+/*C_UNIT $(HANDOFF_SCALE_$*)/' $(SECTOR_FINAL)/6_final.spef > $@
+
+$(HANDOFF)/abe_sector/abe_sector_%.sdc: $(SECTOR_FINAL)/6_final.def flow/common/write_mode_sdc.tcl
+	mkdir -p $(dir $@)
+	MODE_DB=$(SECTOR_FINAL)/6_final.odb MODE_SPEF=$(SECTOR_FINAL)/6_final.spef MODE_LIBS="$(SECTOR_LIBS_slow)" \
+	  MODE_NAME=$* MODE_SDC=$(PROJECT_ROOT)/$(SECTOR_SDC_FILE) MODE_OUTPUT=$@ \
+	  $(PNR_EXE) -exit flow/common/write_mode_sdc.tcl
+
+$(HANDOFF)/abe_sector/abe_sector_rule_report.txt: $(SECTOR_FINAL)/6_final.def $(SECTOR_VIEWS)/abe_sector.lef
+	mkdir -p $(dir $@)
+	RULE_DESIGN=$< RULE_LEFS="$(SECTOR_LEFS)" RULE_ABSTRACTS=$(SECTOR_VIEWS)/abe_sector.lef \
+	  RULE_LIBS="$(SECTOR_LIBS_slow)" RULE_REPORT=$@ openroad -no_splash -exit scripts/rule_report.tcl
+
+# TOP
+$(HANDOFF)/abe/abe.gds: $(TOP_FINAL)/6_final.gds
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF)/abe/abe.v: $(TOP_FINAL)/6_final.def
+	mkdir -p $(dir $@)
+	cp $(TOP_FINAL)/6_final.v $@
+
+$(HANDOFF)/abe/abe.lef: $(TOP_FINAL)/6_final.def flow/sector/views.tcl scripts/check_abstract.py
+	mkdir -p $(dir $@)
+	VIEW_DB=$(TOP_FINAL)/6_final.odb VIEW_LEF=$@.new $(PNR_EXE) -exit flow/sector/views.tcl
+	$(PYTHON) scripts/check_abstract.py $@.new
+	mv $@.new $@
+
+$(HANDOFF)/abe/abe_%.lib: $(TOP_FINAL)/6_final.def flow/sector/views.tcl
+	mkdir -p $(dir $@)
+	VIEW_LIBS="$(TOP_VIEW_LIBS_$*)" VIEW_DB=$(TOP_FINAL)/6_final.odb VIEW_SPEF=$(TOP_FINAL)/6_final.spef \
+	  VIEW_CAP_SCALE=$(HANDOFF_SCALE_$*) VIEW_LIB=$@ SECTOR_SDC=$(PROJECT_ROOT)/$(TOP_SDC_FILE) \
+	  $(PNR_EXE) -exit flow/sector/views.tcl
+
+$(HANDOFF)/abe/abe_%.spef: $(TOP_FINAL)/6_final.def
+	mkdir -p $(dir $@)
+	sed -E 's/^\*C_UNIT[[:space:]]+[^[:space:]]+/*C_UNIT $(HANDOFF_SCALE_$*)/' $(TOP_FINAL)/6_final.spef > $@
+
+$(HANDOFF)/abe/abe_%.sdc: $(TOP_FINAL)/6_final.def flow/common/write_mode_sdc.tcl
+	mkdir -p $(dir $@)
+	MODE_DB=$(TOP_FINAL)/6_final.odb MODE_SPEF=$(TOP_FINAL)/6_final.spef MODE_LIBS="$(TOP_VIEW_LIBS_slow)" \
+	  MODE_NAME=$* MODE_SDC=$(PROJECT_ROOT)/$(TOP_SDC_FILE) MODE_OUTPUT=$@ \
+	  $(PNR_EXE) -exit flow/common/write_mode_sdc.tcl
+
+$(HANDOFF)/abe/abe_rule_report.txt: $(TOP_FINAL)/6_final.def $(SECTOR_VIEWS)/abe_sector.lef
+	mkdir -p $(dir $@)
+	RULE_DESIGN=$< RULE_LEFS="$(TOP_LEFS)" RULE_ABSTRACTS=$(SECTOR_VIEWS)/abe_sector.lef \
+	  RULE_LIBS="$(PLATFORM_COPY)/lib/sg13g2_stdcell_slow_1p08V_125C.lib" RULE_REPORT=$@ \
+	  openroad -no_splash -exit scripts/rule_report.tcl
+
+# MANIFEST
+$(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES)
+	@for file in $(HANDOFF_FILES); do test -s $$file || { echo "handoff: FAIL, $$file is missing or empty"; exit 1; }; done
+	@cd $(HANDOFF) && for file in $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES)); do \
+	  name=$$(basename $$file); level=$$(dirname $$file); stem=$${name%.*}; kind=$${name##*.}; \
+	  case=$${stem#$$level}; case=$${case#_}; test -n "$$case" || case=-; \
+	  echo "$$level $$kind $$case $$(sha256sum $$file | cut -c1-16) $$file"; \
+	done > $@.new
+	mv $@.new $@
+	@echo "handoff: $$(wc -l < $@) files in $(HANDOFF), listed in $@"
