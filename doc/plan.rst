@@ -37,6 +37,17 @@ Modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift``
 (1.08 V, 125 C) with 5% OCV for setup, and at the fast corner (1.32 V, -40 C)
 for hold.
 
+The top reads each sector's minimum period from the sector's timing view at
+the sector's clock pin. The view takes it as the period less the sector's
+worst register-to-register setup slack, with uncertainty and derates, on the
+flow's extraction with capacitance scaled as sign-off scales it (1.12 at the
+slow corner). Port paths and recovery checks do not enter it. The sector is
+therefore closed on that timing: its routed repair aims at 0.5 ns of setup
+slack on one unscaled extraction, because slow edges on long nets lose up to
+0.44 ns to the scaling, and its ECO stage repairs to 0.05 ns on the scaled
+extraction wherever a path still fails. Hold is closed to 0.05 ns at the
+fast corner on the same extraction scaled by 0.88.
+
 Data formats
 ------------
 
@@ -608,6 +619,75 @@ fill 51.6% of the 1,407.8 x 774.9 um core, and the top's own 11,146 cells take
   between the sector columns 30 um, west and east edge channels 20 um.
 * Die: 20 + 1,410 + 30 + 1,410 + 20 = 2,890 um wide and
   2 x 18.9 + 2 x 812.7 + 264.6 = 1,927.8 um high, 3:2.
+
+The plan's 83,000 cells counted registers, clock gates and synthesized logic
+with a share for the layout's additions. The placed design holds 99,524 cells
+without fill, and the layout added more than that share, mostly in setup
+repair and the clock trees. The counts below come from the final layouts of
+commit ``da82efa`` (``scripts/cell_breakdown.tcl``, which sorts cells by the
+step that made them).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Sector
+     - Top's own
+     - Design (4 sectors and top)
+   * - Registers (scan flip-flops)
+     - 3,287
+     - 4,657
+     - 17,805
+   * - Clock gates
+     - 61
+     - 23
+     - 267
+   * - Synthesized logic
+     - 10,364
+     - 5,894
+     - 47,350
+   * - Setup repair (buffers and rebuilt logic)
+     - 3,223
+     - 3,075
+     - 15,967
+   * - Design repair and port buffers
+     - 1,168
+     - 701
+     - 5,373
+   * - Hold buffers
+     - 584
+     - 345
+     - 2,681
+   * - Clock tree buffers
+     - 1,416
+     - 954
+     - 6,618
+   * - Tie cells
+     - 670
+     - 30
+     - 2,710
+   * - Antenna diodes
+     - 10
+     - 680
+     - 720
+   * - Scan-out buffers
+     - 2
+     - 1
+     - 9
+   * - SRAMs and partitions
+     - 5
+     - 4
+     - 24
+   * - Total
+     - 20,790
+     - 16,364
+     - 99,524
+
+Registers, clock gates and synthesized logic make 65,422 cells. Most tie
+cells hold the unused test pins of the kit's SRAMs, one tie a pin; sharing
+them under the fanout limit of 8 would save about 2,300 cells, which was not
+done. The ECO stage adds no cells to the final layouts, since nothing fails
+there. No logic is added to reach a size, and no function is cut.
 
 Sector floorplan
 ~~~~~~~~~~~~~~~~
