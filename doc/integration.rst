@@ -4,13 +4,19 @@ Integration notes
 Bologna-ABE is delivered as one hard block, ``abe``, which holds four placed
 copies of the hardened sector ``abe_sector``. The chip places it between the
 hit and track receivers to the west and the ring-likelihood block to the east.
-This page lists what the chip team needs to place, feed, clock and test it.
+These notes give what the chip team needs to place, feed, clock, reset and
+test the block, beyond what the views themselves show. The ports and
+registers are described in the interface notes (doc/interface.rst), and the
+function in the specification (doc/plan.rst).
 
 Views
 -----
 
-``make handoff`` writes the views below into ``build/handoff/``. They are built
-from the committed sources and are not kept in the repository.
+``make handoff`` writes the views below into ``build/handoff/abe/`` and
+``build/handoff/abe_sector/``, from the final routed database of each level,
+and lists them in ``build/handoff/MANIFEST.txt`` with their level, kind,
+corner or mode and checksum. The target fails if any file is missing. The
+views are not kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -19,90 +25,383 @@ from the committed sources and are not kept in the repository.
      - ``abe``
      - ``abe_sector``
    * - Layout
-     - ``abe.gds`` (sectors merged)
+     - ``abe.gds``, sectors merged
      - ``abe_sector.gds``
    * - Abstract
      - ``abe.lef``
      - ``abe_sector.lef``
    * - Timing
-     - ``abe_<corner>.lib`` for slow, typical and fast
-     - ``abe_sector_<corner>.lib``
+     - ``abe_slow.lib``, ``abe_typ.lib``, ``abe_fast.lib``
+     - ``abe_sector_slow.lib``, ``abe_sector_typ.lib``, ``abe_sector_fast.lib``
    * - Netlist
-     - ``abe.v`` (sectors as instances)
+     - ``abe.v``, sectors as instances
      - ``abe_sector.v``
    * - Parasitics
-     - ``abe_<corner>.spef``
-     - ``abe_sector_<corner>.spef``
+     - ``abe_slow.spef``, ``abe_typ.spef``, ``abe_fast.spef``
+     - ``abe_sector_slow.spef``, ``abe_sector_typ.spef``, ``abe_sector_fast.spef``
    * - Constraints
      - ``abe_func.sdc``, ``abe_shift.sdc``
      - ``abe_sector_func.sdc``, ``abe_sector_shift.sdc``
+   * - Rule report
+     - ``abe_rule_report.txt``
+     - ``abe_sector_rule_report.txt``
 
-Placement and pins
-------------------
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
+-40 C). Each level is extracted once. The slow and fast SPEF files and timing
+views scale the capacitance of that extraction by 1.12 and 0.88, as sign-off
+does. Each timing view is written in a session of its own, from the SDC
+without port drivers.
 
-The block is 2,890 x 1,927.8 um. The west edge carries ``hit_`` and ``trk_``,
-the east edge ``res_``, and the south edge the register port, clocks, resets,
-``scan_en`` and ``test_mode`` in a window about 300 um wide at its centre.
-The scan data pins are on the west (inputs) and east (outputs) edges near the
-south corners. Signal pins are on Metal2 to Metal4; clock pins are on Metal4.
+The SDC of each mode is written from the routed design, with every port
+budget resolved against the layout's own clock arrival (``-reference_pin``),
+so it needs no script beside it. The rule report checks the clock trunk
+layers, the placement padding and the reserved Metal5 tracks of the routed
+level, abstracts included.
 
-Every fifth Metal5 track of the block's grid, counted from its lower edge at a
-pitch of 0.42 um, is reserved for the chip's timing and slow-control nets that
-cross the block. The block leaves those tracks empty, and its LEF shows no
-obstruction on them.
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline
+     - Pins
+   * - ``abe``
+     - 2,890 x 1,927.8 um
+     - ``hit_`` and ``trk_`` on the west edge, centred on the spine, with the
+       hit bus below the track bus. ``res_`` on the east edge, centred on the
+       spine. ``scan_in`` on the west edge and ``scan_out`` on the east edge,
+       climbing from 3 um above the lower edge of the southern sectors. The
+       register port, clocks, resets, ``scan_en`` and ``test_mode`` on the
+       south edge.
+   * - ``abe_sector``
+     - 1,410 x 812.7 um
+     - Every pin on the south edge, which faces the spine: inputs at the west
+       end, ``sum_`` at the east end, clock, reset and scan controls in the
+       middle.
+
+The west, east and scan pins of ``abe`` are on Metal3. The south pins sit in
+a window about 300 um wide at the centre of the channel between the sector
+columns, with the inputs of the register port to the west of the clocks and
+its outputs to the east. They alternate between Metal2 and Metal4, and both
+clock pins are on Metal4. Every signal pin of ``abe_sector`` is on Metal2 except
+``clk_core``, which is on Metal4.
+
+The top places sectors 2 and 3 in R0 and sectors 0 and 1 mirrored (MX), with
+a 264.6 um spine between the rows. Both outlines are whole multiples of
+18.9 um high (five standard-cell rows and nine Metal5 reservation periods),
+so a mirrored copy keeps the row, track and reservation grids.
+
+Reserved Metal5 tracks
+----------------------
+
+Every fifth Metal5 track is reserved for the chip's timing and slow-control
+nets, over the whole outline of both levels. Metal5 runs horizontally at a
+pitch of 0.42 um from the block's lower edge, so the reserved tracks lie at
+y = 0, 2.1, 4.2 um and so on up to the top edge: 919 tracks in ``abe`` and 388
+in ``abe_sector``. Since 1,927.8 um is exactly 918 periods, the same tracks are
+reserved whichever way up the block is placed.
+
+The chip may route a net of minimum width (0.20 um) along the centre line of
+any reserved track, from edge to edge. The block keeps every shape of its own
+(wires, straps, pins, fill and the sectors' abstracts) at least the Metal5
+spacing away from such a wire, which the rule report checks for both levels.
+Such a net must change layer outside the outline, because the abstract closes
+Metal4 and TopMetal1 over the whole block. The abstract leaves the
+reserved tracks open, and gives the Metal5 shapes of the block unbloated.
+
+To use the tracks, place the block with its lower edge on one of the chip's
+Metal5 tracks at the same 0.42 um pitch.
 
 Power
 -----
 
-The block is fed at its TopMetal2 pins (VDD and VSS), which run west to east
-over its whole width. The static IR-drop budget is 3% of the supply per rail,
-shared as 1% in the top level and 2% inside a sector. The chip's grid must
-therefore keep its own drop to the block's pins within what is left of the
-chip's budget.
+``abe`` is fed at its TopMetal2 pins, VDD and VSS, which are horizontal straps
+4.0 um wide in pairs every 18.9 um. They run over the whole width of the block
+and reach its west and east edges, where the chip's grid joins them on
+TopMetal2. There is no ring.
 
-Clocks and resets
------------------
+Inside, the grid has Metal1 rails, Metal4 straps, Metal5 straps that each lie
+between two reserved tracks, and TopMetal1 straps. The sectors' TopMetal1 pins
+join the top's TopMetal2 straps that pass over them.
+
+The static IR-drop budget is 3% of the supply per rail, measured from the
+TopMetal2 pins of the block, of which 2% is inside a sector and 1% in the
+top. At the nominal 1.20 V that is 36 mV per rail, 24 mV in a sector and
+12 mV in the top. The drop in the grid of the chip, up to the pins of the
+block, is outside this budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``abe_sector``
+     - ``abe`` own
+     - Source
+   * - Static IR drop, typical corner
+     - 0.06%
+     - 0.05%
+     - runs/05_signoff.rst, as listed in the README
+   * - Power, sustained workload, typical corner
+     - 13.1 mW each
+     - 9.6 mW
+     - runs/05_signoff.rst, recorded in runs/signoff.csv
+
+With four sectors, the whole block takes about 62.1 mW under the sustained
+workload of the specification (Budget), which has 16 tracks of radius 12 to
+32, hs = 1, hb = 3 and 512 hit words in every slot.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Period
-     - Notes
+     - Period, ``func``
+     - Period, ``shift``
+     - Uncertainty
+     - Insertion delay and skew
    * - ``clk_core``
-     - 7.142 ns
-     - insertion delay at most 5.1 ns, skew at most 0.6 ns over both levels
+     - 7.142 ns (140 MHz)
+     - 50 ns (20 MHz)
+     - 0.215 ns setup, 0.05 ns hold
+     - At most 5.1 ns and 0.6 ns over every register of both levels.
+       Flat timing gives 2.58 ns and 0.448 ns (runs/05_signoff.rst), and the
+       sector alone 1.45 ns and 0.33 ns (same run, as listed in the README).
    * - ``clk_cfg``
-     - 40 ns
-     - asynchronous to ``clk_core``; serves the register-port front end only
+     - 40 ns (25 MHz)
+     - 50 ns (20 MHz)
+     - 0.215 ns setup, 0.05 ns hold
+     - from the release run
 
-Both resets are asynchronous, active low, and synchronized inside the block.
-Each must be held low for at least 160 ns with both clocks running. The chip
-may reset either domain alone.
+The two clocks are asynchronous. Every crossing between them is inside the
+block, through two-flop synchronizers. Setup is closed at the slow corner and
+hold at the fast corner, with a 5% derate on cell and net delays.
+
+Port budgets count from the mean arrival of the clock at the registers of
+the block, not from the clock pin. The clock tree of the chip must therefore
+be balanced to the insertion delay of the block, as the top is balanced to
+the sector.
 
 Port budgets
 ------------
 
-Input delays are 2.5 ns on the west buses, output delay 3.2 ns on the east bus
-and 16 ns both ways on the register port, counted from the clock's mean
-arrival at the block's registers. Each input drives a register, and each
-output comes from one, so the block's part of a boundary path is the port
-buffer, the wire to the register and the register itself.
+Every input of ``abe`` drives a register, and every output comes from one.
+Each input is driven by an ``sg13g2_buf_4`` and each output sees 20 fF. The
+budgets below are input or output delays, with a minimum of 0 ns in every
+case.
+
+.. list-table:: ``abe``
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - ``func``
+     - ``shift``
+   * - West buses
+     - ``hit_*``, ``trk_*``
+     - ``clk_core``
+     - 2.5 ns in
+     - 2.5 ns in
+   * - East bus
+     - ``res_*``
+     - ``clk_core``
+     - 3.2 ns out
+     - 3.2 ns out
+   * - Register port
+     - ``cfg_*``
+     - ``clk_cfg``
+     - 16 ns in, 16 ns out
+     - 16 ns in, 16 ns out
+   * - Scan chains 0 to 7
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk_core``
+     - 2.0 ns in, 2.0 ns out
+     - 2.0 ns in, 2.0 ns out
+   * - Scan chain 8
+     - ``scan_in[8]``, ``scan_out[8]``
+     - ``clk_cfg``
+     - 2.0 ns in, 2.0 ns out
+     - 2.0 ns in, 2.0 ns out
+   * - Resets
+     - ``rst_core_n``, ``rst_cfg_n``
+     - none
+     - at most 5 ns from the pin
+     - at most 20 ns from the pin
+   * - Scan controls
+     - ``scan_en``, ``test_mode``
+     - static
+     - held at 0
+     - held at 1
+
+The resets are not timed against a clock, and have no hold check. Their bound
+is wider in shift because the reset synchronizers are bypassed there, so each
+reset pin reaches every register.
 
 Inside the block, the sector's buses are registered on both sides of its edge.
-The sector is timed with 2.0 ns of input delay and 2.0 ns of output delay at
-its pins, which leaves the top about 4.9 ns for the clock-to-output of its
-register and the wire across the spine.
+The sector is timed with the budgets below in both modes, which leaves the
+top about 4.9 ns of the 7.142 ns period for its own register and the wire
+across the spine.
 
-Test
+.. list-table:: ``abe_sector``
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+   * - ``hit_*``, ``trk_*``, ``slot_*``, ``scan_in*``, ``scan_en``,
+       ``test_mode``, ``rst_core_n``
+     - 2.0 ns in
+   * - ``sum_*``, ``scan_out*``
+     - 2.0 ns out
+
+Resets
+------
+
+Both resets are asynchronous and active low. Each asserts at once and is
+released through a two-flop synchronizer in its own clock. Each must be held
+low for at least 160 ns with both clocks running, which is four ``clk_cfg``
+cycles and at least 22 rising edges of ``clk_core``. That length clears the
+register-port handshake on both sides of the crossing. The chip may reset
+either domain alone.
+
+* ``rst_core_n`` clears all of the processing. Open events and events in
+  flight are discarded and send no results, the counters clear and BANDS
+  returns to its reset value. Words are sampled from the third rising edge of
+  ``clk_core`` after ``rst_core_n`` rises (cycle 0), provided the release comes
+  at least a setup time before an edge. The sources must start no event
+  before cycle 64. While the core is in reset the register port gives no
+  acknowledge.
+* ``rst_cfg_n`` clears the register-port front end only, and processing goes
+  on. ``cfg_ack`` falls at once. A request is taken from the third rising edge
+  of ``clk_cfg`` after ``rst_cfg_n`` rises.
+
+With ``test_mode`` high the synchronizers pass the reset pins straight
+through, so that scan controls every reset.
+
+Register-port crossing under reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The request (write enable, address and data) and the read data cross between
+the clocks in registers without reset. They are loaded only when the
+handshake allows, so no reset of one domain can change a value while the
+other domain samples it. Their values are undefined after power-up and are
+never used before they are loaded. Note that a chip-level simulation shows
+them as unknown until the first access, while ``cfg_rdata`` stays 0 as long as
+``cfg_ack`` is low.
+
+The chip's register master must be reset with the register port. It holds
+``cfg_req`` low while ``rst_cfg_n`` is low, and a ``cfg_req`` that is high after
+the third edge of ``clk_cfg`` is a new request. Its address, write enable and
+data must be stable from the rise of ``cfg_req`` until ``cfg_ack`` rises. The
+two resets count as together when both are low at one instant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset during an access
+     - Outcome
+   * - ``rst_cfg_n`` alone, during a write
+     - The write is done whole, with the address and data of the master, or
+       not at all. Either may happen, and the master repeats the write after the
+       reset.
+   * - ``rst_cfg_n`` alone, during a read
+     - The read is abandoned and changes no state.
+   * - ``rst_core_n`` alone, while ``cfg_ack`` is low
+     - The access is performed once after the reset, on the registers' reset
+       values, and ``cfg_ack`` then rises. This holds even if the core had
+       performed it before the reset.
+   * - ``rst_core_n`` alone, at the edge that captures the acknowledge
+     - The access either completes with the acknowledge and read data from
+       before the reset, or is performed once after the reset as above. A
+       write that completes is cleared by the reset with everything else.
+   * - ``rst_core_n`` alone, with ``cfg_ack`` already high
+     - ``cfg_ack`` and ``cfg_rdata`` stay until ``cfg_req`` falls, and the
+       access is not performed again.
+   * - Both resets together
+     - The access is abandoned and no register keeps a value from it. The
+       master may have seen an acknowledge before the later of the two
+       assertions.
+
+Scan
 ----
 
-Scan is full scan with nine chains of the kit's scan flops. Chains 0 to 7 run
-through one chain of sector k / 2 and then through a segment in the top; chain
-8 holds the ``clk_cfg`` registers. Shift at 20 MHz with ``scan_en`` = 1 and
-``test_mode`` = 1. With ``test_mode`` high the reset synchronizers pass the
-reset pins straight through, and the clock gates are held open. The SRAMs are
-not in a chain; their BIST pins are tied off.
+The block is full scan in nine chains of the kit's scan flops, shifted at
+20 MHz (50 ns on both clocks) with ``scan_en`` and ``test_mode`` at 1. With
+``test_mode`` high the clock gates are held open and the reset synchronizers
+are bypassed. The SRAMs are in no chain, and their BIST pins are tied off.
 
-The tools that the project uses, and how they are invoked, are listed in
-``tools/README.rst``.
+* Chain k (0 to 7) runs from ``scan_in[k]`` through chain k mod 2 of sector
+  k / 2 and then through a segment of ``clk_core`` flops in the spine to
+  ``scan_out[k]``. The sector comes first so that its scan inputs keep the
+  nets of the RTL.
+* Chain 8 holds the ``clk_cfg`` flops, from ``scan_in[8]`` to ``scan_out[8]``.
+* Each sector has two chains, which split its scan flops into two groups
+  of nearly equal size.
+
+Chains are stitched by location after global placement, so their order
+changes with every layout. Patterns must be generated from the delivered
+netlist. The chain lengths will be taken from the scan trace of the release
+run (``make scan-top``), which also shifts every chain in simulation.
+
+Registers
+---------
+
+The register map, with addresses, access, reset values and fields, is in the
+interface notes (Registers). ID reads a fixed block identifier, and SLOT
+gives the built slot length and RASTERIZERS, so the software of the chip can
+check which build it talks to.
+
+Hold at the fast corner
+-----------------------
+
+The kit characterizes its SRAMs' fast view at 1.32 V and -55 C only, and that
+view stands in for the -40 C fast corner at both levels and in flat timing.
+Hold on paths into and out of the SRAMs at -40 C therefore rests on -55 C
+figures. Every SRAM output goes straight into a register and every SRAM input
+comes from one, so these are the register-to-SRAM and SRAM-to-register paths
+of the sectors. Repair aims at
+0.1 ns of hold slack at both levels (``HOLD_SLACK_MARGIN`` in the layout
+configuration). Hold slack at the fast corner is +0.105 ns in the sector,
++0.084 ns in the top and +0.100 ns by flat timing (runs/05_signoff.rst). A
+chip sign-off that needs a true -40 C SRAM view will have to obtain one, since
+the kit has none.
+
+Open items
+----------
+
+The block is not signed off. The sector gives SIGNOFF PASS, and the top's
+open items below are kept in ``signoff/pending``. This list will be updated
+at release.
+
+* Top min-period check at the sectors' clock pins, slow corner, ``func``:
+  -0.137 ns, 0.549 ns over 4 endpoints. The sector's timing view takes its
+  worst internal path, the ``rst_core_n`` recovery path through a chain of 22
+  buffers grown by timing repair (sector setup slack +0.028 ns). Flat timing
+  over both levels reads +0.297 ns of setup at the slow corner and +0.100 ns
+  of hold at the fast one. A placed reset tree was tried and undone by design
+  repair (runs/06_reset_tree.rst).
+* Top mutants: 24 of 30 caught, 26 needed. The six survivors are not
+  observable at the ports or only cost time.
+* Top DRC, rule ``metal1_pin_Offgrid``: 8,192 markers (runs/05_signoff.rst),
+  all in the Metal1 pin shapes of the kit's SRAMs (cell RM_IHPSG13_1P_BLDRV,
+  4,112 shapes 1 nm off the 5 nm grid). The sector's DRC takes the SRAMs as
+  black boxes, and the top's reads them inside the sector's GDS. The pin-grid
+  check (``make pin-grid``) stands in and finds every other Metal1 pin shape on
+  the grid.
+* Sector rule report: 2 clock nets that feed clock gates, and so count as
+  trunks, have a Metal3 jog beyond pin access, at (1022.5, 262.4) and
+  (933.3, 267.0) um. Padding, reserved tracks and the abstract are clean.
+* Top rule report: 3 trunk nets with 8 Metal3 or Via3 shapes beyond pin
+  access (``clknet_2_1_0__00302_`` near (435, 1026) um and two more). Padding,
+  reserved tracks and the sector's abstract are clean.
+* Second review S1: after a core reset between an event's hit start and its
+  track start (skew 50 cycles), the track start opens the slot and every
+  later event loses its hits until the traffic pauses. The fix is planned in
+  the input stage.
+* Second review S3: the register port's held address, data and read data are
+  reset, so a reset of one clock domain can race a crossing access of the
+  other. Zero-delay simulation cannot show it. The fix is planned with held
+  registers without reset, as described under Resets.
