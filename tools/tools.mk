@@ -6,6 +6,13 @@ EQUIV_EXE ?= /usr/local/bin/eqcheck
 
 TOOLS_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH_EXE) $(PNR_EXE) $(SIM_EXE) $(EQUIV_EXE); do \
+	  test -x $$tool || { echo "tools: $$tool is not installed"; exit 1; }; \
+	done
+	@echo "tools: synthesis, layout, simulation and equivalence tools found"
+
 # SYNTHESIS
 # $(call run_synth,TOP,OUTDIR,SDC,RTL files)
 run_synth = $(SYNTH_EXE) --run-record $(2)/synth_record.json $(TOOLS_DIR)synth.tcl $(1) $(2) $(3) $(4)
