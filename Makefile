@@ -62,7 +62,7 @@ clean:
 # signoff/pending lists it under its own name (a key without a colon) counts
 # as open, so a known miss stays visible without stopping a landing.
 CI_OUT = build/ci
-CI_STEPS = ci-model ci-function ci-sector-function ci-top-early ci-sector-place ci-sector-checks ci-sector-early ci-equiv ci-xprop ci-reset-assert ci-rules
+CI_STEPS = ci-model ci-lint ci-function ci-sector-function ci-top-early ci-sector-place ci-sector-checks ci-sector-early ci-equiv ci-xprop ci-reset-assert ci-rules
 SECTOR_PLACED_DEF = $(SECTOR_WORK)/pictures/3_place.def
 
 ci:
@@ -79,6 +79,8 @@ ci:
 	test $$failed -eq 0
 
 ci-model: model-test
+
+ci-lint: lint
 
 ci-function:
 	$(SIGNOFF) run signoff/abe.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/function
