@@ -462,8 +462,17 @@ Resets
 
 Both resets assert asynchronously and are released through a two-flop
 synchronizer in their own clock. Each must be held low for at least 160 ns
-(four ``clk_cfg`` cycles, at least 22 ``clk_core`` rising edges) with both clocks running.
-That length clears the register-port handshake on both sides of the crossing.
+(four ``clk_cfg`` cycles, at least 22 ``clk_core`` rising edges) with both
+clocks running. That length clears the register-port handshake on both sides
+of the crossing.
+
+The synchronized core reset reaches every register of the top and of each
+sector within the same ``clk_core`` cycle. It is buffered only at the
+partition boundary and then spread by the layout's repair, and sign-off
+times its release as a recovery check against the period at every register
+(+0.49 ns of slack in the sector at the slow corner, run 07). The registers
+without reset are the register port's held values (see below) and the
+SRAMs' contents, which are never read before they are written.
 
 * ``rst_core_n`` clears all of the processing: open events and events in
   flight are discarded and send no results, the counters clear and BANDS
