@@ -1,10 +1,10 @@
 Interface
 =========
 
-This page gives what is seen at the ports and registers of ``abe``, fully
-enough to verify the block from outside. The function and the arithmetic are
-in the specification (doc/plan.rst). Every input port drives a register inside
-the block, and every output comes from one.
+Every input port of ``abe`` drives a register inside the block, and every
+output comes from one. The ports, buses, register port and registers below
+are enough to verify the block from outside. The function and the arithmetic
+are in the specification (doc/plan.rst).
 
 Ports
 -----

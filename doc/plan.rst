@@ -9,9 +9,9 @@ leaves to the east, exactly two slots after the event's first word.
 
 The block is built on IHP SG13G2 at 140 MHz as a top level (``abe``) that holds
 four copies of one hardened sector partition (``abe_sector``). Each sector
-serves one 64 x 64-pixel quarter of the 128 x 128-pixel plane. This document is
-the specification. What is seen at the ports and registers, and the order of
-requests that meet, is in the interface notes (doc/interface.rst).
+serves one 64 x 64-pixel quarter of the 128 x 128-pixel plane. What is seen at
+the ports and registers, and the order of requests that meet, is in the
+interface notes (doc/interface.rst).
 
 Clocks and sizing
 -----------------
@@ -267,10 +267,10 @@ rasterizer.
 
 RASTERIZERS sets both the size and the slot. The first synthesis of the
 sector gave 14,956 cells with one rasterizer, 22,348 with two and 29,934 with
-three, and the top's own logic 10,934. With clock trees, scan and repair
+three, and the top's own logic 10,934 in that first synthesis. With clock trees, scan and repair
 added, one rasterizer brings the placed design nearest to the planned 83,000
 cells, so RASTERIZERS is 1 and S is 4,096. The busiest sector of a random
-workload event then finishes in about 1,700 cycles, against about 3,990
+workload event then finishes in about 1,680 cycles, against about 3,990
 available (S - 32 - 64 less the pipelines). At 2, S is 2,048 and the busiest
 sector took 960 to 1,170 cycles of about 1,950; at 3, S is 1,365 and it takes
 820 to 1,000 of about 1,269. Every accepted setting therefore holds the
@@ -361,7 +361,7 @@ Sector partition (``abe_sector``)
        track to the top as the track ends, at most one every four cycles.
 
 Every SRAM output goes straight into a register, since a read takes about
-5.2 ns of the 7.14 ns period at the slow corner. SRAM inputs are driven from
+5.2 ns of the 7.142 ns period at the slow corner. SRAM inputs are driven from
 registers. The delay pins are tied high and the BIST pins tied off inside the
 SRAM wrappers.
 
