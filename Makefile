@@ -127,16 +127,18 @@ pin-grid-selftest:
 
 # SIGN-OFF
 # Both levels from their sources to GDS, the sign-off command on each, then
-# the project's own checks. -k keeps going past a failure, so that one run
-# shows every miss.
-OWN_CHECKS = top-timing sector-rules top-rules scan-sector scan-top xprop reset-assert pin-grid
+# the project's own checks and the hand-off set. -k keeps going past a
+# failure, so that one run shows every miss. The sign-off figures are written
+# to runs/signoff.csv.
+SIGNOFF_RECORD ?= --record
+OWN_CHECKS = lint top-timing sector-rules top-rules scan-sector scan-top xprop reset-assert pin-grid handoff
 
 signoff:
 	$(MAKE) -k signoff-sector signoff-top $(OWN_CHECKS)
 
 signoff-sector: sector
-	$(SIGNOFF) run signoff/abe_sector.toml -j 8
+	$(SIGNOFF) run signoff/abe_sector.toml -j 8 $(SIGNOFF_RECORD)
 
 signoff-top: top signoff-sector
-	$(SIGNOFF) run signoff/abe.toml -j 8
+	$(SIGNOFF) run signoff/abe.toml -j 8 $(SIGNOFF_RECORD)
 
