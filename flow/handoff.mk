@@ -98,3 +98,20 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES)
 	done > $@.new
 	mv $@.new $@
 	@echo "handoff: $$(wc -l < $@) files in $(HANDOFF), listed in $@"
+
+# LAYOUT PICTURES
+# Drawn from each level's final GDS, the top's with its sectors merged. The
+# run records and the README take copies of them.
+PICTURES = $(abspath build/pictures)
+
+$(PICTURES)/%.png: flow/common/gds_picture.py
+	mkdir -p $(PICTURES)
+	PICTURE_GDS=$(if $(filter abe,$*),$(TOP_FINAL),$(SECTOR_FINAL))/6_final.gds \
+	  PICTURE_LYP=$(PLATFORM_COPY)/sg13g2.lyp PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(PYTHON_EXE) flow/common/gds_picture.py
+
+$(PICTURES)/abe.png: $(TOP_FINAL)/6_final.gds
+$(PICTURES)/abe_sector.png: $(SECTOR_FINAL)/6_final.gds
+
+.PHONY: pictures
+pictures: $(PICTURES)/abe.png $(PICTURES)/abe_sector.png
