@@ -79,7 +79,10 @@
       "+test=resets",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=stress +seed=3"
+      "+test=stress +seed=3",
+      "+test=realign",
+      "+test=soak",
+      "+test=reset_race"
     ]
   },
   "spec": "doc/plan.rst",

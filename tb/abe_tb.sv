@@ -7,6 +7,31 @@ module abe_tb;
   localparam int ACK_TIMEOUT = 40;
   localparam real CFG_PERIOD = 40.0;
   localparam real RESET_MINIMUM = 160.0;
+  localparam int TRACK_DELAY = 50;           // track start after the hit start in skewed traffic
+  localparam int REALIGN_OFFSETS = 70;
+  localparam int SOAK_EVENTS = 257;
+  localparam int RACE_STEPS = 56;            // clk_core cycles swept from the rise of cfg_req
+  localparam int RESET_CFG = 0;
+  localparam int RESET_CORE = 1;
+  localparam int RESET_BOTH = 2;
+
+  // Budget events packed into one sector at hs = 2 and hb = 4 (sectors 2, 2, 3, 3). The sector
+  // sent its last record 3,960, 3,924, 3,894 and 3,902 cycles after the slot start, 66 to 132
+  // cycles before records stop counting, so a loss of a few percent of its throughput shows.
+  localparam logic [36:0] BOUND_SEEDS [4][16] = '{
+    '{37'h0007736f23, 37'h003614af1c, 37'h0046efb01e, 37'h007676af22, 37'h008f3271a2, 37'h00bb74efa1,
+      37'h00da51711e, 37'h00f076ae1e, 37'h0105956f22, 37'h0132ef301e, 37'h01532eefa3, 37'h017c55f1a3,
+      37'h0191f170a2, 37'h01a8b270a1, 37'h01da13311e, 37'h01ef33f09f},
+    '{37'h0010952ea3, 37'h003c8c719f, 37'h005e137023, 37'h0063cff0a0, 37'h0090f0b0a0, 37'h00b716b0a0,
+      37'h00dcb6ae1f, 37'h00e855701d, 37'h011f30ef21, 37'h013b0feea1, 37'h0154af2e1f, 37'h0163d62e9d,
+      37'h019b726ea3, 37'h01b4f2701f, 37'h01ded2aea2, 37'h01fa4bf11d},
+    '{37'h0015b32f61, 37'h002d33715f, 37'h004e15f0de, 37'h0075f27061, 37'h0089b4ef62, 37'h00acd2f162,
+      37'h00d353705e, 37'h00f9d2b062, 37'h0116107161, 37'h0123adaf60, 37'h015fb3aedf, 37'h016eb0afe2,
+      37'h01910f2f5e, 37'h01aa1670df, 37'h01c2d4af61, 37'h01e1122f61},
+    '{37'h000fadf061, 37'h002cf63160, 37'h0049d62e5e, 37'h0076123062, 37'h008bb32f5c, 37'h00be8f6e60,
+      37'h00ce95eedd, 37'h00ec13715e, 37'h01110fae62, 37'h0134946fdd, 37'h015374305e, 37'h016cf67063,
+      37'h018831b15c, 37'h01b72e31e0, 37'h01c436b1e1, 37'h01e353f0de}
+  };
 
   // PORTS
   logic clk_core = 1'b0;
@@ -184,9 +209,13 @@ module abe_tb;
   logic ack_sample = 1'b0;
   logic [31:0] rdata_sample = '0;
 
+  int cfg_edges_in_core_reset = 0;
+
   always @(posedge clk_cfg) begin
     if (bench_ready) begin
       cfg_edge_time = $realtime;
+      if (rst_core_n !== 1'b1) cfg_edges_in_core_reset++;
+      else cfg_edges_in_core_reset = 0;
       if (rst_cfg_n === 1'b1) begin
         if (cfg_release_edges < 1000) cfg_release_edges++;
       end else begin
@@ -209,21 +238,28 @@ module abe_tb;
       fail($sformatf("cfg_rdata is %h while cfg_ack is low", cfg_rdata));
   end
 
+  int acks_of_request = 0;
+
   always @(posedge cfg_ack) begin
     if (bench_ready) begin
       model.ack_rise_time = $realtime;
       model.ack_rise_cycle = cycle;
+      acks_of_request++;
       if (checking) begin
-        if (rst_core_n !== 1'b1) fail("cfg_ack rose while the core was in reset");
+        // The front end sees the core reset through a two-flop synchronizer, so an acknowledge
+        // that was crossing may still be captured at the first two clk_cfg edges of the reset.
+        if (rst_core_n !== 1'b1 && cfg_edges_in_core_reset > 2)
+          fail("cfg_ack rose three or more clk_cfg edges into a core reset");
         if (rst_cfg_n !== 1'b1) fail("cfg_ack rose while the register port was in reset");
         if (cfg_req !== 1'b1) fail("cfg_ack rose without a request");
+        if (acks_of_request > 1) fail("cfg_ack rose twice for one request");
       end
     end
   end
 
+  // The acknowledge holds until the request falls, through a core reset too
   always @(negedge cfg_ack) begin
-    if (bench_ready && checking && cfg_req === 1'b1 && rst_cfg_n === 1'b1 &&
-        model.core_reset_time < model.ack_rise_time)
+    if (bench_ready && checking && cfg_req === 1'b1 && rst_cfg_n === 1'b1)
       fail("cfg_ack fell while the request was still high");
   end
 
@@ -268,6 +304,7 @@ module abe_tb;
       cfg_addr = request.address;
       cfg_wdata = request.data;
       cfg_req = 1'b1;
+      acks_of_request = 0;
       model.request_raised(request.write, request.address, request.data, $realtime, cycle);
 
       // acknowledge
@@ -384,7 +421,8 @@ module abe_tb;
     rst_cfg_n = 1'b1;
   endtask
 
-  // Core reset release with words in the first cycle that takes them, and a decoy one cycle before.
+  // Core reset release with starts in the first cycle that takes them and a decoy one cycle
+  // before. The starts fall in the quiet window and open another, so the event follows that.
   task automatic restart_core(input shape_t shape);
     longint released;
     wait_release_point();
@@ -392,7 +430,9 @@ module abe_tb;
     released = cycle;
     stimulus.plan_word(1'b0, released + 2, 1'b1, hit_word(1, 5, 0, 32'hFFFF_FFFF), cycle);
     stimulus.plan_word(1'b1, released + 2, 1'b1, {4'd0, seed_word(8'hEE, 200, 20, 30, 30)}, cycle);
-    stimulus.plan_event(released + 3, shape, cycle);
+    stimulus.plan_word(1'b0, released + 3, 1'b1, hit_word(2, 6, 1, 32'h8000_0001), cycle);
+    stimulus.plan_word(1'b1, released + 3, 1'b1, {4'd0, seed_word(8'hED, 100, 10, 100, 20)}, cycle);
+    stimulus.plan_event(released + 3 + QUIET + 1, shape, cycle);
   endtask
 
   // SUSTAINED WORKLOAD
@@ -601,7 +641,7 @@ module abe_tb;
     shape.hit_window = 100;
     shape.seed_window = 100;
     stimulus.plan_event(start, shape, cycle);
-    stimulus.plan_word(1'b1, start + slot - 20, 1'b1, {4'd0, seed_word(1, 1, 1, 1, 1)}, cycle);
+    stimulus.plan_word(1'b1, start + slot - 100, 1'b1, {4'd0, seed_word(1, 1, 1, 1, 1)}, cycle);
     shape.fault = FAULT_NO_HIT_START;
     stimulus.plan_event(start + slot, shape, cycle);
     wait_drained();
@@ -821,6 +861,366 @@ module abe_tb;
     read_all_registers();
   endtask
 
+  // REGISTER PORT UNDER RESET
+  // Resets of the minimum length, released clear of both clocks' rising edges
+  task automatic race_reset(input int kind);
+    clear_of_edges();
+    if (kind != RESET_CORE) rst_cfg_n = 1'b0;
+    if (kind != RESET_CFG) rst_core_n = 1'b0;
+    #(RESET_MINIMUM);
+    clear_of_edges();
+    if (kind != RESET_CFG) rst_core_n = 1'b1;
+    if (kind != RESET_CORE) rst_cfg_n = 1'b1;
+  endtask
+
+  function automatic logic [31:0] random_bands();
+    logic [11:0] bands;
+    do bands = {4'(stimulus.pick(0, 15)), 4'd0, 4'(stimulus.pick(0, 15))};
+    while (bands == BANDS_RESET);
+    return bands_register(bands);
+  endfunction
+
+  int race_outcomes [3][5];                  // completed, abandoned, captured, served after, abandoned but done
+
+  task automatic race_step(input int kind, input bit write, input int step);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] reset_value;
+    logic [31:0] read_data;
+    logic [31:0] after;
+    logic [31:0] unused;
+    bit abandoned;
+    bit ignored;
+    realtime acknowledged;
+    string where;
+    where = $sformatf("%s reset %0d cycles into a %s", (kind == RESET_CFG) ? "register-port" :
+                      (kind == RESET_CORE) ? "core" : "double", step, write ? "write" : "read");
+    reset_value = bands_register(BANDS_RESET);
+
+    // known BANDS, and held request fields and read data left by an access to a random address
+    old_value = random_bands();
+    write_register(ADDRESS_BANDS, old_value);
+    register_access(stimulus.chance(50), 16'(stimulus.pick(2, 65535)), stimulus.next(), unused, ignored);
+    do new_value = random_bands();
+    while (new_value[3:0] == old_value[3:0] || new_value[11:8] == old_value[11:8]);
+
+    // the access, and a reset asserted step cycles after its request rises
+    abandoned = 1'b0;
+    read_data = '0;
+    after = '0;
+    fork
+      begin
+        register_access(write, ADDRESS_BANDS, write ? new_value : stimulus.next(), read_data, abandoned);
+        acknowledged = model.ack_rise_time;
+      end
+      begin
+        @(posedge cfg_req);
+        #(core_period * step + 0.3);
+        race_reset(kind);
+        read_register(ADDRESS_BANDS, after);
+      end
+    join
+
+    // outcomes
+    if (abandoned) race_outcomes[kind][1]++;
+    else if (kind == RESET_CORE && read_data === reset_value) race_outcomes[kind][3]++;
+    else if (kind == RESET_CORE && acknowledged > model.core_reset_time) race_outcomes[kind][2]++;
+    else race_outcomes[kind][0]++;
+    case (kind)
+      RESET_CFG: begin
+        if (!abandoned && read_data !== old_value) fail($sformatf("%s: read %h, expected %h", where, read_data, old_value));
+        if (write && !abandoned && after !== new_value) fail($sformatf("%s: BANDS %h after a completed write of %h", where, after, new_value));
+        if (write && after !== old_value && after !== new_value)
+          fail($sformatf("%s: BANDS %h, neither the old %h nor the new %h", where, after, old_value, new_value));
+        if (!write && after !== old_value) fail($sformatf("%s: BANDS %h changed from %h", where, after, old_value));
+        if (write && abandoned && after === new_value) race_outcomes[kind][4]++;
+        if (write && abandoned) begin
+          write_register(ADDRESS_BANDS, new_value);
+          read_register(ADDRESS_BANDS, after);
+          if (after !== new_value) fail($sformatf("%s: repeated write left BANDS at %h", where, after));
+        end
+      end
+      RESET_CORE: begin
+        if (abandoned) fail($sformatf("%s: the access was not served", where));
+        if (read_data !== old_value && read_data !== reset_value)
+          fail($sformatf("%s: read %h, expected %h before the reset or %h after it", where, read_data, old_value, reset_value));
+        if (write && read_data === old_value && after !== reset_value)
+          fail($sformatf("%s: write done before the reset, BANDS %h after it", where, after));
+        if (write && read_data === reset_value && after !== new_value)
+          fail($sformatf("%s: write served after the reset, BANDS %h instead of %h", where, after, new_value));
+        if (!write && after !== reset_value) fail($sformatf("%s: BANDS %h after the reset", where, after));
+      end
+      default: begin
+        if (!abandoned && read_data !== old_value) fail($sformatf("%s: read %h, expected %h", where, read_data, old_value));
+        if (after !== reset_value) fail($sformatf("%s: BANDS %h, expected the reset value", where, after));
+      end
+    endcase
+  endtask
+
+  task automatic run_reset_race();
+    longint start;
+    int checked;
+    int late;
+
+    // random start state: counters from random traffic, register writes and reads
+    model.late_allowed_until = cycle + 2600;
+    start = cycle + 10;
+    stimulus.plan_noise(start, start + 2000, cycle);
+    for (int i = 0; i < 12; i++) begin
+      if (stimulus.chance(50)) write_register(16'(stimulus.pick(0, 7)), stimulus.next() | 32'h0000_0101);
+      else read_and_check(16'(stimulus.pick(0, 7)));
+    end
+    wait_drained();
+    model.late_allowed_until = 0;
+    write_register(ADDRESS_BANDS, random_bands());
+    read_all_registers();
+    late = model.late_results;
+
+    // the sweep must cover a whole handshake, from the rise of cfg_req to the fall of cfg_ack
+    fork
+      read_and_check(ADDRESS_ID);
+      begin
+        realtime raised;
+        @(posedge cfg_req);
+        raised = $realtime;
+        @(negedge cfg_ack);
+        if ($realtime - raised > core_period * (RACE_STEPS - 2))
+          fail($sformatf("a handshake takes %0.1f ns, longer than the sweep", $realtime - raised));
+      end
+    join
+
+    // each reset asserted in every clk_core cycle of a write and of a read; the register-port
+    // reset comes first, while the counters still hold the traffic's counts and events go on
+    checked = model.results_checked;
+    start = cycle + 20;
+    for (int e = 0; e < 6; e++) begin
+      shape_t shape;
+      shape = skewed_shape(4, 40);
+      shape.first_ident = 16 * e;
+      stimulus.plan_event(start + longint'(e) * slot, shape, cycle);
+    end
+    for (int kind = RESET_CFG; kind <= RESET_BOTH; kind++) begin
+      for (int write = 1; write >= 0; write--)
+        for (int step = 0; step < RACE_STEPS; step++)
+          race_step(kind, write[0], step);
+      if (kind == RESET_CFG) begin
+        wait_drained();
+        if (model.results_checked - checked != 6 * 4 || model.late_results != late)
+          fail("events beside the register-port resets were lost or late");
+      end
+      read_all_registers();
+    end
+    $display("reset_race: register-port resets %0d after the acknowledge, %0d abandoned (%0d writes of them done)",
+             race_outcomes[RESET_CFG][0], race_outcomes[RESET_CFG][1], race_outcomes[RESET_CFG][4]);
+    $display("reset_race: core resets %0d after the acknowledge, %0d captured in the reset, %0d served after it",
+             race_outcomes[RESET_CORE][0], race_outcomes[RESET_CORE][2], race_outcomes[RESET_CORE][3]);
+    $display("reset_race: both resets %0d after the acknowledge, %0d abandoned",
+             race_outcomes[RESET_BOTH][0], race_outcomes[RESET_BOTH][1]);
+  endtask
+
+  // REALIGNMENT AFTER A CORE RESET
+  function automatic shape_t skewed_shape(input int tracks, input int hit_words);
+    shape_t shape;
+    shape = stimulus.ordinary_shape();
+    shape.tracks = tracks;
+    shape.hit_words = hit_words;
+    shape.full_plane = 1'b0;
+    shape.radius_low = 4;
+    shape.radius_high = 24;
+    shape.hit_window = 400;
+    shape.seed_window = 200;
+    shape.skew = TRACK_DELAY;
+    shape.check_load = 1'b1;
+    return shape;
+  endfunction
+
+  // A core reset of the minimum length whose release makes first_sampled the first cycle
+  // in which words are taken. Both edges fall on clk_core's falling edge so that the cycle
+  // is exact; no register access may be open across it.
+  task automatic core_reset_until(input longint first_sampled);
+    int length;
+    realtime asserted;
+    length = int'($ceil((RESET_MINIMUM + 2.0) / core_period));
+    wait_cycle(first_sampled - 3 - length);
+    clear_of_edges();
+    rst_core_n = 1'b0;
+    asserted = $realtime;
+    wait_cycle(first_sampled - 3);
+    if ($realtime - asserted < RESET_MINIMUM) fail("core reset shorter than the minimum");
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic expect_realigned(input int framed, input int checked, input int late, input int events,
+                                  input int results, input string where);
+    if (model.event_serial - framed != events || model.results_checked - checked != results ||
+        model.late_results != late)
+      fail($sformatf("%s: %0d events and %0d results after the reset (%0d late), expected %0d and %0d exact",
+                     where, model.event_serial - framed, model.results_checked - checked,
+                     model.late_results - late, events, results));
+  endtask
+
+  task automatic run_realign();
+    shape_t shape;
+    longint start;
+    int events;
+    int framed;
+    int checked;
+    int late;
+
+    // full-rate skewed traffic, the reset ending between the two starts of event 2
+    events = 8;
+    shape = skewed_shape(4, 40);
+    start = cycle + 40;
+    for (int e = 0; e < events; e++) begin
+      shape.first_ident = 16 * e;
+      stimulus.plan_event(start + longint'(e) * slot, shape, cycle);
+    end
+    core_reset_until(start + 2 * slot + TRACK_DELAY / 2);
+    framed = model.event_serial;
+    checked = model.results_checked;
+    late = model.late_results;
+    wait_drained();
+    expect_realigned(framed, checked, late, events - 3, 4 * (events - 3), "reset between the starts");
+    read_all_registers();
+
+    // The first cycle that takes words is swept from three cycles before the cut event's hit
+    // start to 69 after it, so that both the release edge and that cycle cover the first 70.
+    // Of the two events after each reset, the first is checked by its results and the second
+    // by the counters once its slot has closed; the next reset then discards its results,
+    // which keeps a step to three slots.
+    shape = skewed_shape(2, 12);
+    for (int offset = -3; offset < REALIGN_OFFSETS; offset++) begin
+      start = cycle + 40;
+      for (int e = 0; e < 3; e++) begin
+        shape.first_ident = 3 * e + offset + 3;
+        stimulus.plan_event(start + longint'(e) * slot, shape, cycle);
+      end
+      core_reset_until(start + offset);
+      framed = model.event_serial;
+      checked = model.results_checked;
+      late = model.late_results;
+      wait_cycle(start + 3 * slot + 2);
+      expect_realigned(framed, checked, late, 2, 2, $sformatf("words taken from T0 + %0d", offset));
+      if (model.count_high[EVENTS_INDEX] != 2 || model.count_high[EARLY_INDEX] != 0)
+        fail($sformatf("words taken from T0 + %0d: the model counts %0d events", offset, model.count_high[EVENTS_INDEX]));
+      for (int address = 3; address <= 5; address++) read_and_check(16'(address));
+      wait_cycle(cycle + 20);
+    end
+    wait_drained();
+    read_all_registers();
+  endtask
+
+  // SUSTAINED FULL-RATE TRAFFIC
+  // Cycle of the last rising clk_core edge at or before a time
+  function automatic longint cycle_at(input realtime at);
+    return cycle + longint'($floor((at - core_edge_time) / core_period));
+  endfunction
+
+  // Plans an event at or after earliest whose band write, raised at a falling edge of clk_cfg,
+  // rises offset cycles after the event's slot edge T0 + S. Returns the cycle of the raise.
+  function automatic longint plan_edge_event(input longint earliest, input int offset, input int ident,
+                                             output longint start);
+    realtime raise;
+    realtime edge_distance;
+    shape_t shape;
+    raise = cfg_edge_time + CFG_PERIOD / 2.0;
+    forever begin
+      edge_distance = raise - core_edge_time - core_period / 2.0;
+      edge_distance = edge_distance - core_period * $floor(edge_distance / core_period);
+      if (cycle_at(raise) >= earliest + slot + offset && edge_distance > 0.5 &&
+          core_period - edge_distance > 0.5) break;
+      raise += CFG_PERIOD;
+    end
+    start = cycle_at(raise) - slot - offset;
+    shape = skewed_shape(3, 60);
+    shape.first_ident = ident;
+    stimulus.plan_event(start, shape, cycle);
+    return cycle_at(raise);
+  endfunction
+
+  task automatic run_soak();
+    logic [36:0] seeds [TRACKS];
+    shape_t shape;
+    longint next_start;
+    longint start;
+    longint raise_cycle [$];
+    logic [31:0] value;
+    int planned;
+    int offset;
+    string outcome;
+
+    // band writes raised from 30 cycles before to 10 cycles after the slot edge
+    planned = 0;
+    idle_junk = 1'b0;
+    raise_cycle.push_back(plan_edge_event(cycle + 100, -30, 0, start));
+    next_start = start + slot;
+    planned++;
+    for (offset = -30; offset <= 10; offset++) begin
+      if (offset < 10) begin
+        raise_cycle.push_back(plan_edge_event(next_start, offset + 1, 3 * planned, start));
+        next_start = start + slot;
+        planned++;
+      end
+      wait_cycle(raise_cycle[0] - 4);
+      write_register(ADDRESS_BANDS, (offset % 2 == 0) ? 32'h0000_0402 : 32'h0000_0301);
+      if (model.request_cycle != raise_cycle[0])
+        fail($sformatf("band write raised in cycle %0d, planned for %0d", model.request_cycle, raise_cycle[0]));
+      void'(raise_cycle.pop_front());
+    end
+
+    // deadline-bound events
+    write_register(ADDRESS_BANDS, 32'h0000_0402);
+    if (next_start < cycle + 20) next_start = cycle + 20;
+    for (int e = 0; e < 4; e++) begin
+      for (int k = 0; k < TRACKS; k++) seeds[k] = BOUND_SEEDS[e][k];
+      stimulus.plan_given_event(next_start, seeds, TRACKS, cycle);
+      next_start += slot;
+      planned++;
+    end
+
+    // light skewed events until the event counter passes 256, one planned ahead
+    shape = skewed_shape(2, 16);
+    while (planned < SOAK_EVENTS) begin
+      wait_cycle(next_start - slot / 2);
+      shape.first_ident = 2 * planned;
+      stimulus.plan_event(next_start, shape, cycle);
+      next_start += slot;
+      planned++;
+      if (planned == 256 || planned == SOAK_EVENTS) begin
+        wait_cycle(next_start - slot + 20);
+        read_register(ADDRESS_EVENTS, value);
+        if (value < 32'd256) fail($sformatf("EVENTS reads %0d after %0d events", value, planned));
+      end
+    end
+    wait_drained();
+    read_all_registers();
+
+    // The sweep's events are the first 41; each took its own write (n), the one before (o), or
+    // either where both give the same results (-).
+    outcome = "";
+    for (int e = 1; e <= 41; e++) begin
+      int mask;
+      logic [11:0] written;
+      written = (e % 2 == 1) ? 12'h402 : 12'h301;
+      mask = model.event_choices.exists(e) ? model.event_choices[e] : 0;
+      if (mask == 1 || mask == 2 || mask == 4)
+        outcome = {outcome, (model.event_bands[e][$clog2(mask)] == written) ? "n" : "o"};
+      else
+        outcome = {outcome, "-"};
+    end
+    $display("soak: band writes raised at T0 + S - 30 to T0 + S + 10 gave %s", outcome);
+    begin
+      bit straddled;
+      straddled = 1'b0;
+      for (int i = 0; i < 41; i++) if (outcome[i] == "n") straddled = 1'b1;
+      if (!straddled) fail("no band write of the sweep reached its own event: start the sweep earlier");
+    end
+    if (model.count_high[EVENTS_INDEX] != longint'(SOAK_EVENTS) || model.late_results != 0 ||
+        model.count_high[DROPPED_INDEX] != 0 || model.count_high[EARLY_INDEX] != 0)
+      fail($sformatf("soak framed %0d events with %0d late results and %0d dropped words",
+                     model.count_high[EVENTS_INDEX], model.late_results, model.count_high[DROPPED_INDEX]));
+  endtask
+
   // RANDOM EVENTS AND REGISTER TRAFFIC
   typedef struct {
     longint at;
@@ -993,6 +1393,9 @@ module abe_tb;
     else if (test_name == "cases" || test_name == "framing") watchdog = 40 * slot;
     else if (test_name == "registers") watchdog = 50 * slot;
     else if (test_name == "resets") watchdog = 30 * slot;
+    else if (test_name == "realign") watchdog = (16 + 5 * REALIGN_OFFSETS) * slot;
+    else if (test_name == "soak") watchdog = (SOAK_EVENTS + 10) * slot;
+    else if (test_name == "reset_race") watchdog = 40 * slot;
     else watchdog = 20 * slot;
     fork
       begin
@@ -1009,6 +1412,9 @@ module abe_tb;
     else if (test_name == "deadline") run_cases("tests/cases/deadline.txt");
     else if (test_name == "registers") run_registers();
     else if (test_name == "resets") run_resets();
+    else if (test_name == "realign") run_realign();
+    else if (test_name == "soak") run_soak();
+    else if (test_name == "reset_race") run_reset_race();
     else if (test_name == "random") run_random(1'b0);
     else if (test_name == "stress") run_random(1'b1);
     else fail({"unknown test ", test_name});

@@ -4,6 +4,7 @@ package abe_tb_pkg;
   localparam int PLANE = 128;
   localparam int TRACKS = 16;
   localparam int SKEW = 64;
+  localparam int QUIET = 64;
   localparam int CLAIM_MAX = 255;
   localparam longint SIGNAL_MAX = 65535;
   localparam longint BACKGROUND_MAX = 16383;
@@ -241,10 +242,13 @@ package abe_tb_pkg;
     bit part_started [2];
     bit part_blocked [2];
     bit slot_lost;
+    longint quiet_last;                 // last cycle of the quiet window
+    bit quiet_pending;                  // a window opens at the first sampled cycle
 
     // result schedule
     expect_t expect_queue [$];
     int event_choices [int];
+    logic [2:0][11:0] event_bands [int];    // band settings that each event's snapshot may take
     int event_serial;
     longint late_allowed_until;
     longint max_latency;
@@ -267,6 +271,7 @@ package abe_tb_pkg;
     realtime ack_rise_time;
     longint ack_rise_cycle;
     realtime core_reset_time;
+    longint core_reset_cycle;
     longint core_release_cycle;
     int core_resets;
     realtime request_time;
@@ -290,6 +295,8 @@ package abe_tb_pkg;
       part_blocked[0] = 1'b0;
       part_blocked[1] = 1'b0;
       slot_lost = 1'b0;
+      quiet_last = -1;
+      quiet_pending = 1'b1;
       event_serial = 0;
       late_allowed_until = 0;
       max_latency = 0;
@@ -312,6 +319,7 @@ package abe_tb_pkg;
       ack_rise_time = 0.0;
       ack_rise_cycle = 0;
       core_reset_time = -1.0;
+      core_reset_cycle = 0;
       core_release_cycle = 0;
       core_resets = 0;
       request_time = 0.0;
@@ -344,7 +352,9 @@ package abe_tb_pkg;
       end
       bands_choices.delete();
       bands_choices.push_back(BANDS_RESET);
+      quiet_pending = 1'b1;
       core_reset_time = now;
+      core_reset_cycle = now_cycle;
       core_resets++;
     endfunction
 
@@ -387,6 +397,7 @@ package abe_tb_pkg;
 
     function void close_slot(input bit ack_high);
       logic [11:0] snapshot [$];
+      logic [2:0][11:0] bands_list;
       logic [2:0][39:0] exact [TRACKS];
       expect_t entry;
       snapshot_choices(ack_high, snapshot);
@@ -400,6 +411,9 @@ package abe_tb_pkg;
           exact[k][c] = slot_lost ? late_word(event_sums.seeds[k]) : event_sums.results[k];
       end
       event_choices[event_serial] = (1 << snapshot.size()) - 1;
+      bands_list = '0;
+      for (int c = 0; c < snapshot.size() && c < 3; c++) bands_list[c] = snapshot[c];
+      event_bands[event_serial] = bands_list;
       for (int k = 0; k < event_sums.seed_count; k++) begin
         entry.cycle = slot_start + 2 * slot + k;
         entry.start = slot_start;
@@ -445,6 +459,7 @@ package abe_tb_pkg;
       bit valid [2];
       bit sof [2];
       bit handled [2];
+      bit start_dropped;
       logic [40:0] data [2];
       valid[0] = hit_valid;
       sof[0] = hit_sof;
@@ -454,10 +469,15 @@ package abe_tb_pkg;
       data[1] = {4'd0, trk_data};
       handled[0] = 1'b0;
       handled[1] = 1'b0;
+      start_dropped = 1'b0;
+      if (quiet_pending) begin
+        quiet_last = cycle + QUIET - 1;
+        quiet_pending = 1'b0;
+      end
       if (slot_open && cycle >= slot_start + slot) close_slot(ack_high);
 
-      // opening
-      if (!slot_open && ((valid[0] && sof[0]) || (valid[1] && sof[1]))) begin
+      // opening, outside a quiet window
+      if (!slot_open && cycle > quiet_last && ((valid[0] && sof[0]) || (valid[1] && sof[1]))) begin
         open_slot(cycle);
         for (int bus = 0; bus < 2; bus++)
           if (valid[bus] && sof[bus]) begin
@@ -472,11 +492,13 @@ package abe_tb_pkg;
         if (!valid[bus] || handled[bus]) continue;
         if (!slot_open || part_blocked[bus]) begin
           drop_word();
+          if (sof[bus]) start_dropped = 1'b1;
         end else if (part_started[bus]) begin
           if (sof[bus]) begin
             count_add(EARLY_INDEX, 1);
             part_blocked[bus] = 1'b1;
             drop_word();
+            start_dropped = 1'b1;
           end else begin
             accept_word(bus, data[bus]);
           end
@@ -484,10 +506,16 @@ package abe_tb_pkg;
           part_started[bus] = 1'b1;
           accept_word(bus, data[bus]);
         end else begin
-          if (sof[bus]) part_blocked[bus] = 1'b1;
+          if (sof[bus]) begin
+            part_blocked[bus] = 1'b1;
+            start_dropped = 1'b1;
+          end
           drop_word();
         end
       end
+
+      // A dropped start opens a new window from the next cycle, in or out of a slot.
+      if (start_dropped) quiet_last = cycle + QUIET;
     endfunction
 
     // OUTPUT CHECKS
@@ -598,6 +626,14 @@ package abe_tb_pkg;
       high = history_high[index][ack_rise_cycle % HISTORY];
       if (index == LATE_INDEX) high += late_soon(ack_rise_cycle + 80);
       high = saturate(high);
+
+      // A read that the core performed just before a core reset returns a count from before it.
+      if (reset_inside && (longint'(read_data) < low || longint'(read_data) > high) &&
+          request_cycle - 8 >= 1 && cycle - request_cycle < HISTORY - 4) begin
+        low = history_low[index][(request_cycle - 8) % HISTORY];
+        high = saturate(history_high[index][(core_reset_cycle - 1) % HISTORY] +
+                        ((index == LATE_INDEX) ? late_soon(core_reset_cycle + 80) : 0));
+      end
       if (read_data[31:16] !== 16'd0 || longint'(read_data) < low || longint'(read_data) > high)
         fail($sformatf("%s reads %0d, expected %0d to %0d", names[index], read_data, low, high));
     endfunction
@@ -621,9 +657,20 @@ package abe_tb_pkg;
       reset_inside = core_resets != resets_at_request && core_reset_time < ack_rise_time;
       if (write) begin
         if (address == ADDRESS_BANDS) begin
-          if (ack_rise_time > core_reset_time) begin
-            bands_choices.delete();
-            bands_choices.push_back({data[11:8], 4'd0, data[3:0]});
+          // A write that the core performed just before a core reset may still be acknowledged
+          // after it, with the value from before. The reset has then cleared the write.
+          bit performed_before;
+          bit reset_value_before;
+          reset_value_before = 1'b0;
+          foreach (choices_at_request[i]) if (choices_at_request[i] == BANDS_RESET) reset_value_before = 1'b1;
+          performed_before = reset_inside && read_data !== bands_register(BANDS_RESET);
+          if (ack_rise_time > core_reset_time && !performed_before) begin
+            if (reset_inside && reset_value_before) begin
+              add_choice({data[11:8], 4'd0, data[3:0]});
+            end else begin
+              bands_choices.delete();
+              bands_choices.push_back({data[11:8], 4'd0, data[3:0]});
+            end
           end
           pending_bands = 1'b0;
         end else if (address >= ADDRESS_EVENTS && address <= ADDRESS_LATE) begin
@@ -963,6 +1010,19 @@ package abe_tb_pkg;
       if (tracks.size() > 0)
         plan_bus(1'b1, free_cycle(1'b1, seed_start), start + shape.seed_window, tracks,
                  shape.fault != FAULT_NO_SEED_START, second_seed, cycle);
+    endfunction
+
+    // Seeds given in full, three cycles apart, with the whole plane hit at half density.
+    function void plan_given_event(input longint start, input logic [36:0] seeds [TRACKS], input int count,
+                                   input longint cycle);
+      logic [40:0] hits [$];
+      for (int part = 0; part < 4; part++)
+        for (int row = 0; row < 64; row++)
+          for (int half = 0; half < 2; half++)
+            hits.push_back(hit_word(part, row, half, bits(128)));
+      plan_bus(1'b0, start, start + slot - 1, hits, 1'b1, -1, cycle);
+      for (int k = 0; k < count; k++)
+        plan_word(1'b1, start + 3 * k, k == 0, {4'd0, seeds[k]}, cycle);
     endfunction
 
     // Random words on both buses, starts of event included, from first to last.
