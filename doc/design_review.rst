@@ -175,12 +175,12 @@ design as it stands.
        the slot, every later hit start falls more than 64 cycles after T0,
        and every later event loses its hits, until the traffic pauses.
      - serious
-     - Open. The framing follows the specification, which has no rule to
-       realign. The fix planned is a quiet window of 64 cycles after reset
-       release and after every dropped start-of-event, in which no
-       start-of-event opens an event.
-     - Listed in signoff/pending; a framing case with the 50-cycle skew and
-       a mid-event core reset is to join the bench.
+     - Closed. A quiet window of 64 cycles after reset release and after
+       every dropped start-of-event keeps any start from opening an event
+       (specification, Event framing).
+     - Bench run ``test=realign`` (50-cycle skew, a core reset ending
+       between the starts and in each of the first 70 cycles of a slot);
+       model unit tests.
    * - S2
      - One track of weight 255 alone gives claim sums of exactly 255, which
        cannot be told from a saturated sum.
@@ -195,11 +195,12 @@ design as it stands.
        at a ``clk_cfg`` capture edge, while the core-in-reset flag, itself
        asynchronous there, arrives at the same instant.
      - serious
-     - Open. The held registers are reset. The fix planned keeps them in
-       flops without reset, loaded only when the handshake allows, and states
-       that a crossing write is either done whole or not done.
-     - Listed in signoff/pending; the bench's reset sweeps run at zero delay
-       and cannot show the race.
+     - Closed. The held values are flops without reset, loaded only when the
+       handshake allows, and each reset's outcome is stated (specification,
+       Register-port crossing under reset).
+     - Bench run ``test=reset_race`` for the outcomes; the race itself only
+       by the crossing check and the held registers' structure, since the
+       bench runs at zero delay.
    * - S4
      - A write already acknowledged, with ``cfg_req`` still high, is served
        again after a core reset.
@@ -209,3 +210,106 @@ design as it stands.
        does not see the request again.
      - Bench run ``test=resets`` (core reset in every phase of a transfer,
        with the acknowledge high).
+
+Review of the changed sections
+------------------------------
+
+The sections changed for S1 and S3 (Event framing, Resets and the register
+port's crossing under reset) were read once more against the requirements,
+with concrete cycles worked through them. The reader saw only the
+requirements and those sections. S1 and S3 are now closed by the quiet
+window and the held registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Case
+     - Severity
+     - Change
+     - Covered by
+   * - C1
+     - An event that starts in cycles 0 to 63 after a core reset is dropped
+       by the quiet window, although the text said words are accepted from
+       cycle 0 and legal traffic never drops a start.
+     - serious
+     - The specification now says that sources start no event before cycle
+       64 after a core reset, and that a start before it is dropped and
+       counted.
+     - Model unit tests; bench runs ``test=realign`` and ``test=resets``.
+   * - C2
+     - A lost leading start opens a slot out of step, and the next event's
+       leading start is dropped inside it, so two events are lost, not one.
+     - serious
+     - The claim is corrected to two events, and every start dropped for any
+       reason opens a window.
+     - Generated case ``lost_hit_start_realigns`` (``test=framing``).
+   * - C3
+     - The text did not say that every word of an event lies in its slot.
+     - serious
+     - Added to the source rules.
+     - Specification only.
+   * - C4
+     - The DROPPED list left out a start in a quiet window, and the count of
+       two words dropped in one cycle.
+     - minor
+     - Both are in the list now (one count a word).
+     - Generated case ``starts_in_quiet_window``.
+   * - C5
+     - A start that the next event sends early flags the open event late.
+     - minor
+     - Stated as the rule.
+     - Generated cases ``early_on_hit_bus`` and ``early_on_track_bus``.
+   * - C6
+     - Cycle 0 after a reset can be one edge later when the release meets an
+       edge's setup window.
+     - minor
+     - Stated.
+     - Specification only; the bench releases the reset between edges.
+   * - C7
+     - Whether an access that the core performed before a core reset is
+       performed again depends on when the acknowledge crosses.
+     - serious
+     - The outcomes are stated by phase: an access is performed once after
+       the reset unless its acknowledge was captured, and the front end
+       keeps its request to the core until then.
+     - Bench run ``test=reset_race``.
+   * - C8
+     - The interface notes said no acknowledge rises while the core is in
+       reset, which two-flop synchronizers cannot give.
+     - serious
+     - The core's reset now reaches the front end as a synchronized level,
+       and the notes say that no acknowledge is captured after the second
+       ``clk_cfg`` edge that follows the reset's fall.
+     - Bench run ``test=reset_race``; sign-off's crossing check.
+   * - C9
+     - The master's behaviour under ``rst_cfg_n`` and the meaning of both
+       resets together were not given.
+     - serious
+     - The master is reset with the port and holds ``cfg_req`` low; both
+       resets together means both low at one instant.
+     - Bench run ``test=reset_race``.
+   * - C10
+     - An assertion of ``rst_cfg_n`` at the edge that loads the held request
+       could mix its bits.
+     - minor
+     - Already handled: the held values reload the master's stable values
+       at that edge, so no bit changes; the text says so.
+     - Structure of the held registers; not shown by a zero-delay bench.
+   * - C11
+     - "Every access is performed exactly once" did not allow for resets.
+     - minor
+     - Qualified in the interface notes.
+     - Specification only.
+   * - C12
+     - 160 ns is 22.4 ``clk_core`` periods, not 23 cycles.
+     - note
+     - Corrected to at least 22 rising edges.
+     - Specification only.
+   * - C13
+     - A start inside an open slot and a quiet window could be read as
+       dropped.
+     - note
+     - An example is given: a start that joins an open slot is taken.
+     - Model unit tests.

@@ -258,8 +258,8 @@ Requests that meet
    * - Start-of-event on both buses in one cycle
      - one event, opened by both
    * - ``rst_core_n`` during a register access
-     - no acknowledge is captured from the second ``clk_cfg`` edge after the
-       reset falls; a request not yet acknowledged is served once after the
+     - no acknowledge is captured after the second ``clk_cfg`` edge that
+       follows the reset's fall; a request not yet acknowledged is served once after the
        reset, also if the core performed it before; an acknowledge that is
        already high stays high until ``cfg_req`` falls
    * - ``rst_cfg_n`` during a register access

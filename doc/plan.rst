@@ -524,8 +524,9 @@ at one instant. Each reset then does this to an access that crosses:
   it. This holds even if the core had performed the access before the reset,
   since the front end keeps its request to the core until it captures the
   acknowledge. The front end sees the core's reset as a level through a
-  two-flop synchronizer, so it captures no acknowledge from the second
-  ``clk_cfg`` edge after ``rst_core_n`` falls until two edges after it rises.
+  two-flop synchronizer, so it captures no acknowledge after the second
+  ``clk_cfg`` edge that follows the fall of ``rst_core_n``, until two edges
+  after it rises.
 * ``rst_core_n`` alone, while the acknowledge of an access that the core
   performed before the reset crosses: the access either completes, with
   ``cfg_ack`` and the read data of that access, or is performed once after
