@@ -23,6 +23,16 @@ xprop:
 	  echo "xprop: FAIL, see $(XPROP_WORK)/rtl/run.log"; exit 1; }
 	@grep '^XPROP PASS' $(XPROP_WORK)/rtl/run.log || { echo "xprop: FAIL, no result line"; exit 1; }
 
+# The same run on the final netlists of both levels, with the kit's cell
+# models and no timing.
+XPROP_NETLISTS = $(TOP_FINAL)/6_final.v $(SECTOR_FINAL)/6_final.v rtl/abe_pkg.sv
+
+.PHONY: xprop-netlist
+xprop-netlist: $(TOP_FINAL)/6_final.def $(SECTOR_FINAL)/6_final.def
+	@$(call xprop_run,$(XPROP_WORK)/netlist,$(XPROP_NETLISTS)) || { grep -m 5 -i 'error\|fail' $(XPROP_WORK)/netlist/run.log; \
+	  echo "xprop: FAIL, see $(XPROP_WORK)/netlist/run.log"; exit 1; }
+	@grep '^XPROP PASS' $(XPROP_WORK)/netlist/run.log || { echo "xprop: FAIL, no result line"; exit 1; }
+
 # The self-check drops the reset value of res_valid in a copy of the output
 # stage, and the run must then fail.
 XPROP_FAULT = $(XPROP_WORK)/fault/abe_output_stage.sv
