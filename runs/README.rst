@@ -75,8 +75,8 @@ the last recorded sign-off.
      - ``f1d8cf5``
      - top
      - sign-off
-     - -0.137 (min period)
-     - -0.549
+     - +1.010 (min period -0.137)
+     - 0 (min period -0.549)
      - +0.084
      - 0
      - 8,192
@@ -91,3 +91,33 @@ the last recorded sign-off.
      - 
      - 
      - 
+   * - :doc:`07_min_period`
+     - ``da82efa``
+     - sector
+     - sign-off, layout checks only
+     - +0.387
+     - 0
+     - +0.097
+     - 64
+     - 0
+     - 370,170
+   * - :doc:`08_release`
+     - ``f851419``
+     - sector
+     - release 1.0, PASS
+     - +0.387
+     - 0
+     - +0.097
+     - 64
+     - 0
+     - 370,170
+   * - :doc:`08_release`
+     - ``f851419``
+     - top
+     - release 1.0, PASS
+     - +0.463
+     - 0
+     - +0.080
+     - 17
+     - 0
+     - 402,427
