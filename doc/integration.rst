@@ -140,15 +140,15 @@ block, is outside this budget.
      - ``abe`` own
      - Source
    * - Static IR drop, typical corner
-     - 0.06%
-     - 0.05%
-     - runs/05_signoff.rst, as listed in the README
+     - 0.061%
+     - 0.047%
+     - release run (runs/08_release.rst)
    * - Power, sustained workload, typical corner
-     - 13.1 mW each
-     - 9.6 mW
-     - runs/05_signoff.rst, recorded in runs/signoff.csv
+     - 13.7 mW each
+     - 9.8 mW
+     - release run, recorded in runs/signoff.csv
 
-With four sectors, the whole block takes about 62.1 mW under the sustained
+With four sectors, the whole block takes 64.7 mW under the sustained
 workload of the specification (Budget), which has 16 tracks of radius 12 to
 32, hs = 1, hb = 3 and 512 hit words in every slot.
 
@@ -168,13 +168,14 @@ Clocks
      - 50 ns (20 MHz)
      - 0.215 ns setup, 0.05 ns hold
      - At most 5.1 ns and 0.6 ns over every register of both levels.
-       Flat timing gives 2.58 ns and 0.448 ns (runs/05_signoff.rst), and the
-       sector alone 1.45 ns and 0.33 ns (same run, as listed in the README).
+       Flat timing gives 2.28 ns and 0.306 ns at the slow corner, and the
+       sector alone 1.38 ns and 0.31 ns (release run, runs/08_release.rst).
    * - ``clk_cfg``
      - 40 ns (25 MHz)
      - 50 ns (20 MHz)
      - 0.215 ns setup, 0.05 ns hold
-     - from the release run
+     - 0.56 ns mean arrival at the slow corner (release run); only the
+       register-port front end.
 
 The two clocks are asynchronous. Every crossing between them is inside the
 block, through two-flop synchronizers. Setup is closed at the slow corner and
@@ -343,8 +344,10 @@ are bypassed. The SRAMs are in no chain, and their BIST pins are tied off.
 
 Chains are stitched by location after global placement, so their order
 changes with every layout. Patterns must be generated from the delivered
-netlist. The chain lengths will be taken from the scan trace of the release
-run (``make scan-top``), which also shifts every chain in simulation.
+netlist. In the release run the top's chains 0 to 7 hold 2,216 to 2,218
+flops each and chain 8 holds 67, and the sector's two chains 1,643 and
+1,644 (``make scan-top`` and ``make scan-sector``, which also shift every
+chain in simulation).
 
 Registers
 ---------
@@ -362,46 +365,30 @@ view stands in for the -40 C fast corner at both levels and in flat timing.
 Hold on paths into and out of the SRAMs at -40 C therefore rests on -55 C
 figures. Every SRAM output goes straight into a register and every SRAM input
 comes from one, so these are the register-to-SRAM and SRAM-to-register paths
-of the sectors. Repair aims at
-0.1 ns of hold slack at both levels (``HOLD_SLACK_MARGIN`` in the layout
-configuration). Hold slack at the fast corner is +0.105 ns in the sector,
-+0.084 ns in the top and +0.100 ns by flat timing (runs/05_signoff.rst). A
+of the sectors. Repair aims at 0.1 ns of hold slack at both levels
+(``HOLD_SLACK_MARGIN`` in the layout configuration), and the ECO stage
+repairs to 0.05 ns where hold still fails. Hold slack at the fast corner is
++0.097 ns in the sector, +0.080 ns in the top and +0.107 ns by flat timing
+(release run). A
 chip sign-off that needs a true -40 C SRAM view will have to obtain one, since
 the kit has none.
 
 Open items
 ----------
 
-The block is not signed off. The sector gives SIGNOFF PASS, and the top's
-open items below are kept in ``signoff/pending``. This list will be updated
-at release.
+Both levels give SIGNOFF PASS in the release run of release 1.0 (commit
+``f851419``), and ``signoff/pending`` is empty. What the checks left out is
+written down here:
 
-* Top min-period check at the sectors' clock pins, slow corner, ``func``:
-  -0.137 ns, 0.549 ns over 4 endpoints. The sector's timing view takes its
-  worst internal path, the ``rst_core_n`` recovery path through a chain of 22
-  buffers grown by timing repair (sector setup slack +0.028 ns). Flat timing
-  over both levels reads +0.297 ns of setup at the slow corner and +0.100 ns
-  of hold at the fast one. A placed reset tree was tried and undone by design
-  repair (runs/06_reset_tree.rst).
-* Top mutants: 24 of 30 caught, 26 needed. The six survivors are not
-  observable at the ports or only cost time.
-* Top DRC, rule ``metal1_pin_Offgrid``: 8,192 markers (runs/05_signoff.rst),
-  all in the Metal1 pin shapes of the kit's SRAMs (cell RM_IHPSG13_1P_BLDRV,
-  4,112 shapes 1 nm off the 5 nm grid). The sector's DRC takes the SRAMs as
-  black boxes, and the top's reads them inside the sector's GDS. The pin-grid
-  check (``make pin-grid``) stands in and finds every other Metal1 pin shape on
-  the grid.
-* Sector rule report: 2 clock nets that feed clock gates, and so count as
-  trunks, have a Metal3 jog beyond pin access, at (1022.5, 262.4) and
-  (933.3, 267.0) um. Padding, reserved tracks and the abstract are clean.
-* Top rule report: 3 trunk nets with 8 Metal3 or Via3 shapes beyond pin
-  access (``clknet_2_1_0__00302_`` near (435, 1026) um and two more). Padding,
-  reserved tracks and the sector's abstract are clean.
-* Second review S1: after a core reset between an event's hit start and its
-  track start (skew 50 cycles), the track start opens the slot and every
-  later event loses its hits until the traffic pauses. The fix is planned in
-  the input stage.
-* Second review S3: the register port's held address, data and read data are
-  reset, so a reset of one clock domain can race a crossing access of the
-  other. Zero-delay simulation cannot show it. The fix is planned with held
-  registers without reset, as described under Resets.
+* The kit's extra DRC rules and the density check were not run at either
+  level, and the stricter antenna deck of the kit was not run on the top's
+  GDS.
+* The top's DRC reads the signed-off sector as a black box, and the sector's
+  DRC reads the kit's SRAMs as black boxes. The kit's 1P SRAM has 4,112
+  Metal1 pin shapes 1 nm off the 5 nm grid, which a flat DRC of the merged
+  GDS reports (8,192 markers at run 05). ``make pin-grid`` checks every
+  other Metal1 pin shape of the top's GDS, and finds them on the grid.
+* Hold into and out of the SRAMs at -40 C rests on their -55 C view, as
+  above.
+* Sixteen workload tracks all centred in the middle of one sector finish
+  past the deadline and go late (specification, Budget).
