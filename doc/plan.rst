@@ -634,8 +634,9 @@ The plan's 83,000 cells counted registers, clock gates and synthesized logic
 with a share for the layout's additions. The placed design holds 99,524 cells
 without fill, and the layout added more than that share, mostly in setup
 repair and the clock trees. The counts below come from the final layouts of
-commit ``da82efa`` (``scripts/cell_breakdown.tcl``, which sorts cells by the
-step that made them).
+commit ``da82efa``, which release 1.0 rebuilt with the same counts
+(``scripts/cell_breakdown.tcl``, which sorts cells by the step that made
+them).
 
 .. list-table::
    :header-rows: 1
@@ -697,7 +698,7 @@ Registers, clock gates and synthesized logic make 65,422 cells. Most tie
 cells hold the unused test pins of the kit's SRAMs, one tie a pin; sharing
 them under the fanout limit of 8 would save about 2,300 cells, which was not
 done. The ECO stage adds no cells to the final layouts, since nothing fails
-there. No logic is added to reach a size, and no function is cut.
+there; at the top it moves one clock cell off a strap. No logic is added to reach a size, and no function is cut.
 
 Sector floorplan
 ~~~~~~~~~~~~~~~~
