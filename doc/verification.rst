@@ -73,7 +73,7 @@ machine's load varies, of which ``realign`` takes about 23 s and ``soak``
 about 26 s. Both are bound by the slot length, since the design costs the
 same per cycle with or without traffic. ``soak`` needs at least 256 slots to
 set bit 8 of EVENTS. Sign-off notes that runs over 40 s in all make its gate
-simulation and mutants slow; they still end within its time limits.
+simulation and mutants slow. They still end within its time limits.
 
 Band writes at the slot edge
 ----------------------------
@@ -132,7 +132,7 @@ at the ports:
   edges with the clocks running.
 * The square root's ``remainder1[2]`` stuck at 0. That bit is set only for a
   radicand of 32,768 or more, and a valid radicand is at most 142 x 142 =
-  20,164; stages holding no valid radicand are never read.
+  20,164. Stages holding no valid radicand are never read.
 * The track store loading the band widths on the inverse of its slot-start
   strobe. The widths change only in that cycle, so the mutant holds the same
   value one cycle late, and in that cycle the rasterizers are flushed and
@@ -140,5 +140,5 @@ at the ports:
 
 The three control survivors (the track store's entry gate enable, the hit
 map's port B enable and the claim bank's read condition stuck at 1) only
-cost power or repeat a read whose result is not used; they were not argued
+cost power or repeat a read whose result is not used. They were not argued
 in full.
