@@ -25,6 +25,24 @@ def read_abstract(path):
     return width, height, rects
 
 
+def supply_layers(path):
+    layers = {}
+    pin = None
+    for line in open(path):
+        match = re.match(r"  PIN\s+(\S+)", line)
+        if match:
+            pin = match.group(1)
+            continue
+        if pin and re.match(r"\s+USE\s+(POWER|GROUND)", line):
+            layers[pin] = set()
+        match = re.match(r"\s+LAYER\s+(\S+)", line)
+        if match and pin in layers:
+            layers[pin].add(match.group(1))
+        if re.match(r"  END\s", line):
+            pin = None
+    return layers
+
+
 def check(path):
     width, height, rects = read_abstract(path)
     tracks = int(height / PERIOD + TOLERANCE) + 1
@@ -48,12 +66,20 @@ def main():
     except (OSError, ValueError) as error:
         print(f"FAIL abstract: {error}")
         return 1
+    supplies = supply_layers(sys.argv[1])
+    misplaced = {pin: sorted(layers) for pin, layers in supplies.items()
+                 if len(layers) != 1 or not next(iter(layers)).startswith("TopMetal")}
+    if not supplies or misplaced:
+        print(f"FAIL supply pins: not on one top supply layer: {misplaced or 'no supply pin'}")
+        print("0 passed, 1 failed")
+        return 1
     if intruders:
         print(f"FAIL reserved tracks: {len(intruders)} of {len(rects)} Metal5 obstructions reach one of the {tracks} reserved tracks, first {intruders[0]}")
         print("0 passed, 1 failed")
         return 1
+    print(f"PASS supply pins: {', '.join(f'{pin} on {layers.pop()}' for pin, layers in sorted(supplies.items()))}")
     print(f"PASS reserved tracks: none of {len(rects)} Metal5 obstructions reaches one of the {tracks} reserved tracks")
-    print("1 passed, 0 failed")
+    print("2 passed, 0 failed")
     return 0
 
 

@@ -75,6 +75,59 @@ if {[info exists ::env(VIEW_LEF)]} {
   lassign [obstruction_layers $closed] head layers tail
   lassign [obstruction_layers $exact] - exact_layers -
   dict set layers Metal5 [dict get $exact_layers Metal5]
+
+  # SUPPLY PINS ON THE TOP SUPPLY LAYER
+  # The abstract also makes pin shapes of the rails and straps that end on
+  # the block's edge. The level above connects only on the top supply layer,
+  # so those shapes are kept as obstructions of their own layers.
+  set tech [ord::get_db_tech]
+  set pins {}
+  set pin ""
+  set layer ""
+  foreach line [split $head "\n"] {
+    if {[regexp {^  PIN\s+(\S+)} $line -> pin]} {
+      set layer ""
+    } elseif {[regexp {^\s+USE\s+(POWER|GROUND)} $line]} {
+      dict set pins $pin {}
+    } elseif {[regexp {^\s+LAYER\s+(\S+)} $line -> layer]} {
+      if {[dict exists $pins $pin]} {
+        dict set pins $pin $layer [[$tech findLayer $layer] getRoutingLevel]
+      }
+    }
+  }
+  set supply_top {}
+  dict for {pin levels} $pins {
+    set top_level 0
+    dict for {layer level} $levels {
+      if {$level > $top_level} {
+        set top_level $level
+        dict set supply_top $pin $layer
+      }
+    }
+  }
+  set kept {}
+  set pin ""
+  set moved 0
+  set move 0
+  foreach line [split $head "\n"] {
+    if {[regexp {^  PIN\s+(\S+)} $line -> pin]} {
+      set move 0
+    } elseif {[dict exists $supply_top $pin] && [regexp {^\s+LAYER\s+(\S+)} $line -> layer]} {
+      set move [expr {$layer ne [dict get $supply_top $pin]}]
+      if {$move} {
+        continue
+      }
+    } elseif {$move && [string match "*RECT*" $line]} {
+      dict lappend layers $layer $line
+      incr moved
+      continue
+    } elseif {![regexp {^\s+RECT} $line]} {
+      set move 0
+    }
+    lappend kept $line
+  }
+  set head [join $kept "\n"]
+  puts "abstract: $moved supply pin shapes below the top supply layer kept as obstructions"
   set channel [open $::env(VIEW_LEF) w]
   puts -nonewline $channel "$head  OBS\n"
   dict for {layer rects} $layers {
