@@ -14,12 +14,13 @@ include tools/reset_assert.mk
 include tools/scan.mk
 include tools/equiv.mk
 include flow/handoff.mk
+include eco/ties/ties.mk
 
 SIGNOFF ?= signoff
 PYTHON ?= python3
 PYTHON_EXE ?= /opt/eda/bin/python
 
-.PHONY: help lint model-test ci signoff signoff-sector signoff-top pin-grid pin-grid-selftest clean
+.PHONY: help lint model-test ci signoff signoff-released signoff-sector signoff-top pin-grid pin-grid-selftest channels channels-selftest unit-tests clean
 
 help:
 	@echo "make lint          Verilator lint of both levels"
@@ -62,7 +63,7 @@ clean:
 # signoff/pending lists it under its own name (a key without a colon) counts
 # as open, so a known miss stays visible without stopping a landing.
 CI_OUT = build/ci
-CI_STEPS = ci-model ci-lint ci-function ci-sector-function ci-top-early ci-sector-place ci-sector-checks ci-sector-early ci-equiv ci-xprop ci-reset-assert ci-rules
+CI_STEPS = ci-model ci-lint ci-unit-tests ci-function ci-sector-function ci-top-early ci-sector-place ci-sector-checks ci-sector-early ci-equiv ci-xprop ci-reset-assert ci-rules
 SECTOR_PLACED_DEF = $(SECTOR_WORK)/pictures/3_place.def
 
 ci:
@@ -81,6 +82,8 @@ ci:
 ci-model: model-test
 
 ci-lint: lint
+
+ci-unit-tests: unit-tests
 
 ci-function:
 	$(SIGNOFF) run signoff/abe.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/function
@@ -113,7 +116,7 @@ ci-xprop: xprop
 ci-reset-assert: reset-assert
 
 ci-rules:
-	$(PYTHON) -m unittest tests/rules/test_rule_report.py
+	$(PYTHON) -m unittest tests/rules/test_rule_report.py tests/rules/test_abstract.py
 
 # OWN CHECKS OF THE ROUTED LEVELS
 # The kit's SRAMs carry Metal1 pin shapes off the 5 nm grid, which the top's
@@ -125,20 +128,58 @@ pin-grid: $(TOP_FINAL)/6_final.gds
 pin-grid-selftest:
 	$(PYTHON_EXE) -m unittest tests/pin_grid/test_pin_grid.py
 
+# CHANNELS
+# The channel limit of the specification holds at the top, between the
+# sectors and the die's edge. The sector's gaps between SRAMs are reported.
+CHANNEL_LIMIT = 30
+CHANNEL_MIN_FILL = 0.25
+
+channels: $(TOP_FINAL)/6_final.def $(SECTOR_FINAL)/6_final.def
+	CHANNEL_DB=$(SECTOR_FINAL)/6_final.odb CHANNEL_LIMIT=$(CHANNEL_LIMIT) CHANNEL_MIN_FILL=$(CHANNEL_MIN_FILL) \
+	  CHANNEL_JUDGE=no $(PNR_EXE) -exit scripts/channel_widths.tcl
+	CHANNEL_DB=$(TOP_FINAL)/6_final.odb CHANNEL_LIMIT=$(CHANNEL_LIMIT) CHANNEL_MIN_FILL=$(CHANNEL_MIN_FILL) \
+	  CHANNEL_JUDGE=yes $(PNR_EXE) -exit scripts/channel_widths.tcl
+
+# With a limit of 25 um the channel between the sector columns must fail.
+channels-selftest: $(TOP_FINAL)/6_final.def
+	@if CHANNEL_DB=$(TOP_FINAL)/6_final.odb CHANNEL_LIMIT=25 CHANNEL_MIN_FILL=$(CHANNEL_MIN_FILL) CHANNEL_JUDGE=yes \
+	  $(PNR_EXE) -exit scripts/channel_widths.tcl > $(TOP_WORK)/channels_selftest.log 2>&1; then \
+	  echo "channels self-check: FAIL, a 30 um channel passed a 25 um limit"; exit 1; fi
+	@grep -q "u_sector0 .* east .* 30.00 um wide.*FAIL" $(TOP_WORK)/channels_selftest.log || { \
+	  echo "channels self-check: FAIL, the run failed for another reason"; tail -5 $(TOP_WORK)/channels_selftest.log; exit 1; }
+	@echo "channels self-check: PASS, the 30 um channel fails a 25 um limit"
+
+# UNIT TESTS
+# The claim-bank pair, the sector and the top with stand-in sectors, each
+# in its own small testbench.
+UNIT_TESTS = bank sector top_smoke
+
+unit-tests:
+	@mkdir -p build/unit; status=0; for test in $(UNIT_TESTS); do \
+	  if WORK=$(abspath build/unit)/$$test sh tests/$$test/run.sh > build/unit/$$test.log 2>&1; then echo "unit test $$test: PASS"; \
+	  else echo "unit test $$test: FAIL, see build/unit/$$test.log"; status=1; fi; \
+	done; exit $$status
+
 # SIGN-OFF
-# Both levels from their sources to GDS, the sign-off command on each, then
+# Both levels from their sources to GDS, ECOs included, the sign-off command on each, then
 # the project's own checks and the hand-off set. -k keeps going past a
 # failure, so that one run shows every miss. The sign-off figures are written
-# to runs/signoff.csv.
+# to runs/signoff.csv. The release bars leave nothing open.
 SIGNOFF_RECORD ?= --record
-OWN_CHECKS = lint top-timing sector-rules top-rules scan-sector scan-top xprop reset-assert pin-grid handoff
+SIGNOFF_RELEASE ?= --release
+OWN_CHECKS = lint unit-tests top-timing sector-rules top-rules channels scan-sector scan-top xprop xprop-netlist reset-assert pin-grid handoff
 
+# Since release 1.0 the delivered design is the released one with the tie
+# sharing ECO (eco/ties), so that is what is signed off and checked.
 signoff:
+	$(MAKE) -k ties-signoff-sector ties-signoff-top ties-checks
+
+signoff-released:
 	$(MAKE) -k signoff-sector signoff-top $(OWN_CHECKS)
 
 signoff-sector: sector
-	$(SIGNOFF) run signoff/abe_sector.toml -j 8 $(SIGNOFF_RECORD)
+	$(SIGNOFF) run signoff/abe_sector.toml -j 8 $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD)
 
 signoff-top: top signoff-sector
-	$(SIGNOFF) run signoff/abe.toml -j 8 $(SIGNOFF_RECORD)
+	$(SIGNOFF) run signoff/abe.toml -j 8 $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD)
 
