@@ -105,7 +105,32 @@ module abe_claim_bank_tb;
     logic [7:0] weight;
   } claim_t;
 
-  claim_t script [RASTERIZERS][$];
+  // Scripts are fixed arrays with head and tail counts, because Verilator
+  // 5.046 loses pushes into an array of one queue (one rasterizer).
+  localparam int SCRIPT_DEPTH = 16384;
+
+  claim_t script [RASTERIZERS][SCRIPT_DEPTH];
+  int     script_head [RASTERIZERS];
+  int     script_tail [RASTERIZERS];
+  int     overflows = 0;
+
+  function automatic void push_claim(input int requester, input claim_t claim);
+    if (script_tail[requester] == SCRIPT_DEPTH) begin
+      overflows++;
+    end else begin
+      script[requester][script_tail[requester]] = claim;
+      script_tail[requester]++;
+    end
+  endfunction
+
+  function automatic bit scripts_done();
+    for (int requester = 0; requester < RASTERIZERS; requester++) begin
+      if (script_head[requester] != script_tail[requester]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
 
   function automatic claim_t make_claim(input logic [7:0] address, input logic [7:0] weight);
     claim_t claim;
@@ -122,13 +147,13 @@ module abe_claim_bank_tb;
       for (int requester = 0; requester < RASTERIZERS; requester++) begin
         logic [7:0] word;
         word = 8'($urandom_range(0, 7));
-        script[requester].push_back(make_claim(word, 8'($urandom_range(0, 40))));
-        script[requester].push_back(make_claim(word, 8'($urandom_range(0, 40))));
-        script[requester].push_back(make_claim(word + 8'd8, 8'($urandom_range(0, 40))));
-        script[requester].push_back(make_claim(word, 8'($urandom_range(0, 40))));
-        script[requester].push_back(make_claim(word + 8'd16, 8'($urandom_range(0, 40))));
-        script[requester].push_back(make_claim(word + 8'd24, 8'($urandom_range(0, 40))));
-        script[requester].push_back(make_claim(word, 8'($urandom_range(0, 40))));
+        push_claim(requester, make_claim(word, 8'($urandom_range(0, 40))));
+        push_claim(requester, make_claim(word, 8'($urandom_range(0, 40))));
+        push_claim(requester, make_claim(word + 8'd8, 8'($urandom_range(0, 40))));
+        push_claim(requester, make_claim(word, 8'($urandom_range(0, 40))));
+        push_claim(requester, make_claim(word + 8'd16, 8'($urandom_range(0, 40))));
+        push_claim(requester, make_claim(word + 8'd24, 8'($urandom_range(0, 40))));
+        push_claim(requester, make_claim(word, 8'($urandom_range(0, 40))));
       end
     end
   endtask
@@ -139,7 +164,7 @@ module abe_claim_bank_tb;
         claim_t claim;
         claim = make_claim(8'($urandom_range(0, words - 1)), 8'($urandom_range(0, weight_limit)));
         claim.idle = ($urandom_range(0, 3) == 0);
-        script[requester].push_back(claim);
+        push_claim(requester, claim);
       end
     end
   endtask
@@ -147,7 +172,7 @@ module abe_claim_bank_tb;
   // REQUEST DRIVERS
   logic [7:0] read_order [$];
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     for (int requester = 0; requester < RASTERIZERS; requester++) begin
       if (grant[requester] && !collect) begin
         reference_add(request_address[requester], request_mask[requester], request_weight[requester]);
@@ -157,9 +182,10 @@ module abe_claim_bank_tb;
       end
       if (!request_valid[requester] || grant[requester]) begin
         request_valid[requester] <= 1'b0;
-        if (script[requester].size() > 0) begin
+        if (script_head[requester] != script_tail[requester]) begin
           claim_t claim;
-          claim = script[requester].pop_front();
+          claim = script[requester][script_head[requester]];
+          script_head[requester]++;
           request_valid[requester] <= !claim.idle;
           request_address[requester] <= claim.address;
           request_mask[requester] <= claim.mask;
@@ -175,7 +201,7 @@ module abe_claim_bank_tb;
   int errors = 0;
   int stalls = 0;
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (deliver_valid) begin
       logic [7:0] word;
       word = read_order.pop_front();
@@ -197,7 +223,7 @@ module abe_claim_bank_tb;
   int near_bypasses = 0;
   int far_bypasses = 0;
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (dut.stage3_valid && dut.stage3_modify) begin
       if (dut.memory_write && dut.memory_address == dut.stage3_address) begin
         near_bypasses <= near_bypasses + 1;
@@ -214,7 +240,7 @@ module abe_claim_bank_tb;
     while (cycles < 200000) begin
       @(posedge clk);
       cycles++;
-      if (script[0].size() == 0 && script[RASTERIZERS-1].size() == 0 && request_valid == '0 && !busy) begin
+      if (scripts_done() && request_valid == '0 && !busy) begin
         break;
       end
     end
@@ -226,14 +252,17 @@ module abe_claim_bank_tb;
 
   task automatic check_sums(input string name);
     int previous;
+    int words;
     previous = checked;
+    words = 0;
     @(negedge clk);
     collect = 1'b1;
     for (int word = 0; word < 256; word++) begin
       if (claimed[word]) begin
         claim_t claim;
         claim = make_claim(8'(word), 8'd0);
-        script[word % RASTERIZERS].push_back(claim);
+        push_claim(word % RASTERIZERS, claim);
+        words++;
       end
     end
     run_claims();
@@ -241,6 +270,10 @@ module abe_claim_bank_tb;
     @(negedge clk);
     collect = 1'b0;
     $display("%s: %0d words checked", name, checked - previous);
+    if (checked - previous != words || read_order.size() != 0) begin
+      $display("ERROR: %s read back %0d of %0d claimed words", name, checked - previous, words);
+      stalls++;
+    end
   endtask
 
   task automatic new_slot();
@@ -281,6 +314,10 @@ module abe_claim_bank_tb;
     check_sums("spread");
 
     $display("bypass from the write stage %0d, from the last write %0d", near_bypasses, far_bypasses);
+    if (overflows != 0) begin
+      $display("ERROR: %0d claims did not fit the scripts", overflows);
+      stalls++;
+    end
     if (near_bypasses == 0 || far_bypasses == 0) begin
       $display("ERROR: a bypass path was never used");
       stalls++;

@@ -3,7 +3,7 @@
 module top_smoke_tb;
   import abe_pkg::*;
 
-  localparam int S = SLOT_CYCLES;
+  localparam int S = 4096 / RASTERIZERS;
 
   logic        clk_core = 1'b0;
   logic        clk_cfg = 1'b0;
@@ -180,7 +180,7 @@ module top_smoke_tb;
     rst_core_n = 1'b1;
     rst_cfg_n = 1'b1;
     expect_register("ID", 16'h0000, 32'h0ABE_0100);
-    expect_register("SLOT", 16'h0002, 32'h0002_0800);
+    expect_register("SLOT", 16'h0002, {12'd0, 4'(RASTERIZERS), 16'(S)});
     expect_register("an unlisted address", 16'h8001, 32'd0);
     access(1'b1, 16'h0001, {20'd0, 4'(sideband_width), 4'd0, 4'(signal_width)}, read);
     expect_register("BANDS", 16'h0001, {20'd0, 4'(sideband_width), 4'd0, 4'(signal_width)});
@@ -223,7 +223,11 @@ module top_smoke_tb;
     if (file == 0) $fatal(1, "cannot open %s", path);
     while ($fgets(line, file)) begin
       fields = $sscanf(line, "%s", kind);
-      if (kind == "case") begin
+      if (kind == "slot") begin
+        int length;
+        fields = $sscanf(line, "slot %d", length);
+        if (length != S) $fatal(1, "%s is written for a slot of %0d cycles, not %0d", path, length, S);
+      end else if (kind == "case") begin
         fields = $sscanf(line, "case %s", name);
         words.delete();
         expected.delete();
