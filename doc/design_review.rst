@@ -1,10 +1,11 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, in three
-passes: ordinary operation, limits and mode changes, and budgets. Each finding
-below has its failing case, its severity, the fix that the specification now
-carries, and the test or run that covers it. No requirement was eased.
+The Bologna-ABE plan was reviewed against the requirements before design
+work, in three passes (ordinary operation, limits and mode changes, and
+budgets). No requirement was eased. Each finding is listed with its failing
+case, its severity, the fix that the specification now carries, and the test
+or run that covers it.
 
 Findings
 --------
@@ -26,9 +27,9 @@ Findings
      - serious
      - The bypass compares against every older claim in flight to the same
        word and takes the youngest sum.
-     - Bank test ``tests/bank`` (same-word claims at distances 1, 2 and 3
-       grants, both rasterizers, every weight in the final sum); bench runs
-       ``test=cases`` and ``test=workload``.
+     - Bank unit test (``make unit-tests``), with same-word claims at
+       distances of 1, 2 and 3 grants from every rasterizer and every weight
+       in the final sum. Bench runs ``test=cases`` and ``test=workload``.
    * - R2
      - Two tracks of weight 200 cross. Their claim sum saturates at 255, and
        one hit gives each track 200/255, 1.57 photons in all, with no flag.
@@ -71,7 +72,7 @@ Findings
      - Only the data buses are registered at the boundary. Clock, reset,
        ``scan_en`` and ``test_mode`` are buffered only.
      - Scan shift simulation through every chain of the top with both resets
-       inactive (``make scan-sim``); bench run ``test=resets``.
+       inactive (``make scan-top``). Bench run ``test=resets``.
    * - R6
      - The platform's track script puts Metal5 at 0.48 um, so mirrored
        sectors put their reserved tracks 1.2 um off the die's. Even at
@@ -79,8 +80,8 @@ Findings
      - serious
      - The project's own track script at the LEF pitches, sector 812.7 um,
        spine 264.6 um, north and south channels 18.9 um, die 1,927.8 um high.
-     - Rule report on the routed databases of both levels; floorplan check
-       in CI.
+     - Rule report on the routed databases of both levels, and the floorplan
+       check in CI.
    * - R7
      - Metal1 rails reach TopMetal1 through full via stacks. With rails every
        3.78 um and reservations every 2.1 um, every fifth rail's stacks sit on
@@ -88,13 +89,13 @@ Findings
      - serious
      - Vertical Metal4 straps are joined to the rails below Metal5, Metal5
        straps lie between reserved tracks, and TopMetal1 joins Metal5 only.
-     - Rule report; sign-off grid check at both levels.
+     - Rule report, and the sign-off grid check at both levels.
    * - R8
      - 16 tracks that each touch four sectors make 64 records. At one record a
        cycle at the end of the slot they fill S - 64 to S - 1, and a 14-stage
        divider then makes results 14 and 15 late.
      - minor
-     - Records are sent as each track ends; the divider is radix 4 and all
+     - Records are sent as each track ends. The divider is radix 4, and all
        results are finished by S - 40.
      - Bench run ``test=cases`` (16 tracks centred near the middle, each
        touching four sectors, every result at T0 + 2S + k).
@@ -127,7 +128,8 @@ Findings
      - First-touch flags make a claim on an untouched tile a single write and
        remove the clear sweep. RASTERIZERS is set from the cell count, and is 1.
      - Bench run ``test=workload`` (late_tracks, slot_cycles and
-       latency_cycles); cell counts at synthesis and placement in runs/.
+       latency_cycles). Cell counts at synthesis and placement are in run
+       record 01 (RASTERIZERS from the first synthesis).
 
    * - R13
      - With the top segment ahead of the sector, as first planned, the
@@ -137,8 +139,8 @@ Findings
      - minor
      - Chain k runs through the sector first and then through the top
        segment, so the sector's scan inputs keep the RTL's nets.
-     - Sign-off ``equiv`` and ``rtl`` at the top; scan shift simulation of
-       the top (``make scan-top``).
+     - Sign-off ``equiv`` and ``rtl`` at the top, and the scan shift
+       simulation of the top (``make scan-top``).
 
 Raised and left to the design
 -----------------------------
@@ -152,7 +154,7 @@ Raised and left to the design
   back-to-back events in bench run ``test=workload``, whose next event's first
   hit word is sampled in cycle T0 + S.
 * Row-buffer latency in the busiest sector and street density are judged at
-  the first placement and recorded in runs/.
+  the first placement and recorded in the run records.
 
 Second review
 -------------
@@ -177,15 +179,15 @@ design as it stands.
      - serious
      - Closed. A quiet window of 64 cycles after reset release and after
        every dropped start-of-event keeps any start from opening an event
-       (specification, Event framing).
+       (the specification, Event framing).
      - Bench run ``test=realign`` (50-cycle skew, a core reset ending
-       between the starts and in each of the first 70 cycles of a slot);
-       model unit tests.
+       between the starts and in each of the first 70 cycles of a slot), and
+       the model unit tests.
    * - S2
      - One track of weight 255 alone gives claim sums of exactly 255, which
        cannot be told from a saturated sum.
      - minor
-     - Already handled: the specification sets overflow for any sum of 255
+     - Already handled. The specification sets overflow for any sum of 255
        read, exact or saturated, and says sharing is exact up to 254.
      - Bench run ``test=cases`` (weights 0 and 255, crossing heavy tracks).
    * - S3
@@ -196,16 +198,16 @@ design as it stands.
        asynchronous there, arrives at the same instant.
      - serious
      - Closed. The held values are flops without reset, loaded only when the
-       handshake allows, and each reset's outcome is stated (specification,
-       Register-port crossing under reset).
-     - Bench run ``test=reset_race`` for the outcomes; the race itself only
-       by the crossing check and the held registers' structure, since the
-       bench runs at zero delay.
+       handshake allows, and each reset's outcome is stated (the
+       specification, Register-port crossing under reset).
+     - Bench run ``test=reset_race`` for the outcomes. The race itself is
+       covered only by the crossing check and the held registers' structure,
+       since the bench runs at zero delay.
    * - S4
      - A write already acknowledged, with ``cfg_req`` still high, is served
        again after a core reset.
      - minor
-     - Already handled: once acknowledged, the request level to the core is
+     - Already handled. Once acknowledged, the request level to the core is
        low and ``cfg_ack`` stays high until ``cfg_req`` falls, so the core
        does not see the request again.
      - Bench run ``test=resets`` (core reset in every phase of a transfer,
@@ -237,7 +239,8 @@ window and the held registers.
      - The specification now says that sources start no event before cycle
        64 after a core reset, and that a start before it is dropped and
        counted.
-     - Model unit tests; bench runs ``test=realign`` and ``test=resets``.
+     - Model unit tests, and bench runs ``test=realign`` and
+       ``test=resets``.
    * - C2
      - A lost leading start opens a slot out of step, and the next event's
        leading start is dropped inside it, so two events are lost, not one.
@@ -266,12 +269,12 @@ window and the held registers.
        edge's setup window.
      - minor
      - Stated.
-     - Specification only; the bench releases the reset between edges.
+     - Specification only. The bench releases the reset between edges.
    * - C7
      - Whether an access that the core performed before a core reset is
        performed again depends on when the acknowledge crosses.
      - serious
-     - The outcomes are stated by phase: an access is performed once after
+     - The outcomes are stated by phase. An access is performed once after
        the reset unless its acknowledge was captured, and the front end
        keeps its request to the core until then.
      - Bench run ``test=reset_race``.
@@ -282,25 +285,25 @@ window and the held registers.
      - The core's reset now reaches the front end as a synchronized level,
        and the notes say that no acknowledge is captured after the second
        ``clk_cfg`` edge that follows the reset's fall.
-     - Bench run ``test=reset_race``; sign-off's crossing check.
+     - Bench run ``test=reset_race`` and sign-off's crossing check.
    * - C9
      - The master's behaviour under ``rst_cfg_n`` and the meaning of both
        resets together were not given.
      - serious
-     - The master is reset with the port and holds ``cfg_req`` low; both
+     - The master is reset with the port and holds ``cfg_req`` low. Both
        resets together means both low at one instant.
      - Bench run ``test=reset_race``.
    * - C10
      - An assertion of ``rst_cfg_n`` at the edge that loads the held request
        could mix its bits.
      - minor
-     - Already handled: the held values reload the master's stable values
-       at that edge, so no bit changes; the text says so.
-     - Structure of the held registers; not shown by a zero-delay bench.
+     - Already handled. The held values reload the master's stable values
+       at that edge, so no bit changes, and the text says so.
+     - Structure of the held registers. A zero-delay bench cannot show it.
    * - C11
      - "Every access is performed exactly once" did not allow for resets.
      - minor
-     - Qualified in the interface notes.
+     - Qualified in the interface notes (Register port).
      - Specification only.
    * - C12
      - 160 ns is 22.4 ``clk_core`` periods, not 23 cycles.

@@ -6,8 +6,8 @@ copies of the hardened sector ``abe_sector``. The chip places it between the
 hit and track receivers to the west and the ring-likelihood block to the east.
 These notes give what the chip team needs to place, feed, clock, reset and
 test the block, beyond what the views themselves show. The ports and
-registers are described in the interface notes (doc/interface.rst), and the
-function in the specification (doc/plan.rst).
+registers are described in the interface notes (Ports, Registers), and the
+function in the specification (Function).
 
 Views
 -----
@@ -77,9 +77,9 @@ Outline and pins
        south edge.
    * - ``abe_sector``
      - 1,410 x 812.7 um
-     - Every pin on the south edge, which faces the spine: inputs at the west
-       end, ``sum_`` at the east end, clock, reset and scan controls in the
-       middle.
+     - Every pin on the south edge, which faces the spine. Inputs are at the
+       west end, ``sum_`` at the east end, and clock, reset and scan controls
+       in the middle.
 
 The west, east and scan pins of ``abe`` are on Metal3. The south pins sit in
 a window about 300 um wide at the centre of the channel between the sector
@@ -99,9 +99,9 @@ Reserved Metal5 tracks
 Every fifth Metal5 track is reserved for the chip's timing and slow-control
 nets, over the whole outline of both levels. Metal5 runs horizontally at a
 pitch of 0.42 um from the block's lower edge, so the reserved tracks lie at
-y = 0, 2.1, 4.2 um and so on up to the top edge: 919 tracks in ``abe`` and 388
-in ``abe_sector``. Since 1,927.8 um is exactly 918 periods, the same tracks are
-reserved whichever way up the block is placed.
+y = 0, 2.1, 4.2 um and so on up to the top edge. That makes 919 tracks in
+``abe`` and 388 in ``abe_sector``. Since 1,927.8 um is exactly 918 periods,
+the same tracks are reserved whichever way up the block is placed.
 
 The chip may route a net of minimum width (0.20 um) along the centre line of
 any reserved track, from edge to edge. The block keeps every shape of its own
@@ -142,11 +142,11 @@ block, is outside this budget.
    * - Static IR drop, typical corner
      - 0.061%
      - 0.047%
-     - release run (runs/08_release.rst)
+     - release run (run record 08, Figures)
    * - Power, sustained workload, typical corner
      - 13.7 mW each
      - 9.8 mW
-     - release run, recorded in runs/signoff.csv
+     - release run, as sign-off recorded it (run record 08, Figures)
 
 With four sectors, the whole block takes 64.7 mW under the sustained
 workload of the specification (Budget), which has 16 tracks of radius 12 to
@@ -169,13 +169,14 @@ Clocks
      - 0.215 ns setup, 0.05 ns hold
      - At most 5.1 ns and 0.6 ns over every register of both levels.
        Flat timing gives 2.28 ns and 0.306 ns at the slow corner, and the
-       sector alone 1.38 ns and 0.31 ns (release run, runs/08_release.rst).
+       sector alone 1.38 ns and 0.31 ns (release run, run record 08,
+       Figures).
    * - ``clk_cfg``
      - 40 ns (25 MHz)
      - 50 ns (20 MHz)
      - 0.215 ns setup, 0.05 ns hold
-     - 0.56 ns mean arrival at the slow corner (release run); only the
-       register-port front end.
+     - 0.56 ns mean arrival at the slow corner (release run). It serves only
+       the register-port front end.
 
 The two clocks are asynchronous. Every crossing between them is inside the
 block, through two-flop synchronizers. Setup is closed at the slow corner and
@@ -369,9 +370,8 @@ of the sectors. Repair aims at 0.1 ns of hold slack at both levels
 (``HOLD_SLACK_MARGIN`` in the layout configuration), and the ECO stage
 repairs to 0.05 ns where hold still fails. Hold slack at the fast corner is
 +0.097 ns in the sector, +0.080 ns in the top and +0.107 ns by flat timing
-(release run). A
-chip sign-off that needs a true -40 C SRAM view will have to obtain one, since
-the kit has none.
+(release run). A chip sign-off that needs a true -40 C SRAM view will have to
+obtain one, since the kit has none.
 
 Open items
 ----------
@@ -391,4 +391,4 @@ written down here:
 * Hold into and out of the SRAMs at -40 C rests on their -55 C view, as
   above.
 * Sixteen workload tracks all centred in the middle of one sector finish
-  past the deadline and go late (specification, Budget).
+  past the deadline and go late (the specification, Budget).

@@ -2,9 +2,9 @@ Interface
 =========
 
 Every input port of ``abe`` drives a register inside the block, and every
-output comes from one. The ports, buses, register port and registers below
-are enough to verify the block from outside. The function and the arithmetic
-are in the specification (doc/plan.rst).
+output comes from one. The ports, buses, register port and registers given
+here are enough to verify the block from outside. The function and the
+arithmetic are in the specification (Function).
 
 Ports
 -----
@@ -155,7 +155,8 @@ Buses
 A word is transferred in each cycle in which its valid is high at a rising edge
 of ``clk_core``. There is no back-pressure. ``hit_sof`` and ``trk_sof`` are read
 only with their valid. The formats of hit words, seeds and results, and the
-rules by which words open events or are dropped, are in the specification.
+rules by which words open events or are dropped, are in the specification
+(Data formats, Event framing).
 
 Results of one event leave on consecutive cycles in seed order. Result k is on
 the bus at T0 + 2S + k, where T0 is the cycle in which the event's first word
@@ -169,7 +170,7 @@ The register port is a four-phase handshake in the ``clk_cfg`` domain:
 
 #. The master raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and
    ``cfg_wdata`` stable.
-#. The block performs the access in ``clk_core`` and raises ``cfg_ack``; for a
+#. The block performs the access in ``clk_core`` and raises ``cfg_ack``. For a
    read, ``cfg_rdata`` is valid while ``cfg_ack`` is high.
 #. The master lowers ``cfg_req``.
 #. The block lowers ``cfg_ack``. The master may raise the next request in the
@@ -177,8 +178,8 @@ The register port is a four-phase handshake in the ``clk_cfg`` domain:
 
 Address, write enable and data must stay stable from the rise of ``cfg_req``
 until ``cfg_ack`` rises. An access takes about six ``clk_cfg`` cycles. Every
-access is performed exactly once, except across a reset, as the
-specification's Resets section gives. ``cfg_rdata`` is 0 while ``cfg_ack`` is low.
+access is performed exactly once, except across a reset (the specification,
+Resets). ``cfg_rdata`` is 0 while ``cfg_ack`` is low.
 For a write, ``cfg_rdata`` returns the register's value before the write.
 
 Registers
@@ -187,7 +188,7 @@ Registers
 Addresses are word addresses, and all 16 bits are decoded. An address that is
 not listed reads 0 and ignores writes. Writes to read-only registers are
 ignored. Counters are 16 bits and stop at 65,535. A write of any value to a
-counter clears it; an event counted in the same cycle is kept, so the counter
+counter clears it. An event counted in the same cycle is kept, so the counter
 then reads 1 (or 2, for two dropped words).
 
 .. list-table::
@@ -207,8 +208,8 @@ then reads 1 (or 2, for two dropped words).
      - BANDS
      - RW
      - 0x00000301
-     - [3:0] signal half-width hs, [11:8] sideband half-width hb; other bits
-       read 0
+     - [3:0] signal half-width hs, [11:8] sideband half-width hb. Other bits
+       read 0.
    * - 0x0002
      - SLOT
      - RO
@@ -228,9 +229,9 @@ then reads 1 (or 2, for two dropped words).
      - EARLY
      - RO, write clears
      - 0
-     - [15:0] early events: a second start-of-event inside a slot, counted
-       once for each bus whose part it ends (2 when both buses have one in
-       the same cycle)
+     - [15:0] early events. An early event is a second start-of-event inside
+       a slot, counted once for each bus whose part it ends (2 when both buses
+       have one in the same cycle).
    * - 0x0006
      - LATE
      - RO, write clears
@@ -246,38 +247,60 @@ Requests that meet
    * - Case
      - Outcome
    * - BANDS written near a slot start
-     - a write acknowledged at or before cycle T0 + S applies to the event; a
-       request that rises after T0 + S applies to the next one; between, the
-       order is free
+     - A write acknowledged at or before cycle T0 + S applies to the event. A
+       request that rises after T0 + S applies to the next one. In between,
+       the order is free.
    * - A counter written while it counts
-     - the counter holds the counts of that cycle, so none is lost
+     - The counter holds the counts of that cycle, and none is lost.
    * - Hit words that repeat a half-row in one event
-     - their bitmaps are ORed, in any order
+     - Their bitmaps are ORed, in any order.
    * - Claims of several tracks on one pixel
-     - the saturated sum is the same in any order
+     - The adds saturate at 255 and no weight is negative, so the claim sum
+       does not depend on the order in which the claims are granted, for any
+       number of rasterizers. The order is free.
+   * - Claims of several rasterizers on one claim bank in one cycle
+     - The four claim banks of a sector work as two pairs, and a claim takes
+       one tile, which is one word of one pair. With RASTERIZERS = 2 or 3,
+       each pair grants one request a cycle, round robin. The first
+       requesting rasterizer at or after the one that follows the pair's last
+       grant wins, and the others hold their requests. Two rasterizers are
+       granted in one cycle only on different pairs. No request is granted
+       while a read-modify-write forms its sum, because the write of that sum
+       takes the pair in the next cycle. With RASTERIZERS = 1, the built
+       setting, the one rasterizer is granted whenever its pair is free.
+   * - Back-to-back claims on one claim-bank word
+     - The first claim on a tile in a slot writes its weights without a read.
+       A later claim reads the word, adds its weight and writes the sum.
+       Claims granted one and two cycles earlier on the same pair write after
+       a claim has read. When either is to the same word, the claim adds to
+       the younger one's sum through the bypass instead of to the read data.
+       Every weight is therefore added once, whichever rasterizer sent it.
+   * - Collect pass and claim sums
+     - A sector starts its collect pass only when every rasterizer has
+       finished its claims and neither pair has a claim in flight, its write
+       included. Every collect read therefore returns the final claim sum.
+       Collect reads are granted as claims are but write nothing, so their
+       order is free.
    * - Start-of-event on both buses in one cycle
-     - one event, opened by both
+     - One event, opened by both.
    * - ``rst_core_n`` during a register access
-     - no acknowledge is captured after the second ``clk_cfg`` edge that
-       follows the reset's fall; a request not yet acknowledged is served once after the
-       reset, also if the core performed it before; an acknowledge that is
-       already high stays high until ``cfg_req`` falls
+     - No acknowledge is captured after the second ``clk_cfg`` edge that
+       follows the reset's fall. A request not yet acknowledged is served
+       once after the reset, also if the core performed it before. An
+       acknowledge that is already high stays high until ``cfg_req`` falls.
    * - ``rst_cfg_n`` during a register access
-     - ``cfg_ack`` falls at once; a write in flight is done whole or not at
-       all, which of the two is free; a read in flight changes nothing
+     - ``cfg_ack`` falls at once. A write in flight is done whole or not at
+       all, and which of the two is free. A read in flight changes nothing.
    * - Both resets during a register access
-     - the access is abandoned and nothing of it remains
+     - The access is abandoned and nothing of it remains.
    * - A counter read while it counts
-     - the read returns the count as it stood before that cycle's step
-   * - Two rasterizers on one claim-bank word
-     - does not arise with RASTERIZERS = 1, the built setting; each bank word
-       has one writer
+     - The read returns the count as it stood before that cycle's step.
    * - Start-of-event after a core reset, or after a dropped start-of-event
-     - no event opens in the quiet window of 64 cycles; the word is dropped
-       and counted in DROPPED, and opens the next window; a start that joins
-       an open slot is taken
+     - No event opens in the quiet window of 64 cycles. The word is dropped,
+       counted in DROPPED, and opens the next window. A start that joins an
+       open slot is taken.
    * - Register access during processing
-     - free; accesses never disturb events
+     - The order is free, and accesses do not disturb events.
 
 Resets
 ------
@@ -285,4 +308,5 @@ Resets
 Each reset must be held low for at least 160 ns with both clocks running. Words
 are accepted from the third rising edge of ``clk_core`` after ``rst_core_n``
 rises, and a register request from the third rising edge of ``clk_cfg`` after
-``rst_cfg_n`` rises. What each reset clears is in the specification.
+``rst_cfg_n`` rises. What each reset clears is in the specification
+(Resets).

@@ -1,7 +1,4 @@
 # HAND-OFF SET
-# Every view of both levels from their final routed databases, one file a
-# rule and one corner or mode a session. The set's manifest lists each file
-# with its level, kind and corner or mode, and fails on any that is missing.
 HANDOFF = $(abspath build/handoff)
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift

@@ -1,10 +1,10 @@
 # CONTENT STAMPS
-# A stage depends on the stamp of its own scripts and settings, which is
-# rewritten only when their content changes. A checkout laid anew over a kept
-# build folder then redoes only the stages whose inputs differ.
 STAMP_DIR ?= $(abspath build/stamps)
 
 # $(call stamp,NAME,FILES) gives the stamp file of NAME and defines its rule.
+# The stamp is rewritten only when the content of its files changes, not their
+# dates, so a fresh checkout over a kept build folder redoes only the stages
+# whose inputs differ.
 stamp = $(eval $(call stamp_rule,$(1),$(2)))$(STAMP_DIR)/$(1).sha256
 
 define stamp_rule

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Reference model of the annulus background estimator, and the directed test cases."""
-
 import argparse
 import os
 import random
@@ -15,8 +13,8 @@ SKEW_WINDOW = 64
 QUIET_CYCLES = 64
 RESET_BANDS = (1, 3)
 
-# Busiest sector's rough load as a fraction of S - 100: ordinary cases stay under
-# the first value, deadline cases fall between the two. With RASTERIZERS = 1 the
+# Busiest sector's rough load as a fraction of S - 100. Ordinary cases stay under
+# the first value, and deadline cases fall between the two. With RASTERIZERS = 1 the
 # sector sends the last record of a deadline case 2,990 to 3,240 cycles after the
 # slot start, about 800 cycles before records stop counting at S - 69.
 ORDINARY_LOAD = 0.6
@@ -721,7 +719,8 @@ def write_cases(directory, seed):
 
 
 def main(argv):
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(
+        description="Reference model of the annulus background estimator, and the directed test cases.")
     commands = parser.add_subparsers(dest="command", required=True)
     cases = commands.add_parser("cases", help="write the directed cases")
     cases.add_argument("directory")

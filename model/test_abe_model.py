@@ -1,5 +1,3 @@
-"""Hand-computed checks of the reference model."""
-
 import os
 import random
 import sys

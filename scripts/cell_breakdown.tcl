@@ -1,10 +1,6 @@
-# CELL COUNT BY CAUSE
-# Placed cells of a routed level, sorted by the step that made them. The flow
-# names the cells that its steps insert by prefix, and registers, clock gates,
-# ties and antenna diodes are told by their masters. What is left came from
-# synthesis. Fill is counted apart.
 read_db $::env(BREAKDOWN_DB)
 
+# CAUSES
 set causes {
   registers        "registers (scan flip-flops and lockups)"
   clock_gates      "clock gates"
@@ -20,6 +16,10 @@ set causes {
   scan             "scan-out buffers"
   fill             "fill cells (apart)"
 }
+
+# The flow names the cells that its steps insert by prefix. Registers, clock
+# gates, ties and antenna diodes are told by their masters instead, and what
+# is left came from synthesis.
 set prefixes {
   clkbuf clock_tree clkload clock_tree
   hold hold
@@ -62,6 +62,7 @@ proc cause_of {inst} {
   return logic
 }
 
+# COUNT
 foreach inst [[ord::get_db_block] getInsts] {
   dict incr counts [cause_of $inst]
 }

@@ -287,8 +287,52 @@ rule padding {
 }
 
 # SCAN CHAINS
-# Scan flops reached from one net through buffers and inverters, which repair
-# may have put on the chain, and whether the chain's output port was reached.
+# The output net of a cell with one input and one connected output, which
+# repair may have put on a chain as a buffer or inverter.
+proc pass_through {instance} {
+  set inputs 0
+  set outputs {}
+  foreach pin [$instance getITerms] {
+    if {[$pin getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$pin getIoType] eq "INPUT"} {
+      incr inputs
+    } elseif {[$pin getIoType] eq "OUTPUT" && [$pin getNet] ne "NULL"} {
+      lappend outputs [$pin getNet]
+    }
+  }
+  if {$inputs == 1 && [llength $outputs] == 1} {
+    return [lindex $outputs 0]
+  }
+  return ""
+}
+
+# Scan flops whose SCD is on the net, and the nets behind pass-through cells.
+proc net_loads {net} {
+  set flops {}
+  set nets {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set instance [$iterm getInst]
+    if {[$instance findITerm SCD] ne "NULL"} {
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend flops $instance
+      }
+      continue
+    }
+    set output [pass_through $instance]
+    if {$output ne ""} {
+      lappend nets $output
+    }
+  }
+  list $flops $nets
+}
+
+# Scan flops reached from one net through pass-through cells, and whether the
+# chain's output port was reached.
 proc chain_step {net output_name} {
   set flops {}
   set at_end 0
@@ -307,36 +351,9 @@ proc chain_step {net output_name} {
         set at_end 1
       }
     }
-
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] in {POWER GROUND}} {
-        continue
-      }
-      set instance [$iterm getInst]
-      if {[$instance findITerm SCD] ne "NULL"} {
-        if {[[$iterm getMTerm] getName] eq "SCD"} {
-          lappend flops $instance
-        }
-        continue
-      }
-
-      # pass through single-input cells
-      set inputs 0
-      set outputs {}
-      foreach pin [$instance getITerms] {
-        if {[$pin getSigType] in {POWER GROUND}} {
-          continue
-        }
-        if {[$pin getIoType] eq "INPUT"} {
-          incr inputs
-        } elseif {[$pin getIoType] eq "OUTPUT" && [$pin getNet] ne "NULL"} {
-          lappend outputs [$pin getNet]
-        }
-      }
-      if {$inputs == 1 && [llength $outputs] == 1} {
-        lappend queue [lindex $outputs 0]
-      }
-    }
+    lassign [net_loads $net] found next
+    lappend flops {*}$found
+    lappend queue {*}$next
   }
   list $flops $at_end
 }

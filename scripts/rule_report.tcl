@@ -311,20 +311,13 @@ proc grown {box} {
        [expr {[$box xMax] + $::halo}] [expr {[$box yMax] + $::halo}]
 }
 
-set trunk_nets 0
-set leaf_nets 0
-set trunk_shapes 0
-set clock_violations {}
-# Nets are walked in name order, so that two runs print alike.
-proc net_order {first second} {
-  string compare [$first getName] [$second getName]
-}
-foreach net [lsort -command net_order [array names clock_nets]] {
+# Sinks of a clock net and the pin windows around them. The net is a trunk
+# when a sink is a partition, an output port or a pin other than a register's
+# clock.
+proc net_sinks {net} {
   set sinks 0
   set trunk 0
   set windows {}
-
-  # sinks and pin windows
   foreach iterm [$net getITerms] {
     lappend windows [grown [$iterm getBBox]]
     if {![$iterm isInputSignal]} {
@@ -332,7 +325,7 @@ foreach net [lsort -command net_order [array names clock_nets]] {
     }
     incr sinks
     set master_name [[[$iterm getInst] getMaster] getName]
-    if {$master_name in $partition_masters} {
+    if {$master_name in $::partition_masters} {
       set trunk 1
     } elseif {[[$iterm getMTerm] getName] ni [register_clock_pins $master_name]} {
       set trunk 1
@@ -347,7 +340,47 @@ foreach net [lsort -command net_order [array names clock_nets]] {
       set trunk 1
     }
   }
+  list $sinks $trunk $windows
+}
 
+proc inside_window {x0 y0 x1 y1 windows} {
+  foreach window $windows {
+    lassign $window window_x0 window_y0 window_x1 window_y1
+    if {$x0 >= $window_x0 && $y0 >= $window_y0 && $x1 <= $window_x1 && $y1 <= $window_y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc misplaced_shapes {net shapes windows} {
+  set found {}
+  foreach shape $shapes {
+    lassign $shape layer x0 y0 x1 y1
+    set level $::layer_level($layer)
+    if {$level >= $::metal4_level && $level <= $::metal5_level} {
+      continue
+    }
+    if {$level > $::metal5_level} {
+      lappend found "[$net getName]: [$layer getName] at [place $x0 $y0]"
+    } elseif {![inside_window $x0 $y0 $x1 $y1 $windows]} {
+      lappend found "[$net getName]: [$layer getName] at [place $x0 $y0] beyond pin access"
+    }
+  }
+  return $found
+}
+
+# Nets are walked in name order, so that two runs print alike.
+proc net_order {first second} {
+  string compare [$first getName] [$second getName]
+}
+
+set trunk_nets 0
+set leaf_nets 0
+set trunk_shapes 0
+set clock_violations {}
+foreach net [lsort -command net_order [array names clock_nets]] {
+  lassign [net_sinks $net] sinks trunk windows
   if {!$trunk} {
     incr leaf_nets
     continue
@@ -359,32 +392,8 @@ foreach net [lsort -command net_order [array names clock_nets]] {
     lappend clock_violations "[$net getName]: not routed"
     continue
   }
-
-  # shapes by layer
-  foreach shape $shapes {
-    lassign $shape layer x0 y0 x1 y1
-    incr trunk_shapes
-    set level $layer_level($layer)
-    if {$level >= $metal4_level && $level <= $metal5_level} {
-      continue
-    }
-    if {$level > $metal5_level} {
-      lappend clock_violations "[$net getName]: [$layer getName] at [place $x0 $y0]"
-      continue
-    }
-
-    set inside 0
-    foreach window $windows {
-      lassign $window window_x0 window_y0 window_x1 window_y1
-      if {$x0 >= $window_x0 && $y0 >= $window_y0 && $x1 <= $window_x1 && $y1 <= $window_y1} {
-        set inside 1
-        break
-      }
-    }
-    if {!$inside} {
-      lappend clock_violations "[$net getName]: [$layer getName] at [place $x0 $y0] beyond pin access"
-    }
-  }
+  incr trunk_shapes [llength $shapes]
+  lappend clock_violations {*}[misplaced_shapes $net $shapes $windows]
 }
 
 set failing_nets {}
@@ -473,36 +482,42 @@ proc space_free {x0 x1 y0 y1 neighbour_x0 neighbour_x1} {
   return 1
 }
 
+# Extent of the cell at index in a sorted row, empty past either end.
+proc neighbour {cells index} {
+  if {$index < 0 || $index >= [llength $cells]} {
+    return {"" ""}
+  }
+  lrange [lindex $cells $index] 0 1
+}
+
+proc crowded_sides {cells index y} {
+  set cell [lindex $cells $index]
+  lassign $cell x0 x1
+  set y1 [lindex $cell 4]
+  lassign [neighbour $cells [expr {$index - 1}]] left_x0 left_x1
+  lassign [neighbour $cells [expr {$index + 1}]] right_x0 right_x1
+  set sides {}
+  if {![space_free [expr {$x0 - $::site_width}] $x0 $y $y1 $left_x0 $left_x1]} {
+    lappend sides west
+  }
+  if {![space_free $x1 [expr {$x1 + $::site_width}] $y $y1 $right_x0 $right_x1]} {
+    lappend sides east
+  }
+  return $sides
+}
+
 set padded_cells 0
 set padding_violations {}
 dict for {y cells} $row_cells {
   set cells [lsort -integer -index 0 $cells]
-  set count [llength $cells]
-  for {set i 0} {$i < $count} {incr i} {
-    lassign [lindex $cells $i] x0 x1 padded name y1
+  for {set i 0} {$i < [llength $cells]} {incr i} {
+    lassign [lindex $cells $i] x0 x1 padded name
     if {!$padded} {
       continue
     }
     incr padded_cells
 
-    set left_x0 ""
-    set left_x1 ""
-    if {$i > 0} {
-      lassign [lindex $cells [expr {$i - 1}]] left_x0 left_x1
-    }
-    set right_x0 ""
-    set right_x1 ""
-    if {$i < $count - 1} {
-      lassign [lindex $cells [expr {$i + 1}]] right_x0 right_x1
-    }
-
-    set sides {}
-    if {![space_free [expr {$x0 - $site_width}] $x0 $y $y1 $left_x0 $left_x1]} {
-      lappend sides west
-    }
-    if {![space_free $x1 [expr {$x1 + $site_width}] $y $y1 $right_x0 $right_x1]} {
-      lappend sides east
-    }
+    set sides [crowded_sides $cells $i $y]
     if {[llength $sides] > 0} {
       lappend padding_violations "$name at [place $x0 $y]: no free site width [join $sides { and }]"
     }
@@ -559,7 +574,7 @@ proc check_track_shape {what x0 y0 x1 y1} {
   }
 }
 
-# nets
+# NETS
 foreach net [$block getNets] {
   foreach shape [wire_shapes $net] {
     lassign $shape layer x0 y0 x1 y1
@@ -569,7 +584,7 @@ foreach net [$block getNets] {
   }
 }
 
-# pins
+# PINS
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
@@ -580,7 +595,26 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Metal5 boxes by master and orientation
+# METAL5 BOXES BY MASTER AND ORIENTATION
+proc oriented_box {orientation width height x0 y0 x1 y1} {
+  set corners {}
+  foreach {x y} [list $x0 $y0 $x1 $y1] {
+    switch $orientation {
+      R0 { lappend corners $x $y }
+      MX { lappend corners $x [expr {$height - $y}] }
+      MY { lappend corners [expr {$width - $x}] $y }
+      R180 { lappend corners [expr {$width - $x}] [expr {$height - $y}] }
+      R90 { lappend corners [expr {$height - $y}] $x }
+      R270 { lappend corners $y [expr {$width - $x}] }
+      MXR90 { lappend corners $y $x }
+      MYR90 { lappend corners [expr {$height - $y}] [expr {$width - $x}] }
+    }
+  }
+  lassign $corners first_x first_y second_x second_y
+  list [expr {min($first_x, $second_x)}] [expr {min($first_y, $second_y)}] \
+       [expr {max($first_x, $second_x)}] [expr {max($first_y, $second_y)}]
+}
+
 array set oriented_boxes {}
 foreach instance [$block getInsts] {
   set master [$instance getMaster]
@@ -590,38 +624,18 @@ foreach instance [$block getInsts] {
     continue
   }
 
-  set width [$master getWidth]
-  set height [$master getHeight]
   set boxes {}
   foreach box [master_boxes $master] {
     lassign $box layer x0 y0 x1 y1 what
-    if {$layer ne $metal5} {
-      continue
+    if {$layer eq $metal5} {
+      set corners [oriented_box $orientation [$master getWidth] [$master getHeight] $x0 $y0 $x1 $y1]
+      lappend boxes [list {*}$corners $what]
     }
-    set corners {}
-    foreach {x y} [list $x0 $y0 $x1 $y1] {
-      switch $orientation {
-        R0 { lappend corners $x $y }
-        MX { lappend corners $x [expr {$height - $y}] }
-        MY { lappend corners [expr {$width - $x}] $y }
-        R180 { lappend corners [expr {$width - $x}] [expr {$height - $y}] }
-        R90 { lappend corners [expr {$height - $y}] $x }
-        R270 { lappend corners $y [expr {$width - $x}] }
-        MXR90 { lappend corners $y $x }
-        MYR90 { lappend corners [expr {$height - $y}] [expr {$width - $x}] }
-      }
-    }
-    lassign $corners first_x first_y second_x second_y
-    set low_x [expr {min($first_x, $second_x)}]
-    set low_y [expr {min($first_y, $second_y)}]
-    set high_x [expr {max($first_x, $second_x)}]
-    set high_y [expr {max($first_y, $second_y)}]
-    lappend boxes [list $low_x $low_y $high_x $high_y $what]
   }
   set oriented_boxes($key) $boxes
 }
 
-# placed masters
+# PLACED MASTERS
 foreach instance [$block getInsts] {
   set master [$instance getMaster]
   set key "$master,[$instance getOrient]"
@@ -636,7 +650,7 @@ foreach instance [$block getInsts] {
   }
 }
 
-# fill
+# FILL
 foreach fill [$block getFills] {
   set box [$fill getRect]
   if {[$fill getTechLayer] eq $metal5} {

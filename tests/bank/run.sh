@@ -1,5 +1,4 @@
 #!/bin/sh
-# Builds and runs the bank-pair unit test in Verilator.
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 memory=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

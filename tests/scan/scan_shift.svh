@@ -1,7 +1,3 @@
-// SHIFT
-// The chains are flushed with zeros, then take a one followed by random bits.
-// The one must leave each chain exactly its length of edges after it entered,
-// and every bit behind it must follow in order.
 localparam int PATTERN = 64;
 
 int errors = 0;
@@ -40,6 +36,8 @@ initial begin
     for (int chain = 0; chain < CHAINS; chain++) begin
       int  entered;
       bit  expected;
+      // A bit leaves a chain its length of edges after it entered, inverted
+      // when the chain holds an odd number of inversions.
       entered = cycle - (CHAIN_LENGTH[chain] - 1);
       expected = ((entered >= 0) ? stream[chain][entered] : 1'b0) ^ CHAIN_INVERTS[chain];
       if (scan_out[chain] !== expected) begin

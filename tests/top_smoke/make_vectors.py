@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Random and boundary vectors for the finalize pass, with the results the specification gives."""
-
 import random
 import sys
 

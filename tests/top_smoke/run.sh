@@ -1,6 +1,4 @@
 #!/bin/sh
-# Builds and runs the top-level smoke tests in Verilator: the finalize pass against
-# vectors, and the top with stand-in sectors on the directed case files.
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=${WORK:-$root/build/tests/top_smoke}
@@ -11,6 +9,7 @@ top="abe_pkg abe_clock_gate abe_sync abe_reset_sync abe_counter abe_input_stage 
 sources=$(for module in $top; do echo "$root/rtl/$module.sv"; done)
 options="--binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style"
 
+# FINALIZE
 python3 "$root/tests/top_smoke/make_vectors.py" "$work/finalize_vectors.txt"
 verilator $options --top-module finalize_tb --Mdir "$work/finalize" -o finalize_test \
   "$root/rtl/abe_pkg.sv" "$root/rtl/abe_divider.sv" "$root/rtl/abe_finalize.sv" \
@@ -18,6 +17,7 @@ verilator $options --top-module finalize_tb --Mdir "$work/finalize" -o finalize_
 "$work/finalize/finalize_test" +vectors="$work/finalize_vectors.txt" | tee "$work/finalize.log"
 grep -q "^1 passed, 0 failed$" "$work/finalize.log"
 
+# TOP WITH STAND-IN SECTORS
 verilator $options --top-module top_smoke_tb --Mdir "$work/top" -o top_test $sources \
   "$root/tests/top_smoke/abe_sector.sv" "$root/tests/sector/sg13g2_slgcp_1.sv" \
   "$root/tests/top_smoke/top_smoke_tb.sv" > "$work/top_build.log"
