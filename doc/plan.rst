@@ -11,7 +11,7 @@ The block is built on IHP SG13G2 at 140 MHz as a top level (``abe``) that holds
 four copies of one hardened sector partition (``abe_sector``). Each sector
 serves one 64 x 64-pixel quarter of the 128 x 128-pixel plane. What is seen at
 the ports and registers, and the order of requests that meet, is in the
-interface notes (doc/interface.rst).
+interface notes (Ports, Registers, Requests that meet).
 
 Clocks and sizing
 -----------------
@@ -28,7 +28,7 @@ Clocks and sizing
    * - Scan shift
      - every clock at 50 ns (20 MHz)
    * - ``RASTERIZERS``
-     - 1 (package ``abe_pkg``); 1 to 3 are accepted
+     - 1 (package ``abe_pkg``), and 1 to 3 are accepted
    * - Slot length S
      - floor(4096 / RASTERIZERS) = 4,096 cycles of ``clk_core``
 
@@ -42,9 +42,9 @@ the sector's clock pin. The view takes it as the period less the sector's
 worst register-to-register setup slack, with uncertainty and derates, on the
 flow's extraction with capacitance scaled as sign-off scales it (1.12 at the
 slow corner). Port paths and recovery checks do not enter it. The sector is
-therefore closed on that timing: its routed repair aims at 0.5 ns of setup
+therefore closed on that timing. Its routed repair aims at 0.5 ns of setup
 slack on one unscaled extraction, because slow edges on long nets lose up to
-0.44 ns to the scaling, and its ECO stage repairs to 0.05 ns on the scaled
+0.44 ns to the scaling. Its ECO stage repairs to 0.05 ns on the scaled
 extraction wherever a path still fails. Hold is closed to 0.05 ns at the
 fast corner on the same extraction scaled by 0.88.
 
@@ -142,9 +142,9 @@ in units of 2^-10 photons. Then, with A_sig the number of pixels in its signal
 band, A_sb the number of pixels in its sideband and N_sb the number of hit
 pixels in its sideband (all counted over the whole plane):
 
-* signal = min(65535, floor((Q + 8) / 16)), which is Q rounded to 10.6;
+* signal = min(65535, floor((Q + 8) / 16)), which is Q rounded to 10.6.
 * background = min(16383, floor(16 x N_sb x A_sig / A_sb)), which is
-  N_sb x A_sig / A_sb truncated to 10.4; background is 0 when A_sb = 0;
+  N_sb x A_sig / A_sb truncated to 10.4. Background is 0 when A_sb = 0.
 * overflow = 1 when a hit pixel of the signal band has C = 255, when the
   value of signal or background before the minimum exceeds its maximum, or
   when A_sb = 0.
@@ -184,7 +184,7 @@ purpose is realignment (design review, second review S1). When a core reset
 ends between an event's two start-of-event words, the second start is dropped
 and the next event opens in step. When a source loses an event's leading
 start, the trailing start opens a slot out of step, and the next event's
-leading start is then dropped inside it; that event is lost too, and the one
+leading start is then dropped inside it. That event is lost too, and the one
 after opens in step. So at most two events lose their results.
 
 * A bus's part of the event starts at its start-of-event word, in T0 for the
@@ -227,21 +227,22 @@ Timing of an event
      - hits are written into the sectors' hit maps and seeds into one bank of
        the track table
    * - T0 + S
-     - slot start: the hit-map and track-table buffers swap, the band widths
-       are snapshotted, the sectors' first-touch flags clear
+     - slot start, at which the hit-map and track-table buffers swap, the
+       band widths are snapshotted and the sectors' first-touch flags clear
    * - T0 + S to T0 + S + 31
      - each seed is sent, with the band snapshot, to every sector that its
        outer annulus box touches, in sector-local coordinates
    * - from T0 + S + 32
      - in each sector, the claim pass over its tracks, a barrier until every
-       claim write has landed, then the collect pass; a sector sends one
-       partial-sum record per track as the track ends
+       claim write has landed, then the collect pass. A sector sends one
+       partial-sum record per track as the track ends.
    * - T0 + 2S - 64
-     - deadline: records that have not reached the top make their tracks late
+     - deadline. Records that have not reached the top by then make their
+       tracks late.
    * - T0 + 2S - 64 to T0 + 2S - 40
-     - the top finishes each track: background by a radix-4 pipelined divider,
-       rounding, saturation and formatting; the results, IDs included, are held
-       in the output stage
+     - the top finishes each track. It forms the background in a radix-4
+       pipelined divider, then rounds, saturates and formats the result. The
+       results, IDs included, are held in the output stage.
    * - T0 + 2S + k
      - result k of the event is on ``res_data`` with ``res_valid``; result 0
        also has ``res_sof``
@@ -300,7 +301,7 @@ Top level (``abe``)
   no earlier than the slot bus, so a hit-map buffer's written flags are always
   cleared before the first hit of the event that writes it.
 * Accumulation: a table of 16 track sums. Records come from the four sectors'
-  lanes, one record a cycle taken in turn; a sector sends at most one record
+  lanes, one record a cycle taken in turn. A sector sends at most one record
   every four cycles, so no lane is ever overrun. Each track keeps a mask of the
   sectors it was sent to and of those whose record arrived before the
   deadline. A record counts when the top's boundary register samples it at
@@ -321,8 +322,8 @@ Sector partition (``abe_sector``)
      - Function
    * - Hit map
      - one RM_IHPSG13_2P_256x32_c2_bm_bist, address {buffer, row, half}. Port
-       A writes arriving hits; the first write of a word in an event writes the
-       whole bitmap and later ones OR into it by the bit mask. 256 written
+       A writes arriving hits. The first write of a word in an event writes
+       the whole bitmap and later ones OR into it by the bit mask. 256 written
        flags in flops make an unwritten word read as zero. The flags of a
        buffer clear at the slot start that makes it the write buffer. Port B,
        and port A when idle, fill the rasterizers' row buffers.
@@ -466,13 +467,127 @@ synchronizer in their own clock. Each must be held low for at least 160 ns
 clocks running. That length clears the register-port handshake on both sides
 of the crossing.
 
-The synchronized core reset reaches every register of the top and of each
-sector within the same ``clk_core`` cycle. It is buffered only at the
+Every register with a reset takes it straight from the synchronizer of its
+own clock, with nothing but buffers and pairs of inverters between. It
+therefore clears at once, in the cycle in which its reset port falls and
+without a clock edge. The synchronized core reset is buffered only at the
 partition boundary and then spread by the layout's repair, and sign-off
-times its release as a recovery check against the period at every register
-(+0.49 ns of slack in the sector at the slow corner, run 07). The registers
-without reset are the register port's held values (see below) and the
-SRAMs' contents, which are never read before they are written.
+times its release as a recovery check against the period at every register.
+The registers without reset are the register port's held values (see below)
+and the SRAMs' contents, which are never read before they are written.
+
+In the table, edges are rising edges of the group's own clock, counted from
+the rise of its reset port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Clock
+     - Cleared by
+     - Clears to
+     - Latency from assertion
+     - Latency from release to first use
+   * - Reset synchronizers (``u_core_reset``, ``u_cfg_reset``)
+     - its own
+     - its reset port, directly
+     - 0
+     - at once
+     - the first stage loads 1 at edge 1, and the synchronized reset rises at
+       edge 2
+   * - Input stage: port registers, framing, slot timer, quiet-window count
+     - ``clk_core``
+     - ``rst_core_n`` through ``u_core_reset``
+     - 0, except the quiet-window count at 65 and the band snapshot at
+       hs = 1, hb = 3
+     - at once
+     - words sampled from edge 3 (cycle 0), the first event from cycle 64
+   * - Track table
+     - ``clk_core``
+     - ``rst_core_n`` through ``u_core_reset``
+     - 0
+     - at once
+     - edge 3, first seed written at T0
+   * - Hit steering and dispatch
+     - ``clk_core``
+     - ``rst_core_n`` through ``u_core_reset``
+     - 0, except the band copies at hs = 1, hb = 3 and the sign flags of the
+       dispatched centre at 1
+     - at once
+     - edge 3, first hit word at T0
+   * - Event timer
+     - ``clk_core``
+     - ``rst_core_n`` through ``u_core_reset``
+     - the timer at rest (S - 1), the finalize count idle (16), the rest 0
+     - at once
+     - edge 3, first slot start at T0 + S
+   * - Accumulation
+     - ``clk_core``
+     - ``rst_core_n`` through ``u_core_reset``
+     - 0
+     - at once
+     - edge 3, record window open from T0 + S
+   * - Finalize and divider
+     - ``clk_core``
+     - ``rst_core_n`` through ``u_core_reset``
+     - 0
+     - at once
+     - edge 3, first finalize pass after the deadline
+   * - Output stage
+     - ``clk_core``
+     - ``rst_core_n`` through ``u_core_reset``
+     - 0
+     - at once
+     - edge 3, first result at T0 + 2S
+   * - Register block: BANDS, acknowledge, request synchronizer
+     - ``clk_core``
+     - ``rst_core_n`` through ``u_core_reset``
+     - BANDS at hs = 1, hb = 3, the rest 0
+     - at once
+     - edge 3, the request seen two edges after it arrives
+   * - Counters EVENTS, DROPPED, EARLY and LATE
+     - ``clk_core``
+     - ``rst_core_n`` through ``u_core_reset``
+     - 0
+     - at once
+     - count from cycle 0
+   * - Registers of each of the four sectors
+     - ``clk_core``
+     - ``rst_core_n`` through ``u_core_reset``, at the sector's
+       ``rst_core_n`` pin
+     - 0, except the track store's band widths at hs = 1, hb = 3
+     - at once
+     - edge 3, first hit word of the first event
+   * - Register-port front end: port register, ready flag, request,
+       ``cfg_ack``, ``cfg_rdata``, core-ready and acknowledge synchronizers
+     - ``clk_cfg``
+     - ``rst_cfg_n`` through ``u_cfg_reset``
+     - 0
+     - at once for ``rst_cfg_n``. A fall of ``rst_core_n`` changes nothing
+       at once, and the core-ready flag takes it at the second edge after.
+     - ``cfg_req`` sampled from edge 3, the ready flag set at edge 3, the
+       request to the core from edge 5
+   * - Held crossing registers: request write enable, address and data
+       (``clk_cfg``), read data (``clk_core``)
+     - as listed
+     - none
+     - not defined after power-up
+     - unchanged by either reset
+     - the request values load from edge 4 while the transfer is idle, the
+       read data in the core's access cycle
+   * - SRAM contents of the hit maps and claim banks
+     - ``clk_core``
+     - none
+     - not defined after power-up
+     - unchanged by either reset
+     - every word is written before it is read, as the written and
+       first-touch flags (sector registers) tell
+   * - Every group above with ``test_mode`` high
+     - as above
+     - its reset port, through the synchronizer's bypass
+     - as above
+     - at once
+     - edge 1, since no synchronizer stage is passed
 
 * ``rst_core_n`` clears all of the processing: open events and events in
   flight are discarded and send no results, the counters clear and BANDS
@@ -615,9 +730,9 @@ heights and y offsets of partitions, spine and channels are multiples of
 Sizes
 ~~~~~
 
-The RTL is frozen at commit ``ab646ae``; a later RTL change needs a reason from
+The RTL is frozen at commit ``ab646ae``. A later RTL change needs a reason from
 a report, a review or a failing test. The outline was fixed from the first
-synthesized areas: 14,956 sector cells with one rasterizer and the five SRAMs
+synthesized areas. With one rasterizer, 14,956 sector cells and the five SRAMs
 fill 51.6% of the 1,407.8 x 774.9 um core, and the top's own 11,146 cells take
 31% of the spine and channels after placement.
 
@@ -695,10 +810,11 @@ them).
      - 99,524
 
 Registers, clock gates and synthesized logic make 65,422 cells. Most tie
-cells hold the unused test pins of the kit's SRAMs, one tie a pin; sharing
+cells hold the unused test pins of the kit's SRAMs, one tie a pin. Sharing
 them under the fanout limit of 8 would save about 2,300 cells, which was not
 done. The ECO stage adds no cells to the final layouts, since nothing fails
-there; at the top it moves one clock cell off a strap. No logic is added to reach a size, and no function is cut.
+there. At the top it moves one clock cell off a strap. No logic is added to
+reach a size, and no function is cut.
 
 Sector floorplan
 ~~~~~~~~~~~~~~~~
@@ -729,10 +845,11 @@ east edge channels.
 Power grid
 ~~~~~~~~~~
 
-* Sector: Metal1 rails; vertical Metal4 straps joined to the rails by Via1 to
-  Via3 stacks; Metal5 straps over the SRAMs and logic, each between two
-  reserved tracks, joined to Metal4 and to the SRAMs' Metal4 supply pins;
-  TopMetal1 straps and pins joined to Metal5 only. No stack passes through
+* Sector: Metal1 rails, and vertical Metal4 straps joined to the rails by
+  Via1 to Via3 stacks. Metal5 straps run over the SRAMs and logic, each
+  between two reserved tracks, and are joined to Metal4 and to the SRAMs'
+  Metal4 supply pins. TopMetal1 straps and pins are joined to Metal5 only.
+  No stack passes through
   Metal5 except under a Metal5 strap, because a rail's stack to TopMetal1
   would otherwise land on a reserved track one rail in five.
 * Top: the same in the spine and channels, with TopMetal2 straps over

@@ -64,13 +64,14 @@ module abe_sector_reset_tb;
 
   // REGISTER VISITS
   // The list of registers and their reset values is written from the
-  // elaborated RTL before the run.
+  // elaborated RTL or the final netlist before the run.
   bit checking = 1'b0;
   int away = 0;                                  // bits off their reset value before a reset
   int missed = 0;                                // bits off their reset value after it
 
-  function automatic void visit(input string name, input int width, input logic [4095:0] actual,
-                                input logic [4095:0] expected, input logic [4095:0] mask);
+  function automatic void visit(input string name, input int domain, input bit held, input int width,
+                                input logic [4095:0] actual, input logic [4095:0] expected,
+                                input logic [4095:0] mask);
     for (int bit_index = 0; bit_index < width; bit_index++) begin
       if (mask[bit_index] && actual[bit_index] !== expected[bit_index]) begin
         if (!checking) begin
