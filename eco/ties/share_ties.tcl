@@ -66,7 +66,8 @@ timing_line before
 
 # TIE GROUPS
 # A tie cell joins a group when its net has exactly one load and that load is
-# an SRAM pin. Groups are keyed by SRAM and tie cell type, in pin order.
+# an SRAM data or control pin. Groups are keyed by SRAM and tie cell type, in
+# pin order.
 set groups {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -88,6 +89,12 @@ foreach inst [$block getInsts] {
     continue
   }
   set load [lindex $loads 0]
+
+  # The tied BIST clock pins keep their own tie cells. They are clock pins
+  # in the SRAM's Liberty, so they belong to the released clock tree.
+  if {[string match *CLK [[$load getMTerm] getName]]} {
+    continue
+  }
   lassign [$load getAvgXY] - x y
   dict lappend groups "[[$load getInst] getName] $master" [list $x $inst $load]
 }
