@@ -119,9 +119,10 @@ ci-rules:
 	$(PYTHON) -m unittest tests/rules/test_rule_report.py tests/rules/test_abstract.py
 
 # OWN CHECKS OF THE ROUTED LEVELS
-# The kit's SRAMs carry Metal1 pin shapes off the 5 nm grid, which the top's
-# DRC reads inside the sector's GDS; this check holds every other pin shape
-# to the grid.
+# The kit's SRAMs carry Metal1 pin shapes off the 5 nm grid, which the kit's
+# deck reports when it reads the merged top flat. Sign-off's DRC takes the
+# SRAMs and the signed-off sector as black boxes. This check holds every
+# other Metal1 pin shape to the grid.
 pin-grid: $(TOP_FINAL)/6_final.gds
 	$(PYTHON_EXE) scripts/check_pin_grid.py $<
 
@@ -167,7 +168,7 @@ unit-tests:
 # to runs/signoff.csv. The release bars leave nothing open.
 SIGNOFF_RECORD ?= --record
 SIGNOFF_RELEASE ?= --release
-OWN_CHECKS = lint unit-tests top-timing sector-rules top-rules channels scan-sector scan-top xprop xprop-netlist reset-assert pin-grid handoff
+OWN_CHECKS = lint unit-tests top-timing sector-rules top-rules channels scan-sector scan-top xprop xprop-netlist reset-assert reset-assert-netlist pin-grid handoff
 
 # Since release 1.0 the delivered design is the released one with the tie
 # sharing ECO (eco/ties), so that is what is signed off and checked.

@@ -153,8 +153,12 @@ Raised and left to the design
 * Written-flag clearing against the next event's first hit write is covered by
   back-to-back events in bench run ``test=workload``, whose next event's first
   hit word is sampled in cycle T0 + S.
-* Row-buffer latency in the busiest sector and street density are judged at
-  the first placement and recorded in the run records.
+* Row-buffer latency in the busiest sector and street density. Neither was
+  recorded at the first placement. The street's cell density on the final
+  layout is given by ``make channels`` (run record 09, Channels). Row-buffer
+  latency was not measured alone; the busiest sector's finishing cycle in
+  the deadline-bound events, which includes it, is in the verification plan
+  (Deadline-bound events).
 
 Second review
 -------------
