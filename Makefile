@@ -20,7 +20,7 @@ SIGNOFF ?= signoff
 PYTHON ?= python3
 PYTHON_EXE ?= /opt/eda/bin/python
 
-.PHONY: help lint model-test ci signoff signoff-released signoff-sector signoff-top pin-grid pin-grid-selftest channels channels-selftest unit-tests clean
+.PHONY: help lint model-test ci signoff signoff-record signoff-released signoff-sector signoff-top pin-grid pin-grid-selftest channels channels-selftest cell-breakdown unit-tests clean
 
 help:
 	@echo "make lint          Verilator lint of both levels"
@@ -150,6 +150,16 @@ channels-selftest: $(TOP_FINAL)/6_final.def
 	  echo "channels self-check: FAIL, the run failed for another reason"; tail -5 $(TOP_WORK)/channels_selftest.log; exit 1; }
 	@echo "channels self-check: PASS, the 30 um channel fails a 25 um limit"
 
+# CELL BREAKDOWN
+# The final layouts' cells by the cause that placed them, into build/reports.
+cell-breakdown: $(TOP_FINAL)/6_final.def $(SECTOR_FINAL)/6_final.def
+	mkdir -p build/reports
+	BREAKDOWN_DB=$(SECTOR_FINAL)/6_final.odb BREAKDOWN_REPORT=$(abspath build/reports)/cells_abe_sector.txt \
+	  $(PNR_EXE) -exit scripts/cell_breakdown.tcl > /dev/null
+	BREAKDOWN_DB=$(TOP_FINAL)/6_final.odb BREAKDOWN_REPORT=$(abspath build/reports)/cells_abe.txt \
+	  $(PNR_EXE) -exit scripts/cell_breakdown.tcl > /dev/null
+	cat build/reports/cells_abe_sector.txt build/reports/cells_abe.txt
+
 # UNIT TESTS
 # The claim-bank pair, the sector and the top with stand-in sectors, each
 # in its own small testbench.
@@ -164,16 +174,21 @@ unit-tests:
 # SIGN-OFF
 # Both levels from their sources to GDS, ECOs included, the sign-off command on each, then
 # the project's own checks and the hand-off set. -k keeps going past a
-# failure, so that one run shows every miss. The sign-off figures are written
-# to runs/signoff.csv. The release bars leave nothing open.
-SIGNOFF_RECORD ?= --record
+# failure, so that one run shows every miss. The release bars leave nothing
+# open and compare the figures with runs/signoff.csv, which only a run
+# without them may write: after a change that moves the figures, run
+# make signoff-record and commit the file.
+SIGNOFF_RECORD ?=
 SIGNOFF_RELEASE ?= --release
-OWN_CHECKS = lint unit-tests top-timing sector-rules top-rules channels scan-sector scan-top xprop xprop-netlist reset-assert reset-assert-netlist pin-grid handoff
+OWN_CHECKS = lint unit-tests top-timing sector-rules top-rules channels cell-breakdown scan-sector scan-top xprop xprop-netlist reset-assert reset-assert-netlist pin-grid handoff
 
 # Since release 1.0 the delivered design is the released one with the tie
 # sharing ECO (eco/ties), so that is what is signed off and checked.
 signoff:
 	$(MAKE) -k ties-signoff-sector ties-signoff-top ties-checks
+
+signoff-record:
+	$(MAKE) signoff SIGNOFF_RELEASE= SIGNOFF_RECORD=--record
 
 signoff-released:
 	$(MAKE) -k signoff-sector signoff-top $(OWN_CHECKS)
