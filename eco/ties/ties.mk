@@ -14,6 +14,10 @@ TIES_GROUP_SPAN = 40
 
 ties: ties-sector ties-views ties-top
 
+# The own checks run again on the ECO's databases in a make of their own,
+# which needs none of the rules below.
+ifeq ($(TIES_CHECKS),)
+
 # SECTOR
 $(TIES_SECTOR)/5_route.odb: $(SECTOR_FINAL)/5_route.odb \
     $(call stamp,ties-sector,eco/ties/share_ties.tcl eco/ties/ties.mk flow/common/layer_rc.tcl flow/rules/padding.tcl)
@@ -62,6 +66,8 @@ $(TIES_TOP)/6_final.gds: $(TIES_TOP)/6_final.def $(TIES_VIEWS)/views.done
 
 ties-top: $(TIES_TOP)/6_final.gds
 
+endif
+
 # SIGN-OFF
 # [frozen] compares each level with its released final database.
 ties-signoff-sector: ties-sector $(SECTOR_FINAL)/6_final.def
@@ -74,5 +80,5 @@ ties-signoff-top: ties-top $(TOP_FINAL)/6_final.def ties-signoff-sector
 # released stages must not take the new views as a reason to run again, so
 # the views are given without their dependencies.
 ties-checks: ties
-	$(MAKE) --no-print-directory -k SECTOR_FINAL=$(TIES_SECTOR) SECTOR_VIEWS=$(TIES_VIEWS) \
+	$(MAKE) --no-print-directory -k TIES_CHECKS=1 SECTOR_FINAL=$(TIES_SECTOR) SECTOR_VIEWS=$(TIES_VIEWS) \
 	  TOP_FINAL=$(TIES_TOP) TOP_SECTOR_VIEWS=$(TIES_VIEWS) TOP_SECTOR_DEPS= TOP_SECTOR_GDS_DEP= $(OWN_CHECKS)
