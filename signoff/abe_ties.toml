@@ -9,11 +9,12 @@ def = "build/abe/results/ihp-sg13g2/abe/ties/6_final.def"
 gds = "build/abe/results/ihp-sg13g2/abe/ties/6_final.gds"
 
 # TIE SHARING ECO
-# The top's database is the released one. Only its GDS, which takes in the
+# The top's database is the released one, so its final layout equals the
+# start and is held to the released netlist. Only its GDS, which takes in the
 # sector's, and the sector's views change.
 [frozen]
-start = "build/abe/results/ihp-sg13g2/abe/eco/6_final.def"
-keep = ["logic", "pins", "outline", "clock_tree", "placement", "base_layers"]
+start = "build/abe/results/ihp-sg13g2/abe/eco/6_final.v"
+keep = ["ports", "netlist", "clock_tree", "logic"]
 reason = "the top is unchanged, and takes in the sector's tie sharing through its views"
 
 [[macro]]
