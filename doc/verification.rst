@@ -11,9 +11,9 @@ every register read is compared with the reference. A run prints
 
 A run is chosen with ``+test=NAME`` (and ``+seed=N``). The sign-off runs all
 twelve in Verilator, and each also runs in the project's simulator. Stimulus
-is written from the specification, not from the RTL. The one exception is the
-set of deadline-bound events in ``soak``, whose seeds were picked by measuring
-the sector's finishing cycle on the RTL.
+is written from the specification, not from the RTL. The exceptions are the
+deadline-bound events of ``soak`` and the edge events of ``deadline``, which
+were picked by measuring the sector's finishing cycle on the RTL.
 
 Runs
 ----
@@ -28,10 +28,19 @@ Runs
    * - ``workload``
      - Twelve budget events back to back, all exact and on time.
      - Loads beyond the budget.
-   * - ``cases``, ``framing``, ``deadline``
-     - The model's generated cases (arithmetic, framing rules, budget events
-       packed into one sector), each result against the case file.
+   * - ``cases``, ``framing``
+     - The model's generated cases (arithmetic, framing rules), each result
+       against the case file.
      - Anything the case generator does not produce.
+   * - ``deadline``
+     - The model's five budget events packed into one sector, against the
+       case file. Then three events that overrun their slot in every sector,
+       each followed by an event on the same ring that must be exact. Then in
+       each sector an edge event whose last record is sampled in the last
+       cycle that counts, which must be exact, and the same event with one
+       hit pixel more, whose track 15 must be late (see below).
+     - Throughput on other loads. The edge events hold each sector's timing
+       to the cycle on their own loads only.
    * - ``registers``
      - Reset values, full address decoding, counter clear and saturation,
        BANDS written near the slot start.
@@ -50,10 +59,12 @@ Runs
        event must be exact, and only the cut event may be lost. Then a sweep
        in which the first cycle that takes words after the reset runs from
        three cycles before the cut event's hit start to 69 cycles after it.
-       After each reset the next event is checked by its results and the one
-       after by the counters.
-     - The results of the second event in the sweep, which the next reset
-       discards to keep each step to three slots.
+       Both events after each reset are checked by their results, and the
+       counters are read once the second slot has closed. The next reset
+       waits for the second event's results, so a step takes four slots.
+     - Skews of 64 cycles or more, where the trailing start of a cut event
+       outlives the quiet window (``framing`` has a lost leading start
+       without a reset).
    * - ``soak``
      - 257 events at full rate. BANDS writes raised from T0 + S - 30 to
        T0 + S + 10, one per event, each checked against the rule for requests
@@ -68,12 +79,52 @@ Runs
        traffic, writes and an access to a random address before each step.
      - The race itself (see below).
 
-The twelve runs take 65 to 76 s of processor time in Verilator, as the
-machine's load varies, of which ``realign`` takes about 23 s and ``soak``
-about 26 s. Both are bound by the slot length, since the design costs the
-same per cycle with or without traffic. ``soak`` needs at least 256 slots to
-set bit 8 of EVENTS. Sign-off notes that runs over 40 s in all make its gate
-simulation and mutants slow. They still end within its time limits.
+The twelve runs took 108 s of processor time in Verilator on a busy machine,
+of which ``realign`` took 42 s, ``soak`` 37 s and ``deadline`` 3 s. The same
+runs without the fourth slot of each ``realign`` step and without the
+overrun and edge events took 97 s there, so these cost about 10 s and 2 s.
+Most runs are bound by the slot length, since the design costs the same per
+cycle with or without traffic. ``soak`` needs at least 256 slots to set bit 8
+of EVENTS, and the ``realign`` sweep takes 73 steps of four slots. Sign-off
+notes that runs over 40 s in all make its gate simulation and mutants slow.
+They still end within its time limits: with four jobs its bench check took
+102 s at the top and 40 s at the sector, and its mutants check 919 s and
+284 s.
+
+Sign-off of the sector runs the first nine, which took 25 s of processor
+time. ``realign``, ``soak`` and ``reset_race`` would add about 83 s to every
+pass of the bench, also to each surviving mutant, which is about 12 minutes
+of processor time in the sector's mutants check. We leave them out, because
+they add nothing that the sector needs: none of the nine sector mutants that
+survived the release run failed any of them, their resets and band writes
+exercise the top's input stage and register port, and ``deadline`` now holds
+each sector's throughput to the cycle, which is what the deadline-bound
+events of ``soak`` do for the sector.
+
+Deadline edge and overruns
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each edge event packs 16 budget tracks into one sector at hs = 1 and hb = 3,
+with the sector's 128 half-rows hit at a density of 152 to 203 in 256. Its
+seeds and hits are drawn from its own pattern number, so that they do not
+move with the stimulus before it. Hit pixels were added on the RTL until the
+sector's last record (track 15) was sampled at T0 + 2S - 68, the last cycle
+that counts. With one pixel more it is sampled a cycle later, and the run
+requires track 15 of that event to be late. Each pair therefore holds one
+sector's throughput on that load to the cycle in both directions, and the
+top's deadline to the cycle. The events go through the four sectors in turn,
+so that no event's hits take cycles from the hit-map port of a sector that
+is working on an edge event. A change that moves the sector's timing by one
+cycle fails the run, and the pixels must then be counted again.
+
+In each of three pairs, the first event puts 16 tracks on one ring around the
+plane's centre (radius 40, 43 and 46, weights 40 to 220) at hs = 4 and
+hb = 6, with every pixel hit. Every sector is then still in its collect pass
+at the next slot start, and the event's results may be late. The second
+event has four tracks of weight 20 on the same ring and must be exact, so a
+tile, claim or sum that outlives the flush and adds an overrun track's weight
+to a claim sum shows in its signal. At the three slot starts each sector's
+classifier is stalled with all three stages full at least once.
 
 Band writes at the slot edge
 ----------------------------
@@ -96,7 +147,8 @@ sector's throughput therefore makes a result of the first event late, and
 the run fails. A mutant that adds a bubble in the span stage slows these
 events by about 3% and makes two of them late. This is tighter
 than the budget in the specification, so a change that slows the sector by
-that much fails here first, and the seeds must be picked again.
+that much fails, and the seeds must be picked again. The edge events of
+``deadline`` are tighter still and fail first (Deadline edge and overruns).
 
 Resets at zero delay
 --------------------
@@ -120,25 +172,137 @@ shown by sign-off's crossing check and by the structure of those registers.
 Mutants
 -------
 
-Sign-off's mutation check catches 26 of 30 mutants in all logic and 17 of 20
-in control logic, against bars of 85% (26 of 30) and 70% (14 of 20).
-``soak`` catches the span-stage bubble and EVENTS bit 8, which survived
-before. The four survivors in all logic cannot be told apart from the design
-at the ports:
+The sign-off mutants check of the bench with the overrun and edge events in
+``deadline`` and four-slot ``realign`` steps gave these figures, against bars
+of 85% (26 of 30) in all logic and 70% (14 of 20) in control logic. The
+top's runs also reached 99.5% of the lines and 98.1% of the branches.
 
-* The classifier's ``held_column`` and the finalize stage's
-  ``scaled_divisor`` without reset. Both load from a register that is reset
-  at the first ``clk_core`` edge of any reset, and a reset lasts at least 22
-  edges with the clocks running.
-* The square root's ``remainder1[2]`` stuck at 0. That bit is set only for a
-  radicand of 32,768 or more, and a valid radicand is at most 142 x 142 =
-  20,164. Stages holding no valid radicand are never read.
-* The track store loading the band widths on the inverse of its slot-start
-  strobe. The widths change only in that cycle, so the mutant holds the same
-  value one cycle late, and in that cycle the rasterizers are flushed and
-  the sector's control waits for 30 cycles without reading them.
+.. list-table::
+   :header-rows: 1
 
-The three control survivors (the track store's entry gate enable, the hit
-map's port B enable and the claim bank's read condition stuck at 1) only
-cost power or repeat a read whose result is not used. They were not argued
-in full.
+   * - Level
+     - All logic
+     - Control logic
+     - Survivors
+   * - ``abe_sector``
+     - 27 of 30 (90%)
+     - 16 of 20 (80%), one set aside
+     - 6, 7, 29; 91, 96, 104, 110
+   * - ``abe``
+     - 26 of 30 (86.7%), one proved equivalent
+     - 17 of 20 (85%), one proved equivalent
+     - 1, 9, 11, 25; 90, 103, 107
+
+``deadline`` catches two mutants that survived the release run. Sector
+mutant 27 keeps the classifier's middle stage clocked only when it can move,
+so a flush does not empty it while the stage after it stalls. The stale tile
+then reaches the collect lane after the slot start, while the sector waits
+to begin its claim pass, and the lane sends it as a claim with the old
+track's weight. The next event's claim sums on that tile come out too high. Sector mutant 90 stops the
+classifier's first stage from taking a tile while the stage after it stalls.
+That only costs cycles, 10 to 16 on the edge events, all of which are then
+late.
+
+Every survivor left is one that no input sequence can tell apart from the
+design at the ports. The arguments follow, in the order of the table.
+
+Sector
+~~~~~~
+
+* 6, the rasterizer's ``held_column`` of context 1 without reset. It loads
+  only in the LOAD state of context 1. It is read as the centre column of
+  that context by the classifier's first stage, which loads every cycle but
+  carries the tile's valid bit with it, and by the span stage's edge
+  registers, which load only with a valid root. A tile or root of context 1
+  exists only after a LOAD of context 1: a reset or a slot start sets the
+  front end to context 0, and it reaches context 1 only by a hand-over,
+  which passes through LOAD before the first row is issued. Values loaded
+  without the valid bit are dropped, since every request and count of the
+  collect lanes needs it. So no value from before a reset is ever used.
+* 7, the sum bus's ``sum_index`` without reset. It loads only in the cycle
+  that takes a record, and ``sum_valid`` rises eight cycles later, with
+  ``busy`` holding further loads off in between. A reset clears ``busy`` and
+  ``sum_valid``, so every ``sum_valid`` follows a load of ``sum_index``. The
+  top's lane register, behind a clock gate enabled by ``sum_valid``, is the
+  only reader.
+* 29, the claim bank's ``busy`` without stage 3. ``busy`` is read only in
+  the control's BARRIER state. BARRIER is entered the cycle after
+  ``finished``, which needs both track contexts FREE. A context leaves DRAIN
+  for FREE only in a cycle in which it is not busy, and that includes the
+  claim bank's pending bits of stages 1 to 3 for it, and the request
+  register. No tile of a FREE context is in flight and no track is dealt in
+  BARRIER, so stage 3 is never valid there. Only the write that follows
+  stage 3 can still be in flight, and ``busy`` keeps it.
+* 91, the track store loading hb in every cycle except the slot start. The
+  input stage loads the band snapshot in the edge that raises the slot
+  start, and the spine and the sector's port registers carry both in step,
+  so at the track store the width changes only in the cycle in which
+  ``slot_start`` is high. The design takes it at the end of that cycle and
+  the mutant one cycle later. In that one cycle the rasterizers have just
+  been flushed (IDLE, both contexts FREE) and the control waits about 30
+  more cycles before it deals a track, while the width is read only in the SQUARE
+  and RANGE states. After a reset the mutant copies the port register's 0
+  for one cycle, at least 64 + S cycles before the first slot start.
+* 96, the classifier's middle-stage ``held_context`` without reset. During a
+  reset the stage is empty, so its clock gate is enabled and it loads the
+  first stage's context, which the reset holds at 0, at the first
+  ``clk_core`` edge. A reset lasts at least 22 edges with the clocks
+  running. Besides, the value is read only together with a valid bit.
+* 104, claim-bank stage 3 not stopped by the slot start. The slot start
+  still stops stages 1 and 2, so the only change is that an access in stage
+  2 at a slot start, which needs a sector that overruns its slot, goes on
+  into stage 3. A claim then writes its modified word two cycles after the
+  slot start. That write sets no first-touch flag, and the slot start has
+  cleared them all, so the next claim on that word is a first touch, which
+  writes both words whole without reading them. The collect pass reads only
+  words that its own claim pass wrote. The bypass holds the stale word for
+  one cycle, when no claim can be in stage 3, since the control deals no
+  track for about 30 cycles. A collect read instead adds a share to the signal sum
+  of its context, and each context's sums are cleared when its first track
+  of the new event is dealt. The pending bit it raises for a cycle only
+  delays DRAIN, and both contexts are FREE after the flush.
+* 110, ``idle`` without ``state == IDLE``. The front end leaves IDLE only by
+  a deal, which needs ``want`` and so a FREE context in front, and that
+  context goes FRONT in the same edge. It returns to IDLE on a hand-over, in
+  the edge in which the context in front leaves FRONT, or on a flush or
+  reset, which also free both contexts. So the state is IDLE whenever both contexts are
+  FREE, and the term changes nothing.
+
+Top
+~~~
+
+* 1, the classifier's middle-stage ``held_column`` without reset, and 25,
+  the finalize stage's ``scaled_divisor`` without reset. Each loads at the
+  first ``clk_core`` edge of any reset from a register that the reset holds
+  at 0 (the classifier's stage is empty, so its gate is open), and a reset
+  lasts at least 22 edges with the clocks running. Both are also read only
+  with their valid bits.
+* 9, the track store loading hs in every cycle except the slot start. This
+  is sector mutant 91 for the other width, and the same argument holds.
+* 11, the square root's ``remainder1[2]`` stuck at 0. The first two root
+  bits leave a remainder of 4 or more only when the radicand's top four bits
+  are 8, 13, 14 or 15, that is from 32,768 up. A valid radicand is a squared
+  bound less the square of a row that lies inside it, so at most
+  (127 + 15)^2 = 20,164. Stages holding no valid radicand are never read.
+* 90, entry 14 of sector 3's track store loading whenever the index bus is
+  14, also without ``trk_valid``. The index and seed buses come from the
+  dispatch registers through the spine in step. The index is the dispatch
+  position (step plus n, with n seeds in the event) in every cycle, and
+  rests at n mod 16 between dispatches. Index 14 appears without a valid
+  seed for sector 3 when n = 14 (at rest), at position 14 before the first
+  seed when n is at most 14, and at seed 14 when that seed misses sector 3.
+  In each case sector 3 has no seed 14 in that event, so ``received[14]``,
+  set only by a valid write and cleared at the slot start, stays low and the
+  entry is never dealt. When seed 14 reaches sector 3 (n of 15 or 16), index
+  14 does not return after its write before the next slot start.
+* 103, sector 2's hit-map port B enabled in every cycle. Port B only reads.
+  An extra read changes only the SRAM's output, which the hit map samples
+  only in the cycle after a requested read, and that read went to the same
+  address in both designs. A read while port A writes the same word is not
+  sampled either.
+* 107, sector 1's claim-bank read enable without ``!blocked && found``. With
+  the enable low the SRAM does nothing. With it high and no grant, the port
+  is writing a modified word, and the SRAM then also passes the written word
+  to its output. The read register samples that output only after a granted
+  read, and a modify write takes the port in a cycle in which nothing is
+  granted.

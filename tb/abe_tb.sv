@@ -33,6 +33,12 @@ module abe_tb;
       37'h018831b15c, 37'h01b72e31e0, 37'h01c436b1e1, 37'h01e353f0de}
   };
 
+  // Events packed into one sector at hs = 1 and hb = 3 (pattern, sector, density, added pixels). The
+  // pixels were added on the RTL until the sector's last record was sampled at T0 + 2S - 68, the
+  // last cycle that counts. One pixel more takes it a cycle later and makes track 15 late.
+  localparam int EDGE_EVENTS [4][4] = '{'{72, 0, 182, 32}, '{117, 1, 182, 41}, '{98, 2, 152, 15}, '{55, 3, 203, 5}};
+  localparam int OVERRUN_PAIRS = 3;
+
   // PORTS
   logic clk_core = 1'b0;
   logic clk_cfg = 1'b0;
@@ -578,6 +584,58 @@ module abe_tb;
     run_case_file(path);
   endtask
 
+  // SECTORS AT AND PAST THE DEADLINE
+  // The first event of a pair loads every sector with 16 tracks on one ring and overruns its slot,
+  // so that the next slot start flushes the sectors in the middle of their collect pass. The second
+  // has four tracks on the same ring and must be exact: a tile or a claim that outlives the flush
+  // adds an overrun track's weight to its claim sums.
+  task automatic run_overruns(input longint first);
+    logic [36:0] seeds [TRACKS];
+    longint start;
+    start = first;
+    for (int pair = 0; pair < OVERRUN_PAIRS; pair++) begin
+      int radius;
+      radius = 40 + 3 * pair;
+      for (int k = 0; k < TRACKS; k++) seeds[k] = seed_word(16 * pair + k, 40 + 12 * k, radius, 64, 64);
+      model.late_allowed[start] = 1'b1;
+      stimulus.plan_full_event(start, seeds, TRACKS, cycle);
+      start += slot;
+      for (int k = 0; k < 4; k++) seeds[k] = seed_word(200 + 4 * pair + k, 20, radius, 64, 64);
+      stimulus.plan_full_event(start, seeds, 4, cycle);
+      start += slot;
+    end
+  endtask
+
+  // The edge events go through the sectors in turn, first as measured and then with one pixel more,
+  // so that no event's hits reach a sector while it works on the one before. They would take
+  // cycles from its hit-map port.
+  task automatic run_edge_events(input longint first);
+    for (int e = 0; e < 8; e++) begin
+      longint start;
+      int sector;
+      start = first + longint'(e) * slot;
+      sector = e % 4;
+      if (e >= 4) model.late_expected[start] = 16'h8000;
+      stimulus.plan_packed_event(start, EDGE_EVENTS[sector][0], EDGE_EVENTS[sector][1], EDGE_EVENTS[sector][2],
+                                 EDGE_EVENTS[sector][3] + e / 4, cycle);
+    end
+  endtask
+
+  task automatic run_deadline();
+    longint start;
+    run_cases("tests/cases/deadline.txt");
+
+    write_register(ADDRESS_BANDS, 32'h0000_0604);
+    start = cycle + 40;
+    run_overruns(start);
+    start += longint'(2 * OVERRUN_PAIRS) * slot;
+    run_edge_events(start);
+    wait_cycle(start + 20);
+    write_register(ADDRESS_BANDS, bands_register(BANDS_RESET));
+    wait_drained();
+    read_all_registers();
+  endtask
+
   // REGISTERS
   task automatic run_registers();
     longint start;
@@ -1085,9 +1143,8 @@ module abe_tb;
 
     // The first cycle that takes words is swept from three cycles before the cut event's hit
     // start to 69 after it, so that both the release edge and that cycle cover the first 70.
-    // Of the two events after each reset, the first is checked by its results and the second
-    // by the counters once its slot has closed; the next reset then discards its results,
-    // which keeps a step to three slots.
+    // Both events after each reset are checked by their results and by the counters. The next
+    // reset waits for the second event's results, so a step takes four slots.
     shape = skewed_shape(2, 12);
     for (int offset = -3; offset < REALIGN_OFFSETS; offset++) begin
       start = cycle + 40;
@@ -1099,8 +1156,8 @@ module abe_tb;
       framed = model.event_serial;
       checked = model.results_checked;
       late = model.late_results;
-      wait_cycle(start + 3 * slot + 2);
-      expect_realigned(framed, checked, late, 2, 2, $sformatf("words taken from T0 + %0d", offset));
+      wait_cycle(start + 4 * slot + 2);
+      expect_realigned(framed, checked, late, 2, 4, $sformatf("words taken from T0 + %0d", offset));
       if (model.count_high[EVENTS_INDEX] != 2 || model.count_high[EARLY_INDEX] != 0)
         fail($sformatf("words taken from T0 + %0d: the model counts %0d events", offset, model.count_high[EVENTS_INDEX]));
       for (int address = 3; address <= 5; address++) read_and_check(16'(address));
@@ -1390,7 +1447,7 @@ module abe_tb;
     slot = model.slot;
     stimulus.set_slot(model.slot, model.rasterizers);
     if (test_name == "workload") watchdog = 16 * slot;
-    else if (test_name == "cases" || test_name == "framing") watchdog = 40 * slot;
+    else if (test_name == "cases" || test_name == "framing" || test_name == "deadline") watchdog = 40 * slot;
     else if (test_name == "registers") watchdog = 50 * slot;
     else if (test_name == "resets") watchdog = 30 * slot;
     else if (test_name == "realign") watchdog = (16 + 5 * REALIGN_OFFSETS) * slot;
@@ -1409,7 +1466,7 @@ module abe_tb;
     else if (test_name == "cases") run_cases("tests/cases/arith.txt");
     else if (test_name == "framing") run_cases("tests/cases/framing.txt");
     // Budget events packed into one sector: a sector that only loses cycles shows as late results.
-    else if (test_name == "deadline") run_cases("tests/cases/deadline.txt");
+    else if (test_name == "deadline") run_deadline();
     else if (test_name == "registers") run_registers();
     else if (test_name == "resets") run_resets();
     else if (test_name == "realign") run_realign();

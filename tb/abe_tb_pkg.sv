@@ -251,6 +251,8 @@ package abe_tb_pkg;
     logic [2:0][11:0] event_bands [int];    // band settings that each event's snapshot may take
     int event_serial;
     longint late_allowed_until;
+    bit late_allowed [longint];             // by T0: events whose results may be late
+    logic [TRACKS-1:0] late_expected [longint];  // by T0: tracks whose results must be late
     longint max_latency;
     int late_results;
     int results_checked;
@@ -421,8 +423,8 @@ package abe_tb_pkg;
         entry.track = k;
         entry.choices = snapshot.size();
         entry.sof = (k == 0);
-        entry.must_late = slot_lost;
-        entry.may_late = slot_start < late_allowed_until;
+        entry.must_late = slot_lost || (late_expected.exists(slot_start) && late_expected[slot_start][k]);
+        entry.may_late = slot_start < late_allowed_until || late_allowed.exists(slot_start);
         entry.exact = exact[k];
         expect_queue.push_back(entry);
       end
@@ -1023,6 +1025,53 @@ package abe_tb_pkg;
       plan_bus(1'b0, start, start + slot - 1, hits, 1'b1, -1, cycle);
       for (int k = 0; k < count; k++)
         plan_word(1'b1, start + 3 * k, k == 0, {4'd0, seeds[k]}, cycle);
+    endfunction
+
+    // Seeds on consecutive cycles, with every pixel of the plane hit.
+    function void plan_full_event(input longint start, input logic [36:0] seeds [TRACKS], input int count,
+                                  input longint cycle);
+      for (int k = 0; k < count; k++) plan_word(1'b1, start + k, k == 0, {4'd0, seeds[k]}, cycle);
+      for (int word = 0; word < 512; word++)
+        plan_word(1'b0, start + word, word == 0, hit_word(word / 128, (word / 2) % 64, word % 2, 32'hFFFF_FFFF),
+                  cycle);
+    endfunction
+
+    // Sixteen budget tracks packed into one sector, drawn from their own pattern number so that they
+    // do not depend on the stimulus before them: radius 12 to 32, centres in rows and columns 16 to
+    // 48 of the sector, three cycles apart, and the sector's 128 half-rows on consecutive cycles at
+    // the given density. The first extra half-rows that are not full get their lowest clear pixel.
+    function void plan_packed_event(input longint start, input int pattern, input int sector, input int density,
+                                    input int extra, input longint cycle);
+      longint unsigned saved;
+      int more;
+      saved = state;
+      state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(pattern + 1) * 64'h1000_0000_01B3);
+
+      // The first draw is skipped to keep the seeds that were measured.
+      void'(next());
+      for (int k = 0; k < TRACKS; k++) begin
+        int weight;
+        int radius;
+        int row;
+        int col;
+        col = 64 * (sector % 2) + pick(16, 48);
+        row = 64 * (sector / 2) + pick(16, 48);
+        radius = pick(12, 32);
+        weight = pick(1, 254);
+        plan_word(1'b1, start + 3 * k, k == 0, {4'd0, seed_word(k, weight, radius, row, col)}, cycle);
+      end
+      more = extra;
+      for (int row = 0; row < 64; row++)
+        for (int half = 0; half < 2; half++) begin
+          logic [31:0] bitmap;
+          bitmap = bits(density);
+          if (more > 0 && bitmap != '1) begin
+            bitmap = bitmap | (~bitmap & (bitmap + 32'd1));
+            more--;
+          end
+          plan_word(1'b0, start + 2 * row + half, row == 0 && half == 0, hit_word(sector, row, half, bitmap), cycle);
+        end
+      state = saved;
     endfunction
 
     // Random words on both buses, starts of event included, from first to last.
