@@ -46,6 +46,10 @@ views are not kept in the repository.
      - ``abe_rule_report.txt``
      - ``abe_sector_rule_report.txt``
 
+Since release 1.1 the views come from the tie sharing ECO's databases: the
+sector's own, and the top's released database with the ECO's sector views
+and GDS. The top's netlist, placement and wiring are release 1.0's.
+
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
 -40 C). Each level is extracted once. The slow and fast SPEF files and timing
 views scale the capacitance of that extraction by 1.12 and 0.88, as sign-off
@@ -120,7 +124,9 @@ Power
 ``abe`` is fed at its TopMetal2 pins, VDD and VSS, which are horizontal straps
 4.0 um wide in pairs every 18.9 um. They run over the whole width of the block
 and reach its west and east edges, where the chip's grid joins them on
-TopMetal2. There is no ring.
+TopMetal2. There is no ring. The abstract's supply pins are on TopMetal2
+only. The ends of the Metal1 rails and Metal5 straps at the west edge are
+obstructions in it, so the chip must not join them there.
 
 Inside, the grid has Metal1 rails, Metal4 straps, Metal5 straps that each lie
 between two reserved tracks, and TopMetal1 straps. The sectors' TopMetal1 pins
@@ -140,13 +146,13 @@ block, is outside this budget.
      - ``abe`` own
      - Source
    * - Static IR drop, typical corner
-     - 0.061%
+     - 0.062%
      - 0.047%
-     - release run (run record 08, Figures)
+     - release 1.1 (run record 09, Figures)
    * - Power, sustained workload, typical corner
      - 13.7 mW each
      - 9.8 mW
-     - release run, as sign-off recorded it (run record 08, Figures)
+     - release 1.1, as sign-off gave it (run record 09, Figures)
 
 With four sectors, the whole block takes 64.7 mW under the sustained
 workload of the specification (Budget), which has 16 tracks of radius 12 to
@@ -169,13 +175,13 @@ Clocks
      - 0.215 ns setup, 0.05 ns hold
      - At most 5.1 ns and 0.6 ns over every register of both levels.
        Flat timing gives 2.28 ns and 0.306 ns at the slow corner, and the
-       sector alone 1.38 ns and 0.31 ns (release run, run record 08,
+       sector alone 1.38 ns and 0.31 ns (release 1.1, run record 09,
        Figures).
    * - ``clk_cfg``
      - 40 ns (25 MHz)
      - 50 ns (20 MHz)
      - 0.215 ns setup, 0.05 ns hold
-     - 0.56 ns mean arrival at the slow corner (release run). It serves only
+     - 0.56 ns mean arrival at the slow corner (release 1.1). It serves only
        the register-port front end.
 
 The two clocks are asynchronous. Every crossing between them is inside the
@@ -345,7 +351,7 @@ are bypassed. The SRAMs are in no chain, and their BIST pins are tied off.
 
 Chains are stitched by location after global placement, so their order
 changes with every layout. Patterns must be generated from the delivered
-netlist. In the release run the top's chains 0 to 7 hold 2,216 to 2,218
+netlist. In release 1.1 the top's chains 0 to 7 hold 2,216 to 2,218
 flops each and chain 8 holds 67, and the sector's two chains 1,643 and
 1,644 (``make scan-top`` and ``make scan-sector``, which also shift every
 chain in simulation).
@@ -370,24 +376,29 @@ of the sectors. Repair aims at 0.1 ns of hold slack at both levels
 (``HOLD_SLACK_MARGIN`` in the layout configuration), and the ECO stage
 repairs to 0.05 ns where hold still fails. Hold slack at the fast corner is
 +0.097 ns in the sector, +0.080 ns in the top and +0.107 ns by flat timing
-(release run). A chip sign-off that needs a true -40 C SRAM view will have to
+(release 1.1). A chip sign-off that needs a true -40 C SRAM view will have to
 obtain one, since the kit has none.
 
 Open items
 ----------
 
-Both levels give SIGNOFF PASS in the release run of release 1.0 (commit
-``f851419``), and ``signoff/pending`` is empty. What the checks left out is
-written down here:
+Both levels give SIGNOFF PASS under the release bars in the run of release
+1.1 (run record 09), and ``signoff/pending`` is empty. What the checks left
+out is written down here:
 
-* The kit's extra DRC rules and the density check were not run at either
-  level, and the stricter antenna deck of the kit was not run on the top's
-  GDS.
-* The top's DRC reads the signed-off sector as a black box, and the sector's
-  DRC reads the kit's SRAMs as black boxes. The kit's 1P SRAM has 4,112
-  Metal1 pin shapes 1 nm off the 5 nm grid, which a flat DRC of the merged
-  GDS reports (8,192 markers at run 05). ``make pin-grid`` checks every
-  other Metal1 pin shape of the top's GDS, and finds them on the grid.
+* The block carries no metal or active fill. Without it the sector fails the
+  kit's density rules (AFil.g, M1.j to M5.j, M2Fil.h to M5Fil.h, TM1.c,
+  TM2.c), so the chip must fill the block and check density after fill.
+* The kit's extra DRC rules were run once on the sector's GDS by the kit's
+  own script, with no marker. They were not run on the top, and the release
+  bars leave them out of sign-off.
+* Sign-off's DRC reads the kit's SRAMs and, at the top, the signed-off
+  sector as black boxes. Read flat, the merged top gives 8,192 markers, all
+  Metal1 pin shapes of the kit's SRAMs 1 nm off the 5 nm grid and all inside
+  the SRAMs' outlines. ``make pin-grid`` checks every other Metal1 pin shape
+  of the top's GDS, and finds them on the grid.
+* The stricter antenna deck of the kit finds no marker in the merged top
+  (run record 09, Kit deck probes).
 * Hold into and out of the SRAMs at -40 C rests on their -55 C view, as
   above.
 * Sixteen workload tracks all centred in the middle of one sector finish

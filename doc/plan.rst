@@ -746,12 +746,12 @@ fill 51.6% of the 1,407.8 x 774.9 um core, and the top's own 11,146 cells take
   2 x 18.9 + 2 x 812.7 + 264.6 = 1,927.8 um high, 3:2.
 
 The plan's 83,000 cells counted registers, clock gates and synthesized logic
-with a share for the layout's additions. The placed design holds 99,524 cells
-without fill, and the layout added more than that share, mostly in setup
-repair and the clock trees. The counts below come from the final layouts of
-commit ``da82efa``, which release 1.0 rebuilt with the same counts
-(``scripts/cell_breakdown.tcl``, which sorts cells by the step that made
-them).
+with a share for the layout's additions. The layout added more than that
+share, mostly in setup repair and the clock trees, so the planned size is
+corrected here to the measured one: 97,328 cells without fill, 20,241 in each
+sector and 16,364 of the top's own. The counts below come from the final
+layouts of release 1.1 (``make cell-breakdown``, which sorts cells by the step
+that made them).
 
 .. list-table::
    :header-rows: 1
@@ -789,9 +789,9 @@ them).
      - 954
      - 6,618
    * - Tie cells
-     - 670
+     - 121
      - 30
-     - 2,710
+     - 514
    * - Antenna diodes
      - 10
      - 680
@@ -805,16 +805,17 @@ them).
      - 4
      - 24
    * - Total
-     - 20,790
+     - 20,241
      - 16,364
-     - 99,524
+     - 97,328
 
-Registers, clock gates and synthesized logic make 65,422 cells. Most tie
-cells hold the unused test pins of the kit's SRAMs, one tie a pin. Sharing
-them under the fanout limit of 8 would save about 2,300 cells, which was not
-done. The ECO stage adds no cells to the final layouts, since nothing fails
-there. At the top it moves one clock cell off a strap. No logic is added to
-reach a size, and no function is cut.
+Registers, clock gates and synthesized logic make 65,422 cells. The flow
+gave each tied test pin of the kit's SRAMs a tie cell of its own, 670 in a
+sector. The tie sharing ECO lets up to eight neighbouring pins of one SRAM
+and one constant share a tie cell, which removed 549 a sector and 2,196 in
+all. The flow's own ECO stage adds no cells, since nothing fails there. At
+the top it moves one clock cell off a strap. No logic is added to reach a
+size, and no function is cut.
 
 Sector floorplan
 ~~~~~~~~~~~~~~~~

@@ -96,7 +96,7 @@ time. ``realign``, ``soak`` and ``reset_race`` would add about 83 s to every
 pass of the bench, also to each surviving mutant, which is about 12 minutes
 of processor time in the sector's mutants check. We leave them out, because
 they add nothing that the sector needs: none of the nine sector mutants that
-survived the release run failed any of them, their resets and band writes
+survived release 1.0's sign-off run failed any of them, their resets and band writes
 exercise the top's input stage and register port, and ``deadline`` now holds
 each sector's throughput to the cycle, which is what the deadline-bound
 events of ``soak`` do for the sector.
@@ -172,10 +172,11 @@ shown by sign-off's crossing check and by the structure of those registers.
 Mutants
 -------
 
-The sign-off mutants check of the bench with the overrun and edge events in
-``deadline`` and four-slot ``realign`` steps gave these figures, against bars
-of 85% (26 of 30) in all logic and 70% (14 of 20) in control logic. The
-top's runs also reached 99.5% of the lines and 98.1% of the branches.
+The sign-off mutants check of release 1.1 (run record 09), with the overrun
+and edge events in ``deadline`` and four-slot ``realign`` steps, gave these
+figures, against bars of 85% (26 of 30) in all logic and 70% (14 of 20) in
+control logic. The top's runs also reached 99.5% of the lines and 98.1% of
+the branches.
 
 .. list-table::
    :header-rows: 1
@@ -193,7 +194,7 @@ top's runs also reached 99.5% of the lines and 98.1% of the branches.
      - 17 of 20 (85%), one proved equivalent
      - 1, 9, 11, 25; 90, 103, 107
 
-``deadline`` catches two mutants that survived the release run. Sector
+``deadline`` catches two mutants that survived release 1.0's sign-off run. Sector
 mutant 27 keeps the classifier's middle stage clocked only when it can move,
 so a flush does not empty it while the stage after it stalls. The stale tile
 then reaches the collect lane after the slot start, while the sector waits

@@ -3,8 +3,12 @@ Runs
 
 Each row is one run that decided something. Slack is sign-off's, at the slow
 corner for setup and the fast corner for hold, in ns. TNS is the sum of
-negative setup slack over endpoints. Overflow is the global router's at the
-end of its last pass. DRC counts the kit's deck markers. Area is the placed
+negative setup slack over endpoints. Overflow is the global router's. Up to
+run 05 it is the count of gcell edges short of tracks after the first pass.
+From run 07 on it is the tracks over the adjusted capacity after the last
+incremental pass, with the edges short of raw tracks in brackets. DRC counts
+the kit's deck markers as sign-off reads them. A dash marks a figure that
+the run did not reach. Area is the placed
 standard-cell area, macros aside. ``runs/signoff.csv`` holds the figures of
 the last recorded sign-off.
 
@@ -25,12 +29,12 @@ the last recorded sign-off.
      - ``9fef507``
      - sector
      - synthesis
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
    * - :doc:`02_sector_first`
      - ``b2c1433``
      - sector
@@ -85,12 +89,12 @@ the last recorded sign-off.
      - not committed
      - sector
      - placement
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
    * - :doc:`07_min_period`
      - ``da82efa``
      - sector
@@ -98,7 +102,7 @@ the last recorded sign-off.
      - +0.387
      - 0
      - +0.097
-     - 64
+     - 111 (0)
      - 0
      - 370,170
    * - :doc:`08_release`
@@ -108,7 +112,7 @@ the last recorded sign-off.
      - +0.387
      - 0
      - +0.097
-     - 64
+     - 111 (0)
      - 0
      - 370,170
    * - :doc:`08_release`
@@ -118,6 +122,26 @@ the last recorded sign-off.
      - +0.463
      - 0
      - +0.080
-     - 17
+     - 22 (0)
+     - 0
+     - 402,427
+   * - :doc:`09_ties_release`
+     - ``@@COMMIT@@``
+     - sector
+     - release 1.1, tie sharing ECO, PASS
+     - +0.387
+     - 0
+     - +0.097
+     - 111 (0)
+     - 0
+     - 366,186
+   * - :doc:`09_ties_release`
+     - ``@@COMMIT@@``
+     - top
+     - release 1.1, PASS
+     - +0.464
+     - 0
+     - +0.080
+     - 22 (0)
      - 0
      - 402,427
