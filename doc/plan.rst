@@ -733,7 +733,8 @@ Sizes
 The RTL is frozen at commit ``ab646ae``. A later RTL change needs a reason from
 a report, a review or a failing test. The outline was fixed from the first
 synthesized areas. With one rasterizer, 14,956 sector cells and the five SRAMs
-fill 51.6% of the 1,407.8 x 774.9 um core, and the top's own 11,146 cells take
+fill 51.6% of the 1,407.8 x 774.9 um core, and the top's own 11,146 cells (its
+synthesis at RTL freeze, against 10,934 at the first synthesis) take
 31% of the spine and channels after placement.
 
 * Sector macros: the hit map is 702.83 x 136.97 um and a bank 416.64 x
