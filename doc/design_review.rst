@@ -29,7 +29,9 @@ Findings
        word and takes the youngest sum.
      - Bank unit test (``make unit-tests``), with same-word claims at
        distances of 1, 2 and 3 grants from every rasterizer and every weight
-       in the final sum. Bench runs ``test=cases`` and ``test=workload``.
+       in the final sum. Bench run ``test=cases``, whose meeting events take
+       both bypass paths in every bank (verification plan, Claim bank
+       bypass). ``test=workload`` never reaches the bypass.
    * - R2
      - Two tracks of weight 200 cross. Their claim sum saturates at 255, and
        one hit gives each track 200/255, 1.57 photons in all, with no flag.

@@ -13,7 +13,9 @@ A run is chosen with ``+test=NAME`` (and ``+seed=N``). The sign-off runs all
 twelve in Verilator, and each also runs in the project's simulator. Stimulus
 is written from the specification, not from the RTL. The exceptions are the
 deadline-bound events of ``soak`` and the edge events of ``deadline``, which
-were picked by measuring the sector's finishing cycle on the RTL.
+were picked by measuring the sector's finishing cycle on the RTL, and the
+claim meetings of ``cases``, whose grant cycles were measured in the claim
+banks (see Claim bank bypass).
 
 Runs
 ----
@@ -30,7 +32,8 @@ Runs
      - Loads beyond the budget.
    * - ``cases``, ``framing``
      - The model's generated cases (arithmetic, framing rules), each result
-       against the case file.
+       against the case file. ``cases`` then has four events in which two
+       claims meet on one word of every claim bank, one or two cycles apart.
      - Anything the case generator does not produce.
    * - ``deadline``
      - The model's five budget events packed into one sector, against the
@@ -125,6 +128,65 @@ event has four tracks of weight 20 on the same ring and must be exact, so a
 tile, claim or sum that outlives the flush and adds an overrun track's weight
 to a claim sum shows in its signal. At the three slot starts each sector's
 classifier is stalled with all three stages full at least once.
+
+Claim bank bypass
+~~~~~~~~~~~~~~~~~
+
+With one rasterizer, the claims reach the claim banks in the order of the
+tile walk, and a track claims each tile at most once, because its rows go
+down the sector and the span stage starts the right segment after the left
+one. Two claims on one word in the bypass window (granted one or two cycles
+apart, the older one a read-modify-write) can therefore only be the last
+claim of one track and the first claim of the next. That takes three things:
+
+* The next track's rows must queue behind the last group of the track before
+  it, so that its first tile follows that track's last tile on the next
+  cycle. The front end takes the next track as soon as it has handed over
+  the last row of the one before, if its other context is free. At hs = 1 a
+  ring of radius 13 or more still has enough tiles in flight then, and a
+  smaller one leaves a gap.
+* The lowest row of the one track must end on the tile where the top row of
+  the next starts.
+* An earlier track must have claimed that tile, so that the first of the
+  two claims reads and writes the word.
+
+The bench's random, workload and stacked-ring events do not meet all three.
+A counter on both bypass paths, in a copy of the RTL outside the repository,
+saw none in the twelve runs before these events were added. ``cases`` now ends with four
+events of twelve tracks, three per sector: a dot on the tile, a ring whose
+lowest row is one pixel on it, and a small ring below. When the small ring's
+top pixel is on the tile, its claim is granted one cycle after the ring's and
+takes the bypass from the write stage. When its top row starts one tile to the
+left, the claim comes two cycles after and takes the bypass from the last
+write. Each sector takes both layouts on both pairs, one per event, and only
+the half-rows of the tiles are hit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy of the RTL
+     - ``cases``
+     - Other eleven runs
+   * - As released, with the counter
+     - pass, 8 bypasses from the write stage and 8 from the last write
+     - pass, no bypass
+   * - Without the bypass from the write stage
+     - fail, 16 mismatches
+     - not run
+   * - Without the bypass from the last write
+     - fail, 16 mismatches
+     - not run
+   * - Without either
+     - fail, 32 mismatches
+     - pass
+
+Every claim bank of every sector takes each path once, so each path of each
+bank is held by two results. The events add 150 us of simulated time to
+``cases`` (837 us), which is about 0.3 s in Verilator. Their grant cycles
+were measured on the RTL, so a change in the rasterizer's setup or pipeline
+can move the claims out of the window without failing any run, and the count
+must then be repeated. The bank unit test (``make unit-tests``) drives both
+paths directly.
 
 Band writes at the slot edge
 ----------------------------

@@ -39,6 +39,12 @@ module abe_tb;
   localparam int EDGE_EVENTS [4][4] = '{'{72, 0, 182, 32}, '{117, 1, 182, 41}, '{98, 2, 152, 15}, '{55, 3, 203, 5}};
   localparam int OVERRUN_PAIRS = 3;
 
+  // Claims that meet in a claim bank (tile row, tile column, radius, far), each sector taking each
+  // in turn. Measured on the RTL at hs = 1: without far the second claim on the tile is granted one
+  // cycle after the first and takes the bypass from the write stage, with far two cycles after and
+  // from the last write. Rings under radius 13 end too soon for the next track to catch up.
+  localparam int MEETINGS [4][4] = '{'{24, 7, 20, 0}, '{24, 8, 22, 0}, '{24, 7, 16, 1}, '{24, 8, 18, 1}};
+
   // PORTS
   logic clk_core = 1'b0;
   logic clk_cfg = 1'b0;
@@ -582,6 +588,21 @@ module abe_tb;
     path = default_path;
     if ($value$plusargs("cases=%s", path)) begin end
     run_case_file(path);
+  endtask
+
+  // CLAIMS THAT MEET
+  task automatic run_meetings();
+    int meetings [4][4];
+    longint start;
+    write_register(ADDRESS_BANDS, bands_register(BANDS_RESET));
+    start = cycle + 40;
+    for (int e = 0; e < 4; e++) begin
+      for (int sector = 0; sector < 4; sector++) meetings[sector] = MEETINGS[(e + sector) % 4];
+      stimulus.plan_meeting_event(start, 200 + 12 * e, meetings, int'(BANDS_RESET[3:0]), cycle);
+      start += slot;
+    end
+    wait_drained();
+    read_all_registers();
   endtask
 
   // SECTORS AT AND PAST THE DEADLINE
@@ -1463,7 +1484,10 @@ module abe_tb;
     join_none
 
     if (test_name == "workload") run_workload();
-    else if (test_name == "cases") run_cases("tests/cases/arith.txt");
+    else if (test_name == "cases") begin
+      run_cases("tests/cases/arith.txt");
+      run_meetings();
+    end
     else if (test_name == "framing") run_cases("tests/cases/framing.txt");
     // Budget events packed into one sector: a sector that only loses cycles shows as late results.
     else if (test_name == "deadline") run_deadline();

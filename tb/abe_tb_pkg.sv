@@ -1036,6 +1036,37 @@ package abe_tb_pkg;
                   cycle);
     endfunction
 
+    // Three tracks in each sector whose claims meet on one tile, given per sector as tile row, tile
+    // column, radius and far. A dot claims the tile first, so that the next two claims on it are
+    // read-modify-writes. Then a ring of the given radius whose lowest row is one pixel on the tile,
+    // which makes the tile its last claim, and a small ring below it whose first claim is the tile,
+    // or with far set its second. Only the two half-rows of each tile are hit.
+    function void plan_meeting_event(input longint start, input int first_ident, input int meetings [4][4],
+                                     input int signal_width, input longint cycle);
+      int outer;
+      int reach;
+      outer = 5 + signal_width;
+      reach = 0;
+      while ((reach + 1) * (reach + 1) <= 2 * outer - 1) reach++;
+      for (int sector = 0; sector < 4; sector++) begin
+        logic [36:0] seeds [3];
+        int row;
+        int col;
+        int ident;
+        row = 64 * (sector / 2) + 2 * meetings[sector][0];
+        col = 64 * (sector % 2) + 4 * meetings[sector][1];
+        ident = first_ident + 3 * sector;
+        seeds[0] = seed_word(ident, 40, 1, row, col + 2);
+        seeds[1] = seed_word(ident + 1, 60, meetings[sector][2], row - meetings[sector][2] - signal_width, col + 1);
+        if (meetings[sector][3] != 0) seeds[2] = seed_word(ident + 2, 80, 5, row + outer, col - 1 + reach);
+        else seeds[2] = seed_word(ident + 2, 80, 5, row + 1 + outer, col + 1);
+        for (int k = 0; k < 3; k++) plan_word(1'b1, start + 3 * sector + k, sector == 0 && k == 0, {4'd0, seeds[k]}, cycle);
+        for (int k = 0; k < 2; k++)
+          plan_word(1'b0, start + 2 * sector + k, sector == 0 && k == 0,
+                    hit_word(sector, 2 * meetings[sector][0] + k, meetings[sector][1] / 8, 32'hFFFF_FFFF), cycle);
+      end
+    endfunction
+
     // Sixteen budget tracks packed into one sector, drawn from their own pattern number so that they
     // do not depend on the stimulus before them: radius 12 to 32, centres in rows and columns 16 to
     // 48 of the sector, three cycles apart, and the sector's 128 half-rows on consecutive cycles at
