@@ -389,8 +389,8 @@ out is written down here:
 * The block carries no metal or active fill. Without it the sector fails the
   kit's density rules (AFil.g, M1.j to M5.j, M2Fil.h to M5Fil.h, TM1.c,
   TM2.c), so the chip must fill the block and check density after fill.
-* The kit's extra DRC rules were run once on the sector's GDS by the kit's
-  own script, with no marker. They were not run on the top, and the release
+* The kit's extra DRC rules were run on the sector's GDS of releases 1.0 and
+  1.1 by the kit's own script, with no marker. They were not run on the top, and the release
   bars leave them out of sign-off.
 * Sign-off's DRC reads the kit's SRAMs and, at the top, the signed-off
   sector as black boxes. Read flat, the merged top gives 8,192 markers, all
@@ -398,7 +398,7 @@ out is written down here:
   the SRAMs' outlines. ``make pin-grid`` checks every other Metal1 pin shape
   of the top's GDS, and finds them on the grid.
 * The stricter antenna deck of the kit finds no marker in the merged top
-  (run record 09, Kit deck probes).
+  (run record 10, Kit deck probes on release 1.1).
 * Hold into and out of the SRAMs at -40 C rests on their -55 C view, as
   above.
 * Sixteen workload tracks all centred in the middle of one sector finish

@@ -343,8 +343,9 @@ Not checked
 -----------
 
 * The kit's extra rules on the top, and the density rules after fill.
-* The claim bank's bypass is reached by the bank unit test, but not by the
-  sector or top testbench with one rasterizer.
+* The claim bank's bypass was reached by the bank unit test, but not by the
+  sector or top testbench with one rasterizer. The bench reaches it since
+  run record 10.
 * The reset bench never saw about 190 of the top's 1,190 register variables
   away from their reset value. They are held by the structural check only,
   as is the ``test_mode`` bypass of the reset synchronizers.

@@ -145,3 +145,23 @@ the last recorded sign-off.
      - 22 (0)
      - 0
      - 402,427
+   * - :doc:`10_final_signoff`
+     - ``a45d4f2``
+     - sector
+     - final commit, PASS
+     - +0.387
+     - 0
+     - +0.097
+     - 111 (0)
+     - 0
+     - 366,186
+   * - :doc:`10_final_signoff`
+     - ``a45d4f2``
+     - top
+     - final commit, PASS
+     - +0.464
+     - 0
+     - +0.080
+     - 22 (0)
+     - 0
+     - 402,427
