@@ -54,7 +54,46 @@ The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
 -40 C). Each level is extracted once. The slow and fast SPEF files and timing
 views scale the capacitance of that extraction by 1.12 and 0.88, as sign-off
 does. Each timing view is written in a session of its own, from the SDC
-without port drivers.
+without port drivers. With several corners loaded in one session, every view
+would take the slow corner's clock-to-output and hide hold misses above the
+block. The views of run record 10 read as below (``scripts/view_arcs.py``,
+first entry of each table, so smallest slew and load). Each arc kind scales
+with the corner as the cells do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Clock to output
+     - Largest setup
+     - Largest hold
+   * - ``abe_sector`` slow
+     - 1.733 to 2.064 ns
+     - 3.080 ns (``rst_core_n``)
+     - 0.918 ns
+   * - ``abe_sector`` typical
+     - 1.079 to 1.274 ns
+     - 1.868 ns (``rst_core_n``)
+     - 0.574 ns
+   * - ``abe_sector`` fast
+     - 0.711 to 0.825 ns
+     - 1.211 ns (``rst_core_n``)
+     - 0.381 ns
+   * - ``abe`` slow
+     - 1.358 to 5.007 ns
+     - 2.568 ns
+     - 1.548 ns
+   * - ``abe`` typical
+     - 0.827 to 2.997 ns
+     - 1.454 ns
+     - 0.966 ns
+   * - ``abe`` fast
+     - 0.537 to 1.877 ns
+     - 0.882 ns
+     - 0.638 ns
+
+The largest clock-to-output at both levels is a scan output, and the largest
+setup of the sector is the recovery of its core reset.
 
 The SDC of each mode is written from the routed design, with every port
 budget resolved against the layout's own clock arrival (``-reference_pin``),
