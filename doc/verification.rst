@@ -231,6 +231,139 @@ values have no reset pin, load only when the handshake allows and are read
 only after a two-flop synchronizer has seen the request or the acknowledge is
 shown by sign-off's crossing check and by the structure of those registers.
 
+Reset check
+-----------
+
+``make reset-assert`` lists every register of the elaborated RTL of each level
+with its clock domain and reset value, and checks each reset against the
+synchronizers. A testbench then asserts the resets in mid-traffic, just after
+a ``clk_core`` edge, and reads every register just before the next one. Every
+register of the reset's domain must be at its reset value and every other one
+unchanged. ``make reset-assert-netlist`` runs the same testbenches on the final
+netlists, where each flop is listed as a variable of its own.
+
+A register that is at its reset value when its reset is asserted shows
+nothing. The 36 trials of the top saw 1003 of its 1190 register variables away
+from reset, and most of the others were valid, requester and phase flags that
+are set for one cycle at a time. The sector's four trials each end their slot
+within 400 cycles of its start.
+
+Both testbenches now end with hunts, placed after the existing trials so that
+those keep their seeds and results. A hunt follows the traffic from the last
+release and asserts its reset at the first ``clk_core`` edge where a variable
+never yet seen away from reset is away. At the top the edge must also have no
+``clk_cfg`` edge before the check, as in the trials, and the three kinds of
+trial take turns. A hunt gives up after two events at the top and two slots
+in the sector. The traffic after a core reset repeats its timing, so each hunt
+starts looking 64 cycles (32 in the sector) before the cycle at which the last
+one asserted, and one that gives up sends the next back to the start. A kind
+of hunt is dropped when it gives up from the start or has nothing left to
+find. On the RTL the ``rst_cfg_n`` hunts are dropped at once, because every
+``clk_cfg`` register was already seen away. Hunting also ends after 240 hunts
+have asserted a reset (1000 in the sector), after 600,000 cycles of hunting
+(400,000 in the sector) or at the first failed trial. Only the top's netlist
+run reaches one of these limits.
+
+Each run prints the count of variables seen away and then one line
+``never away from reset: NAME`` for each of the others, with ``(no reset)``
+after the held registers. The count does not decide the result. The self-checks
+still flag every fault. Hunting stops at the first failed trial, so no hunt
+runs in them.
+
+The netlist figures below are from the final netlists of run record 10. On commit
+``f94ef0b`` only the top printed its count, so the other counts of that column
+were taken with the new testbenches and hunting turned off, which repeats the
+same trials. Times are the simulator's alone, on four cores. The list and the
+elaboration add about 5 s on the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Variables seen away
+     - Bits away
+     - Trials (hunts)
+     - Time
+   * - ``abe_sector`` RTL
+     - trials only (``f94ef0b``)
+     - 181 of 256
+     - 4,173
+     - 4
+     - 0.2 s
+   * - ``abe_sector`` RTL
+     - with hunts (run record 11)
+     - 241 of 256
+     - 21,241
+     - 24 (20)
+     - 1.2 s
+   * - ``abe`` RTL
+     - trials only (``f94ef0b``)
+     - 1003 of 1190
+     - 95,279
+     - 36
+     - 6.7 s
+   * - ``abe`` RTL
+     - with hunts (run record 11)
+     - 1126 of 1190
+     - 315,693
+     - 122 (86)
+     - 20.4 s
+   * - ``abe_sector`` netlist
+     - trials only (``f94ef0b``)
+     - 2110 of 3287
+     - 4,173
+     - 4
+     - 0.5 s
+   * - ``abe_sector`` netlist
+     - with hunts (run record 11)
+     - 3006 of 3287
+     - 148,647
+     - 274 (270)
+     - 18.0 s
+   * - ``abe`` netlist
+     - trials only (``f94ef0b``)
+     - 14781 of 17805
+     - 95,263
+     - 36
+     - 26.4 s
+   * - ``abe`` netlist
+     - with hunts (run record 11)
+     - 15504 of 17805
+     - 362,770
+     - 184 (148)
+     - 233 s
+
+The 15 variables left in the sector are also the 15 left in each of the
+top's four sectors. With the four held registers of the top, they make its
+64. None of them can leave its reset value in this design:
+
+* The register port's held registers (``u_cfg_port.request_write``,
+  ``request_address``, ``request_data`` and ``u_regs.read_data``) have no
+  reset. The check requires them to keep their value through either reset.
+* With ``RASTERIZERS = 1`` the only requester is number 0, so
+  ``u_hit_map.pointer``, ``read_requester`` and ``output_requester``, and
+  ``pointer``, ``stage1_requester``, ``stage2_requester`` and
+  ``stage3_requester`` of both claim banks (``g_pair[0]`` and ``g_pair[1]``),
+  are constant. So is ``g_rasterizer[0].u_rasterizer.load_requester``, which
+  is the hit map's ``data_requester`` named by the port that it drives. The
+  pointers reload 0 because the only requester is also the last.
+* Port A of the hit map reads only for a second rasterizer that fetches in
+  the same cycle, so ``u_hit_map.a_read`` never rises. Neither does
+  ``u_hit_map.g_data[0].u_gate.enable``, which is port A's ``output_valid``
+  named by the clock gate input that it drives, and ``g_data[0].held_word``
+  never loads because its gated clock never runs.
+
+On the netlists each flop counts alone, and 281 flops of the sector and 2301
+of the top (57 of them held) are left. Their lists are in each run's log.
+Besides the flops above, most are high bits of sums, squares, counts and seed
+fields that the traffic's values do not reach. The sector testbench draws
+radii of 8 to 32 and signal widths of 0 to 3, for example. At the top the
+hunts ran into the 600,000-cycle limit, and some valid flags of the sectors'
+hit maps, claim banks and collect lanes that the RTL run saw are among the
+flops left. That limit holds the top's netlist run to about four minutes,
+where it took under half a minute before.
+
 Mutants
 -------
 

@@ -11,6 +11,7 @@ module abe_reset_tb;
   localparam real RESET_AT = 1.0;                // after a clk_core rising edge
   localparam real CHECK_AT = 6.5;                // before the next one
   localparam int  TRIALS = 36;
+  localparam int  HUNTS = 240;
 
   // Domain numbers of the register list
   localparam int CORE = 0;
@@ -81,13 +82,15 @@ module abe_reset_tb;
   // REGISTER VISITS
   // The list of registers, their domains and reset values is written from
   // the elaborated RTL or the final netlists before the run.
-  typedef enum {SNAPSHOT, CHECK, PROBE} pass_t;
+  typedef enum {SNAPSHOT, CHECK, PROBE, HUNT} pass_t;
 
   pass_t         pass;
   bit            reset_fell [2];
   logic [4095:0] saved_value [string];
   bit            seen_away [string];
-  bit            checked [string];
+  bit            listed_held [string];           // every variable, and whether it has no reset
+  bit            hunt_found;
+  int            hunt_left;                      // variables the hunt can still see away
   int            away [2];                       // bits off their reset value before a reset
   int            trial_away;
   int            missed = 0;                     // bits off their reset value after it
@@ -99,12 +102,17 @@ module abe_reset_tb;
                                 input logic [4095:0] mask);
     bit clears;
     clears = reset_fell[domain] && !held;
-    if (pass == PROBE) begin
+    if (pass == HUNT) begin
+      if (clears && !seen_away.exists(name)) begin
+        hunt_left++;
+        if (((actual ^ expected) & mask) !== '0) hunt_found = 1'b1;
+      end
+    end else if (pass == PROBE) begin
       saved_value[name] = actual;
     end else if (pass == SNAPSHOT) begin
       saved_value[name] = actual;
+      listed_held[name] = held;
       if (!clears) return;
-      checked[name] = 1'b1;
       for (int bit_index = 0; bit_index < width; bit_index++) begin
         if (mask[bit_index] && actual[bit_index] !== expected[bit_index]) begin
           away[domain]++;
@@ -282,7 +290,108 @@ module abe_reset_tb;
     endcase
   endfunction
 
+  function automatic string kind_name(input int kind);
+    return kind == 0 ? "rst_core_n" : kind == 1 ? "rst_cfg_n" : "both";
+  endfunction
+
+  // Called RESET_AT after a clk_core edge with no clk_cfg edge before the check
+  task automatic pull_resets(input int trial, input int kind, input string label);
+    int missed_before;
+    int changed_before;
+    realtime fell;
+    reset_fell[CORE] = kind != 1;
+    reset_fell[CFG] = kind != 0;
+    trial_away = 0;
+    pass = SNAPSHOT;
+    visit_registers();
+    if (reset_fell[CORE]) rst_core_n = 1'b0;
+    if (reset_fell[CFG]) rst_cfg_n = 1'b0;
+    fell = $realtime;
+    #(CHECK_AT - RESET_AT);
+    missed_before = missed;
+    changed_before = changed;
+    pass = CHECK;
+    visit_registers();
+    $display("trial %0d (%s): %0d register bits away from reset, %0d left after it, %0d changed without their reset",
+             trial, label, trial_away, missed - missed_before, changed - changed_before);
+    core_trials += kind == 0;
+    cfg_trials += kind == 1;
+    both_trials += kind == 2;
+
+    // Hold for the minimum length and more, then release at a random phase
+    if (kind == 0) begin
+      check_core_ready(1'b0, "fell");
+    end
+    #($urandom_range(160, 400) - ($realtime - fell));
+    #($urandom_range(0, 7000) / 1000.0);
+    rst_core_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    if (kind == 0) begin
+      check_core_ready(1'b1, "rose");
+    end
+  endtask
+
+  // HUNTS
+  // A register that sits at its reset value when a reset falls shows
+  // nothing, and the trials above miss most one-cycle flags. A hunt follows
+  // the traffic from the last release and pulls its reset at the first
+  // allowed edge where a register not yet seen away from reset is away. It
+  // gives up after HUNT_CYCLES edges, which take two events through to their
+  // results. The kinds take turns as in the trials.
+  //
+  // The traffic after a core reset repeats its timing, so a hunt that pulls
+  // rst_core_n starts looking HUNT_LEAD source cycles before the one at which
+  // the last such hunt pulled. Looking costs a pass over every register, and
+  // most of the flags are first set past the first slot. A hunt that gives up
+  // lets the next one look from its first cycle. A kind is dropped when it
+  // gives up looking from the first cycle or has nothing left to look for.
+  //
+  // In a final netlist each flop is a variable of its own, and random data
+  // bits keep turning up one at a time near the end of the window.
+  // HUNT_BUDGET bounds the cycles spent there at half again what the RTL
+  // needs. Hunting also stops after HUNTS pulls or at the first failed trial.
+  localparam int HUNT_CYCLES = 2 * EVENT_GAP + 2 * SLOT_CYCLES + 400;
+  localparam int HUNT_LEAD = 64;
+  localparam int HUNT_BUDGET = 600000;
+
+  typedef enum {HUNT_NONE, HUNT_PULLED, HUNT_GAVE_UP} hunt_result_t;
+
+  int hunt_trials = 0;
+  int given_up = 0;
+  int hunt_cycles = 0;
+
+  task automatic hunt(input int trial, input int kind, inout int first_cycle, output hunt_result_t result);
+    bit looked;
+    result = HUNT_GAVE_UP;
+    looked = 1'b0;
+    for (int cycle = 0; cycle < HUNT_CYCLES; cycle++) begin
+      @(posedge clk_core);
+      hunt_cycles++;
+      if (cfg_rise - $realtime < CHECK_AT + 0.5 || (looked && kind != 1 && source_cycle < first_cycle)) continue;
+      looked = 1'b1;
+      #(RESET_AT);
+      reset_fell[CORE] = kind != 1;
+      reset_fell[CFG] = kind != 0;
+      hunt_found = 1'b0;
+      hunt_left = 0;
+      pass = HUNT;
+      visit_registers();
+      if (hunt_left == 0) begin
+        result = HUNT_NONE;
+        return;
+      end
+      if (hunt_found) begin
+        result = HUNT_PULLED;
+        if (kind != 1) first_cycle = source_cycle > HUNT_LEAD ? source_cycle - HUNT_LEAD : 0;
+        pull_resets(trial, kind, $sformatf("%s, hunt at source cycle %0d", kind_name(kind), source_cycle));
+        return;
+      end
+    end
+  endtask
+
   initial begin
+    int first_cycle;
+    bit open_kinds [3];
     rst_core_n = 1'b0;
     rst_cfg_n = 1'b0;
     cfg_req = 1'b0;
@@ -297,9 +406,6 @@ module abe_reset_tb;
     for (int trial = 0; trial < TRIALS; trial++) begin
       int kind;
       int target;
-      int missed_before;
-      int changed_before;
-      realtime fell;
       kind = trial % 3;
       if (kind == 1) begin
         repeat ($urandom_range(100, 2000)) @(posedge clk_core);
@@ -309,38 +415,29 @@ module abe_reset_tb;
         while (source_cycle < target) @(posedge clk_core);
       end
       do @(posedge clk_core); while (cfg_rise - $realtime < CHECK_AT + 0.5);
-
       #(RESET_AT);
-      reset_fell[CORE] = kind != 1;
-      reset_fell[CFG] = kind != 0;
-      trial_away = 0;
-      pass = SNAPSHOT;
-      visit_registers();
-      if (reset_fell[CORE]) rst_core_n = 1'b0;
-      if (reset_fell[CFG]) rst_cfg_n = 1'b0;
-      fell = $realtime;
-      #(CHECK_AT - RESET_AT);
-      missed_before = missed;
-      changed_before = changed;
-      pass = CHECK;
-      visit_registers();
-      $display("trial %0d (%s): %0d register bits away from reset, %0d left after it, %0d changed without their reset",
-               trial, kind == 0 ? "rst_core_n" : kind == 1 ? "rst_cfg_n" : "both", trial_away,
-               missed - missed_before, changed - changed_before);
-      core_trials += kind == 0;
-      cfg_trials += kind == 1;
-      both_trials += kind == 2;
+      pull_resets(trial, kind, kind_name(kind));
+    end
 
-      // Hold for the minimum length and more, then release at a random phase
-      if (kind == 0) begin
-        check_core_ready(1'b0, "fell");
-      end
-      #($urandom_range(160, 400) - ($realtime - fell));
-      #($urandom_range(0, 7000) / 1000.0);
-      rst_core_n = 1'b1;
-      rst_cfg_n = 1'b1;
-      if (kind == 0) begin
-        check_core_ready(1'b1, "rose");
+    first_cycle = 0;
+    open_kinds = '{1'b1, 1'b1, 1'b1};
+    for (int turn = 0; hunt_trials < HUNTS && hunt_cycles < HUNT_BUDGET && missed == 0 && changed == 0
+                       && errors == 0 && (open_kinds[0] || open_kinds[1] || open_kinds[2]); turn++) begin
+      int kind;
+      hunt_result_t result;
+      bit from_start;
+      kind = turn % 3;
+      if (!open_kinds[kind]) continue;
+      from_start = kind == 1 || first_cycle == 0;
+      hunt(TRIALS + hunt_trials, kind, first_cycle, result);
+      if (result == HUNT_PULLED) begin
+        hunt_trials++;
+      end else if (result == HUNT_NONE) begin
+        open_kinds[kind] = 1'b0;
+      end else begin
+        given_up++;
+        if (from_start) open_kinds[kind] = 1'b0;
+        else first_cycle = 0;
       end
     end
 
@@ -352,14 +449,17 @@ module abe_reset_tb;
     end
     $display("%0d of %0d variables were seen away from reset, %0d results, %0d register accesses",
              seen_away.num(), REGISTER_VARIABLES, results, accesses);
-    if ($test$plusargs("list_quiet")) begin
-      foreach (checked[name]) begin
-        if (!seen_away.exists(name)) $display("never away from reset: %s", name);
+    $display("%0d hunts pulled a reset, %0d gave up, %0d clk_core cycles of hunting", hunt_trials, given_up,
+             hunt_cycles);
+    foreach (listed_held[name]) begin
+      if (!seen_away.exists(name)) begin
+        $display("never away from reset: %s%s", name, listed_held[name] ? " (no reset)" : "");
       end
     end
     if (missed == 0 && changed == 0 && errors == 0) begin
-      $display("RESET ASSERT PASS: %0d register bits, %0d away from reset over %0d trials (%0d rst_core_n, %0d rst_cfg_n, %0d both), all cleared at once, none changed without its reset",
-               REGISTER_BITS, away[CORE] + away[CFG], TRIALS, core_trials, cfg_trials, both_trials);
+      $display("RESET ASSERT PASS: %0d register bits, %0d away from reset over %0d trials (%0d rst_core_n, %0d rst_cfg_n, %0d both, %0d of them hunts), all cleared at once, none changed without its reset",
+               REGISTER_BITS, away[CORE] + away[CFG], TRIALS + hunt_trials, core_trials, cfg_trials, both_trials,
+               hunt_trials);
     end else begin
       $display("RESET ASSERT FAIL: %0d register bits not cleared, %0d changed without their reset, %0d other errors",
                missed, changed, errors);
