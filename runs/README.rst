@@ -165,3 +165,23 @@ the last recorded sign-off.
      - 22 (0)
      - 0
      - 402,427
+   * - :doc:`11_views_resets`
+     - ``3ea8203``
+     - sector
+     - final commit, PASS
+     - +0.387
+     - 0
+     - +0.097
+     - 111 (0)
+     - 0
+     - 366,186
+   * - :doc:`11_views_resets`
+     - ``3ea8203``
+     - top
+     - final commit, PASS
+     - +0.464
+     - 0
+     - +0.080
+     - 22 (0)
+     - 0
+     - 402,427
