@@ -245,8 +245,8 @@ netlists, where each flop is listed as a variable of its own.
 A register that is at its reset value when its reset is asserted shows
 nothing. The 36 trials of the top saw 1003 of its 1190 register variables away
 from reset, and most of the others were valid, requester and phase flags that
-are set for one cycle at a time. The sector's four trials each end their slot
-within 400 cycles of its start.
+are set for one cycle at a time. The sector's four trials pull the reset
+within 400 cycles of a slot's start, before most of its pipeline has run.
 
 Both testbenches now end with hunts, placed after the existing trials so that
 those keep their seeds and results. A hunt follows the traffic from the last
