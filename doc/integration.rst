@@ -428,9 +428,13 @@ out is written down here:
 * The block carries no metal or active fill. Without it the sector fails the
   kit's density rules (AFil.g, M1.j to M5.j, M2Fil.h to M5Fil.h, TM1.c,
   TM2.c), so the chip must fill the block and check density after fill.
-* The kit's extra DRC rules were run on the sector's GDS of releases 1.0 and
-  1.1 by the kit's own script, with no marker. They were not run on the top, and the release
-  bars leave them out of sign-off.
+* The kit's extra DRC rules were run by hand, and the release bars leave
+  them out of sign-off. The sector's GDS of releases 1.0 and 1.1 gave no
+  marker. The merged top of release 1.1 gave two M2.c1 markers (Metal2
+  endcap enclosure of Via1), both inside ``RM_IHPSG13_2P_ROWDEC6``, the row
+  decoder of the kit's two-port SRAM. The kit's SRAM placed alone in four
+  orientations gives the same markers, so the chip's deck will report them
+  wherever the SRAM is placed so (run record 11).
 * Sign-off's DRC reads the kit's SRAMs and, at the top, the signed-off
   sector as black boxes. Read flat, the merged top gives 8,192 markers, all
   Metal1 pin shapes of the kit's SRAMs 1 nm off the 5 nm grid and all inside

@@ -89,8 +89,36 @@ Kit extra rules on the top
 --------------------------
 
 The kit's extra rules (its maximal deck) ran on the merged top GDS of run
-record 10, the same layout, in deep mode on six threads. The run had not
-ended when this record was written, and its result is not part of it.
+record 10, the same layout, in deep mode on six threads. It took 2 h 24 min
+of wall time, mostly on one core, and gave two markers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Cell
+     - Marker, in the cell's own coordinates
+   * - M2.c1, Metal2 endcap enclosure of Via1
+     - ``RM_IHPSG13_2P_ROWDEC6`` (variant m0)
+     - 9.99, 5.14 to 10.18, 5.33 um
+   * - M2.c1
+     - ``RM_IHPSG13_2P_ROWDEC6`` (variant r0)
+     - 9.99, 5.14 to 10.18, 5.33 um
+
+``RM_IHPSG13_2P_ROWDEC6`` is the row decoder inside the kit's two-port
+SRAM. No marker lies outside the kit's cells. Each of the eight row decoders
+of the top holds the same Via1 at a corner of its Metal2, with 0.050 um on
+one side and 0.035 um on the other. No SRAM marker layer covers it. The
+sector's own run of the same deck (run record 10) gave no marker, and its
+two row decoders sit in the orientations of the top's upper sectors.
+
+To settle whose the markers are, we placed the kit's two-port SRAM alone, as
+the kit ships it, four times (r0, m0, r180 and m90) and ran the same deck on
+it (291 s). It gave four M2.c1 markers, all in ``RM_IHPSG13_2P_ROWDEC6`` at
+the same two vias. The marker therefore comes from the kit's SRAM cell, and
+whether it shows depends on the SRAM's orientation and surroundings in the
+deck's hierarchical mode. Sign-off's DRC reads the kit's SRAMs as black
+boxes and does not see it.
 
 Not checked
 -----------
