@@ -69,7 +69,8 @@ ended with exit status 0::
     SIGNOFF PASS abe_sector-ties: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS abe-ties: 32 passed; not applicable: rebuilt, faults
 
-The layouts were rebuilt equal to run record 10's (the DEF files of both
+The layout pictures of release 1.1 (``runs/top_release_1_1.png``,
+``runs/sector_release_1_1.png``) still show these layouts. The layouts were rebuilt equal to run record 10's (the DEF files of both
 levels and of the sector's ECO are equal byte for byte), and every sign-off
 figure came out the same but the simulation times. The own checks passed::
 
