@@ -6,6 +6,14 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
 
+# VARIANT
+# The build folder, RTL folder and design files of the build. The power and
+# area recovery (eco/recovery) gives its own, and the rules stay the same.
+ABE_BUILD ?= build
+ABE_RTL ?= rtl
+SECTOR_DESIGN ?= designs/abe_sector.json
+TOP_DESIGN ?= designs/abe.json
+
 include tools/tools.mk
 include flow/sector.mk
 include flow/top.mk
@@ -15,6 +23,7 @@ include tools/scan.mk
 include tools/equiv.mk
 include flow/handoff.mk
 include eco/ties/ties.mk
+include eco/recovery/recovery.mk
 
 SIGNOFF ?= signoff
 PYTHON ?= python3
@@ -32,15 +41,15 @@ help:
 	@echo "make handoff       GDS, LEF, Liberty, netlist, SPEF and SDC into build/handoff"
 
 # RTL FILE LISTS
-SECTOR_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/abe_sector.json"))["files"]))')
-TOP_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/abe.json"))["files"]))')
-BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/abe.json"))["bench"]["files"]))')
+SECTOR_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(SECTOR_DESIGN)"))["files"]))')
+TOP_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(TOP_DESIGN)"))["files"]))')
+BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(TOP_DESIGN)"))["bench"]["files"]))')
 SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 # LINT
 # The SRAMs are linted as the ports of the kit's models, written out as empty
 # modules, and the test-enable clock gate as the project's own model.
-LINT_WORK = build/lint
+LINT_WORK = $(ABE_BUILD)/lint
 LINT_MODELS = tests/lint/waivers.vlt $(LINT_WORK)/sram_ports.v tests/scan/sg13g2_slgcp_1.sv
 
 $(LINT_WORK)/sram_ports.v: $(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v
@@ -153,12 +162,12 @@ channels-selftest: $(TOP_FINAL)/6_final.def
 # CELL BREAKDOWN
 # The final layouts' cells by the cause that placed them, into build/reports.
 cell-breakdown: $(TOP_FINAL)/6_final.def $(SECTOR_FINAL)/6_final.def
-	mkdir -p build/reports
-	BREAKDOWN_DB=$(SECTOR_FINAL)/6_final.odb BREAKDOWN_REPORT=$(abspath build/reports)/cells_abe_sector.txt \
+	mkdir -p $(ABE_BUILD)/reports
+	BREAKDOWN_DB=$(SECTOR_FINAL)/6_final.odb BREAKDOWN_REPORT=$(abspath $(ABE_BUILD)/reports)/cells_abe_sector.txt \
 	  $(PNR_EXE) -exit scripts/cell_breakdown.tcl > /dev/null
-	BREAKDOWN_DB=$(TOP_FINAL)/6_final.odb BREAKDOWN_REPORT=$(abspath build/reports)/cells_abe.txt \
+	BREAKDOWN_DB=$(TOP_FINAL)/6_final.odb BREAKDOWN_REPORT=$(abspath $(ABE_BUILD)/reports)/cells_abe.txt \
 	  $(PNR_EXE) -exit scripts/cell_breakdown.tcl > /dev/null
-	cat build/reports/cells_abe_sector.txt build/reports/cells_abe.txt
+	cat $(ABE_BUILD)/reports/cells_abe_sector.txt $(ABE_BUILD)/reports/cells_abe.txt
 
 # UNIT TESTS
 # The claim-bank pair, the sector and the top with stand-in sectors, each
@@ -166,9 +175,10 @@ cell-breakdown: $(TOP_FINAL)/6_final.def $(SECTOR_FINAL)/6_final.def
 UNIT_TESTS = bank sector top_smoke
 
 unit-tests:
-	@mkdir -p build/unit; status=0; for test in $(UNIT_TESTS); do \
-	  if WORK=$(abspath build/unit)/$$test sh tests/$$test/run.sh > build/unit/$$test.log 2>&1; then echo "unit test $$test: PASS"; \
-	  else echo "unit test $$test: FAIL, see build/unit/$$test.log"; status=1; fi; \
+	@mkdir -p $(ABE_BUILD)/unit; status=0; for test in $(UNIT_TESTS); do \
+	  if WORK=$(abspath $(ABE_BUILD)/unit)/$$test RTL_DIR=$(abspath $(ABE_RTL)) sh tests/$$test/run.sh > $(ABE_BUILD)/unit/$$test.log 2>&1; \
+	  then echo "unit test $$test: PASS"; \
+	  else echo "unit test $$test: FAIL, see $(ABE_BUILD)/unit/$$test.log"; status=1; fi; \
 	done; exit $$status
 
 # SIGN-OFF

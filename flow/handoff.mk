@@ -1,5 +1,5 @@
 # HAND-OFF SET
-HANDOFF = $(abspath build/handoff)
+HANDOFF = $(abspath $(ABE_BUILD)/handoff)
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift
 HANDOFF_SCALE_slow = 1.12
@@ -99,7 +99,7 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES)
 # LAYOUT PICTURES
 # Drawn from each level's final GDS, the top's with its sectors merged. The
 # run records and the README take copies of them.
-PICTURES = $(abspath build/pictures)
+PICTURES = $(abspath $(ABE_BUILD)/pictures)
 
 $(PICTURES)/%.png: flow/common/gds_picture.py
 	mkdir -p $(PICTURES)

@@ -1,21 +1,22 @@
 include flow/platform.mk
 
 PROJECT_ROOT ?= $(abspath .)
-SECTOR_WORK ?= $(PROJECT_ROOT)/build/abe_sector
+SECTOR_WORK ?= $(PROJECT_ROOT)/$(ABE_BUILD)/abe_sector
+SECTOR_CONFIG ?= flow/sector/config.mk
 SECTOR_CORES ?= 8
 SECTOR_SYNTH = $(SECTOR_WORK)/synth
 SECTOR_NETLIST ?= $(SECTOR_SYNTH)/abe_sector.v
 SECTOR_SDC_FILE = flow/sector/abe_sector.sdc
 SECTOR_RESULTS = $(SECTOR_WORK)/results/ihp-sg13g2/abe_sector/base
-SECTOR_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/abe_sector.json"))["files"]))' 2>/dev/null)
+SECTOR_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SECTOR_DESIGN)"))["files"]))' 2>/dev/null)
 
 SECTOR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/sector/config.mk \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/$(SECTOR_CONFIG) \
   WORK_HOME=$(SECTOR_WORK) PROJECT_ROOT=$(PROJECT_ROOT) \
   PLATFORM_COPY=$(PLATFORM_COPY) SECTOR_NETLIST=$(SECTOR_NETLIST) \
   NUM_CORES=$(SECTOR_CORES) $(PNR_FLOW_VARS)
 
-SECTOR_SETTINGS = flow/sector/config.mk tools/tools.mk $(SECTOR_SDC_FILE) $(wildcard flow/rules/*.tcl flow/common/*.tcl)
+SECTOR_SETTINGS = $(SECTOR_CONFIG) $(SECTOR_CONFIG_MORE) tools/tools.mk $(SECTOR_SDC_FILE) $(wildcard flow/rules/*.tcl flow/common/*.tcl)
 
 .PHONY: sector sector-synth sector-floorplan sector-place sector-cts sector-grt sector-route \
         sector-eco sector-final sector-gds sector-views sector-check sector-rules
@@ -27,7 +28,7 @@ sector-synth: $(SECTOR_NETLIST)
 
 $(SECTOR_SYNTH)/abe_sector.v: $(call stamp,sector-synth,$(SECTOR_RTL) $(SECTOR_SDC_FILE) tools/synth.tcl tools/tools.mk) \
     | $(PLATFORM_COPY)/config.mk
-	@test -n "$(SECTOR_RTL)" || { echo "sector: no RTL files (designs/abe_sector.json)"; exit 1; }
+	@test -n "$(SECTOR_RTL)" || { echo "sector: no RTL files ($(SECTOR_DESIGN))"; exit 1; }
 	mkdir -p $(SECTOR_SYNTH)
 	PLATFORM_DIR=$(PLATFORM_COPY) SRAM_DIR=$(PLATFORM_COPY) NUM_CORES=$(SECTOR_CORES) \
 	  $(call run_synth,abe_sector,$(SECTOR_SYNTH),$(SECTOR_SDC_FILE),$(SECTOR_RTL))

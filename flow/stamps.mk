@@ -1,5 +1,5 @@
 # CONTENT STAMPS
-STAMP_DIR ?= $(abspath build/stamps)
+STAMP_DIR ?= $(abspath $(ABE_BUILD)/stamps)
 
 # $(call stamp,NAME,FILES) gives the stamp file of NAME and defines its rule.
 # The stamp is rewritten only when the content of its files changes, not their

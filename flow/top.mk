@@ -1,5 +1,6 @@
 PROJECT_ROOT ?= $(abspath .)
-TOP_WORK ?= $(PROJECT_ROOT)/build/abe
+TOP_WORK ?= $(PROJECT_ROOT)/$(ABE_BUILD)/abe
+TOP_CONFIG ?= flow/top/config.mk
 TOP_CORES ?= 4
 TOP_SYNTH = $(TOP_WORK)/synth
 TOP_NETLIST ?= $(TOP_SYNTH)/abe.v
@@ -10,7 +11,7 @@ TOP_LOGS = $(TOP_WORK)/logs/ihp-sg13g2/abe/base
 # SECTOR VIEWS
 # The top is built on the sector's abstract, timing views and GDS. To try the
 # top on other views, give TOP_SECTOR_VIEWS and an empty TOP_SECTOR_DEPS.
-TOP_SECTOR_VIEWS ?= $(PROJECT_ROOT)/build/abe_sector/views
+TOP_SECTOR_VIEWS ?= $(PROJECT_ROOT)/$(ABE_BUILD)/abe_sector/views
 TOP_SECTOR_DEPS ?= $(addprefix $(TOP_SECTOR_VIEWS)/,abe_sector.lef abe_sector_slow.lib abe_sector_fast.lib abe_sector_typ.lib)
 TOP_SECTOR_GDS_DEP ?= $(TOP_SECTOR_VIEWS)/abe_sector.gds
 
@@ -18,8 +19,8 @@ TOP_SECTOR_GDS_DEP ?= $(TOP_SECTOR_VIEWS)/abe_sector.gds
 # The top's own files: those of designs/abe.json that the sector does not use
 # alone, less the sector's own top. The sector comes from its views.
 TOP_RTL ?= $(shell python3 -c 'import json, os, re; \
-  top = json.load(open("designs/abe.json"))["files"]; \
-  block = json.load(open("designs/abe_sector.json")); \
+  top = json.load(open("$(TOP_DESIGN)"))["files"]; \
+  block = json.load(open("$(SECTOR_DESIGN)")); \
   sector = set(block["files"]); \
   own = " ".join(open(f).read() for f in top if f not in sector); \
   used = lambda f: re.search(r"\b%s\b" % os.path.basename(f)[:-3], own); \
@@ -27,12 +28,12 @@ TOP_RTL ?= $(shell python3 -c 'import json, os, re; \
     and os.path.basename(f) != block["top"] + ".sv"))' 2>/dev/null)
 
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/top/config.mk \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/$(TOP_CONFIG) \
   WORK_HOME=$(TOP_WORK) PROJECT_ROOT=$(PROJECT_ROOT) \
   PLATFORM_COPY=$(PLATFORM_COPY) TOP_NETLIST=$(TOP_NETLIST) \
   SECTOR_VIEWS=$(TOP_SECTOR_VIEWS) NUM_CORES=$(TOP_CORES) $(PNR_FLOW_VARS)
 
-TOP_SETTINGS = flow/top/config.mk tools/tools.mk $(TOP_SDC_FILE) $(wildcard flow/rules/*.tcl flow/common/*.tcl) \
+TOP_SETTINGS = $(TOP_CONFIG) $(TOP_CONFIG_MORE) tools/tools.mk $(TOP_SDC_FILE) $(wildcard flow/rules/*.tcl flow/common/*.tcl) \
   $(wildcard tools/top_*.tcl)
 
 .PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-gds \
@@ -46,7 +47,7 @@ top-synth: $(TOP_NETLIST)
 
 $(TOP_SYNTH)/abe.v: $(call stamp,top-synth,$(TOP_RTL) $(TOP_SDC_FILE) tools/synth.tcl tools/tools.mk) \
     $(TOP_SECTOR_DEPS) | $(PLATFORM_COPY)/config.mk
-	@test -n "$(TOP_RTL)" || { echo "top: no RTL files (designs/abe.json)"; exit 1; }
+	@test -n "$(TOP_RTL)" || { echo "top: no RTL files ($(TOP_DESIGN))"; exit 1; }
 	mkdir -p $(TOP_SYNTH)
 	PLATFORM_DIR=$(PLATFORM_COPY) SRAM_DIR=$(PLATFORM_COPY) NUM_CORES=$(TOP_CORES) \
 	  SYNTH_BLOCK_LIBS=$(TOP_SECTOR_VIEWS)/abe_sector_slow.lib \

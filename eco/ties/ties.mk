@@ -70,11 +70,14 @@ endif
 
 # SIGN-OFF
 # [frozen] compares each level with its released final database.
+TIES_SECTOR_SIGNOFF ?= signoff/abe_sector_ties.toml
+TIES_TOP_SIGNOFF ?= signoff/abe_ties.toml
+
 ties-signoff-sector: ties-sector $(SECTOR_FINAL)/6_final.def
-	$(SIGNOFF) run signoff/abe_sector_ties.toml -j 8 $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD)
+	$(SIGNOFF) run $(TIES_SECTOR_SIGNOFF) -j 8 $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD)
 
 ties-signoff-top: ties-top $(TOP_FINAL)/6_final.def ties-signoff-sector
-	$(SIGNOFF) run signoff/abe_ties.toml -j 8 $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD)
+	$(SIGNOFF) run $(TIES_TOP_SIGNOFF) -j 8 $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD)
 
 # The project's own checks on the ECO's databases and views. The top's
 # released stages must not take the new views as a reason to run again, so

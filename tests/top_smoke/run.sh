@@ -1,18 +1,19 @@
 #!/bin/sh
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
+rtl=${RTL_DIR:-$root/rtl}
 work=${WORK:-$root/build/tests/top_smoke}
 mkdir -p "$work"
 top="abe_pkg abe_clock_gate abe_sync abe_reset_sync abe_counter abe_input_stage abe_track_table
      abe_hit_steer abe_accumulate abe_event_timer abe_divider abe_finalize abe_output_stage abe_regs
      abe_cfg_port abe"
-sources=$(for module in $top; do echo "$root/rtl/$module.sv"; done)
+sources=$(for module in $top; do echo "$rtl/$module.sv"; done)
 options="--binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style"
 
 # FINALIZE
 python3 "$root/tests/top_smoke/make_vectors.py" "$work/finalize_vectors.txt"
 verilator $options --top-module finalize_tb --Mdir "$work/finalize" -o finalize_test \
-  "$root/rtl/abe_pkg.sv" "$root/rtl/abe_divider.sv" "$root/rtl/abe_finalize.sv" \
+  "$rtl/abe_pkg.sv" "$rtl/abe_divider.sv" "$rtl/abe_finalize.sv" \
   "$root/tests/top_smoke/finalize_tb.sv" > "$work/finalize_build.log"
 "$work/finalize/finalize_test" +vectors="$work/finalize_vectors.txt" | tee "$work/finalize.log"
 grep -q "^1 passed, 0 failed$" "$work/finalize.log"
