@@ -5,7 +5,7 @@
 # end of a three-entry queue in states that no reset reaches. It refuses a
 # path through a symbolic link and inputs in its working folder, so it runs in
 # the real build folder with its inputs one folder below.
-EQUIV_DIR = $(realpath build)/equiv
+EQUIV_DIR = $(realpath $(ABE_BUILD))/equiv
 EQUIV_SECTOR_DB ?= $(SECTOR_RESULTS)/3_place.odb
 EQUIV_THREADS ?= 4
 EQUIV_BUDGET ?= 1200

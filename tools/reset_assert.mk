@@ -3,7 +3,7 @@
 # register's clock domain and reset checked against the synchronizers. The
 # bench then pulls the resets in mid-traffic and reads every register before
 # the next clk_core edge.
-RESET_WORK ?= build/reset_assert
+RESET_WORK ?= $(ABE_BUILD)/reset_assert
 RESET_SEED ?= 1
 RESET_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
@@ -18,8 +18,8 @@ RESET_MODELS = $(RESET_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(RESET_SRAM)/RM_
 # take each reset through its synchronizer, and the registers that carry the
 # register port across the clocks have no reset at all.
 RESET_HELD = u_cfg_port.request_write u_cfg_port.request_address u_cfg_port.request_data u_regs.read_data
-RESET_SECTOR = --design designs/abe_sector.json --domain clk_core:rst_core_n
-RESET_TOP = --design designs/abe.json --domain clk_core:rst_core_n:u_core_reset --domain clk_cfg:rst_cfg_n:u_cfg_reset \
+RESET_SECTOR = --design $(SECTOR_DESIGN) --domain clk_core:rst_core_n
+RESET_TOP = --design $(TOP_DESIGN) --domain clk_core:rst_core_n:u_core_reset --domain clk_cfg:rst_cfg_n:u_cfg_reset \
   $(foreach name,$(RESET_HELD),--held $(name))
 
 # $(call reset_list,FOLDER,list options): the register list and its structural check
@@ -71,17 +71,17 @@ reset-assert-selftest:
 	@mkdir -p $(dir $(RESET_SECTOR_FAULT)) $(dir $(RESET_TOP_FAULT)) $(dir $(RESET_CROSS_FAULT))
 	@sed -e '0,/(rst_core_n),/s//(rst_late_n),/' \
 	  -e '0,/^);/s//);\n\n  logic rst_late_n;\n  always_ff @(posedge clk_core) rst_late_n <= rst_core_n;/' \
-	  rtl/abe_sector.sv > $(RESET_SECTOR_FAULT)
+	  $(ABE_RTL)/abe_sector.sv > $(RESET_SECTOR_FAULT)
 	@grep -q '(rst_late_n),' $(RESET_SECTOR_FAULT) || { echo "reset assertion self-check: FAIL, the sector fault did not apply"; exit 1; }
-	@$(call reset_fault,$(RESET_WORK)/sector_fault,$(RESET_SECTOR) --replace rtl/abe_sector.sv=$(RESET_SECTOR_FAULT),$(RESET_SECTOR_FAULT),abe_sector_reset_tb,$(RESET_LATE))
+	@$(call reset_fault,$(RESET_WORK)/sector_fault,$(RESET_SECTOR) --replace $(ABE_RTL)/abe_sector.sv=$(RESET_SECTOR_FAULT),$(RESET_SECTOR_FAULT),abe_sector_reset_tb,$(RESET_LATE))
 	@sed -e '/^  abe_input_stage u_input_stage (/,/^  );/s/(core_rst_n),/(rst_late_n),/' \
 	  -e 's/^  logic cfg_rst_n;$$/&\n  logic rst_late_n;\n  always_ff @(posedge clk_core) rst_late_n <= core_rst_n;/' \
-	  rtl/abe.sv > $(RESET_TOP_FAULT)
+	  $(ABE_RTL)/abe.sv > $(RESET_TOP_FAULT)
 	@test "$$(grep -c '(rst_late_n),' $(RESET_TOP_FAULT))" = 1 || { echo "reset assertion self-check: FAIL, the top fault did not apply"; exit 1; }
-	@$(call reset_fault,$(RESET_WORK)/top_fault,$(RESET_TOP) --replace rtl/abe.sv=$(RESET_TOP_FAULT),$(RESET_TOP_FAULT),abe_reset_tb,$(RESET_LATE))
-	@sed -e '/^  abe_cfg_port u_cfg_port (/,/^  );/s/(cfg_rst_n),/(cfg_rst_n \&\& core_rst_n),/' rtl/abe.sv > $(RESET_CROSS_FAULT)
+	@$(call reset_fault,$(RESET_WORK)/top_fault,$(RESET_TOP) --replace $(ABE_RTL)/abe.sv=$(RESET_TOP_FAULT),$(RESET_TOP_FAULT),abe_reset_tb,$(RESET_LATE))
+	@sed -e '/^  abe_cfg_port u_cfg_port (/,/^  );/s/(cfg_rst_n),/(cfg_rst_n \&\& core_rst_n),/' $(ABE_RTL)/abe.sv > $(RESET_CROSS_FAULT)
 	@grep -q '(cfg_rst_n && core_rst_n),' $(RESET_CROSS_FAULT) || { echo "reset assertion self-check: FAIL, the crossing fault did not apply"; exit 1; }
-	@$(call reset_fault,$(RESET_WORK)/cross_fault,$(RESET_TOP) --replace rtl/abe.sv=$(RESET_CROSS_FAULT),$(RESET_CROSS_FAULT),abe_reset_tb,$(RESET_CROSSED))
+	@$(call reset_fault,$(RESET_WORK)/cross_fault,$(RESET_TOP) --replace $(ABE_RTL)/abe.sv=$(RESET_CROSS_FAULT),$(RESET_CROSS_FAULT),abe_reset_tb,$(RESET_CROSSED))
 	@echo "reset assertion self-check: PASS, a reset through a flop is flagged at both levels, and a front end cleared by the core reset at the top"
 
 # FINAL NETLISTS
@@ -98,8 +98,8 @@ RESET_TOP_GATES = --netlist $(RESET_TOP_NETLIST) --netlist $(RESET_SECTOR_NETLIS
   --domain clk_core:rst_core_n:u_core_reset --domain clk_cfg:rst_cfg_n:u_cfg_reset $(foreach name,$(RESET_HELD),--held $(name))
 
 reset-assert-netlist: $(RESET_NETLIST_INPUTS)
-	@$(call reset_level,$(RESET_WORK)/sector_netlist,$(RESET_SECTOR_GATES),abe_sector_reset_tb,rtl/abe_pkg.sv)
-	@$(call reset_level,$(RESET_WORK)/top_netlist,$(RESET_TOP_GATES),abe_reset_tb,rtl/abe_pkg.sv)
+	@$(call reset_level,$(RESET_WORK)/sector_netlist,$(RESET_SECTOR_GATES),abe_sector_reset_tb,$(ABE_RTL)/abe_pkg.sv)
+	@$(call reset_level,$(RESET_WORK)/top_netlist,$(RESET_TOP_GATES),abe_reset_tb,$(ABE_RTL)/abe_pkg.sv)
 
 # The self-check moves the reset pins of the top's input-stage flops, in a
 # copy of the top's netlist, to a flop that follows the synchronized reset
@@ -114,5 +114,5 @@ reset-assert-netlist-selftest: $(RESET_NETLIST_INPUTS)
 	  -e "s/^endmodule/ sg13g2_sdfrbpq_1 reset_late_flop (.Q(reset_late), .CLK(clk_core), .D(\\\\u_core_reset.second_stage ), .RESET_B(1'b1), .SCD(1'b0), .SCE(1'b0));\nendmodule/" \
 	  $(RESET_TOP_NETLIST) > $(RESET_NETLIST_FAULT)
 	@test "$$(grep -c 'RESET_B(reset_late)' $(RESET_NETLIST_FAULT))" -gt 100 || { echo "reset assertion self-check: FAIL, the netlist fault did not apply"; exit 1; }
-	@$(call reset_fault,$(RESET_WORK)/netlist_fault,$(RESET_FAULT_GATES),$(RESET_NETLIST_FAULT),abe_reset_tb,$(RESET_LATE),rtl/abe_pkg.sv)
+	@$(call reset_fault,$(RESET_WORK)/netlist_fault,$(RESET_FAULT_GATES),$(RESET_NETLIST_FAULT),abe_reset_tb,$(RESET_LATE),$(ABE_RTL)/abe_pkg.sv)
 	@echo "reset assertion self-check: PASS, a late reset to the input stage of the top's netlist is flagged by the list and the bench"

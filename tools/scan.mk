@@ -3,7 +3,7 @@
 # then shifted in the simulator with scan_en and test_mode high. The cell
 # models come from the kit's Liberty, so every register updates after all
 # clock buffers have switched and no bit is lost behind the clock tree.
-SCAN_WORK ?= build/scan
+SCAN_WORK ?= $(ABE_BUILD)/scan
 SCAN_SECTOR_NETLIST ?= $(SECTOR_FINAL)/6_final.v
 SCAN_TOP_NETLIST ?= $(TOP_FINAL)/6_final.v
 SCAN_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
