@@ -70,6 +70,7 @@ SECTOR_ECO_WORK = $(SECTOR_WORK)/eco
 SECTOR_ECO_SETUP_MARGIN = 0.05
 SECTOR_ECO_HOLD_MARGIN = 0.05
 SECTOR_ECO_ROUNDS = 3
+ECO_ELECTRICAL ?= 0
 
 $(SECTOR_FINAL)/5_route.odb: $(SECTOR_RESULTS)/5_route.odb \
     $(call stamp,sector-eco,flow/common/eco.tcl flow/common/layer_rc.tcl flow/rules/padding.tcl flow/rules/clock_cells.tcl flow/rules/clock_layers.tcl flow/rules/clock_jogs.tcl flow/sector.mk)
@@ -78,7 +79,7 @@ $(SECTOR_FINAL)/5_route.odb: $(SECTOR_RESULTS)/5_route.odb \
 	ECO_INPUT=$< ECO_OUTPUT=$@.new ECO_SDC=$(PROJECT_ROOT)/$(SECTOR_SDC_FILE) \
 	  ECO_SLOW_LIBS="$(SECTOR_LIBS_slow)" ECO_FAST_LIBS="$(SECTOR_LIBS_fast)" \
 	  ECO_SETUP_MARGIN=$(SECTOR_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(SECTOR_ECO_HOLD_MARGIN) \
-	  ECO_ROUNDS=$(SECTOR_ECO_ROUNDS) ECO_WORK=$(SECTOR_ECO_WORK) ECO_REPORT=$(SECTOR_ECO_WORK)/eco.txt \
+	  ECO_ROUNDS=$(SECTOR_ECO_ROUNDS) ECO_ELECTRICAL=$(ECO_ELECTRICAL) ECO_WORK=$(SECTOR_ECO_WORK) ECO_REPORT=$(SECTOR_ECO_WORK)/eco.txt \
 	  ECO_MAX_TRANSITION=1.0 PLATFORM_DIR=$(PLATFORM_COPY) COMMON_DIR=$(PROJECT_ROOT)/flow/common RULES_DIR=$(PROJECT_ROOT)/flow/rules \
 	  RCX_RULES=$(PLATFORM_COPY)/rcx_patterns.rules FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
 	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \

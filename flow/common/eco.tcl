@@ -68,8 +68,22 @@ proc timing_line {tag} {
   list $setup $hold
 }
 
+# ELECTRICAL RULES
+# With ECO_ELECTRICAL set, pins over the libraries' capacitance or slew
+# limits also start a round, since a detour of the router can make a long
+# net after the repairs of the flow have run.
+proc electrical_count {} {
+  if {![info exists ::env(ECO_ELECTRICAL)] || !$::env(ECO_ELECTRICAL)} {
+    return 0
+  }
+  set count [expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count]}]
+  note "electrical: $count pins over the capacitance or slew limits"
+  return $count
+}
+
 extract_corners before
 lassign [timing_line before] setup hold
+set electrical [electrical_count]
 report_checks -path_delay max -format end -group_path_count 5 > $::env(ECO_WORK)/before_setup.txt
 report_checks -path_delay min -format end -group_path_count 5 > $::env(ECO_WORK)/before_hold.txt
 
@@ -100,7 +114,7 @@ if {[llength $::clock_cells_only] > 0} {
 # are legalized, so that only the changed places move.
 set fill_cells $::env(FILL_CELLS)
 for {set round 1} {$round <= $rounds} {incr round} {
-  if {$setup >= 0 && $hold >= 0} {
+  if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
     break
   }
   set masters {}
@@ -116,6 +130,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
     repair_design
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+  } elseif {$electrical > 0} {
+    repair_design
   }
   repair_timing -hold -hold_margin $hold_margin
 
@@ -168,12 +184,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   extract_corners round$round
   lassign [timing_line "round $round"] setup hold
+  set electrical [electrical_count]
 }
 
 report_checks -path_delay max -format end -group_path_count 5 > $::env(ECO_WORK)/after_setup.txt
 report_checks -path_delay min -format end -group_path_count 5 > $::env(ECO_WORK)/after_hold.txt
-if {$setup < 0 || $hold < 0} {
-  note "left: setup or hold fails after $rounds rounds"
+if {$setup < 0 || $hold < 0 || $electrical > 0} {
+  note "left: setup, hold or an electrical rule fails after $rounds rounds"
 } elseif {$setup < $setup_margin || $hold < $hold_margin} {
   note "met, but under the margins ($setup_margin, $hold_margin ns)"
 }
