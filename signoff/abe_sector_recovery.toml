@@ -1,0 +1,68 @@
+include = "signoff/abe_sector.limits.toml"
+name = "abe_sector-recovery"
+design = "designs/abe_sector_recovery.json"
+patience = 3
+
+[files]
+synth = "build/recovery/abe_sector/synth/abe_sector.v"
+def = "build/recovery/abe_sector/results/ihp-sg13g2/abe_sector/ties/6_final.def"
+gds = "build/recovery/abe_sector/results/ihp-sg13g2/abe_sector/ties/6_final.gds"
+
+# TIE SHARING
+# The recovery's own routed database, with the tie sharing of release 1.1
+# applied to it. Everything but the tie cells on the SRAMs' test pins and
+# their wires stays as routed.
+[frozen]
+start = "build/recovery/abe_sector/results/ihp-sg13g2/abe_sector/eco/6_final.def"
+keep = ["logic", "pins", "outline", "clock_tree"]
+reason = "the ECO removes tie cells and reroutes their nets, and changes no logic, pin, outline or clock cell"
+
+# RECOVERY TARGETS
+# At least 15% less power than release 1.1 (13.70 mW) and at least 10% fewer
+# placed cells (20,241 as the cell breakdown counts them).
+[[goal]]
+figure = "power_mw"
+max = 11.6
+
+[[goal]]
+figure = "placed_cells"
+max = 18200
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sector/abe_sector.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sector/abe_sector.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after global placement"
+
+# PORT BUDGETS
+# The top registers every bus on its side of the edge, so each way gets 2.0 ns
+# of the period for the top's register and the wire across the spine.
+[[timing.port]]
+name = ["hit_*", "trk_*", "slot_*", "scan_in*", "scan_en", "test_mode", "rst_core_n"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["sum_*", "scan_out*"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[decks]
+extra_rules = false
