@@ -58,3 +58,46 @@ equiv-selftest:
 	@status=0; ( $(call equiv_run,$(EQUIV_DIR)/fault,abe_sector) ) || status=$$?; \
 	  if [ $$status -eq 1 ]; then echo "equivalence self-check: PASS, the broken netlist was found not equivalent"; \
 	  else echo "equivalence self-check: FAIL, exit $$status on a broken netlist"; exit 1; fi
+
+# AGAINST THE RELEASED RTL
+# The recovery's clock gates must leave every output as it was. Its placed
+# sector netlist is proved equal to the released RTL (rtl/, without the
+# patches), with registers free, so that the gated flags need not pair with
+# the released ones. The self-check synthesizes the recovery's RTL with the
+# hit map's clear left out of one gate's enable, which must be found.
+EQUIV_RELEASED_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/abe_sector.json"))["files"]))')
+
+.PHONY: equiv-released equiv-released-selftest
+
+# $(call equiv_against_released,FOLDER,NETLIST FILE)
+equiv_against_released = $(SYNTH_EXE) ref --top abe_sector $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
+  -o $(1)/in/ref.v --findings $(1)/in/ref.findings $(abspath $(EQUIV_RELEASED_RTL)) > $(1)/out/reference.log 2>&1 || { \
+  grep -m 5 -i error $(1)/out/reference.log; echo "equivalence with the released RTL: FAIL, no reference"; exit 1; }
+
+equiv-released: sector-place
+	@test -f $(EQUIV_SECTOR_DB) || { echo "equivalence with the released RTL: FAIL, no placed database $(EQUIV_SECTOR_DB)"; exit 1; }
+	@rm -rf $(EQUIV_DIR)/released && mkdir -p $(EQUIV_DIR)/released/in $(EQUIV_DIR)/released/out
+	@NETLIST_DB=$(EQUIV_SECTOR_DB) NETLIST_FILE=$(EQUIV_DIR)/released/in/net.v NETLIST_REMOVE_PORTS='scan_out*' \
+	  $(PNR_EXE) -exit scripts/write_netlist.tcl > $(EQUIV_DIR)/released/out/netlist.log 2>&1 || { \
+	  tail -5 $(EQUIV_DIR)/released/out/netlist.log; echo "equivalence with the released RTL: FAIL, no netlist"; exit 1; }
+	@$(call equiv_against_released,$(EQUIV_DIR)/released)
+	@$(call equiv_job,$(EQUIV_DIR)/released,abe_sector,clk_core,rst_core_n)
+	@$(call equiv_run,$(EQUIV_DIR)/released,abe_sector against the released RTL)
+
+EQUIV_FAULT_RTL = $(EQUIV_DIR)/released_fault/rtl
+equiv-released-selftest:
+	@rm -rf $(EQUIV_DIR)/released_fault && mkdir -p $(EQUIV_DIR)/released_fault/in $(EQUIV_DIR)/released_fault/out $(EQUIV_FAULT_RTL)
+	@cp $(SECTOR_RTL) $(EQUIV_FAULT_RTL)/
+	@sed -i 's/|| (slot_start \&\& block \/ 4 != int.(slot_buffer));/;/' $(EQUIV_FAULT_RTL)/abe_hit_map.sv
+	@! cmp -s $(ABE_RTL)/abe_hit_map.sv $(EQUIV_FAULT_RTL)/abe_hit_map.sv || { echo "equivalence self-check: FAIL, the fault did not apply"; exit 1; }
+	@PLATFORM_DIR=$(PLATFORM_COPY) SRAM_DIR=$(PLATFORM_COPY) NUM_CORES=$(EQUIV_THREADS) \
+	  $(call run_synth,abe_sector,$(EQUIV_DIR)/released_fault/out,$(SECTOR_SDC_FILE),$(addprefix $(EQUIV_FAULT_RTL)/,$(notdir $(SECTOR_RTL)))) \
+	  > $(EQUIV_DIR)/released_fault/out/synth.log 2>&1 || { echo "equivalence self-check: FAIL, the faulty RTL did not synthesize"; exit 1; }
+	@sed -e 's/ scan_in, scan_out,/ scan_in,/' -e '/^  output \[1:0\] scan_out;$$/d' -e 's/\.X(scan_out\[[0-9]\])/.X()/' \
+	  $(EQUIV_DIR)/released_fault/out/abe_sector.v > $(EQUIV_DIR)/released_fault/in/net.v
+	@! grep -q scan_out $(EQUIV_DIR)/released_fault/in/net.v || { echo "equivalence self-check: FAIL, scan_out is left in the netlist"; exit 1; }
+	@$(call equiv_against_released,$(EQUIV_DIR)/released_fault)
+	@$(call equiv_job,$(EQUIV_DIR)/released_fault,abe_sector,clk_core,rst_core_n)
+	@status=0; ( $(call equiv_run,$(EQUIV_DIR)/released_fault,abe_sector with a broken gate enable) ) || status=$$?; \
+	  if [ $$status -eq 1 ]; then echo "equivalence self-check: PASS, a gate enable without its clear was found not equivalent"; \
+	  else echo "equivalence self-check: FAIL, exit $$status on a broken gate enable"; exit 1; fi
