@@ -36,8 +36,11 @@ recovery: recovery-rtl
 	$(MAKE) --no-print-directory $(RECOVERY_VARS) ties
 
 # Sign-off and the own checks, as make signoff does for the released design.
+# The placed sector is also proved equal to the released RTL, so that the
+# clock gates are seen to change no output.
 recovery-signoff: recovery-rtl
 	$(MAKE) --no-print-directory $(RECOVERY_VARS) signoff
+	$(MAKE) --no-print-directory $(RECOVERY_VARS) equiv-released equiv-released-selftest
 	$(MAKE) --no-print-directory recovery-targets
 
 # Any other target of the flow, on the recovery (for example recovery-sector-place).
