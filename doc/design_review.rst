@@ -322,3 +322,105 @@ window and the held registers.
      - note
      - An example is given: a start that joins an open slot is taken.
      - Model unit tests.
+
+Review of the clock gates (release 1.2)
+---------------------------------------
+
+Release 1.2 clocks the hit map's written flags and the first-touch flags
+through clock gates, in blocks of 32. The changed sections (Sector partition
+and Clocks, scan and power) were read against the requirements by a reader
+who saw only those two texts, with slot edges, the event's first word, each
+reset alone, scan, register-port writes and the claim bank's bypass worked
+cycle by cycle. The text was then corrected as listed. Every finding
+describes a case that the design already handles as the released design did,
+except G3 and G6, which stay open.
+
+The equivalence proof against the released RTL (``make recovery-signoff``,
+step ``equiv-released``) starts both designs from a core reset, holds
+``scan_en`` at 0 and leaves every other input free, the core reset and
+``test_mode`` included, so it compares every output of the gated sector with
+the ungated release 1.1 RTL in every cycle of every input sequence.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - A hit in the slot-start cycle to a word of the buffer being cleared.
+       If the first-write decision read the flag's old value, the hit would
+       be ORed into the bitmap of two events earlier (0xFFFF0000 with
+       0x0000FFFF read as 0xFFFFFFFF).
+     - medium
+     - Text. Such a hit counts as a first write and writes the whole bitmap,
+       and its flag is set in that cycle. The RTL's first-write term already
+       includes the slot start's clear, as released.
+     - Equivalence with the released RTL. Bench runs on RTL and netlists in
+       sign-off (``bench``), where the next event's first hit word falls in
+       the slot-start cycle (``test=workload``).
+   * - G2
+     - The enables have no reset term. Built with a synchronous reset, a
+       closed gate would keep a flag set through a core reset.
+     - medium
+     - Text. The gated flags take the core reset asynchronously, like every
+       other register, so no clock edge is needed.
+     - Equivalence with the released RTL, whose core reset is free after
+       the first cycles. Reset check on RTL and netlist (``make
+       reset-assert reset-assert-netlist``).
+   * - G3
+     - ``test_mode`` holds every gate open in capture, so a stuck-at fault in
+       an enable cone (for example the GATE pin of one block stuck at 0) is
+       not seen by scan patterns, while in use that block never loads.
+     - medium
+     - None in this release. Every gate of the design, the 61 of release
+       1.1 included, is held open by ``test_mode``, and changing that is a
+       change to the scan scheme of both levels. The project generates no
+       test patterns. Listed as an open item in the README.
+     - Open. The scan shift simulation (``make scan-sector scan-top``)
+       covers only shift.
+   * - G4
+     - The text granted each bank to one rasterizer a cycle. With per-bank
+       round robin, two rasterizers could each hold one bank of a pair and
+       neither claim could go ahead.
+     - medium
+     - Text. The arbiter grants a bank pair, so a claim reaches both words
+       of its tile at once. The RTL has one arbiter for each pair, as
+       released.
+     - Bank unit test (``make unit-tests``) and the bench runs in sign-off.
+   * - G5
+     - The text did not say which slot a grant in the slot-start cycle
+       serves. A late claim could write after the new event's first-touch
+       write.
+     - low
+     - Text. Claims in flight at the slot start are dropped, and the grant
+       in that cycle sets no flag. The RTL drops them at every stage, as
+       released.
+     - Equivalence with the released RTL. Bench run ``test=deadline`` for
+       late tracks at the slot boundary.
+   * - G6
+     - The first-touch gates also open on collect reads, which never load a
+       flag.
+     - low
+     - None. The opened block reloads its values, so the function is
+       unchanged, and the power figure of release 1.2 includes these
+       cycles. Leaving ``collect`` out of the enable would save a little
+       more and is left open.
+     - Equivalence with the released RTL. Sign-off power.
+   * - G7
+     - "No claim sum of the last event is ever read" is not exact, since a
+       claim can read a stale word that the bypass then replaces.
+     - text
+     - Now reads "ever used".
+     - Specification only.
+
+Cases that were worked and hold: a hit into the other buffer at the slot
+start, a set and a clear in one cycle in each group, enable timing (the gate
+latches its enable while the clock is low, so the enable of cycle t gates the
+edge that loads the flags), a block that opens without a load, the bypass
+with first-touch flags in blocks, a ``rst_cfg_n`` reset alone, register-port
+writes (no register address reaches these flags), scan shift with
+``scan_en`` and the return from scan.

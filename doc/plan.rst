@@ -325,8 +325,9 @@ Sector partition (``abe_sector``)
        A writes arriving hits. The first write of a word in an event writes
        the whole bitmap and later ones OR into it by the bit mask. 256 written
        flags in flops make an unwritten word read as zero. The flags of a
-       buffer clear at the slot start that makes it the write buffer. Port B,
-       and port A when idle, fill the rasterizers' row buffers.
+       buffer clear at the slot start that makes it the write buffer. They
+       stand in eight clock-gated blocks of 32, block {buffer, row[5:4]}.
+       Port B, and port A when idle, fill the rasterizers' row buffers.
    * - Ownership
      - four RM_IHPSG13_1P_256x32_c2_bm_bist banks of 8-bit claim sums. Pixel
        (x, y) in sector coordinates is in bank {y[0], x[2]}, at address
@@ -335,15 +336,17 @@ Sector partition (``abe_sector``)
    * - First-touch flags
      - 512 flops, one per tile, cleared in one cycle at the slot start. A claim
        on an untouched tile writes both of its words without reading them, so
-       no claim sum of the last event is ever read and no clear sweep is
-       needed.
+       no claim sum of the last event is ever used and no clear sweep is
+       needed. Each bank pair holds 256 of them in eight clock-gated blocks
+       of 32, block address[7:5] (y[5:3]).
    * - Rasterizers
      - RASTERIZERS copies. Each walks the tile rows of its track's annulus box
        inside the sector, takes the column spans between the inner and outer
        circles from an integer square root, and classifies the 8 pixels of one
        tile a cycle as signal band, sideband or outside by squared distance.
    * - Bank arbiter
-     - grants each bank to one rasterizer a cycle, round robin. A claim on a
+     - grants each bank pair to one rasterizer a cycle, round robin, so a
+       claim reaches both words of its tile at once. A claim on a
        touched tile is a read-modify-write: request, grant, read, registered
        read data, saturating add, write, at most five cycles without
        contention. A claim whose read came before the write of an older claim
@@ -677,6 +680,39 @@ Clocks, scan and power
 * ``clk_cfg`` enters beside it and serves only the register-port front end.
 * Above the leaf buffers, clock nets route on Metal4 and Metal5 only. The
   clock pins of both levels are on Metal4.
+* A register group that keeps its value in most cycles is clocked through
+  ``abe_clock_gate``. Its enable is the OR of the group's load terms, taken
+  from the same signals as the registers' own set and clear conditions, so
+  the gate opens in every cycle in which any register of the group may
+  change. A gated register holds exactly the value that it would hold
+  ungated in every cycle, and a cycle in which the gate opens without a load
+  reloads the same value. The gated groups are:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Group
+       - Registers
+       - Enable
+     * - Hit map written flags
+       - 8 blocks of 32, block {buffer, row[5:4]}
+       - a hit write into the block, or the slot start that clears the
+         block's buffer
+     * - First-touch flags
+       - 8 blocks of 32 per bank pair, block address[7:5]
+       - the slot start, or a grant in the pair whose address is in the
+         block
+
+  Where a set and a clear meet in one cycle the register's own priority
+  decides, as ungated. A hit at the slot start into the buffer that is
+  being cleared counts as a first write, so it writes the whole bitmap, and
+  its flag is set in that cycle. A grant at the slot start leaves its flag
+  clear, and claims still in flight at the slot start are dropped. The
+  gated registers take the core reset asynchronously, like every other
+  register, so a closed gate never holds them through a reset. A gate's enable is sampled in the cycle of the load, from the same
+  decision and grant signals that drive the registers. Every gate is open
+  while ``scan_en`` or ``test_mode`` is high, so shift and capture clock
+  every register. Functional use after scan starts with a core reset.
 * Full scan, with clock gates of the kit's test-enable type (sg13g2_slgcp_1).
   Each sector has two chains. Top chain k (0 to 7) is chain k mod 2 of sector
   k / 2 followed by a top segment, so that a sector's scan inputs keep the
