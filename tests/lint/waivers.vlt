@@ -2,8 +2,8 @@
 // The flow stitches the scan inputs, so the RTL reads none of them.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/abe_sector.sv" -match "*scan_in*"
 // The SRAM port models are empty.
-lint_off -rule UNUSEDSIGNAL -file "*build/lint/sram_ports.v"
-lint_off -rule UNDRIVEN -file "*build/lint/sram_ports.v"
+lint_off -rule UNUSEDSIGNAL -file "*/lint/sram_ports.v"
+lint_off -rule UNDRIVEN -file "*/lint/sram_ports.v"
 // The package serves both levels, so each level leaves some of it unused.
 lint_off -rule UNUSEDPARAM -file "*rtl/abe_pkg.sv"
 // The core reset is also read as a level in clk_cfg, through a synchronizer.
