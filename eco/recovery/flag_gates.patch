@@ -1,7 +1,7 @@
 diff -ruN a/rtl/abe_claim_bank.sv b/rtl/abe_claim_bank.sv
 --- a/rtl/abe_claim_bank.sv
 +++ b/rtl/abe_claim_bank.sv
-@@ -98,14 +98,35 @@
+@@ -98,14 +98,36 @@
    assign granted_weight = request_weight[choice];
    assign first_touch = !collect && !touched[granted_address];
  
@@ -15,12 +15,13 @@ diff -ruN a/rtl/abe_claim_bank.sv b/rtl/abe_claim_bank.sv
 +  // The flags load only on a grant or a slot start, so each block of 32 has a
 +  // clock gate. Its enable leaves out the first-touch test to keep the path
 +  // short, and a grant to a flag that is already set loads the same value.
++  // The gate is also open while the core reset is low, as in the hit map.
 +  for (genvar block = 0; block < 8; block++) begin : g_touched
 +    logic        flag_clock;
 +    logic        flag_enable;
 +    logic [31:0] flags;
 +
-+    assign flag_enable = slot_start || (found && granted_address[7:5] == 3'(block));
++    assign flag_enable = !rst_n || slot_start || (found && granted_address[7:5] == 3'(block));
 +
 +    abe_clock_gate u_gate (
 +      .clk       (clk),
@@ -47,7 +48,7 @@ diff -ruN a/rtl/abe_claim_bank.sv b/rtl/abe_claim_bank.sv
 diff -ruN a/rtl/abe_hit_map.sv b/rtl/abe_hit_map.sv
 --- a/rtl/abe_hit_map.sv
 +++ b/rtl/abe_hit_map.sv
-@@ -50,18 +50,39 @@
+@@ -50,18 +50,42 @@
    // counts as a first write even though its flag is only cleared by that edge.
    assign first_write = !written[{hit_buffer, hit_addr}] || (slot_start && hit_buffer != slot_buffer);
  
@@ -61,13 +62,16 @@ diff -ruN a/rtl/abe_hit_map.sv b/rtl/abe_hit_map.sv
 -        end else if (slot_start && word[7] != slot_buffer) begin
 -          written[word] <= 1'b0;
 +  // The flags load only on a hit write or a slot start, so each block of 32
-+  // has a clock gate that opens for those cycles alone.
++  // has a clock gate that opens for those cycles. It is also open while the
++  // core reset is low, so that the flags are clocked through a reset like
++  // every ungated register.
 +  for (genvar block = 0; block < 8; block++) begin : g_written
 +    logic        flag_clock;
 +    logic        flag_enable;
 +    logic [31:0] flags;
 +
-+    assign flag_enable = (hit_valid && {hit_buffer, hit_addr[6:5]} == 3'(block))
++    assign flag_enable = !rst_n
++                         || (hit_valid && {hit_buffer, hit_addr[6:5]} == 3'(block))
 +                         || (slot_start && block / 4 != int'(slot_buffer));
 +
 +    abe_clock_gate u_gate (
