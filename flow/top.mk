@@ -91,11 +91,19 @@ TOP_ECO_ROUNDS = 3
 TOP_LIBS_slow = $(PLATFORM_COPY)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(TOP_SECTOR_VIEWS)/abe_sector_slow.lib
 TOP_LIBS_fast = $(PLATFORM_COPY)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(TOP_SECTOR_VIEWS)/abe_sector_fast.lib
 
+# SECTOR ANTENNAS
+# With TOP_ANTENNA_ECO set, the open tool's antenna check, which counts the
+# metal that the sector's abstract states inside its pins, lists the pins
+# that need a diode after the ECO, and flow/top/antenna_eco.tcl adds them.
+TOP_ANTENNA_ECO ?= 0
+TOP_ANTENNA_CHECKER ?= openroad
+TOP_ANTENNA_LEFS = $(PLATFORM_COPY)/lef/sg13g2_tech.lef $(PLATFORM_COPY)/lef/sg13g2_stdcell.lef $(TOP_SECTOR_VIEWS)/abe_sector.lef
+
 $(TOP_FINAL)/5_route.odb: $(TOP_RESULTS)/5_route.odb \
-    $(call stamp,top-eco,flow/common/eco.tcl flow/common/layer_rc.tcl flow/rules/padding.tcl flow/rules/clock_cells.tcl flow/rules/clock_layers.tcl flow/rules/clock_jogs.tcl flow/top.mk)
+    $(call stamp,top-eco,flow/common/eco.tcl flow/common/layer_rc.tcl flow/rules/padding.tcl flow/rules/clock_cells.tcl flow/rules/clock_layers.tcl flow/rules/clock_jogs.tcl flow/top.mk flow/top/antenna_eco.tcl flow/common/antenna_list.tcl)
 	rm -rf $(TOP_FINAL) $(TOP_ECO_WORK)
 	mkdir -p $(TOP_FINAL) $(TOP_ECO_WORK)
-	ECO_INPUT=$< ECO_OUTPUT=$@.new ECO_SDC=$(PROJECT_ROOT)/$(TOP_SDC_FILE) \
+	ECO_INPUT=$< ECO_OUTPUT=$@.eco ECO_SDC=$(PROJECT_ROOT)/$(TOP_SDC_FILE) \
 	  ECO_SLOW_LIBS="$(TOP_LIBS_slow)" ECO_FAST_LIBS="$(TOP_LIBS_fast)" \
 	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_ELECTRICAL=$(ECO_ELECTRICAL) ECO_WORK=$(TOP_ECO_WORK) ECO_REPORT=$(TOP_ECO_WORK)/eco.txt \
@@ -105,6 +113,14 @@ $(TOP_FINAL)/5_route.odb: $(TOP_RESULTS)/5_route.odb \
 	  $(PNR_EXE) -threads $(TOP_CORES) -exit flow/common/eco.tcl > $(TOP_ECO_WORK)/eco.log 2>&1 \
 	  || { tail -20 $(TOP_ECO_WORK)/eco.log; exit 1; }
 	cat $(TOP_ECO_WORK)/eco.txt
+	if [ "$(TOP_ANTENNA_ECO)" = 1 ]; then \
+	  ANTENNA_INPUT=$@.eco ANTENNA_OUTPUT=$@.new ANTENNA_WORK=$(TOP_ECO_WORK) ANTENNA_CHECKER=$(TOP_ANTENNA_CHECKER) \
+	  ANTENNA_LEFS="$(TOP_ANTENNA_LEFS)" COMMON_DIR=$(PROJECT_ROOT)/flow/common RULES_DIR=$(PROJECT_ROOT)/flow/rules \
+	  PLATFORM_DIR=$(PLATFORM_COPY) FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  $(PNR_EXE) -threads $(TOP_CORES) -exit flow/top/antenna_eco.tcl > $(TOP_ECO_WORK)/antenna.log 2>&1 \
+	  || { tail -20 $(TOP_ECO_WORK)/antenna.log; exit 1; }; \
+	  grep '^antenna:' $(TOP_ECO_WORK)/antenna.log; rm $@.eco; \
+	else mv $@.eco $@.new; fi
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_FINAL)/5_route.sdc
 	mv $@.new $@
 

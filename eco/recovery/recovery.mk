@@ -8,7 +8,7 @@ RECOVERY_RTL = $(RECOVERY_BUILD)/rtl
 RECOVERY_PATCHES = $(sort $(wildcard eco/recovery/*.patch))
 RECOVERY_HOOKS = $(sort $(wildcard eco/recovery/hooks/*.tcl))
 
-RECOVERY_VARS = ABE_BUILD=$(RECOVERY_BUILD) ABE_RTL=$(RECOVERY_RTL) ECO_ELECTRICAL=1 \
+RECOVERY_VARS = ABE_BUILD=$(RECOVERY_BUILD) ABE_RTL=$(RECOVERY_RTL) ECO_ELECTRICAL=1 TOP_ANTENNA_ECO=1 \
   SECTOR_DESIGN=designs/abe_sector_recovery.json TOP_DESIGN=designs/abe_recovery.json \
   SECTOR_CONFIG=eco/recovery/sector_config.mk TOP_CONFIG=eco/recovery/top_config.mk \
   SECTOR_CONFIG_MORE="flow/sector/config.mk $(RECOVERY_HOOKS)" TOP_CONFIG_MORE="flow/top/config.mk $(RECOVERY_HOOKS)" \
