@@ -24,6 +24,7 @@ include tools/equiv.mk
 include flow/handoff.mk
 include eco/ties/ties.mk
 include eco/recovery/recovery.mk
+include flow/measure.mk
 
 SIGNOFF ?= signoff
 PYTHON ?= python3
