@@ -60,21 +60,28 @@ equiv-selftest:
 	  else echo "equivalence self-check: FAIL, exit $$status on a broken netlist"; exit 1; fi
 
 # AGAINST THE RELEASED RTL
-# The recovery's clock gates must leave every output as it was. Its placed
-# sector netlist is proved equal to the released RTL (rtl/, without the
-# patches), with registers free, so that the gated flags need not pair with
-# the released ones. The self-check synthesizes the recovery's RTL with the
-# hit map's clear left out of one gate's enable, which must be found.
-EQUIV_RELEASED_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/abe_sector.json"))["files"]))')
+# The clock gates of release 1.2 must leave every output as release 1.1 gave
+# it. The placed sector netlist is proved equal to release 1.1's RTL, which is
+# rtl/ with the recovery's patch taken out again, with registers free, so
+# that the gated flags need not pair with the released ones. The self-check
+# synthesizes the RTL with the hit map's clear left out of one gate's enable,
+# which must be found.
+EQUIV_RELEASED_RTL = $(EQUIV_DIR)/released_rtl
+EQUIV_RELEASED_FILES = $(addprefix $(EQUIV_RELEASED_RTL)/,$(notdir $(SECTOR_RTL)))
 
-.PHONY: equiv-released equiv-released-selftest
+.PHONY: equiv-released equiv-released-selftest equiv-released-rtl
 
-# $(call equiv_against_released,FOLDER,NETLIST FILE)
+equiv-released-rtl:
+	@rm -rf $(EQUIV_RELEASED_RTL) && mkdir -p $(EQUIV_DIR) && cp -r $(ABE_RTL) $(EQUIV_RELEASED_RTL)
+	@patch --quiet --reverse --batch -p2 -d $(EQUIV_RELEASED_RTL) -i $(abspath $(RECOVERY_PATCH)) || { \
+	  echo "equivalence with the released RTL: FAIL, $(RECOVERY_PATCH) does not come out of rtl/"; exit 1; }
+
+# $(call equiv_against_released,FOLDER)
 equiv_against_released = $(SYNTH_EXE) ref --top abe_sector $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
-  -o $(1)/in/ref.v --findings $(1)/in/ref.findings $(abspath $(EQUIV_RELEASED_RTL)) > $(1)/out/reference.log 2>&1 || { \
+  -o $(1)/in/ref.v --findings $(1)/in/ref.findings $(EQUIV_RELEASED_FILES) > $(1)/out/reference.log 2>&1 || { \
   grep -m 5 -i error $(1)/out/reference.log; echo "equivalence with the released RTL: FAIL, no reference"; exit 1; }
 
-equiv-released: sector-place
+equiv-released: sector-place equiv-released-rtl
 	@test -f $(EQUIV_SECTOR_DB) || { echo "equivalence with the released RTL: FAIL, no placed database $(EQUIV_SECTOR_DB)"; exit 1; }
 	@rm -rf $(EQUIV_DIR)/released && mkdir -p $(EQUIV_DIR)/released/in $(EQUIV_DIR)/released/out
 	@NETLIST_DB=$(EQUIV_SECTOR_DB) NETLIST_FILE=$(EQUIV_DIR)/released/in/net.v NETLIST_REMOVE_PORTS='scan_out*' \
@@ -85,7 +92,7 @@ equiv-released: sector-place
 	@$(call equiv_run,$(EQUIV_DIR)/released,abe_sector against the released RTL)
 
 EQUIV_FAULT_RTL = $(EQUIV_DIR)/released_fault/rtl
-equiv-released-selftest:
+equiv-released-selftest: equiv-released-rtl
 	@rm -rf $(EQUIV_DIR)/released_fault && mkdir -p $(EQUIV_DIR)/released_fault/in $(EQUIV_DIR)/released_fault/out $(EQUIV_FAULT_RTL)
 	@cp $(SECTOR_RTL) $(EQUIV_FAULT_RTL)/
 	@sed -i 's/|| (slot_start \&\& block \/ 4 != int.(slot_buffer));/;/' $(EQUIV_FAULT_RTL)/abe_hit_map.sv
