@@ -194,9 +194,11 @@ SIGNOFF_RELEASE ?= --release
 OWN_CHECKS = lint unit-tests top-timing sector-rules top-rules channels cell-breakdown scan-sector scan-top xprop xprop-netlist reset-assert reset-assert-netlist pin-grid handoff
 
 # Since release 1.0 the delivered design is the released one with the tie
-# sharing ECO (eco/ties), so that is what is signed off and checked.
+# sharing ECO (eco/ties), so that is what is signed off and checked. Since
+# release 1.2 the proof against release 1.1's RTL and the recovery's goals
+# follow (eco/recovery).
 signoff:
-	$(MAKE) -k ties-signoff-sector ties-signoff-top ties-checks
+	$(MAKE) -k ties-signoff-sector ties-signoff-top ties-checks equiv-released equiv-released-selftest recovery-goals
 
 signoff-record:
 	$(MAKE) signoff SIGNOFF_RELEASE= SIGNOFF_RECORD=--record

@@ -70,7 +70,8 @@ SECTOR_ECO_WORK = $(SECTOR_WORK)/eco
 SECTOR_ECO_SETUP_MARGIN = 0.05
 SECTOR_ECO_HOLD_MARGIN = 0.05
 SECTOR_ECO_ROUNDS = 3
-ECO_ELECTRICAL ?= 0
+# Pins over the capacitance or slew limits also start a round.
+ECO_ELECTRICAL ?= 1
 
 $(SECTOR_FINAL)/5_route.odb: $(SECTOR_RESULTS)/5_route.odb \
     $(call stamp,sector-eco,flow/common/eco.tcl flow/common/layer_rc.tcl flow/rules/padding.tcl flow/rules/clock_cells.tcl flow/rules/clock_layers.tcl flow/rules/clock_jogs.tcl flow/sector.mk)

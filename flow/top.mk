@@ -73,7 +73,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb \
 	$(TOP_FLOW) do-cts
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb \
-    $(call stamp,top-grt,flow/top/antenna_cells.tcl flow/top/hooks/pre_global_route.tcl \
+    $(call stamp,top-grt,flow/top/hooks/pre_global_route.tcl \
       flow/top/hooks/post_global_route.tcl)
 	$(TOP_FLOW) do-5_1_grt
 
@@ -92,10 +92,11 @@ TOP_LIBS_slow = $(PLATFORM_COPY)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(TOP_SE
 TOP_LIBS_fast = $(PLATFORM_COPY)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(TOP_SECTOR_VIEWS)/abe_sector_fast.lib
 
 # SECTOR ANTENNAS
-# With TOP_ANTENNA_ECO set, the open tool's antenna check, which counts the
-# metal that the sector's abstract states inside its pins, lists the pins
-# that need a diode after the ECO, and flow/top/antenna_eco.tcl adds them.
-TOP_ANTENNA_ECO ?= 0
+# The open tool's antenna check, which counts the metal that the sector's
+# abstract states inside its pins, lists the pins that need a diode after
+# the ECO, and flow/top/antenna_eco.tcl adds them. The router's own check
+# leaves that metal out.
+TOP_ANTENNA_ECO ?= 1
 TOP_ANTENNA_CHECKER ?= openroad
 TOP_ANTENNA_LEFS = $(PLATFORM_COPY)/lef/sg13g2_tech.lef $(PLATFORM_COPY)/lef/sg13g2_stdcell.lef $(TOP_SECTOR_VIEWS)/abe_sector.lef
 

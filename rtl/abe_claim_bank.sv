@@ -98,14 +98,36 @@ module abe_claim_bank
   assign granted_weight = request_weight[choice];
   assign first_touch = !collect && !touched[granted_address];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      touched <= '0;
-    end else if (slot_start) begin
-      touched <= '0;
-    end else if (found && first_touch) begin
-      touched[granted_address] <= 1'b1;
+  // The flags load only on a grant or a slot start, so each block of 32 has a
+  // clock gate. Its enable leaves out the first-touch test to keep the path
+  // short, and a grant to a flag that is already set loads the same value.
+  // The gate is also open while the core reset is low, as in the hit map.
+  for (genvar block = 0; block < 8; block++) begin : g_touched
+    logic        flag_clock;
+    logic        flag_enable;
+    logic [31:0] flags;
+
+    assign flag_enable = !rst_n || slot_start || (found && granted_address[7:5] == 3'(block));
+
+    abe_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (flag_enable),
+      .scan_en   (scan_en),
+      .test_mode (test_mode),
+      .clk_gated (flag_clock)
+    );
+
+    always_ff @(posedge flag_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        flags <= '0;
+      end else if (slot_start) begin
+        flags <= '0;
+      end else if (found && first_touch && granted_address[7:5] == 3'(block)) begin
+        flags[granted_address[4:0]] <= 1'b1;
+      end
     end
+
+    assign touched[32 * block +: 32] = flags;
   end
 
   // STAGE 1: ACCESS

@@ -50,18 +50,42 @@ module abe_hit_map
   // counts as a first write even though its flag is only cleared by that edge.
   assign first_write = !written[{hit_buffer, hit_addr}] || (slot_start && hit_buffer != slot_buffer);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      written <= '0;
-    end else begin
-      for (int word = 0; word < 256; word++) begin
-        if (hit_valid && {hit_buffer, hit_addr} == 8'(word)) begin
-          written[word] <= 1'b1;
-        end else if (slot_start && word[7] != slot_buffer) begin
-          written[word] <= 1'b0;
+  // The flags load only on a hit write or a slot start, so each block of 32
+  // has a clock gate that opens for those cycles. It is also open while the
+  // core reset is low, so that the flags are clocked through a reset like
+  // every ungated register.
+  for (genvar block = 0; block < 8; block++) begin : g_written
+    logic        flag_clock;
+    logic        flag_enable;
+    logic [31:0] flags;
+
+    assign flag_enable = !rst_n
+                         || (hit_valid && {hit_buffer, hit_addr[6:5]} == 3'(block))
+                         || (slot_start && block / 4 != int'(slot_buffer));
+
+    abe_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (flag_enable),
+      .scan_en   (scan_en),
+      .test_mode (test_mode),
+      .clk_gated (flag_clock)
+    );
+
+    always_ff @(posedge flag_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        flags <= '0;
+      end else begin
+        for (int bit_index = 0; bit_index < 32; bit_index++) begin
+          if (hit_valid && {hit_buffer, hit_addr} == 8'(32 * block + bit_index)) begin
+            flags[bit_index] <= 1'b1;
+          end else if (slot_start && block / 4 != int'(slot_buffer)) begin
+            flags[bit_index] <= 1'b0;
+          end
         end
       end
     end
+
+    assign written[32 * block +: 32] = flags;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -1,19 +1,19 @@
 include = "signoff/abe.limits.toml"
 name = "abe-recovery"
-design = "designs/abe_recovery.json"
+design = "designs/abe.json"
 patience = 4
 
 [files]
-synth = "build/recovery/abe/synth/abe.v"
-def = "build/recovery/abe/results/ihp-sg13g2/abe/ties/6_final.def"
-gds = "build/recovery/abe/results/ihp-sg13g2/abe/ties/6_final.gds"
+synth = "build/abe/synth/abe.v"
+def = "build/abe/results/ihp-sg13g2/abe/ties/6_final.def"
+gds = "build/abe/results/ihp-sg13g2/abe/ties/6_final.gds"
 
 # TIE SHARING
-# The top's database is the recovery's own routed one, so its final layout
-# equals the start and is held to that netlist. Only its GDS, which takes in
-# the sector's, and the sector's views change with the tie sharing.
+# As in the release's configuration, the top's final layout equals the ECO's
+# database and is held to its netlist. Only its GDS, which takes in the
+# sector's, and the sector's views change with the tie sharing.
 [frozen]
-start = "build/recovery/abe/results/ihp-sg13g2/abe/eco/6_final.v"
+start = "build/abe/results/ihp-sg13g2/abe/eco/6_final.v"
 keep = ["ports", "netlist", "clock_tree", "logic"]
 reason = "the tie sharing leaves the top unchanged, which takes it in through the sector's views"
 
@@ -37,10 +37,10 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "abe_sector"
-lef = "build/recovery/abe_sector/ties_views/abe_sector.lef"
-gds = "build/recovery/abe_sector/results/ihp-sg13g2/abe_sector/ties/6_final.gds"
-lib = { slow = "build/recovery/abe_sector/ties_views/abe_sector_slow.lib", typical = "build/recovery/abe_sector/ties_views/abe_sector_typ.lib", fast = "build/recovery/abe_sector/ties_views/abe_sector_fast.lib" }
-report = "build/signoff/abe_sector-recovery/report.json"
+lef = "build/abe_sector/ties_views/abe_sector.lef"
+gds = "build/abe_sector/results/ihp-sg13g2/abe_sector/ties/6_final.gds"
+lib = { slow = "build/abe_sector/ties_views/abe_sector_slow.lib", typical = "build/abe_sector/ties_views/abe_sector_typ.lib", fast = "build/abe_sector/ties_views/abe_sector_fast.lib" }
+report = "build/signoff/abe_sector-ties/report.json"
 
 [[mode]]
 name = "func"

@@ -1,19 +1,18 @@
 include = "signoff/abe_sector.limits.toml"
 name = "abe_sector-recovery"
-design = "designs/abe_sector_recovery.json"
+design = "designs/abe_sector.json"
 patience = 3
 
 [files]
-synth = "build/recovery/abe_sector/synth/abe_sector.v"
-def = "build/recovery/abe_sector/results/ihp-sg13g2/abe_sector/ties/6_final.def"
-gds = "build/recovery/abe_sector/results/ihp-sg13g2/abe_sector/ties/6_final.gds"
+synth = "build/abe_sector/synth/abe_sector.v"
+def = "build/abe_sector/results/ihp-sg13g2/abe_sector/ties/6_final.def"
+gds = "build/abe_sector/results/ihp-sg13g2/abe_sector/ties/6_final.gds"
 
 # TIE SHARING
-# The recovery's own routed database, with the tie sharing of release 1.1
-# applied to it. Everything but the tie cells on the SRAMs' test pins and
-# their wires stays as routed.
+# As in the release's configuration, everything but the tie cells on the
+# SRAMs' test pins and their wires stays as routed.
 [frozen]
-start = "build/recovery/abe_sector/results/ihp-sg13g2/abe_sector/eco/6_final.def"
+start = "build/abe_sector/results/ihp-sg13g2/abe_sector/eco/6_final.def"
 keep = ["logic", "pins", "outline", "clock_tree"]
 reason = "the ECO removes tie cells and reroutes their nets, and changes no logic, pin, outline or clock cell"
 

@@ -1,60 +1,43 @@
 # POWER AND AREA RECOVERY
-# The recovery builds both levels with the rules of the released flow, in a
-# build folder of its own, from a copy of rtl/ with the patches here applied,
-# and with its own settings and sign-off configurations. The released build
-# and its sign-off stay as they are.
-RECOVERY_BUILD = build/recovery
-RECOVERY_RTL = $(RECOVERY_BUILD)/rtl
-RECOVERY_PATCHES = $(sort $(wildcard eco/recovery/*.patch))
-RECOVERY_HOOKS = $(sort $(wildcard eco/recovery/hooks/*.tcl))
+# Release 1.2 took the recovery's clock gates into rtl/. The patch here is
+# that change against release 1.1, and the proof against the released RTL
+# (equiv-released) takes it out of a copy of rtl/ again.
+RECOVERY_PATCH = eco/recovery/flag_gates.patch
 
-RECOVERY_VARS = ABE_BUILD=$(RECOVERY_BUILD) ABE_RTL=$(RECOVERY_RTL) ECO_ELECTRICAL=1 TOP_ANTENNA_ECO=1 \
-  SECTOR_DESIGN=designs/abe_sector_recovery.json TOP_DESIGN=designs/abe_recovery.json \
-  SECTOR_CONFIG=eco/recovery/sector_config.mk TOP_CONFIG=eco/recovery/top_config.mk \
-  SECTOR_CONFIG_MORE="flow/sector/config.mk $(RECOVERY_HOOKS)" TOP_CONFIG_MORE="flow/top/config.mk $(RECOVERY_HOOKS)" \
-  TIES_SECTOR_SIGNOFF=signoff/abe_sector_recovery.toml TIES_TOP_SIGNOFF=signoff/abe_recovery.toml \
-  PLATFORM_COPY=$(abspath build/platform)
-
-.PHONY: recovery recovery-rtl recovery-signoff recovery-targets
-
-# RTL
-# The copy is made again whenever it is asked for, and replaces the one in
-# the build folder only where it differs.
-recovery-rtl:
-	rm -rf $(RECOVERY_RTL).new
-	mkdir -p $(RECOVERY_BUILD)
-	cp -r rtl $(RECOVERY_RTL).new
-	for patch in $(RECOVERY_PATCHES); do \
-	  patch --quiet --forward --batch -p2 -d $(RECOVERY_RTL).new -i $(abspath $$patch) \
-	  || { echo "recovery: $$patch does not apply"; exit 1; }; \
-	done
-	if diff -r -q $(RECOVERY_RTL).new $(RECOVERY_RTL) > /dev/null 2>&1; then rm -rf $(RECOVERY_RTL).new; \
-	else rm -rf $(RECOVERY_RTL) && mv $(RECOVERY_RTL).new $(RECOVERY_RTL); fi
-
-# Both levels to GDS, the tie sharing included.
-recovery: recovery-rtl
-	$(MAKE) --no-print-directory $(RECOVERY_VARS) ties
-
-# Sign-off and the own checks, as make signoff does for the released design.
-# The placed sector is also proved equal to the released RTL, so that the
-# clock gates are seen to change no output.
-recovery-signoff: recovery-rtl
-	$(MAKE) --no-print-directory $(RECOVERY_VARS) signoff
-	$(MAKE) --no-print-directory $(RECOVERY_VARS) equiv-released equiv-released-selftest
-	$(MAKE) --no-print-directory recovery-targets
-
-# Any other target of the flow, on the recovery (for example recovery-sector-place).
-recovery-%: recovery-rtl
-	$(MAKE) --no-print-directory $(RECOVERY_VARS) $*
-
-# TARGETS
-# Placed cells as the cell breakdown counts them, fill and taps apart. The
-# power targets are goals in the sign-off configurations.
+# GOALS
+# The recovery's goals stand in sign-off configurations of their own, apart
+# from the release's: power of the sustained workload and placed cells at
+# both levels, and the whole design's cells here. Only the checks that give
+# those figures are run, each level in a folder of its own.
+RECOVERY_GOALS_OUT = build/signoff-goals
+RECOVERY_GOALS_CHECKS = goals,size,placement,power
 RECOVERY_CELLS_SECTOR = 18200
 RECOVERY_CELLS_TOP = 14700
 RECOVERY_CELLS_DESIGN = 87500
+RECOVERY_STEPS = recovery-goals-sector recovery-goals-top recovery-targets
 
+.PHONY: recovery-goals $(RECOVERY_STEPS)
+
+# A step that fails while signoff/pending lists it under its own name counts
+# as open, as in CI.
+recovery-goals:
+	@status=0; for step in $(RECOVERY_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then :; \
+	  elif grep -q "^$$step[[:space:]]" signoff/pending; then echo "=== $$step is open in signoff/pending"; \
+	  else status=1; fi; \
+	done; exit $$status
+
+recovery-goals-sector: $(TIES_SECTOR)/6_final.gds
+	$(SIGNOFF) run signoff/abe_sector_recovery.toml --only $(RECOVERY_GOALS_CHECKS) -j 8 \
+	  --out $(RECOVERY_GOALS_OUT)/abe_sector-recovery
+
+recovery-goals-top: $(TIES_TOP)/6_final.gds
+	$(SIGNOFF) run signoff/abe_recovery.toml --only $(RECOVERY_GOALS_CHECKS) -j 8 \
+	  --out $(RECOVERY_GOALS_OUT)/abe-recovery
+
+# The cell breakdowns are the own checks' (make ties-checks), of the final
+# databases with the tie sharing.
 recovery-targets:
-	$(PYTHON) scripts/recovery_targets.py --sector $(RECOVERY_BUILD)/reports/cells_abe_sector.txt \
-	  --top $(RECOVERY_BUILD)/reports/cells_abe.txt --sectors 4 --max-sector $(RECOVERY_CELLS_SECTOR) \
+	$(PYTHON) scripts/recovery_targets.py --sector $(ABE_BUILD)/reports/cells_abe_sector.txt \
+	  --top $(ABE_BUILD)/reports/cells_abe.txt --sectors 4 --max-sector $(RECOVERY_CELLS_SECTOR) \
 	  --max-top $(RECOVERY_CELLS_TOP) --max-design $(RECOVERY_CELLS_DESIGN)

@@ -59,8 +59,9 @@ export PRE_DETAIL_PLACE_TCL = $(RULES_DIR)/padding.tcl
 
 # CLOCK TREE
 # The kit's fanout limit of 8 binds the tree's leaves too. A leaf cluster
-# spans at most 50 um, so that none reaches across an SRAM row.
-export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 50 $(CTS_TOOL_ARGS)
+# may span 300 um, the width of a bank column with its street, so that
+# leaves fill up to that limit. At 50 um most leaves drove three registers.
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 300 $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(SECTOR_DIR)/hooks/pre_cts.tcl
 export POST_CTS_TCL = $(SECTOR_DIR)/hooks/post_cts.tcl
@@ -70,7 +71,9 @@ export POST_CTS_TCL = $(SECTOR_DIR)/hooks/post_cts.tcl
 # than the estimates that repair goes by, so repair keeps that much back.
 export CAP_MARGIN = 20
 export SLEW_MARGIN = 10
-export HOLD_SLACK_MARGIN ?= 0.1
+# Hold is repaired to 0.05 ns, as the ECO stage does. Sign-off's extraction
+# gave 0.097 ns at release 1.1 from a margin of 0.1 ns.
+export HOLD_SLACK_MARGIN ?= 0.05
 export SETUP_SLACK_MARGIN ?= 0.05
 export TNS_END_PERCENT = 100
 

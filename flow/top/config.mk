@@ -58,7 +58,9 @@ export PRE_RESIZE_TCL = $(RULES_DIR)/padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(RULES_DIR)/padding.tcl
 
 # CLOCK TREE
-export CTS_ARGS = -sink_clustering_size 8 -apply_ndr none
+# Leaf clusters may span 300 um, as in the sector, so that leaves fill up
+# to the fanout limit of 8.
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 300 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_DIR)/hooks/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_DIR)/hooks/post_cts.tcl

@@ -1,3 +1,2 @@
 source $::env(RULES_DIR)/padding.tcl
 source $::env(TOP_DIR)/fastroute.tcl
-source $::env(TOP_DIR)/antenna_cells.tcl

@@ -1,110 +1,0 @@
-{
-  "top": "abe",
-  "files": [
-    "build/recovery/rtl/abe_pkg.sv",
-    "build/recovery/rtl/abe_clock_gate.sv",
-    "build/recovery/rtl/abe_sram_1p.sv",
-    "build/recovery/rtl/abe_sram_2p.sv",
-    "build/recovery/rtl/abe_hit_map.sv",
-    "build/recovery/rtl/abe_claim_bank.sv",
-    "build/recovery/rtl/abe_track_store.sv",
-    "build/recovery/rtl/abe_square_root.sv",
-    "build/recovery/rtl/abe_span_bounds.sv",
-    "build/recovery/rtl/abe_tile_walker.sv",
-    "build/recovery/rtl/abe_classifier.sv",
-    "build/recovery/rtl/abe_recip_table.sv",
-    "build/recovery/rtl/abe_collect.sv",
-    "build/recovery/rtl/abe_group_queue.sv",
-    "build/recovery/rtl/abe_rasterizer.sv",
-    "build/recovery/rtl/abe_sector_control.sv",
-    "build/recovery/rtl/abe_sum_output.sv",
-    "build/recovery/rtl/abe_sector.sv",
-    "build/recovery/rtl/abe_sync.sv",
-    "build/recovery/rtl/abe_reset_sync.sv",
-    "build/recovery/rtl/abe_counter.sv",
-    "build/recovery/rtl/abe_input_stage.sv",
-    "build/recovery/rtl/abe_event_timer.sv",
-    "build/recovery/rtl/abe_track_table.sv",
-    "build/recovery/rtl/abe_hit_steer.sv",
-    "build/recovery/rtl/abe_accumulate.sv",
-    "build/recovery/rtl/abe_divider.sv",
-    "build/recovery/rtl/abe_finalize.sv",
-    "build/recovery/rtl/abe_output_stage.sv",
-    "build/recovery/rtl/abe_regs.sv",
-    "build/recovery/rtl/abe_cfg_port.sv",
-    "build/recovery/rtl/abe.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk_core",
-      "period_ns": 7.142,
-      "target_ns": 7.142
-    },
-    {
-      "port": "clk_cfg",
-      "period_ns": 40.0,
-      "target_ns": 40.0
-    }
-  ],
-  "reset": {
-    "port": "rst_core_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "rst_cfg_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "abe_tb",
-    "files": [
-      "tb/abe_tb_pkg.sv",
-      "tb/abe_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload",
-      "+test=cases",
-      "+test=framing",
-      "+test=deadline",
-      "+test=registers",
-      "+test=resets",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=stress +seed=3",
-      "+test=realign",
-      "+test=soak",
-      "+test=reset_race"
-    ]
-  },
-  "spec": "doc/plan.rst",
-  "model": "model/abe_model.py",
-  "macros": [
-    "RM_IHPSG13_1P_256x32_c2_bm_bist",
-    "RM_IHPSG13_2P_256x32_c2_bm_bist",
-    "abe_sector"
-  ],
-  "platform": "ihp-sg13g2",
-  "flow": {
-    "config": "eco/recovery/top_config.mk",
-    "sdc": [
-      "flow/top/abe.sdc"
-    ]
-  },
-  "goal": {
-    "figure": null,
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}

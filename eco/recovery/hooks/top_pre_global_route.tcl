@@ -1,2 +1,0 @@
-source $::env(RULES_DIR)/padding.tcl
-source $::env(TOP_DIR)/fastroute.tcl
