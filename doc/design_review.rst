@@ -368,11 +368,12 @@ the ungated release 1.1 RTL in every cycle of every input sequence.
      - medium
      - Text. The gated flags take the core reset asynchronously, like every
        other register, so no clock edge is needed. The gates are also open
-       while the core reset is low. Without that term the top's gate-level
-       runs in sign-off, which simulate the sectors as RTL from a random
-       start, failed the first event of every test in one of their four
-       starts (run record 13), because a register whose reset is low from
-       the first instant changes only at a clock edge in simulation.
+       from a core reset to the first edge after it. Without that term the
+       top's gate-level runs in sign-off, which simulate the sectors as RTL
+       from a random start, failed the first event of every test in one of
+       their four starts (run record 13), because a register whose reset is
+       low from the first instant changes only at a clock edge in
+       simulation.
      - Equivalence with the released RTL, whose core reset is free after
        the first cycles. Reset check on RTL and netlist (``make
        reset-assert reset-assert-netlist``). Sign-off ``gatesim`` at the

@@ -696,12 +696,12 @@ Clocks, scan and power
        - Enable
      * - Hit map written flags
        - 8 blocks of 32, block {buffer, row[5:4]}
-       - the core reset, a hit write into the block, or the slot start that
-         clears the block's buffer
+       - the core reset up to the first edge after it, a hit write into the
+         block, or the slot start that clears the block's buffer
      * - First-touch flags
        - 8 blocks of 32 per bank pair, block address[7:5]
-       - the core reset, the slot start, or a grant in the pair whose
-         address is in the block
+       - the core reset up to the first edge after it, the slot start, or a
+         grant in the pair whose address is in the block
 
   Where a set and a clear meet in one cycle the register's own priority
   decides, as ungated. A hit at the slot start into the buffer that is
@@ -709,8 +709,11 @@ Clocks, scan and power
   its flag is set in that cycle. A grant at the slot start leaves its flag
   clear, and claims still in flight at the slot start are dropped. The
   gated registers take the core reset asynchronously, like every other
-  register, and their gates are also open while the core reset is low, so
-  that they are clocked through a reset as ungated registers are. A gate's enable is sampled in the cycle of the load, from the same
+  register, and their gates are also open from a core reset to the first
+  clock edge after it, so that they are clocked through a reset as ungated
+  registers are. A register in each unit, cleared by the reset and set at
+  every edge, gives that term, since the reset tree itself arrives too late
+  for the gates. A gate's enable is sampled in the cycle of the load, from the same
   decision and grant signals that drive the registers. Every gate is open
   while ``scan_en`` or ``test_mode`` is high, so shift and capture clock
   every register. Functional use after scan starts with a core reset.

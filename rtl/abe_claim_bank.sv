@@ -101,13 +101,24 @@ module abe_claim_bank
   // The flags load only on a grant or a slot start, so each block of 32 has a
   // clock gate. Its enable leaves out the first-touch test to keep the path
   // short, and a grant to a flag that is already set loads the same value.
-  // The gate is also open while the core reset is low, as in the hit map.
+  // As in the hit map, the gates stay open from a core reset to the first
+  // edge after it.
+  logic running;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+    end else begin
+      running <= 1'b1;
+    end
+  end
+
   for (genvar block = 0; block < 8; block++) begin : g_touched
     logic        flag_clock;
     logic        flag_enable;
     logic [31:0] flags;
 
-    assign flag_enable = !rst_n || slot_start || (found && granted_address[7:5] == 3'(block));
+    assign flag_enable = !running || slot_start || (found && granted_address[7:5] == 3'(block));
 
     abe_clock_gate u_gate (
       .clk       (clk),

@@ -51,15 +51,26 @@ module abe_hit_map
   assign first_write = !written[{hit_buffer, hit_addr}] || (slot_start && hit_buffer != slot_buffer);
 
   // The flags load only on a hit write or a slot start, so each block of 32
-  // has a clock gate that opens for those cycles. It is also open while the
-  // core reset is low, so that the flags are clocked through a reset like
-  // every ungated register.
+  // has a clock gate that opens for those cycles. The gates also stay open
+  // from a core reset to the first edge after it, so that the flags are
+  // clocked through a reset like every ungated register. A register holds
+  // that term, because the reset itself would reach the gates too late.
+  logic running;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+    end else begin
+      running <= 1'b1;
+    end
+  end
+
   for (genvar block = 0; block < 8; block++) begin : g_written
     logic        flag_clock;
     logic        flag_enable;
     logic [31:0] flags;
 
-    assign flag_enable = !rst_n
+    assign flag_enable = !running
                          || (hit_valid && {hit_buffer, hit_addr[6:5]} == 3'(block))
                          || (slot_start && block / 4 != int'(slot_buffer));
 
