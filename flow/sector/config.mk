@@ -77,6 +77,13 @@ export HOLD_SLACK_MARGIN ?= 0.05
 export SETUP_SLACK_MARGIN ?= 0.05
 export TNS_END_PERCENT = 100
 
+# Global route's estimate read the claim banks' worst path 1.73 ns short,
+# where the routed and extracted sector met it with 0.24 ns to spare, and
+# repair there added about 640 cells for that. Repair at global route stops
+# 0.3 ns short of the period, and the repairs on extracted wires after
+# routing do the rest (pre_global_route.tcl).
+export GRT_SETUP_SLACK_MARGIN = -0.3
+
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(SECTOR_DIR)/hooks/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(SECTOR_DIR)/hooks/post_global_route.tcl
