@@ -86,7 +86,9 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb \
 TOP_FINAL = $(TOP_WORK)/results/ihp-sg13g2/abe/eco
 TOP_ECO_WORK = $(TOP_WORK)/eco
 TOP_ECO_SETUP_MARGIN = 0.05
-TOP_ECO_HOLD_MARGIN = 0.05
+# The ECO's extraction read the top's hold within 5 ps of sign-off's at
+# release 1.1, so 0.03 ns is kept in hand.
+TOP_ECO_HOLD_MARGIN = 0.03
 TOP_ECO_ROUNDS = 3
 TOP_LIBS_slow = $(PLATFORM_COPY)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(TOP_SECTOR_VIEWS)/abe_sector_slow.lib
 TOP_LIBS_fast = $(PLATFORM_COPY)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(TOP_SECTOR_VIEWS)/abe_sector_fast.lib
@@ -101,10 +103,10 @@ TOP_ANTENNA_CHECKER ?= openroad
 TOP_ANTENNA_LEFS = $(PLATFORM_COPY)/lef/sg13g2_tech.lef $(PLATFORM_COPY)/lef/sg13g2_stdcell.lef $(TOP_SECTOR_VIEWS)/abe_sector.lef
 
 $(TOP_FINAL)/5_route.odb: $(TOP_RESULTS)/5_route.odb \
-    $(call stamp,top-eco,flow/common/eco.tcl flow/common/layer_rc.tcl flow/rules/padding.tcl flow/rules/clock_cells.tcl flow/rules/clock_layers.tcl flow/rules/clock_jogs.tcl flow/top.mk flow/top/antenna_eco.tcl flow/common/antenna_list.tcl)
+    $(call stamp,top-eco,flow/common/eco.tcl flow/common/layer_rc.tcl flow/rules/padding.tcl flow/rules/clock_cells.tcl flow/rules/clock_layers.tcl flow/rules/clock_jogs.tcl flow/top.mk flow/top/eco.sdc flow/top/antenna_eco.tcl flow/common/antenna_list.tcl)
 	rm -rf $(TOP_FINAL) $(TOP_ECO_WORK)
 	mkdir -p $(TOP_FINAL) $(TOP_ECO_WORK)
-	ECO_INPUT=$< ECO_OUTPUT=$@.eco ECO_SDC=$(PROJECT_ROOT)/$(TOP_SDC_FILE) \
+	ECO_INPUT=$< ECO_OUTPUT=$@.eco ECO_SDC=$(PROJECT_ROOT)/flow/top/eco.sdc \
 	  ECO_SLOW_LIBS="$(TOP_LIBS_slow)" ECO_FAST_LIBS="$(TOP_LIBS_fast)" \
 	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_ELECTRICAL=$(ECO_ELECTRICAL) ECO_WORK=$(TOP_ECO_WORK) ECO_REPORT=$(TOP_ECO_WORK)/eco.txt \

@@ -133,7 +133,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
   } elseif {$electrical > 0} {
     repair_design
   }
-  repair_timing -hold -hold_margin $hold_margin
+  # Hold is repaired only where it is under its margin, since the repair
+  # also pads every endpoint that meets hold narrowly, hundreds at the top.
+  if {$hold < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin
+  }
 
   # Cells within one bin of a new or resized cell may move with it; all
   # others are locked.
