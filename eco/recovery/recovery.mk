@@ -8,9 +8,10 @@ RECOVERY_PATCH = eco/recovery/flag_gates.patch
 # The recovery's goals stand in sign-off configurations of their own, apart
 # from the release's: power of the sustained workload and placed cells at
 # both levels, and the whole design's cells here. Only the checks that give
-# those figures are run, each level in a folder of its own.
+# the figures of every goal are run, each level in a folder of its own. The
+# top's locked goals read the bench's figures too.
 RECOVERY_GOALS_OUT = build/signoff-goals
-RECOVERY_GOALS_CHECKS = goals,size,placement,power
+RECOVERY_GOALS_CHECKS = goals,size,placement,power,bench
 RECOVERY_CELLS_SECTOR = 18200
 RECOVERY_CELLS_TOP = 14700
 RECOVERY_CELLS_DESIGN = 87500
