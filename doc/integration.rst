@@ -46,9 +46,12 @@ views are not kept in the repository.
      - ``abe_rule_report.txt``
      - ``abe_sector_rule_report.txt``
 
-Since release 1.1 the views come from the tie sharing ECO's databases: the
-sector's own, and the top's released database with the ECO's sector views
-and GDS. The top's netlist, placement and wiring are release 1.0's.
+The views come from the final databases of release 1.2, with the tie
+sharing applied to the sector. Release 1.2 changed both layouts and the
+sector's netlist against release 1.1: the sector has 24 more clock gates
+and three more registers (3,290 scan flops), its clock tree has half the
+buffers, and the top has 72 antenna diodes in place of 680. The sector's
+ports and pins are unchanged.
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
 -40 C). Each level is extracted once. The slow and fast SPEF files and timing
@@ -56,9 +59,10 @@ views scale the capacitance of that extraction by 1.12 and 0.88, as sign-off
 does. Each timing view is written in a session of its own, from the SDC
 without port drivers. With several corners loaded in one session, every view
 would take the slow corner's clock-to-output and hide hold misses above the
-block. The views of run record 10 read as below (``scripts/view_arcs.py``,
-first entry of each table, so smallest slew and load). Each arc kind scales
-with the corner as the cells do.
+block. The sector's views of release 1.2 (run record 13) read as below
+(``scripts/view_arcs.py``, first entry of each table, so smallest slew and
+load). Each arc kind scales with the corner as the cells do. The top's rows
+are release 1.1's (run record 10); its views were not read again.
 
 .. list-table::
    :header-rows: 1
@@ -68,17 +72,17 @@ with the corner as the cells do.
      - Largest setup
      - Largest hold
    * - ``abe_sector`` slow
-     - 1.733 to 2.064 ns
-     - 3.080 ns (``rst_core_n``)
-     - 0.918 ns
+     - 1.835 to 2.125 ns
+     - 2.943 ns (``scan_en``)
+     - 1.018 ns
    * - ``abe_sector`` typical
-     - 1.079 to 1.274 ns
-     - 1.868 ns (``rst_core_n``)
-     - 0.574 ns
+     - 1.139 to 1.314 ns
+     - 1.671 ns (``scan_en``)
+     - 0.626 ns
    * - ``abe_sector`` fast
-     - 0.711 to 0.825 ns
-     - 1.211 ns (``rst_core_n``)
-     - 0.381 ns
+     - 0.742 to 0.854 ns
+     - 0.983 ns (``rst_core_n``)
+     - 0.408 ns
    * - ``abe`` slow
      - 1.358 to 5.007 ns
      - 2.568 ns
@@ -92,8 +96,11 @@ with the corner as the cells do.
      - 0.882 ns
      - 0.638 ns
 
-The largest clock-to-output at both levels is a scan output, and the largest
-setup of the sector is the recovery of its core reset.
+The largest clock-to-output of the sector is a scan output at the slow
+corner and ``sum_valid`` at the others. Its largest setup is ``scan_en``
+into its scan multiplexers at the slow and typical corners, where release
+1.1's was the recovery of its core reset, and that reset's recovery at the
+fast corner. ``scan_en`` is timed in the shift mode only, at 50 ns.
 
 The SDC of each mode is written from the routed design, with every port
 budget resolved against the layout's own clock arrival (``-reference_pin``),
@@ -185,17 +192,19 @@ block, is outside this budget.
      - ``abe`` own
      - Source
    * - Static IR drop, typical corner
-     - 0.062%
-     - 0.047%
-     - release 1.1 (run record 09, Figures)
+     - 0.068%
+     - 0.051%
+     - release 1.2 (run record 13)
    * - Power, sustained workload, typical corner
-     - 13.7 mW each
-     - 9.8 mW
-     - release 1.1, as sign-off gave it (run record 09, Figures)
+     - 7.89 mW each
+     - 9.64 mW
+     - release 1.2, as sign-off gave it (run record 13)
 
-With four sectors, the whole block takes 64.7 mW under the sustained
+With four sectors, the whole block takes 41.2 mW under the sustained
 workload of the specification (Budget), which has 16 tracks of radius 12 to
-32, hs = 1, hb = 3 and 512 hit words in every slot.
+32, hs = 1, hb = 3 and 512 hit words in every slot. Release 1.1 took
+64.7 mW (13.7 mW a sector). Of a sector's 7.89 mW, the clock tree takes
+2.75 mW and the registers' clock pins 3.57 mW (run record 13).
 
 Clocks
 ------
@@ -213,9 +222,9 @@ Clocks
      - 50 ns (20 MHz)
      - 0.215 ns setup, 0.05 ns hold
      - At most 5.1 ns and 0.6 ns over every register of both levels.
-       Flat timing gives 2.28 ns and 0.306 ns at the slow corner, and the
-       sector alone 1.38 ns and 0.31 ns (release 1.1, run record 09,
-       Figures).
+       Flat timing gives 2.555 ns and 0.349 ns at the slow corner, and the
+       sector alone 1.51 ns and 0.323 ns at its clock pin (release 1.2, run
+       record 13; 2.28, 0.306, 1.38 and 0.31 ns at release 1.1).
    * - ``clk_cfg``
      - 40 ns (25 MHz)
      - 50 ns (20 MHz)
@@ -390,10 +399,15 @@ are bypassed. The SRAMs are in no chain, and their BIST pins are tied off.
 
 Chains are stitched by location after global placement, so their order
 changes with every layout. Patterns must be generated from the delivered
-netlist. In release 1.1 the top's chains 0 to 7 hold 2,216 to 2,218
-flops each and chain 8 holds 67, and the sector's two chains 1,643 and
-1,644 (``make scan-top`` and ``make scan-sector``, which also shift every
-chain in simulation).
+netlist. In release 1.2 the top's chains 0 to 7 hold 2,218 or 2,219
+flops each and chain 8 holds 67, and each of the sector's two chains 1,645
+(``make scan-top`` and ``make scan-sector``, which also shift every chain
+in simulation).
+
+Every clock gate is held open while ``scan_en`` or ``test_mode`` is high,
+so shift and capture clock every register, and the gates' enables are not
+observed by scan patterns. After scan, functional use starts with a core
+reset.
 
 Registers
 ---------
@@ -411,26 +425,27 @@ view stands in for the -40 C fast corner at both levels and in flat timing.
 Hold on paths into and out of the SRAMs at -40 C therefore rests on -55 C
 figures. Every SRAM output goes straight into a register and every SRAM input
 comes from one, so these are the register-to-SRAM and SRAM-to-register paths
-of the sectors. Repair aims at 0.1 ns of hold slack at both levels
-(``HOLD_SLACK_MARGIN`` in the layout configuration), and the ECO stage
-repairs to 0.05 ns where hold still fails. Hold slack at the fast corner is
-+0.097 ns in the sector, +0.080 ns in the top and +0.107 ns by flat timing
-(release 1.1). A chip sign-off that needs a true -40 C SRAM view will have to
+of the sectors. Repair aims at 0.05 ns of hold slack in the sector and
+0.1 ns in the top (``HOLD_SLACK_MARGIN`` in the layout configuration), and
+the ECO stage repairs to 0.05 ns in the sector and 0.03 ns in the top where
+hold still fails. Hold slack at the fast corner is +0.071 ns in the sector,
++0.048 ns in the top and +0.082 ns by flat timing (release 1.2). A chip sign-off that needs a true -40 C SRAM view will have to
 obtain one, since the kit has none.
 
 Open items
 ----------
 
 Both levels give SIGNOFF PASS under the release bars in the run of release
-1.1 (run record 09), and ``signoff/pending`` is empty. What the checks left
-out is written down here:
+1.2 (run record 14). ``signoff/pending`` lists only the recovery's
+placed-cell goals, which concern the block's size and not its use. What the
+checks left out is written down here:
 
 * The block carries no metal or active fill. Without it the sector fails the
   kit's density rules (AFil.g, M1.j to M5.j, M2Fil.h to M5Fil.h, TM1.c,
   TM2.c), so the chip must fill the block and check density after fill.
 * The kit's extra DRC rules were run by hand, and the release bars leave
   them out of sign-off. The sector's GDS of releases 1.0 and 1.1 gave no
-  marker. The merged top of release 1.1 gave two M2.c1 markers (Metal2
+  marker. They were not run on release 1.2's GDS. The merged top of release 1.1 gave two M2.c1 markers (Metal2
   endcap enclosure of Via1), both inside ``RM_IHPSG13_2P_ROWDEC6``, the row
   decoder of the kit's two-port SRAM. The kit's SRAM placed alone in four
   orientations gives the same markers, so the chip's deck will report them
@@ -441,7 +456,10 @@ out is written down here:
   the SRAMs' outlines. ``make pin-grid`` checks every other Metal1 pin shape
   of the top's GDS, and finds them on the grid.
 * The stricter antenna deck of the kit finds no marker in the merged top
-  (run record 10, Kit deck probes on release 1.1).
+  of release 1.2 (run record 13), run by hand. The top's diodes stand only
+  where the open tool's antenna check, which counts the metal inside the
+  sectors' pins, finds a pin over a ratio (two in release 1.2), besides the
+  router's own repairs.
 * Hold into and out of the SRAMs at -40 C rests on their -55 C view, as
   above.
 * Sixteen workload tracks all centred in the middle of one sector finish

@@ -789,10 +789,10 @@ synthesis at RTL freeze, against 10,934 at the first synthesis) take
 The plan's 83,000 cells counted registers, clock gates and synthesized logic
 with a share for the layout's additions. The layout added more than that
 share, mostly in setup repair and the clock trees, so the planned size is
-corrected here to the measured one: 97,328 cells without fill, 20,241 in each
-sector and 16,364 of the top's own. The counts below come from the final
-layouts of release 1.1 (``make cell-breakdown``, which sorts cells by the step
-that made them).
+corrected here to the measured one. Release 1.1 had 97,328 cells without
+fill. Release 1.2 has 90,531, 18,726 in each sector and 15,627 of the top's
+own. The counts below come from the final layouts of release 1.2 (``make
+cell-breakdown``, which sorts cells by the step that made them).
 
 .. list-table::
    :header-rows: 1
@@ -802,41 +802,41 @@ that made them).
      - Top's own
      - Design (4 sectors and top)
    * - Registers (scan flip-flops)
-     - 3,287
+     - 3,290
      - 4,657
-     - 17,805
+     - 17,817
    * - Clock gates
-     - 61
+     - 85
      - 23
-     - 267
+     - 363
    * - Synthesized logic
-     - 10,364
-     - 5,894
-     - 47,350
+     - 10,116
+     - 6,045
+     - 46,509
    * - Setup repair (buffers and rebuilt logic)
-     - 3,223
-     - 3,075
-     - 15,967
+     - 3,179
+     - 3,121
+     - 15,837
    * - Design repair and port buffers
-     - 1,168
-     - 701
-     - 5,373
+     - 622
+     - 697
+     - 3,185
    * - Hold buffers
-     - 584
-     - 345
-     - 2,681
+     - 635
+     - 175
+     - 2,715
    * - Clock tree buffers
-     - 1,416
-     - 954
-     - 6,618
+     - 665
+     - 808
+     - 3,468
    * - Tie cells
-     - 121
-     - 30
-     - 514
+     - 125
+     - 24
+     - 524
    * - Antenna diodes
-     - 10
-     - 680
-     - 720
+     - 2
+     - 72
+     - 80
    * - Scan-out buffers
      - 2
      - 1
@@ -846,17 +846,17 @@ that made them).
      - 4
      - 24
    * - Total
-     - 20,241
-     - 16,364
-     - 97,328
+     - 18,726
+     - 15,627
+     - 90,531
 
-Registers, clock gates and synthesized logic make 65,422 cells. The flow
-gave each tied test pin of the kit's SRAMs a tie cell of its own, 670 in a
-sector. The tie sharing ECO lets up to eight neighbouring pins of one SRAM
-and one constant share a tie cell, which removed 549 a sector and 2,196 in
-all. The flow's own ECO stage adds no cells, since nothing fails there. At
-the top it moves one clock cell off a strap. No logic is added to reach a
-size, and no function is cut.
+Registers, clock gates and synthesized logic make 64,689 cells. The flow
+gives each tied test pin of the kit's SRAMs a tie cell of its own, about
+670 in a sector. The tie sharing ECO lets up to eight neighbouring pins of
+one SRAM and one constant share a tie cell. The flow's own ECO stage adds no
+cells in the sector and 24 at the top. The recovery's goal of at most
+87,500 cells is not met (run record 13). No logic is added to reach a size,
+and no function is cut.
 
 Sector floorplan
 ~~~~~~~~~~~~~~~~

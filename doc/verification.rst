@@ -367,11 +367,14 @@ where it took under half a minute before.
 Mutants
 -------
 
-The sign-off mutants check of release 1.1 (run record 09), with the overrun
+The sign-off mutants check of release 1.2 (run record 13), with the overrun
 and edge events in ``deadline`` and four-slot ``realign`` steps, gave these
 figures, against bars of 85% (26 of 30) in all logic and 70% (14 of 20) in
 control logic. The top's runs also reached 99.5% of the lines and 98.1% of
-the branches.
+the branches. The check draws its mutants from the RTL, so their numbers
+differ from release 1.1's (run record 09). The survivors are release
+1.1's, renumbered, except that the two on the first-touch flags are new and
+release 1.1's sector survivor 110 is not among them.
 
 .. list-table::
    :header-rows: 1
@@ -382,15 +385,15 @@ the branches.
      - Survivors
    * - ``abe_sector``
      - 27 of 30 (90%)
-     - 16 of 20 (80%), one set aside
-     - 6, 7, 29; 91, 96, 104, 110
+     - 16 of 20 (80%)
+     - 7, 8, 31; 90, 93, 98, 107
    * - ``abe``
-     - 26 of 30 (86.7%), one proved equivalent
-     - 17 of 20 (85%), one proved equivalent
-     - 1, 9, 11, 25; 90, 103, 107
+     - 26 of 30 (86.7%)
+     - 16 of 20 (80%)
+     - 1, 9, 11, 25; 90, 104, 105, 111
 
-``deadline`` catches two mutants that survived release 1.0's sign-off run. Sector
-mutant 27 keeps the classifier's middle stage clocked only when it can move,
+``deadline`` catches two mutants that survived release 1.0's sign-off run
+(numbers of release 1.1). Sector mutant 27 keeps the classifier's middle stage clocked only when it can move,
 so a flush does not empty it while the stage after it stalls. The stale tile
 then reaches the collect lane after the slot start, while the sector waits
 to begin its claim pass, and the lane sends it as a claim with the old
@@ -405,7 +408,7 @@ design at the ports. The arguments follow, in the order of the table.
 Sector
 ~~~~~~
 
-* 6, the rasterizer's ``held_column`` of context 1 without reset. It loads
+* 7, the rasterizer's ``held_column`` of context 1 without reset. It loads
   only in the LOAD state of context 1. It is read as the centre column of
   that context by the classifier's first stage, which loads every cycle but
   carries the tile's valid bit with it, and by the span stage's edge
@@ -415,13 +418,13 @@ Sector
   which passes through LOAD before the first row is issued. Values loaded
   without the valid bit are dropped, since every request and count of the
   collect lanes needs it. So no value from before a reset is ever used.
-* 7, the sum bus's ``sum_index`` without reset. It loads only in the cycle
+* 8, the sum bus's ``sum_index`` without reset. It loads only in the cycle
   that takes a record, and ``sum_valid`` rises eight cycles later, with
   ``busy`` holding further loads off in between. A reset clears ``busy`` and
   ``sum_valid``, so every ``sum_valid`` follows a load of ``sum_index``. The
   top's lane register, behind a clock gate enabled by ``sum_valid``, is the
   only reader.
-* 29, the claim bank's ``busy`` without stage 3. ``busy`` is read only in
+* 31, the claim bank's ``busy`` without stage 3. ``busy`` is read only in
   the control's BARRIER state. BARRIER is entered the cycle after
   ``finished``, which needs both track contexts FREE. A context leaves DRAIN
   for FREE only in a cycle in which it is not busy, and that includes the
@@ -429,7 +432,13 @@ Sector
   register. No tile of a FREE context is in flight and no track is dealt in
   BARRIER, so stage 3 is never valid there. Only the write that follows
   stage 3 can still be in flight, and ``busy`` keeps it.
-* 91, the track store loading hb in every cycle except the slot start. The
+* 90, the first-touch flags of block 7 set without the block test, so on
+  any first-touch grant while the block's gate is open. The gate opens on
+  the core reset's first edge, the slot start or a grant into the block.
+  In the first edge after a reset no claim is in flight, at a slot start
+  the clear wins, and a grant into block 7 is the design's own set. So the
+  flags hold the design's values in every cycle.
+* 93, the track store loading hb in every cycle except the slot start. The
   input stage loads the band snapshot in the edge that raises the slot
   start, and the spine and the sector's port registers carry both in step,
   so at the track store the width changes only in the cycle in which
@@ -439,12 +448,12 @@ Sector
   more cycles before it deals a track, while the width is read only in the SQUARE
   and RANGE states. After a reset the mutant copies the port register's 0
   for one cycle, at least 64 + S cycles before the first slot start.
-* 96, the classifier's middle-stage ``held_context`` without reset. During a
+* 98, the classifier's middle-stage ``held_context`` without reset. During a
   reset the stage is empty, so its clock gate is enabled and it loads the
   first stage's context, which the reset holds at 0, at the first
   ``clk_core`` edge. A reset lasts at least 22 edges with the clocks
   running. Besides, the value is read only together with a valid bit.
-* 104, claim-bank stage 3 not stopped by the slot start. The slot start
+* 107, claim-bank stage 3 not stopped by the slot start. The slot start
   still stops stages 1 and 2, so the only change is that an access in stage
   2 at a slot start, which needs a sector that overruns its slot, goes on
   into stage 3. A claim then writes its modified word two cycles after the
@@ -457,13 +466,6 @@ Sector
   of its context, and each context's sums are cleared when its first track
   of the new event is dealt. The pending bit it raises for a cycle only
   delays DRAIN, and both contexts are FREE after the flush.
-* 110, ``idle`` without ``state == IDLE``. The front end leaves IDLE only by
-  a deal, which needs ``want`` and so a FREE context in front, and that
-  context goes FRONT in the same edge. It returns to IDLE on a hand-over, in
-  the edge in which the context in front leaves FRONT, or on a flush or
-  reset, which also free both contexts. So the state is IDLE whenever both contexts are
-  FREE, and the term changes nothing.
-
 Top
 ~~~
 
@@ -491,14 +493,42 @@ Top
   set only by a valid write and cleared at the slot start, stays low and the
   entry is never dealt. When seed 14 reaches sector 3 (n of 15 or 16), index
   14 does not return after its write before the next slot start.
-* 103, sector 2's hit-map port B enabled in every cycle. Port B only reads.
+* 104, a first-touch flag of sector 2 set whenever its block's gate is
+  open, whether or not the grant is a first touch into that block. Opened
+  by a grant into the block, the mutant also sets the flag of a touched
+  tile, which is set already, and of a collect read, and collect reads do
+  not consult the flags, while no claim follows the collect pass before
+  the next slot start clears them. Opened in the first edge after a core
+  reset, it sets one flag in each block, and the first slot start clears
+  them before the first track is dealt. At a slot start the clear wins.
+* 105, sector 2's hit-map port B enabled in every cycle. Port B only reads.
   An extra read changes only the SRAM's output, which the hit map samples
   only in the cycle after a requested read, and that read went to the same
   address in both designs. A read while port A writes the same word is not
   sampled either.
-* 107, sector 1's claim-bank read enable without ``!blocked && found``. With
+* 111, sector 1's claim-bank read enable without ``!blocked && found``. With
   the enable low the SRAM does nothing. With it high and no grant, the port
   is writing a modified word, and the SRAM then also passes the written word
   to its output. The read register samples that output only after a granted
   read, and a modify write takes the port in a cycle in which nothing is
   granted.
+
+Clock gates of release 1.2
+--------------------------
+
+The clock gates on the written and first-touch flags must change no output.
+``make equiv-released`` proves the placed sector netlist equal to release
+1.1's RTL, which it makes by taking the recovery's patch out of a copy of
+``rtl/``. Both designs start from a core reset, ``scan_en`` is held at 0 and
+every other input is free, the core reset and ``test_mode`` included, and
+the registers need not pair. ``make equiv-released-selftest`` takes the
+slot start's clear out of one hit-map gate's enable and must find the
+result not equivalent. Both run in ``make signoff``.
+
+Sign-off's gate-level runs of the top simulate the sectors as RTL from four
+random starts. They found that flags behind a closed gate keep their random
+start through a reset that is low from the first instant, since a register
+changes in simulation only at a reset edge or a clock edge. The gates now
+open from a core reset to the first edge after it (design review, G2), and
+the runs pass. The testbench is locked and was not changed.
+

@@ -6,7 +6,8 @@ corner for setup and the fast corner for hold, in ns. TNS is the sum of
 negative setup slack over endpoints. Overflow is the global router's. Up to
 run 05 it is the count of gcell edges short of tracks after the first pass.
 From run 07 on it is the tracks over the adjusted capacity after the last
-incremental pass, with the edges short of raw tracks in brackets. DRC counts
+incremental pass, with the edges short of raw tracks in brackets, which run
+13 does not give. DRC counts
 the kit's deck markers as sign-off reads them. A dash marks a figure that
 the run did not reach. Area is the placed
 standard-cell area, macros aside. ``runs/signoff.csv`` holds the figures of
@@ -185,3 +186,83 @@ the last recorded sign-off.
      - 22 (0)
      - 0
      - 402,427
+   * - :doc:`12_measure_first`
+     - ``10772e4``
+     - sector
+     - release 1.1 rebuilt, PASS
+     - +0.387
+     - 0
+     - +0.097
+     - \-
+     - 0
+     - 366,186
+   * - :doc:`12_measure_first`
+     - ``10772e4``
+     - top
+     - release 1.1 rebuilt, PASS
+     - +0.464
+     - 0
+     - +0.080
+     - \-
+     - 0
+     - 402,427
+   * - :doc:`13_recovery`
+     - ``10772e4``
+     - sector
+     - recovery build, sign-off, goals fail
+     - +0.279
+     - 0
+     - +0.099
+     - \-
+     - 0
+     - 353,770
+   * - :doc:`13_recovery`
+     - ``10772e4``
+     - top
+     - recovery build, sign-off, antenna and gatesim fail
+     - +0.210
+     - 0
+     - +0.101
+     - \-
+     - 0
+     - 396,920
+   * - :doc:`13_recovery`
+     - ``c4fa1f2``
+     - sector
+     - sign-off, setup fails
+     - -0.700
+     - -5.543
+     - \-
+     - \-
+     - \-
+     - \-
+   * - :doc:`13_recovery`
+     - ``06ba794``
+     - top
+     - sign-off, setup fails
+     - -0.044
+     - -0.044
+     - \-
+     - \-
+     - \-
+     - \-
+   * - :doc:`13_recovery`
+     - ``932e2d8``
+     - sector
+     - record run, PASS
+     - +0.331
+     - 0
+     - +0.071
+     - 109
+     - 0
+     - 354,058
+   * - :doc:`13_recovery`
+     - ``932e2d8``
+     - top
+     - record run, PASS
+     - +0.172
+     - 0
+     - +0.048
+     - 6
+     - 0
+     - 397,138
