@@ -266,3 +266,23 @@ the last recorded sign-off.
      - 6
      - 0
      - 397,138
+   * - :doc:`14_release_1_2`
+     - ``1b66e89``
+     - sector
+     - release 1.2, clean checkout, PASS
+     - +0.331
+     - 0
+     - +0.071
+     - 109
+     - 0
+     - 354,058
+   * - :doc:`14_release_1_2`
+     - ``1b66e89``
+     - top
+     - release 1.2, clean checkout, PASS
+     - +0.172
+     - 0
+     - +0.048
+     - 6
+     - 0
+     - 397,138
