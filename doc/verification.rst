@@ -466,6 +466,7 @@ Sector
   of its context, and each context's sums are cleared when its first track
   of the new event is dealt. The pending bit it raises for a cycle only
   delays DRAIN, and both contexts are FREE after the flush.
+
 Top
 ~~~
 

@@ -1,5 +1,5 @@
 Release 1.1 measured: where the power and the cells go
-=====================================================
+======================================================
 
 Before any change for release 1.2 we rebuilt release 1.1 from a clean clone
 of ``10772e4`` (``make signoff``, the released RTL, flow and tie sharing, with
