@@ -83,6 +83,71 @@ report_checks -path_delay max -group_path_count 20 -from $::path_starts -to $::p
 report_checks -path_delay min -group_path_count 20 -from $::path_starts -to $::path_ends -digits 3 \
     > $reports/hold_$corner.rpt
 
+# SLACK BY CLASS
+# The worst setup or recovery slack from each kind of start to each kind of
+# end: the SRAMs' read data, the core reset's synchronizer, the top's other
+# registers and the sectors' registers, into the claim banks' write-data
+# registers (the forward loop), the sectors' other registers and the top's.
+# Written at the slow corner, for the run records.
+if {$corner eq "slow"} {
+    set starts [dict create sram {} reset {} top {} sector {}]
+    set ends [dict create claim_data {} sector {} top {}]
+    foreach cell [get_cells -hierarchical *] {
+        if {[string match RM_IHPSG13* [get_property $cell ref_name]]} {
+            dict lappend starts sram $cell
+        }
+    }
+    foreach cell [all_registers -cells] {
+        set name [get_full_name $cell]
+        set in_sector [expr {[lsearch -exact $sectors [lindex [split $name /] 0]] >= 0}]
+        if {[string match {u_core_reset.second_stage*} $name]} {
+            dict lappend starts reset $cell
+        } elseif {$in_sector} {
+            dict lappend starts sector $cell
+        } else {
+            dict lappend starts top $cell
+        }
+        if {$in_sector && [regexp {u_claim_bank\.memory_data\[} $name]} {
+            dict lappend ends claim_data $cell
+        } elseif {$in_sector} {
+            dict lappend ends sector $cell
+        } else {
+            dict lappend ends top $cell
+        }
+    }
+    set channel [open $reports/classes_$corner.txt w]
+    puts $channel [format "%-8s %-10s %9s  %s" from to slack_ns "worst path"]
+    foreach from {sram reset top sector} {
+        foreach to {claim_data sector top} {
+            set a [dict get $starts $from]
+            set b [dict get $ends $to]
+            if {[llength $a] == 0 || [llength $b] == 0} {
+                puts "flat timing: FAIL, class $from to $to has no registers"
+                exit 1
+            }
+            set ::class_from $a
+            set ::class_to $b
+            with_output_to_variable text "report_checks -path_delay max -from \$::class_from -to \$::class_to -digits 4"
+            # One path for each path group: the worst of them counts.
+            set best {}
+            foreach path [lrange [split [string map {Startpoint: \x01} $text] \x01] 1 end] {
+                if {[regexp {(-?[0-9.]+)\s+slack \((?:MET|VIOLATED)\)} $path -> slack]
+                        && ($best eq {} || $slack < [lindex $best 0])} {
+                    regexp {^\s*(\S+)} $path -> first
+                    regexp {Endpoint: (\S+)} $path -> last
+                    set best [list $slack $first $last]
+                }
+            }
+            if {$best ne {}} {
+                puts $channel [format "%-8s %-10s %9.4f  %s to %s" $from $to {*}$best]
+            } else {
+                puts $channel [format "%-8s %-10s %9s" $from $to "no path"]
+            }
+        }
+    }
+    close $channel
+}
+
 # CLOCK INSERTION AND SKEW
 # Every rising-edge register of clk_core at both levels counts; SRAMs and
 # clock gates are no sinks of the tree.
