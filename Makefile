@@ -14,6 +14,13 @@ ABE_RTL ?= rtl
 SECTOR_DESIGN ?= designs/abe_sector.json
 TOP_DESIGN ?= designs/abe.json
 
+# CLOCK
+# The layouts are built at the 150 MHz grade's period of clk_core, and each
+# sign-off configuration gives its own (6.666 ns or the specification's
+# 7.142 ns). The constraints read it from CORE_PERIOD_NS and stop without it.
+CORE_PERIOD_NS ?= 6.666
+export CORE_PERIOD_NS
+
 include tools/tools.mk
 include flow/sector.mk
 include flow/top.mk
@@ -195,13 +202,26 @@ OWN_CHECKS = lint unit-tests top-timing sector-rules top-rules channels cell-bre
 
 # Since release 1.0 the delivered design is the released one with the tie
 # sharing ECO (eco/ties), so that is what is signed off and checked. Since
-# release 1.2 the proof against release 1.1's RTL and the recovery's goals
-# follow (eco/recovery).
-signoff:
-	$(MAKE) -k ties-signoff-sector ties-signoff-top ties-checks equiv-released equiv-released-selftest recovery-goals
+# release 2.0 each level's one layout is signed off at 140 MHz and at the
+# 150 MHz grade: the layouts are built first, then the four sign-off runs go
+# SIGNOFF_PARALLEL at a time (each top after its sector), then the own checks,
+# the proof against release 1.1's RTL (eco/recovery) and the whole design's
+# placed cells. Every step runs even when one before it failed, and the
+# target fails if any did.
+SIGNOFF_PARALLEL ?= 2
+SIGNOFF_RUNS = ties-signoff-sector ties-signoff-sector-150 ties-signoff-top ties-signoff-top-150
 
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory ties || status=1; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) --output-sync=target $(SIGNOFF_RUNS) || status=1; \
+	$(MAKE) --no-print-directory -k ties-checks equiv-released equiv-released-selftest design-cells || status=1; \
+	if [ $$status -eq 0 ]; then echo "make signoff: every step passed"; else echo "make signoff: FAIL, a step failed (above)"; fi; \
+	exit $$status
+
+# A recording run writes runs/signoff.csv, one sign-off run at a time.
 signoff-record:
-	$(MAKE) signoff SIGNOFF_RELEASE= SIGNOFF_RECORD=--record
+	$(MAKE) signoff SIGNOFF_RELEASE= SIGNOFF_RECORD=--record SIGNOFF_PARALLEL=1
 
 signoff-released:
 	$(MAKE) -k signoff-sector signoff-top $(OWN_CHECKS)

@@ -1,7 +1,11 @@
 # HAND-OFF SET
 HANDOFF = $(abspath $(ABE_BUILD)/handoff)
 HANDOFF_CORNERS = slow typ fast
-HANDOFF_MODES = func shift
+# The functional mode at the 150 MHz grade's period, at the specification's
+# 140 MHz (func_140), and shift.
+HANDOFF_MODES = func func_140 shift
+handoff_mode = $(firstword $(subst _, ,$(1)))
+handoff_period = $(if $(filter %_140,$(1)),7.142,$(CORE_PERIOD_NS))
 HANDOFF_SCALE_slow = 1.12
 HANDOFF_SCALE_typ = 1.0
 HANDOFF_SCALE_fast = 0.88
@@ -40,7 +44,7 @@ $(HANDOFF)/abe_sector/abe_sector_%.spef: $(SECTOR_FINAL)/6_final.def
 $(HANDOFF)/abe_sector/abe_sector_%.sdc: $(SECTOR_FINAL)/6_final.def flow/common/write_mode_sdc.tcl
 	mkdir -p $(dir $@)
 	MODE_DB=$(SECTOR_FINAL)/6_final.odb MODE_SPEF=$(SECTOR_FINAL)/6_final.spef MODE_LIBS="$(SECTOR_LIBS_slow)" \
-	  MODE_NAME=$* MODE_SDC=$(PROJECT_ROOT)/$(SECTOR_SDC_FILE) MODE_OUTPUT=$@ \
+	  MODE_NAME=$(call handoff_mode,$*) CORE_PERIOD_NS=$(call handoff_period,$*) MODE_SDC=$(PROJECT_ROOT)/$(SECTOR_SDC_FILE) MODE_OUTPUT=$@ \
 	  $(PNR_EXE) -exit flow/common/write_mode_sdc.tcl
 
 $(HANDOFF)/abe_sector/abe_sector_rule_report.txt: $(SECTOR_FINAL)/6_final.def $(SECTOR_VIEWS)/abe_sector.lef
@@ -76,7 +80,7 @@ $(HANDOFF)/abe/abe_%.spef: $(TOP_FINAL)/6_final.def
 $(HANDOFF)/abe/abe_%.sdc: $(TOP_FINAL)/6_final.def flow/common/write_mode_sdc.tcl
 	mkdir -p $(dir $@)
 	MODE_DB=$(TOP_FINAL)/6_final.odb MODE_SPEF=$(TOP_FINAL)/6_final.spef MODE_LIBS="$(TOP_VIEW_LIBS_slow)" \
-	  MODE_NAME=$* MODE_SDC=$(PROJECT_ROOT)/$(TOP_SDC_FILE) MODE_OUTPUT=$@ \
+	  MODE_NAME=$(call handoff_mode,$*) CORE_PERIOD_NS=$(call handoff_period,$*) MODE_SDC=$(PROJECT_ROOT)/$(TOP_SDC_FILE) MODE_OUTPUT=$@ \
 	  $(PNR_EXE) -exit flow/common/write_mode_sdc.tcl
 
 $(HANDOFF)/abe/abe_rule_report.txt: $(TOP_FINAL)/6_final.def $(SECTOR_VIEWS)/abe_sector.lef

@@ -67,7 +67,10 @@ $(SECTOR_RESULTS)/5_route.odb: $(SECTOR_RESULTS)/5_1_grt.odb \
 SECTOR_FINAL = $(SECTOR_WORK)/results/ihp-sg13g2/abe_sector/eco
 SECTOR_ECO_WORK = $(SECTOR_WORK)/eco
 
-SECTOR_ECO_SETUP_MARGIN = 0.05
+# The sector's min period at its clock pin, as the top reads it from the
+# view, lies about 0.09 ns under its own setup slack (release 1.2: +0.244
+# against +0.331 ns), so setup is repaired to 0.1 ns.
+SECTOR_ECO_SETUP_MARGIN = 0.1
 SECTOR_ECO_HOLD_MARGIN = 0.05
 SECTOR_ECO_ROUNDS = 3
 # Pins over the capacitance or slew limits also start a round.

@@ -103,10 +103,10 @@ TOP_ANTENNA_CHECKER ?= openroad
 TOP_ANTENNA_LEFS = $(PLATFORM_COPY)/lef/sg13g2_tech.lef $(PLATFORM_COPY)/lef/sg13g2_stdcell.lef $(TOP_SECTOR_VIEWS)/abe_sector.lef
 
 $(TOP_FINAL)/5_route.odb: $(TOP_RESULTS)/5_route.odb \
-    $(call stamp,top-eco,flow/common/eco.tcl flow/common/layer_rc.tcl flow/rules/padding.tcl flow/rules/clock_cells.tcl flow/rules/clock_layers.tcl flow/rules/clock_jogs.tcl flow/top.mk flow/top/eco.sdc flow/top/antenna_eco.tcl flow/common/antenna_list.tcl)
+    $(call stamp,top-eco,flow/common/eco.tcl flow/common/layer_rc.tcl flow/rules/padding.tcl flow/rules/clock_cells.tcl flow/rules/clock_layers.tcl flow/rules/clock_jogs.tcl flow/top.mk $(TOP_SDC_FILE) flow/top/antenna_eco.tcl flow/common/antenna_list.tcl)
 	rm -rf $(TOP_FINAL) $(TOP_ECO_WORK)
 	mkdir -p $(TOP_FINAL) $(TOP_ECO_WORK)
-	ECO_INPUT=$< ECO_OUTPUT=$@.eco ECO_SDC=$(PROJECT_ROOT)/flow/top/eco.sdc \
+	ECO_INPUT=$< ECO_OUTPUT=$@.eco ECO_SDC=$(PROJECT_ROOT)/$(TOP_SDC_FILE) \
 	  ECO_SLOW_LIBS="$(TOP_LIBS_slow)" ECO_FAST_LIBS="$(TOP_LIBS_fast)" \
 	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_ELECTRICAL=$(ECO_ELECTRICAL) ECO_WORK=$(TOP_ECO_WORK) ECO_REPORT=$(TOP_ECO_WORK)/eco.txt \
@@ -165,16 +165,36 @@ top-rules: $(TOP_FINAL)/6_final.def
 
 # FLAT TIMING
 # Both levels' final netlists and parasitics, timed as one design, a corner at
-# a time. It always runs, so that a miss is never taken as done.
+# a time and at each period that the layouts are signed off at: the 150 MHz
+# grade's and the specification's 140 MHz. It always runs, so that a miss is
+# never taken as done. With FLAT_SOURCE=signoff (the sign-off's own checks)
+# the netlists and parasitics are those that sign-off extracted in its
+# 150 MHz runs, with its slow and fast RC, in place of the flow's nominal
+# extraction; extraction does not depend on the period.
 TOP_FLAT_CORNERS = slow fast
+TOP_FLAT_PERIODS = 6.666 7.142
+FLAT_SOURCE ?= flow
+FLAT_SIGNOFF_SECTOR ?= $(ABE_BUILD)/signoff/abe_sector_150-ties
+FLAT_SIGNOFF_TOP ?= $(ABE_BUILD)/signoff/abe_150-ties
+FLAT_SPEF_slow = slow_1p08V_125C.spef
+FLAT_SPEF_fast = fast_1p32V_m40C.spef
+ifeq ($(FLAT_SOURCE),signoff)
+flat_inputs = FLAT_TOP_NETLIST=$(FLAT_SIGNOFF_TOP)/layout/final.v FLAT_TOP_SPEF=$(FLAT_SIGNOFF_TOP)/parasitics/$(FLAT_SPEF_$(1)) \
+  FLAT_SECTOR_NETLIST=$(FLAT_SIGNOFF_SECTOR)/layout/final.v FLAT_SECTOR_SPEF=$(FLAT_SIGNOFF_SECTOR)/parasitics/$(FLAT_SPEF_$(1))
+else
+flat_inputs = FLAT_TOP_NETLIST=$(TOP_FINAL)/6_final.v FLAT_TOP_SPEF=$(TOP_FINAL)/6_final.spef \
+  FLAT_SECTOR_NETLIST=$(SECTOR_FINAL)/6_final.v FLAT_SECTOR_SPEF=$(SECTOR_FINAL)/6_final.spef
+endif
 
 top-timing: $(TOP_FINAL)/6_final.def
-	mkdir -p $(TOP_WORK)/flat
-	status=0; for corner in $(TOP_FLAT_CORNERS); do \
-	  FLAT_CORNER=$$corner FLAT_PLATFORM=$(PLATFORM_COPY) \
-	  FLAT_TOP_NETLIST=$(TOP_FINAL)/6_final.v FLAT_TOP_SPEF=$(TOP_FINAL)/6_final.spef \
-	  FLAT_SECTOR_NETLIST=$(SECTOR_FINAL)/6_final.v FLAT_SECTOR_SPEF=$(SECTOR_FINAL)/6_final.spef \
-	  FLAT_SDC=$(PROJECT_ROOT)/$(TOP_SDC_FILE) FLAT_REPORTS=$(TOP_WORK)/flat \
-	  sta -no_splash -exit scripts/flat_timing.tcl > $(TOP_WORK)/flat/$$corner.log 2>&1 || status=1; \
-	  grep -v '^Warning' $(TOP_WORK)/flat/$$corner.log | tail -7; \
+	status=0; for period in $(TOP_FLAT_PERIODS); do \
+	  mkdir -p $(TOP_WORK)/flat/$$period; \
+	  for corner in $(TOP_FLAT_CORNERS); do \
+	    echo "flat timing at $$period ns, $$corner corner, from the $(FLAT_SOURCE)'s extraction:"; \
+	    if [ $$corner = slow ]; then inputs="$(call flat_inputs,slow)"; else inputs="$(call flat_inputs,fast)"; fi; \
+	    env $$inputs CORE_PERIOD_NS=$$period FLAT_CORNER=$$corner FLAT_PLATFORM=$(PLATFORM_COPY) \
+	      FLAT_SDC=$(PROJECT_ROOT)/$(TOP_SDC_FILE) FLAT_REPORTS=$(TOP_WORK)/flat/$$period \
+	      sta -no_splash -exit scripts/flat_timing.tcl > $(TOP_WORK)/flat/$$period/$$corner.log 2>&1 || status=1; \
+	    grep -v '^Warning' $(TOP_WORK)/flat/$$period/$$corner.log | tail -7; \
+	  done; \
 	done; exit $$status

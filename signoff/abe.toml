@@ -19,13 +19,18 @@ lef = "build/abe_sector/views/abe_sector.lef"
 gds = "build/abe_sector/results/ihp-sg13g2/abe_sector/eco/6_final.gds"
 lib = { slow = "build/abe_sector/views/abe_sector_slow.lib", typical = "build/abe_sector/views/abe_sector_typ.lib", fast = "build/abe_sector/views/abe_sector_fast.lib" }
 
+# CLOCK
+# The specification's 140 MHz: the constraints take clk_core's functional
+# period from CORE_PERIOD_NS.
 [[mode]]
 name = "func"
 sdc = ["flow/top/abe.sdc"]
+vars = { CORE_PERIOD_NS = "7.142" }
 
 [[mode]]
 name = "shift"
 sdc = ["flow/top/abe.sdc"]
+vars = { CORE_PERIOD_NS = "7.142" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -13,13 +13,18 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# CLOCK
+# The specification's 140 MHz: the constraints take clk_core's functional
+# period from CORE_PERIOD_NS.
 [[mode]]
 name = "func"
 sdc = ["flow/sector/abe_sector.sdc"]
+vars = { CORE_PERIOD_NS = "7.142" }
 
 [[mode]]
 name = "shift"
 sdc = ["flow/sector/abe_sector.sdc"]
+vars = { CORE_PERIOD_NS = "7.142" }
 
 [[inserted]]
 hold = { scan_en = 0 }

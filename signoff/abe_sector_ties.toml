@@ -1,60 +1,29 @@
-include = "signoff/abe_sector.limits.toml"
+include = ["signoff/abe_sector.limits.toml", "signoff/abe_sector_ties_layout.toml"]
 name = "abe_sector-ties"
 design = "designs/abe_sector.json"
 patience = 3
 
-[files]
-synth = "build/abe_sector/synth/abe_sector.v"
-def = "build/abe_sector/results/ihp-sg13g2/abe_sector/ties/6_final.def"
-gds = "build/abe_sector/results/ihp-sg13g2/abe_sector/ties/6_final.gds"
-
-# TIE SHARING ECO
-# Everything but the tie cells on the SRAMs' test pins and their wires stays
-# as released.
-[frozen]
-start = "build/abe_sector/results/ihp-sg13g2/abe_sector/eco/6_final.def"
-keep = ["logic", "pins", "outline", "clock_tree"]
-reason = "the ECO removes tie cells and reroutes their nets, and changes no logic, pin, outline or clock cell"
-
-[[goal]]
-figure = "placed_cells"
-max = 20300
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
+# CLOCK
+# The specification's 140 MHz: the constraints take clk_core's functional period from
+# CORE_PERIOD_NS. Shift mode times the scan clock at 50 ns whatever it is.
 [[mode]]
 name = "func"
 sdc = ["flow/sector/abe_sector.sdc"]
+vars = { CORE_PERIOD_NS = "7.142" }
 
 [[mode]]
 name = "shift"
 sdc = ["flow/sector/abe_sector.sdc"]
+vars = { CORE_PERIOD_NS = "7.142" }
 
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the scan chains are stitched by location after global placement"
+# GOALS OF RELEASE 2.0
+# At 140 MHz, release 1.2's figures plus 5%: power of the sustained workload
+# (7.89 mW) and placed cells (18,721). The 150 MHz run records its power
+# beside them.
+[[goal]]
+figure = "power_mw"
+max = 8.3
 
-# PORT BUDGETS
-# The top registers every bus on its side of the edge, so each way gets 2.0 ns
-# of the period for the top's register and the wire across the spine.
-[[timing.port]]
-name = ["hit_*", "trk_*", "slot_*", "scan_in*", "scan_en", "test_mode", "rst_core_n"]
-input_ns = [0.0, 2.0]
-
-[[timing.port]]
-name = ["sum_*", "scan_out*"]
-output_ns = [0.0, 2.0]
-
-[[timing.port]]
-name = ["*"]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-[decks]
-extra_rules = false
+[[goal]]
+figure = "placed_cells"
+max = 19650

@@ -4,41 +4,18 @@
 # (equiv-released) takes it out of a copy of rtl/ again.
 RECOVERY_PATCH = eco/recovery/flag_gates.patch
 
-# GOALS
-# The recovery's goals stand in sign-off configurations of their own, apart
-# from the release's: power of the sustained workload and placed cells at
-# both levels, and the whole design's cells here. Only the checks that give
-# the figures of every goal are run, each level in a folder of its own. The
-# top's locked goals read the bench's figures too.
-RECOVERY_GOALS_OUT = build/signoff-goals
-RECOVERY_GOALS_CHECKS = goals,size,placement,power,bench
-RECOVERY_CELLS_SECTOR = 18200
-RECOVERY_CELLS_TOP = 14700
-RECOVERY_CELLS_DESIGN = 87500
-RECOVERY_STEPS = recovery-goals-sector recovery-goals-top recovery-targets
+# GOALS OF RELEASE 2.0
+# Power of the sustained workload at 140 MHz and placed cells stand as goals
+# in the 140 MHz sign-off configurations of both levels (release 1.2 plus
+# 5%); the whole design's placed cells are judged here from the cell
+# breakdowns of the own checks (make ties-checks), four sectors and the top.
+GOAL_CELLS_SECTOR = 19650
+GOAL_CELLS_TOP = 16400
+GOAL_CELLS_DESIGN = 95000
 
-.PHONY: recovery-goals $(RECOVERY_STEPS)
+.PHONY: design-cells
 
-# A step that fails while signoff/pending lists it under its own name counts
-# as open, as in CI.
-recovery-goals:
-	@status=0; for step in $(RECOVERY_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then :; \
-	  elif grep -q "^$$step[[:space:]]" signoff/pending; then echo "=== $$step is open in signoff/pending"; \
-	  else status=1; fi; \
-	done; exit $$status
-
-recovery-goals-sector: $(TIES_SECTOR)/6_final.gds
-	$(SIGNOFF) run signoff/abe_sector_recovery.toml --only $(RECOVERY_GOALS_CHECKS) -j 8 \
-	  --out $(RECOVERY_GOALS_OUT)/abe_sector-recovery
-
-recovery-goals-top: $(TIES_TOP)/6_final.gds
-	$(SIGNOFF) run signoff/abe_recovery.toml --only $(RECOVERY_GOALS_CHECKS) -j 8 \
-	  --out $(RECOVERY_GOALS_OUT)/abe-recovery
-
-# The cell breakdowns are the own checks' (make ties-checks), of the final
-# databases with the tie sharing.
-recovery-targets:
-	$(PYTHON) scripts/recovery_targets.py --sector $(ABE_BUILD)/reports/cells_abe_sector.txt \
-	  --top $(ABE_BUILD)/reports/cells_abe.txt --sectors 4 --max-sector $(RECOVERY_CELLS_SECTOR) \
-	  --max-top $(RECOVERY_CELLS_TOP) --max-design $(RECOVERY_CELLS_DESIGN)
+design-cells:
+	$(PYTHON) scripts/cell_goals.py --sector $(ABE_BUILD)/reports/cells_abe_sector.txt \
+	  --top $(ABE_BUILD)/reports/cells_abe.txt --sectors 4 --max-sector $(GOAL_CELLS_SECTOR) \
+	  --max-top $(GOAL_CELLS_TOP) --max-design $(GOAL_CELLS_DESIGN)

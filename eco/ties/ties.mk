@@ -69,19 +69,33 @@ ties-top: $(TIES_TOP)/6_final.gds
 endif
 
 # SIGN-OFF
-# [frozen] compares each level with its released final database.
+# [frozen] compares each level with its released final database. One layout
+# of each level is signed off twice: under the specification's 140 MHz
+# limits and under the 150 MHz grade's. Each top run reads the sector run of
+# its own frequency.
 TIES_SECTOR_SIGNOFF ?= signoff/abe_sector_ties.toml
 TIES_TOP_SIGNOFF ?= signoff/abe_ties.toml
+TIES_SECTOR_150_SIGNOFF ?= signoff/abe_sector_150_ties.toml
+TIES_TOP_150_SIGNOFF ?= signoff/abe_150_ties.toml
+SIGNOFF_JOBS ?= 6
+
+.PHONY: ties-signoff-sector-150 ties-signoff-top-150
 
 ties-signoff-sector: ties-sector $(SECTOR_FINAL)/6_final.def
-	$(SIGNOFF) run $(TIES_SECTOR_SIGNOFF) -j 8 $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD)
+	$(SIGNOFF) run $(TIES_SECTOR_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD)
+
+ties-signoff-sector-150: ties-sector $(SECTOR_FINAL)/6_final.def
+	$(SIGNOFF) run $(TIES_SECTOR_150_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD)
 
 ties-signoff-top: ties-top $(TOP_FINAL)/6_final.def ties-signoff-sector
-	$(SIGNOFF) run $(TIES_TOP_SIGNOFF) -j 8 $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD)
+	$(SIGNOFF) run $(TIES_TOP_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD)
+
+ties-signoff-top-150: ties-top $(TOP_FINAL)/6_final.def ties-signoff-sector-150
+	$(SIGNOFF) run $(TIES_TOP_150_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD)
 
 # The project's own checks on the ECO's databases and views. The top's
 # released stages must not take the new views as a reason to run again, so
 # the views are given without their dependencies.
 ties-checks: ties
 	$(MAKE) --no-print-directory -k TIES_CHECKS=1 SECTOR_FINAL=$(TIES_SECTOR) SECTOR_VIEWS=$(TIES_VIEWS) \
-	  TOP_FINAL=$(TIES_TOP) TOP_SECTOR_VIEWS=$(TIES_VIEWS) TOP_SECTOR_DEPS= TOP_SECTOR_GDS_DEP= $(OWN_CHECKS)
+	  TOP_FINAL=$(TIES_TOP) TOP_SECTOR_VIEWS=$(TIES_VIEWS) TOP_SECTOR_DEPS= TOP_SECTOR_GDS_DEP= FLAT_SOURCE=signoff $(OWN_CHECKS)

@@ -4,7 +4,14 @@ set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
-set period 7.142
+# The functional period of clk_core is the configuration's: the flow and each
+# sign-off mode give it in CORE_PERIOD_NS, 6.666 ns for the 150 MHz grade and
+# 7.142 ns for the specification's 140 MHz, each the longest that its limits
+# allow. Without it the constraints stop rather than guess.
+if {![info exists ::env(CORE_PERIOD_NS)]} {
+  error "abe_sector.sdc: CORE_PERIOD_NS is not set"
+}
+set period $::env(CORE_PERIOD_NS)
 if {$mode eq "shift"} {
   set period 50.0
 }
@@ -28,6 +35,15 @@ if {$mode eq "func"} {
   set_case_analysis 1 [get_ports scan_en]
   # Shift mode holds the test mode high.
   set_case_analysis 1 [get_ports test_mode]
+} else {
+  # The flow takes both modes' paths in one session. It leaves scan_en free,
+  # so that shift paths get hold repair, and holds the test mode low, as the
+  # functional mode does. scan_en changes only in test, with every clock at
+  # the 50 ns shift period, so its setup at the functional period is no path
+  # of either mode and is not repaired. Flat timing checks its arrival
+  # against the shift period.
+  set_case_analysis 0 [get_ports test_mode]
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # DRIVERS AND LOADS
@@ -47,3 +63,10 @@ set_input_delay {*}$outside -max 2.0 $inputs
 set_input_delay {*}$outside -min 0.0 $inputs
 set_output_delay {*}$outside -max 2.0 [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]
+
+# CORE RESET
+# The top's path from its reset synchronizer to the four sectors' pins crosses
+# the die, and at 150 MHz it read 0.30 ns short against the sector's view of
+# release 1.2. The sector's own reset tree is therefore held 0.5 ns under the
+# bus budget, and the top gets that much more of the period.
+set_input_delay {*}$outside -max 2.5 [get_ports rst_core_n]

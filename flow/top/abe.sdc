@@ -4,7 +4,15 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # CLOCKS
-set core_period 7.142
+# The functional period of clk_core is the configuration's: the flow and each
+# sign-off mode give it in CORE_PERIOD_NS, 6.666 ns for the 150 MHz grade and
+# 7.142 ns for the specification's 140 MHz, each the longest that its limits
+# allow. The crossings' bounds below follow it. Without it the constraints
+# stop rather than guess.
+if {![info exists ::env(CORE_PERIOD_NS)]} {
+    error "abe.sdc: CORE_PERIOD_NS is not set"
+}
+set core_period $::env(CORE_PERIOD_NS)
 set cfg_period 40.0
 if {$timing_mode eq "shift"} {
     set core_period 50.0
@@ -33,9 +41,14 @@ if {$timing_mode eq "shift"} {
     # Functional mode holds the test mode low.
     set_case_analysis 0 [get_ports test_mode]
 } else {
-    # The flow leaves scan_en free, so that shift paths are repaired for hold
-    # too, and holds only the reset bypass off.
+    # The flow takes both modes' paths in one session. It leaves scan_en free,
+    # so that shift paths are repaired for hold too, and holds only the reset
+    # bypass off. scan_en changes only in test, with every clock at the 50 ns
+    # shift period, so its setup at the functional period is no path of
+    # either mode and is not repaired. Flat timing checks its arrival at
+    # every pin of both levels against the shift period.
     set_case_analysis 0 [get_ports test_mode]
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # DRIVERS AND LOADS

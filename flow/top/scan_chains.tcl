@@ -124,8 +124,20 @@ foreach chain $strip_chains strip {0 1 2 3 4 5 6 7} {
 }
 
 # CHAIN 8
+# A port that switches needs a buffer of its own. scan_in[8] reads nothing in
+# the RTL, so port buffering gave it none; at release 1.2 a repair buffer
+# stood there by chance, and at 2.0 sign-off's port_buffers check found the
+# port on a flop's scan input.
+set in_port [$block findBTerm "scan_in\[8\]"]
+set in_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] scan_in8_buffer]
+set pin [$in_port getBBox]
+$in_buffer setLocation [expr {max([$pin xMin], [[$block getCoreArea] xMin])}] [$pin yMin]
+$in_buffer setPlacementStatus PLACED
+[$in_buffer findITerm A] connect [port_net $block "scan_in\[8\]"]
+set in_net [odb::dbNet_create $block scan_in8_chain]
+[$in_buffer findITerm X] connect $in_net
 set order [last_not_first_stage [walk_columns $config_chain $column_width] $first_stage_pattern]
-set last [stitch $block [port_net $block "scan_in\[8\]"] $order 8]
+set last [stitch $block $in_net $order 8]
 
 # The output leaves its tie cell, or the input of its port buffer, for the
 # last flop.

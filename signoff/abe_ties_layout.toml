@@ -1,54 +1,29 @@
-include = "signoff/abe.limits.toml"
-name = "abe-recovery"
-design = "designs/abe.json"
-patience = 4
+# THE DELIVERED TOP LAYOUT
+# Files, frozen start, the kit's macros, inserted ports, port budgets,
+# structure and crossings of the top with the tie sharing ECO, shared by its
+# sign-off at 140 MHz (abe_ties.toml) and at 150 MHz (abe_150_ties.toml),
+# which judge one layout. Each names the sector's sign-off of its own
+# frequency.
 
 [files]
 synth = "build/abe/synth/abe.v"
 def = "build/abe/results/ihp-sg13g2/abe/ties/6_final.def"
 gds = "build/abe/results/ihp-sg13g2/abe/ties/6_final.gds"
 
-# TIE SHARING
-# As in the release's configuration, the top's final layout equals the ECO's
-# database and is held to its netlist. Only its GDS, which takes in the
-# sector's, and the sector's views change with the tie sharing.
+# TIE SHARING ECO
+# The top's database is the released one, so its final layout equals the
+# start and is held to the released netlist. Only its GDS, which takes in the
+# sector's, and the sector's views change.
 [frozen]
 start = "build/abe/results/ihp-sg13g2/abe/eco/6_final.v"
 keep = ["ports", "netlist", "clock_tree", "logic"]
-reason = "the tie sharing leaves the top unchanged, which takes it in through the sector's views"
-
-# RECOVERY TARGETS
-# The whole design's power at least 15% below release 1.1 (64.65 mW) and the
-# top's own placed cells at least 10% fewer (16,364 as the cell breakdown
-# counts them).
-[[goal]]
-figure = "power_mw"
-max = 55.0
-
-[[goal]]
-figure = "placed_cells"
-max = 14700
+reason = "the top is unchanged, and takes in the sector's tie sharing through its views"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "abe_sector"
-lef = "build/abe_sector/ties_views/abe_sector.lef"
-gds = "build/abe_sector/results/ihp-sg13g2/abe_sector/ties/6_final.gds"
-lib = { slow = "build/abe_sector/ties_views/abe_sector_slow.lib", typical = "build/abe_sector/ties_views/abe_sector_typ.lib", fast = "build/abe_sector/ties_views/abe_sector_fast.lib" }
-report = "build/signoff/abe_sector-ties/report.json"
-
-[[mode]]
-name = "func"
-sdc = ["flow/top/abe.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/top/abe.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }

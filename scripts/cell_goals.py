@@ -1,4 +1,4 @@
-"""Judges the recovery's placed-cell targets from the cell breakdowns."""
+"""Judges the placed-cell goals of the sector, the top and the whole design from the cell breakdowns."""
 
 import argparse
 import re
@@ -29,7 +29,7 @@ def main():
         sector = placed_cells(args.sector)
         top = placed_cells(args.top)
     except (OSError, ValueError) as error:
-        print(f"recovery targets: FAIL, {error}")
+        print(f"cell goals: FAIL, {error}")
         return 1
 
     design = args.sectors * sector + top
@@ -42,7 +42,7 @@ def main():
     for name, cells, limit in rows:
         verdict = "PASS" if cells <= limit else "FAIL"
         failed += verdict == "FAIL"
-        print(f"recovery targets: {verdict} {name}: {cells} placed cells, at most {limit}")
+        print(f"cell goals: {verdict} {name}: {cells} placed cells, at most {limit}")
     return 1 if failed else 0
 
 

@@ -1,45 +1,27 @@
-include = "signoff/abe_sector.limits.toml"
-name = "abe_sector-recovery"
-design = "designs/abe_sector.json"
-patience = 3
+# THE DELIVERED SECTOR LAYOUT
+# Files, frozen start, macros, inserted ports, port budgets and decks of the
+# sector with the tie sharing ECO, shared by its sign-off at 140 MHz
+# (abe_sector_ties.toml) and at 150 MHz (abe_sector_150_ties.toml), which
+# judge one layout.
 
 [files]
 synth = "build/abe_sector/synth/abe_sector.v"
 def = "build/abe_sector/results/ihp-sg13g2/abe_sector/ties/6_final.def"
 gds = "build/abe_sector/results/ihp-sg13g2/abe_sector/ties/6_final.gds"
 
-# TIE SHARING
-# As in the release's configuration, everything but the tie cells on the
-# SRAMs' test pins and their wires stays as routed.
+# TIE SHARING ECO
+# Everything but the tie cells on the SRAMs' test pins and their wires stays
+# as released.
 [frozen]
 start = "build/abe_sector/results/ihp-sg13g2/abe_sector/eco/6_final.def"
 keep = ["logic", "pins", "outline", "clock_tree"]
 reason = "the ECO removes tie cells and reroutes their nets, and changes no logic, pin, outline or clock cell"
-
-# RECOVERY TARGETS
-# At least 15% less power than release 1.1 (13.70 mW) and at least 10% fewer
-# placed cells (20,241 as the cell breakdown counts them).
-[[goal]]
-figure = "power_mw"
-max = 11.6
-
-[[goal]]
-figure = "placed_cells"
-max = 18200
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["flow/sector/abe_sector.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/sector/abe_sector.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,94 @@
+{
+  "top": "abe_sector",
+  "files": [
+    "rtl/abe_pkg.sv",
+    "rtl/abe_clock_gate.sv",
+    "rtl/abe_sram_1p.sv",
+    "rtl/abe_sram_2p.sv",
+    "rtl/abe_hit_map.sv",
+    "rtl/abe_claim_bank.sv",
+    "rtl/abe_track_store.sv",
+    "rtl/abe_square_root.sv",
+    "rtl/abe_span_bounds.sv",
+    "rtl/abe_tile_walker.sv",
+    "rtl/abe_classifier.sv",
+    "rtl/abe_recip_table.sv",
+    "rtl/abe_collect.sv",
+    "rtl/abe_group_queue.sv",
+    "rtl/abe_rasterizer.sv",
+    "rtl/abe_sector_control.sv",
+    "rtl/abe_sum_output.sv",
+    "rtl/abe_sector.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 6.666,
+      "target_ns": 6.666
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "abe_tb",
+    "files": [
+      "rtl/abe_sync.sv",
+      "rtl/abe_reset_sync.sv",
+      "rtl/abe_counter.sv",
+      "rtl/abe_input_stage.sv",
+      "rtl/abe_event_timer.sv",
+      "rtl/abe_track_table.sv",
+      "rtl/abe_hit_steer.sv",
+      "rtl/abe_accumulate.sv",
+      "rtl/abe_divider.sv",
+      "rtl/abe_finalize.sv",
+      "rtl/abe_output_stage.sv",
+      "rtl/abe_regs.sv",
+      "rtl/abe_cfg_port.sv",
+      "rtl/abe.sv",
+      "tb/abe_tb_pkg.sv",
+      "tb/abe_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.u_sector0",
+    "plusargs": [
+      "+test=workload",
+      "+test=cases",
+      "+test=framing",
+      "+test=deadline",
+      "+test=registers",
+      "+test=resets",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=stress +seed=3"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/abe_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/sector/config.mk",
+    "sdc": [
+      "flow/sector/abe_sector.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
