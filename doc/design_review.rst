@@ -431,3 +431,139 @@ edge that loads the flags), a block that opens without a load, the bypass
 with first-touch flags in blocks, a ``rst_cfg_n`` reset alone, register-port
 writes (no register address reaches these flags), scan shift with
 ``scan_en`` and the return from scan.
+
+Review of the 150 MHz grade (release 2.0)
+-----------------------------------------
+
+Release 2.0 closes both levels at 150 MHz and signs each layout off at
+150 MHz and at 140 MHz. No RTL changed. The changed sections of the
+specification (Clocks and sizing with Speed grades, Partition ports with
+Partition budgets, and the opening of Resets) were read against the
+requirements by a reader who saw only those two texts. Back-to-back claims to
+one word at distances of one to five cycles in each bank, each reset alone
+and in mid-traffic, the slot edges, scan shift and the arithmetic of the SRAM
+budget were worked through. The text was then corrected as listed. P9 found
+that no run timed a change of ``scan_en`` or ``test_mode``, which a new own
+check now covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - Back-to-back claims to one word at one to five cycles, with and
+       without contention, across the period change.
+     - none
+     - No finding. Cycles are unchanged, and the forward loop starts and
+       ends at registers.
+     - The bench on RTL and on both netlists at 6.666 ns and 7.142 ns in
+       sign-off (``bench``, ``gatesim``), cases ``test=stress`` and
+       ``test=random``.
+   * - P2
+     - One rasterizer leaves no second rasterizer to contend for a bank,
+       and halves the events per slot against the requirements' plan.
+     - unclear
+     - None in 2.0. RASTERIZERS = 1 is the choice of the Budget section
+       since release 1.0, unchanged here. A bank pair still arbitrates the
+       rasterizer's claims against its own blocked write-backs.
+     - Bench ``test=stress``; the earlier reviews of this document.
+   * - P3
+     - SRAM contents after a reset in mid-traffic: how a first claim or an
+       unwritten half-row avoids stale data.
+     - unclear
+     - None. The Resets table states it: every word is written before it is
+       read, as the written and first-touch flags tell, and both flag sets
+       clear on the core reset.
+     - Four-state runs of RTL and netlists (``make xprop``,
+       ``xprop-netlist``); bench ``test=resets``.
+   * - P4
+     - The minimum reset length was given as 160 ns and as "at least 22
+       ``clk_core`` edges", which is 146.65 ns at 150 MHz.
+     - unclear
+     - Text. The rule is 160 ns, with 22 edges at 140 MHz and 24 at
+       150 MHz.
+     - Bench ``test=resets`` and ``test=reset_race`` hold each reset for at
+       least 160 ns.
+   * - P5
+     - A reset of one domain alone during a register-port transfer, and the
+       first cycle after release.
+     - unclear
+     - None. Register-port crossing under reset and the Resets table give
+       both, unchanged since release 1.0.
+     - Bench ``test=reset_race`` and ``test=resets``.
+   * - P6
+     - The reset budget split could not be checked: no reference, recovery
+       or uncertainty was stated.
+     - unclear
+     - Text. The 2.5 ns counts from the mean clock arrival at the sector's
+       registers, with the uncertainty taken off and recovery met at every
+       register, as for every port budget.
+     - Sign-off timing at both levels and frequencies (the top reads the
+       sector's reset arc from its view). Flat timing's recovery slack from
+       the core reset into the sectors, in the run record.
+   * - P7
+     - Removal of the reset release was not mentioned.
+     - unclear
+     - Text. Sign-off times removal at the fast corner at both levels.
+     - Sign-off ``slack`` (hold at the fast corner includes removal), flat
+       timing's hold.
+   * - P8
+     - Slots and latency in time, and the asynchronous register port, where
+       cycle equality cannot hold.
+     - unclear
+     - Text. Slots, deadlines and the late flag count ``clk_core`` cycles
+       (27.30 us at 150 MHz), and cycle equality is stated for the
+       ``clk_core`` ports.
+     - Bench ``test=registers`` and ``test=reset_race`` at both periods in
+       sign-off.
+   * - P9
+     - Both modes hold ``scan_en`` and ``test_mode`` constant, so no run
+       timed a change of either, and the flow no longer repairs
+       ``scan_en``'s setup.
+     - medium
+     - Text, and a new own check. Flat timing times every path from
+       ``scan_en`` and ``test_mode``, the reset bypass included, for setup
+       at the 50 ns shift period and for hold at the fast corner. It fails
+       at a 3 ns shift period. Capture is not a mode of its own: its paths
+       are the functional ones and the bypass.
+     - ``make top-timing`` (own checks), item ``scan_control_slack_ns``.
+   * - P10
+     - The reset path in shift: the text left no room for a test bypass.
+     - unclear
+     - None. The Resets table lists the bypass with ``test_mode`` high. In
+       shift the reset ports must be held high, as the scan shift check
+       holds them.
+     - Scan shift through every chain (``make scan-sector``,
+       ``scan-top``).
+   * - P11
+     - The hit map's 140 MHz entry did not follow from the rounded terms
+       shown (1.01 against 1.00).
+     - low
+     - Text. The table gives the script's terms and results to the
+       picosecond.
+     - ``scripts/sram_read_budget.py``.
+   * - P12
+     - The SRAM budget's assumptions do not bound the path (load, falling
+       edge, skew as an expectation).
+     - unclear
+     - Text. Each term is the later edge; the worst-entry figures are given
+       (0.29 ns left for the hit map at 150 MHz, -0.13 ns at 160 MHz); the
+       skew is a result, and sign-off times every SRAM-to-register path on
+       its own extraction.
+     - Sign-off ``slack`` at 6.666 ns; flat timing's class report.
+   * - P13
+     - The periods are truncated to the picosecond, not "never rounded".
+     - low
+     - Text. Truncated, never rounded up, so each frequency is met or
+       exceeded.
+     - The locked limits and the configurations' ``CORE_PERIOD_NS``.
+   * - P14
+     - A run record was cited by number.
+     - low
+     - Text. Run records are cited by title.
+     - Specification only.

@@ -22,7 +22,9 @@ Clocks and sizing
    * - Item
      - Value
    * - ``clk_core``
-     - 7.142 ns (140 MHz), all processing
+     - all processing: 6.666 ns (150 MHz) in the 150 MHz grade, and 7.142 ns
+       (140 MHz) in the specification's part; one layout of each level meets
+       both (see Speed grades)
    * - ``clk_cfg``
      - 40 ns (25 MHz), register-port front end only, asynchronous to ``clk_core``
    * - Scan shift
@@ -47,6 +49,76 @@ slack on one unscaled extraction, because slow edges on long nets lose up to
 0.44 ns to the scaling. Its ECO stage repairs to 0.05 ns on the scaled
 extraction wherever a path still fails. Hold is closed to 0.05 ns at the
 fast corner on the same extraction scaled by 0.88.
+
+Speed grades
+~~~~~~~~~~~~
+
+Release 2.0 is one layout of each level, closed at 150 MHz and signed off
+under two sets of limits: the 150 MHz grade's (``clk_core`` at 6.666 ns) and
+the specification's 140 MHz (7.142 ns). Every other limit is the same in both:
+uncertainty, scan shift at 50 ns, ``clk_cfg`` at 40 ns, the port budgets,
+IR drop, routing layers, cells, the outline and the bench's goals. Function
+is the same cycle for cycle at every ``clk_core`` port. Slots, deadlines
+and the late flag count ``clk_core`` cycles, so a slot lasts 29.25 us at
+140 MHz and 27.30 us at 150 MHz, and results still leave 8,192 cycles after
+the event's first word. The register port is asynchronous at 25 MHz, so its
+latency in ``clk_core`` cycles varies with phase in both grades (see
+Register-port crossing under reset). Each period is the longest that its
+limits allow, truncated to the picosecond and never rounded up, so that
+each grade's frequency is met or exceeded. The constraints take
+it from the variable ``CORE_PERIOD_NS``, which the flow (6.666 ns) and each
+sign-off configuration's modes set, so that the crossing bounds of one period
+and the flat timing follow it.
+
+The kit's SRAMs bound the clock. Their read data leave 5.0 to 5.6 ns after
+the clock edge at the slow corner (falling and rising), and the registers
+that capture them (``held_word`` in the hit map, ``read_word`` in a claim
+bank pair) need about 0.31 ns of setup. With the SRAM and its capture
+register clocked at the same instant, the budget is as below. Each term is
+the later of the rising and falling edge, and the figures are computed
+before rounding.
+
+.. list-table:: SRAM read capture at the slow corner (1.08 V, 125 C), assuming
+   a clock-pin slew of 0.2 ns at the SRAM, a read-data load of 0.01 pF, a
+   data slew of 0.1 ns at the register, 0.215 ns of setup uncertainty and the
+   5% late derate
+   :header-rows: 1
+
+   * - SRAM
+     - Clock to read data, whole table
+     - Worst entry, derated
+     - Derated delay and setup at the assumed slew and load
+     - Left at 140 MHz
+     - Left at 150 MHz
+     - Left at 160 MHz
+   * - RM_IHPSG13_1P_256x32 (claim banks)
+     - 5.02 to 5.44 ns
+     - 5.71 ns
+     - 5.479 + 0.311 ns
+     - 1.137 ns
+     - 0.661 ns
+     - 0.245 ns
+   * - RM_IHPSG13_2P_256x32 (hit map)
+     - 5.15 to 5.57 ns
+     - 5.85 ns
+     - 5.614 + 0.311 ns
+     - 1.002 ns
+     - 0.526 ns
+     - 0.110 ns
+
+"Left" is what remains for the read-data wire, the extra delay that the
+wire's load adds, and any clock skew between the SRAM and its capture
+register. The table is the output of ``scripts/sram_read_budget.py`` on the
+kit's slow Liberty. With the worst derated entry in place of the assumed
+point, 0.43 ns is left for the claim banks and 0.29 ns for the hit map at
+150 MHz, and 0.02 ns and -0.13 ns at 160 MHz. The hit map binds, so 150 MHz
+is the fastest grade. Both capture groups are clock-gated, so their
+registers are clocked a gate's delay after their SRAM, a small positive skew
+on the read path. That skew is a result of the tree and not a constraint:
+sign-off times every SRAM-to-register path at both levels, on its own
+extraction. Timed at 6.666 ns on sign-off's extraction, the hit map's read
+capture kept 0.41 ns in release 1.2's layouts (Release 1.2 measured at
+150 MHz) and 0.63 ns in release 2.0's (Release 2.0 closed at 150 MHz).
 
 Data formats
 ------------
@@ -461,13 +533,42 @@ once and scan never shifts through a control.
      - out
      - a signal-band hit of the track read a claim sum of 255
 
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+Each bus that crosses the sector's edge is registered on both sides, and
+each way gets 2.0 ns of the period for the top's register and the wire
+across the spine. Like every port budget, it counts from the mean clock
+arrival at the sector's registers, and the sector meets it with the setup
+uncertainty (0.215 ns) taken off the period.
+
+The core reset is the exception. The sector's constraints give
+``rst_core_n`` an input delay of 2.5 ns, so that its own reset tree must meet
+recovery (about 0.3 ns at the slow corner) at every register within the
+period less 2.5 ns and the uncertainty. The top's path from its synchronizer
+to the four sectors' pins, which crosses the die, gets the other 2.5 ns. In
+release 1.2 the sector's tree had 2.0 ns against it, and at 6.666 ns the
+top's path read 0.30 ns short against that sector's view (Release 1.2
+measured at 150 MHz). Release 2.0 meets it at both levels, and flat timing
+gives the core reset 0.79 ns of recovery slack into the sectors' registers
+(Release 2.0 closed at 150 MHz).
+
+Both modes hold ``scan_en`` and ``test_mode`` constant, so sign-off times no
+change of either. They change only in test, with every clock at 50 ns, and
+flat timing checks every path from them, the reset bypass included, for
+setup at that period and for hold at the fast corner. The flow leaves
+``scan_en`` free for hold repair and does not repair its setup at the
+functional period. Capture (``scan_en`` low, ``test_mode`` high) is not a
+mode of its own: its paths are the functional ones at 50 ns and the reset
+bypass.
+
 Resets
 ------
 
 Both resets assert asynchronously and are released through a two-flop
 synchronizer in their own clock. Each must be held low for at least 160 ns
-(four ``clk_cfg`` cycles, at least 22 ``clk_core`` rising edges) with both
-clocks running. That length clears the register-port handshake on both sides
+(four ``clk_cfg`` cycles, and at least 22 ``clk_core`` rising edges at
+140 MHz or 24 at 150 MHz) with both clocks running. The rule is the 160 ns. That length clears the register-port handshake on both sides
 of the crossing.
 
 Every register with a reset takes it straight from the synchronizer of its
@@ -475,7 +576,8 @@ own clock, with nothing but buffers and pairs of inverters between. It
 therefore clears at once, in the cycle in which its reset port falls and
 without a clock edge. The synchronized core reset is buffered only at the
 partition boundary and then spread by the layout's repair, and sign-off
-times its release as a recovery check against the period at every register.
+times its release as a recovery check against the period at every register
+at the slow corner, and as a removal check at the fast corner.
 The registers without reset are the register port's held values (see below)
 and the SRAMs' contents, which are never read before they are written.
 

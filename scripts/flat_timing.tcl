@@ -190,25 +190,33 @@ close $channel
 # Both modes hold scan_en and test_mode still, and the flow leaves scan_en's
 # setup out, so no other run times a change of either. They change only in
 # test, with every clock at the 50 ns shift period: from the 2.0 ns input
-# budget, every path from them must meet setup at that period.
+# budget, every path from them must meet setup at that period at the slow
+# corner, and hold from an input delay of 0 at the fast corner. The reset
+# bypass that test_mode selects counts too (recovery and removal).
 set shift_period 50.0
 if {[info exists ::env(FLAT_SHIFT_PERIOD)]} {
     set shift_period $::env(FLAT_SHIFT_PERIOD)
 }
-if {$corner eq "slow"} {
-    set ::control_ports [get_ports {scan_en test_mode}]
-    unset_case_analysis $::control_ports
-    set_input_delay 2.0 -clock clk_core $::control_ports
-    with_output_to_variable text "report_checks -path_delay max -from \$::control_ports -digits 4"
-    set slacks [lmap {match value} [regexp -all -inline {(-?[0-9.]+)\s+slack \((?:MET|VIOLATED)\)} $text] {
-        set value}]
-    if {[llength $slacks] == 0} {
-        puts "flat timing: FAIL, no path from scan_en or test_mode: [string range [string trim $text] 0 300]"
-        exit 1
-    }
-    set control_slack [expr {[tcl::mathfunc::min {*}$slacks] + $shift_period - $::env(CORE_PERIOD_NS)}]
-    report_checks -path_delay max -from $::control_ports -digits 3 > $reports/scan_controls_$corner.rpt
+# As for every port budget, the delays count from the mean clock arrival at
+# the registers, here those of both levels.
+set ::control_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $::control_ports
+set reference [at_mean_arrival clk_core]
+set_input_delay -max 2.0 {*}$reference $::control_ports
+set_input_delay -min 0.0 {*}$reference $::control_ports
+set control_delay [expr {$corner eq "slow" ? "max" : "min"}]
+with_output_to_variable text "report_checks -path_delay $control_delay -from \$::control_ports -digits 4"
+set slacks [lmap {match value} [regexp -all -inline {(-?[0-9.]+)\s+slack \((?:MET|VIOLATED)\)} $text] {
+    set value}]
+if {[llength $slacks] == 0} {
+    puts "flat timing: FAIL, no path from scan_en or test_mode: [string range [string trim $text] 0 300]"
+    exit 1
 }
+set control_slack [tcl::mathfunc::min {*}$slacks]
+if {$corner eq "slow"} {
+    set control_slack [expr {$control_slack + $shift_period - $::env(CORE_PERIOD_NS)}]
+}
+report_checks -path_delay $control_delay -from $::control_ports -digits 3 > $reports/scan_controls_$corner.rpt
 
 # SUMMARY
 set checks [list \
@@ -216,9 +224,7 @@ set checks [list \
     hold_slack_ns $hold [expr {$corner ne "fast" || $hold >= 0}] \
     clock_latency_ns $latest [expr {$latest <= $latency_limit}] \
     clock_skew_ns $skew [expr {$skew <= $skew_limit}]]
-if {$corner eq "slow"} {
-    lappend checks scan_control_slack_ns $control_slack [expr {$control_slack >= 0}]
-}
+lappend checks scan_control_slack_ns $control_slack [expr {$control_slack >= 0}]
 set channel [open $reports/summary_$corner.txt w]
 set failed 0
 foreach {name value passed} $checks {
