@@ -5,15 +5,17 @@
 # through logic to the registers, SRAMs and ports that start its paths, and
 # forward to those that end them. The first class that matches, in this
 # order, takes the cell:
-#   reset         a path from the core reset (its synchronizer or the
-#                 rst_core_n port) or into a register's reset pin
-#   scan_en       a path from the scan_en port, which sign-off times only in
-#                 shift mode
-#   sram_read     a path from an SRAM's read data
-#   claim_forward a path into a claim bank's write-data register
-#   spine         a path to or from a sector instance (at the top)
-#   port          a path from an input port or to an output port
+#   reset         every start is the core reset (its synchronizer or the
+#                 rst_core_n port), or every end a register's reset pin
+#   scan_en       every start is the scan_en or test_mode port, which
+#                 sign-off holds constant in both modes
+#   sram_read     some path from an SRAM's read data
+#   claim_forward some path into a claim bank's write-data register
+#   spine         some path to or from a sector instance (at the top)
+#   port          some path from an input port or to an output port
 #   other         the rest, counted by the module of the end register
+# A cell on a reset or scan path that also carries data counts with the
+# data's class.
 # Writes CLASSES_REPORT.
 foreach name {CLASSES_DB CLASSES_REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -85,41 +87,54 @@ proc walk {start direction} {
   return $found
 }
 
+proc all_match {items patterns} {
+  if {[llength $items] == 0} {
+    return 0
+  }
+  foreach item $items {
+    set hit 0
+    foreach pattern $patterns {
+      if {[string match $pattern $item]} {
+        set hit 1
+        break
+      }
+    }
+    if {!$hit} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc any_match {items pattern} {
+  foreach item $items {
+    if {[string match $pattern $item]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc class_of {inst} {
   set starts [walk $inst back]
   set ends [walk $inst forward]
-  foreach item $starts {
-    if {[string match *second_stage* $item] || $item eq "port:rst_core_n"} {
-      return reset
-    }
+  if {[all_match $starts {*second_stage* port:rst_core_n}] || [all_match $ends {*/RESET_B}]} {
+    return reset
   }
-  foreach item $ends {
-    if {[string match */RESET_B $item]} {
-      return reset
-    }
-  }
-  if {[lsearch -exact $starts port:scan_en] >= 0} {
+  if {[all_match $starts {port:scan_en port:test_mode}]} {
     return scan_en
   }
-  foreach item $starts {
-    if {[string match *memory*/A_DOUT* $item] || [string match *u_memory/A_DOUT* $item]} {
-      return sram_read
-    }
+  if {[any_match $starts *memory*/A_DOUT*]} {
+    return sram_read
   }
-  foreach item $ends {
-    if {[string match *u_claim_bank.memory_data*/D $item]} {
-      return claim_forward
-    }
+  if {[any_match $ends *u_claim_bank.memory_data*/D]} {
+    return claim_forward
   }
-  foreach item [concat $starts $ends] {
-    if {[string match u_sector*/* $item]} {
-      return spine
-    }
+  if {[any_match [concat $starts $ends] u_sector*/*]} {
+    return spine
   }
-  foreach item [concat $starts $ends] {
-    if {[string match port:* $item]} {
-      return port
-    }
+  if {[any_match [concat $starts $ends] port:*]} {
+    return port
   }
   set module other
   foreach item $ends {
