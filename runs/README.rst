@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is one run that decided something. Slack is sign-off's, at the slow
-corner for setup and the fast corner for hold, in ns. TNS is the sum of
+corner for setup and the fast corner for hold, in ns, at 7.142 ns up to run
+14 and at the 150 MHz grade's 6.666 ns from run 15 on. TNS is the sum of
 negative setup slack over endpoints. Overflow is the global router's. Up to
 run 05 it is the count of gcell edges short of tracks after the first pass.
 From run 07 on it is the tracks over the adjusted capacity after the last
@@ -286,3 +287,73 @@ the last recorded sign-off.
      - 6
      - 0
      - 397,138
+   * - :doc:`15_measure_150`
+     - ``1b66e89``
+     - sector
+     - release 1.2's layout timed at 6.666 ns, setup fails
+     - -0.145
+     - -0.232
+     - +0.071
+     - \-
+     - \-
+     - 354,058
+   * - :doc:`15_measure_150`
+     - ``1b66e89``
+     - top
+     - release 1.2's layout timed at 6.666 ns, setup and min period fail
+     - -0.304
+     - -6.795
+     - +0.048
+     - \-
+     - \-
+     - 397,138
+   * - :doc:`15_measure_150`
+     - ``6c8ca67``
+     - sector
+     - release 1.2's flow at 6.666 ns, global route
+     - \-
+     - \-
+     - \-
+     - 194
+     - \-
+     - \-
+   * - :doc:`15_measure_150`
+     - ``6c8ca67``
+     - top
+     - release 1.2's flow at 6.666 ns, global route
+     - \-
+     - \-
+     - \-
+     - 130
+     - \-
+     - \-
+   * - :doc:`16_close_150`
+     - before ``bd4e683``
+     - sector
+     - run 1, timing at 6.666 ns, PASS
+     - +0.339
+     - 0
+     - +0.074
+     - 72
+     - \-
+     - 356,306
+   * - :doc:`16_close_150`
+     - before ``bd4e683``
+     - top
+     - run 1, timing at 6.666 ns, port buffer fails
+     - met
+     - 0
+     - \-
+     - \-
+     - \-
+     - \-
+   * - :doc:`16_close_150`
+     - ``bd4e683``
+     - top
+     - run 2, timing at 6.666 ns, PASS
+     - +0.656
+     - 0
+     - +0.061
+     - 14
+     - \-
+     - 397,746
