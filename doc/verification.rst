@@ -533,3 +533,26 @@ changes in simulation only at a reset edge or a clock edge. The gates now
 open from a core reset to the first edge after it (design review, G2), and
 the runs pass. The testbench is locked and was not changed.
 
+
+The 150 MHz grade
+-----------------
+
+Release 2.0 changes no RTL, testbench, case file or model against release
+1.2, so coverage and the mutants' survivors above still stand, and sign-off
+measures them again in every configuration. Each level's one layout is
+signed off twice, and each sign-off runs the bench, the gate-level runs of
+the synthesized and final netlists and the power workload with
+``+period_ns`` from its own design file: 6.666 ns in ``abe_sector_150-ties``
+and ``abe_150-ties``, 7.142 ns in ``abe_sector-ties`` and ``abe-ties``.
+
+Flat timing (``make top-timing``) now runs at both periods, on the netlists
+and the slow and fast parasitics that sign-off extracted in its 150 MHz
+runs, in place of the flow's nominal extraction, which read the claim banks
+0.24 ns better (Release 1.2 measured at 150 MHz). It also times the scan
+controls (design review, P9). Both modes hold ``scan_en`` and ``test_mode``
+constant, and the flow no longer repairs ``scan_en``'s setup, so flat timing
+releases both, gives them the port budget's input delay, and requires every
+path from them, the reset bypass included, to meet setup at the 50 ns shift
+period and hold at the fast corner. With ``FLAT_SHIFT_PERIOD=3`` the check
+failed, as it must (-10.53 ns at 3 ns, +36.47 ns at 50 ns on run 2's layouts,
+before the hold half was added).
