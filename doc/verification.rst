@@ -554,5 +554,6 @@ constant, and the flow no longer repairs ``scan_en``'s setup, so flat timing
 releases both, gives them the port budget's input delay, and requires every
 path from them, the reset bypass included, to meet setup at the 50 ns shift
 period and hold at the fast corner. With ``FLAT_SHIFT_PERIOD=3`` the check
-failed, as it must (-10.53 ns at 3 ns, +36.47 ns at 50 ns on run 2's layouts,
-before the hold half was added).
+failed, as it must (-10.53 ns at 3 ns against +36.47 ns at 50 ns on run 2's
+layouts, with the delay then counted from the clock's source; +34.20 ns once
+counted from the mean arrival, as the final check does).
