@@ -40,18 +40,21 @@ views are not kept in the repository.
      - ``abe_slow.spef``, ``abe_typ.spef``, ``abe_fast.spef``
      - ``abe_sector_slow.spef``, ``abe_sector_typ.spef``, ``abe_sector_fast.spef``
    * - Constraints
-     - ``abe_func.sdc``, ``abe_shift.sdc``
-     - ``abe_sector_func.sdc``, ``abe_sector_shift.sdc``
+     - ``abe_func.sdc`` (150 MHz), ``abe_func_140.sdc``, ``abe_shift.sdc``
+     - ``abe_sector_func.sdc`` (150 MHz), ``abe_sector_func_140.sdc``,
+       ``abe_sector_shift.sdc``
    * - Rule report
      - ``abe_rule_report.txt``
      - ``abe_sector_rule_report.txt``
 
-The views come from the final databases of release 1.2, with the tie
-sharing applied to the sector. Release 1.2 changed both layouts and the
-sector's netlist against release 1.1: the sector has 24 more clock gates
-and three more registers (3,290 scan flops), its clock tree has half the
-buffers, and the top has 72 antenna diodes in place of 680. The sector's
-ports and pins are unchanged.
+The views come from the final databases of release 2.0, with the tie
+sharing applied to the sector. One layout of each level serves both grades:
+the 150 MHz grade (``clk_core`` at 6.666 ns) and the specification's
+140 MHz part (7.142 ns). The timing views do not depend on the period, so
+the same Liberty files serve both, and only the functional SDC differs.
+Release 2.0 changed both layouts against release 1.2 but neither netlist's
+function, ports or pins: the sector has 263 fewer placed cells, and the top
+has a port buffer on ``scan_in[8]`` and 103 antenna diodes in place of 72.
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
 -40 C). Each level is extracted once. The slow and fast SPEF files and timing
@@ -59,10 +62,9 @@ views scale the capacitance of that extraction by 1.12 and 0.88, as sign-off
 does. Each timing view is written in a session of its own, from the SDC
 without port drivers. With several corners loaded in one session, every view
 would take the slow corner's clock-to-output and hide hold misses above the
-block. The sector's views of release 1.2 (run record 13) read as below
-(``scripts/view_arcs.py``, first entry of each table, so smallest slew and
-load). Each arc kind scales with the corner as the cells do. The top's rows
-are release 1.1's (run record 10); its views were not read again.
+block. The views of release 2.0 read as below (``scripts/view_arcs.py`` on
+the hand-off set of the record run of run record 17, over every table
+entry).
 
 .. list-table::
    :header-rows: 1
@@ -72,35 +74,36 @@ are release 1.1's (run record 10); its views were not read again.
      - Largest setup
      - Largest hold
    * - ``abe_sector`` slow
-     - 1.835 to 2.125 ns
-     - 2.943 ns (``scan_en``)
-     - 1.018 ns
+     - 1.597 to 1.884 ns
+     - 2.186 ns (``rst_core_n``)
+     - 0.830 ns
    * - ``abe_sector`` typical
-     - 1.139 to 1.314 ns
-     - 1.671 ns (``scan_en``)
-     - 0.626 ns
+     - 1.006 to 1.183 ns
+     - 1.326 ns (``rst_core_n``)
+     - 0.511 ns
    * - ``abe_sector`` fast
-     - 0.742 to 0.854 ns
-     - 0.983 ns (``rst_core_n``)
-     - 0.408 ns
+     - 0.671 to 0.788 ns
+     - 0.849 ns (``rst_core_n``)
+     - 0.343 ns
    * - ``abe`` slow
-     - 1.358 to 5.007 ns
-     - 2.568 ns
-     - 1.548 ns
+     - 1.669 to 4.533 ns
+     - 1.685 ns
+     - 1.618 ns
    * - ``abe`` typical
-     - 0.827 to 2.997 ns
-     - 1.454 ns
-     - 0.966 ns
+     - 0.992 to 2.738 ns
+     - 0.962 ns
+     - 1.007 ns
    * - ``abe`` fast
-     - 0.537 to 1.877 ns
-     - 0.882 ns
-     - 0.638 ns
+     - 0.625 to 1.715 ns
+     - 0.569 ns
+     - 0.652 ns
 
-The largest clock-to-output of the sector is a scan output at the slow
-corner and ``sum_valid`` at the others. Its largest setup is ``scan_en``
-into its scan multiplexers at the slow and typical corners, where release
-1.1's was the recovery of its core reset, and that reset's recovery at the
-fast corner. ``scan_en`` is timed in the shift mode only, at 50 ns.
+The largest clock-to-output of the sector is ``sum_valid`` at every corner,
+and its largest setup is the recovery of its core reset, which the sector's
+budget of 2.5 ns on ``rst_core_n`` bounds (release 1.2's view gave 2.943 ns
+for ``scan_en`` at the slow corner, whose setup the flow no longer repairs
+at the functional period). The top's largest clock-to-output is
+``scan_out[0]``, a shift path.
 
 The SDC of each mode is written from the routed design, with every port
 budget resolved against the layout's own clock arrival (``-reference_pin``),
@@ -191,20 +194,30 @@ block, is outside this budget.
      - ``abe_sector``
      - ``abe`` own
      - Source
-   * - Static IR drop, typical corner
-     - 0.068%
-     - 0.051%
-     - release 1.2 (run record 13)
-   * - Power, sustained workload, typical corner
-     - 7.89 mW each
-     - 9.64 mW
-     - release 1.2, as sign-off gave it (run record 13)
+   * - Static IR drop, typical corner, 150 MHz
+     - 0.061%
+     - 0.063%
+     - release 2.0 (run record 17)
+   * - Static IR drop, typical corner, 140 MHz
+     - 0.057%
+     - 0.059%
+     - release 2.0 (run record 17)
+   * - Power, sustained workload, typical corner, 150 MHz
+     - 8.85 mW each
+     - 10.25 mW
+     - release 2.0, as sign-off gave it (run record 17)
+   * - Power, sustained workload, typical corner, 140 MHz
+     - 8.26 mW each
+     - 9.57 mW
+     - release 2.0, as sign-off gave it (run record 17)
 
-With four sectors, the whole block takes 41.2 mW under the sustained
-workload of the specification (Budget), which has 16 tracks of radius 12 to
-32, hs = 1, hb = 3 and 512 hit words in every slot. Release 1.1 took
-64.7 mW (13.7 mW a sector). Of a sector's 7.89 mW, the clock tree takes
-2.75 mW and the registers' clock pins 3.57 mW (run record 13).
+With four sectors, the whole block takes 45.6 mW at 150 MHz and 42.6 mW at
+140 MHz under the sustained workload of the specification (Budget), which
+has 16 tracks of radius 12 to 32, hs = 1, hb = 3 and 512 hit words in every
+slot. Power follows the clock: the workload takes the same cycles, 7% faster
+at 150 MHz. Release 1.2 took 41.2 mW at 140 MHz (7.89 mW a sector), and
+release 1.1 64.7 mW. Of a sector's 8.26 mW at 140 MHz, the clock tree takes
+3.33 mW and the registers 4.21 mW, their clock pins included.
 
 Clocks
 ------
@@ -218,13 +231,18 @@ Clocks
      - Uncertainty
      - Insertion delay and skew
    * - ``clk_core``
-     - 7.142 ns (140 MHz)
+     - 6.666 ns (150 MHz grade) or 7.142 ns (140 MHz)
      - 50 ns (20 MHz)
      - 0.215 ns setup, 0.05 ns hold
      - At most 5.1 ns and 0.6 ns over every register of both levels.
-       Flat timing gives 2.555 ns and 0.349 ns at the slow corner, and the
-       sector alone 1.51 ns and 0.323 ns at its clock pin (release 1.2, run
-       record 13; 2.28, 0.306, 1.38 and 0.31 ns at release 1.1).
+       Flat timing on sign-off's extraction gives 2.478 ns and 0.396 ns at
+       the slow corner, and the sector alone 1.29 ns and 0.219 ns from its
+       clock pin (release 2.0, run record 17; 2.555, 0.349, 1.51 and
+       0.323 ns at release 1.2 on the flow's extraction). The top's tree
+       reaches the four sectors' clock pins 0.948 to 0.988 ns after the
+       block's clock pin (late arrival at the slow corner, 0.857 to
+       0.894 ns early), so that the sectors' registers, 1.29 ns further in,
+       line up with the top's.
    * - ``clk_cfg``
      - 40 ns (25 MHz)
      - 50 ns (20 MHz)
@@ -293,14 +311,22 @@ case.
      - held at 0
      - held at 1
 
+Both modes hold the scan controls constant. They may change only with every
+clock at the 50 ns shift period. Every path from them meets setup at that
+period from a 2.0 ns input delay, and hold at the fast corner from 0 ns, on
+the layouts' extraction (flat timing, ``scan_control_slack_ns``).
+
 The resets are not timed against a clock, and have no hold check. Their bound
 is wider in shift because the reset synchronizers are bypassed there, so each
 reset pin reaches every register.
 
 Inside the block, the sector's buses are registered on both sides of its edge.
 The sector is timed with the budgets below in both modes, which leaves the
-top about 4.9 ns of the 7.142 ns period for its own register and the wire
-across the spine.
+top about 4.4 ns of the 6.666 ns period (4.9 ns of 7.142 ns) for its own
+register and the wire across the spine. The core reset is split the other
+way: the sector's own tree must meet recovery within the period less 2.5 ns,
+and the top's path from its synchronizer to the sectors' pins gets the rest
+(the specification, Partition budgets).
 
 .. list-table:: ``abe_sector``
    :header-rows: 1
@@ -308,8 +334,10 @@ across the spine.
    * - Ports
      - Budget
    * - ``hit_*``, ``trk_*``, ``slot_*``, ``scan_in*``, ``scan_en``,
-       ``test_mode``, ``rst_core_n``
+       ``test_mode``
      - 2.0 ns in
+   * - ``rst_core_n``
+     - 2.5 ns in
    * - ``sum_*``, ``scan_out*``
      - 2.0 ns out
 
@@ -399,7 +427,7 @@ are bypassed. The SRAMs are in no chain, and their BIST pins are tied off.
 
 Chains are stitched by location after global placement, so their order
 changes with every layout. Patterns must be generated from the delivered
-netlist. In release 1.2 the top's chains 0 to 7 hold 2,218 or 2,219
+netlist. In release 2.0 the top's chains 0 to 7 hold 2,218 or 2,219
 flops each and chain 8 holds 67, and each of the sector's two chains 1,645
 (``make scan-top`` and ``make scan-sector``, which also shift every chain
 in simulation).
@@ -428,24 +456,23 @@ comes from one, so these are the register-to-SRAM and SRAM-to-register paths
 of the sectors. Repair aims at 0.05 ns of hold slack in the sector and
 0.1 ns in the top (``HOLD_SLACK_MARGIN`` in the layout configuration), and
 the ECO stage repairs to 0.05 ns in the sector and 0.03 ns in the top where
-hold still fails. Hold slack at the fast corner is +0.071 ns in the sector,
-+0.048 ns in the top and +0.082 ns by flat timing (release 1.2). A chip sign-off that needs a true -40 C SRAM view will have to
+hold still fails. Hold slack at the fast corner is +0.074 ns in the sector,
++0.061 ns in the top and +0.061 ns by flat timing (release 2.0). A chip sign-off that needs a true -40 C SRAM view will have to
 obtain one, since the kit has none.
 
 Open items
 ----------
 
-Both levels give SIGNOFF PASS under the release bars in the run of release
-1.2 (run record 14). ``signoff/pending`` lists only the recovery's
-placed-cell goals, which concern the block's size and not its use. What the
-checks left out is written down here:
+Both levels give SIGNOFF PASS under the release bars at 150 MHz and at
+140 MHz in the run of release 2.0 (run record 17), and ``signoff/pending``
+is empty. What the checks left out is written down here:
 
 * The block carries no metal or active fill. Without it the sector fails the
   kit's density rules (AFil.g, M1.j to M5.j, M2Fil.h to M5Fil.h, TM1.c,
   TM2.c), so the chip must fill the block and check density after fill.
 * The kit's extra DRC rules were run by hand, and the release bars leave
   them out of sign-off. The sector's GDS of releases 1.0 and 1.1 gave no
-  marker. They were not run on release 1.2's GDS. The merged top of release 1.1 gave two M2.c1 markers (Metal2
+  marker. They were not run on release 1.2's or 2.0's GDS. The merged top of release 1.1 gave two M2.c1 markers (Metal2
   endcap enclosure of Via1), both inside ``RM_IHPSG13_2P_ROWDEC6``, the row
   decoder of the kit's two-port SRAM. The kit's SRAM placed alone in four
   orientations gives the same markers, so the chip's deck will report them
@@ -455,11 +482,11 @@ checks left out is written down here:
   Metal1 pin shapes of the kit's SRAMs 1 nm off the 5 nm grid and all inside
   the SRAMs' outlines. ``make pin-grid`` checks every other Metal1 pin shape
   of the top's GDS, and finds them on the grid.
-* The stricter antenna deck of the kit finds no marker in the merged top
-  of release 1.2 (run record 13), run by hand. The top's diodes stand only
-  where the open tool's antenna check, which counts the metal inside the
-  sectors' pins, finds a pin over a ratio (two in release 1.2), besides the
-  router's own repairs.
+* The stricter antenna deck of the kit found no marker in the merged top
+  of release 1.2 (run record 13), run by hand; it was not run on release
+  2.0's. The top's diodes stand only where the open tool's antenna check,
+  which counts the metal inside the sectors' pins, finds a pin over a ratio
+  (one in release 2.0), besides the router's own repairs.
 * Hold into and out of the SRAMs at -40 C rests on their -55 C view, as
   above.
 * Sixteen workload tracks all centred in the middle of one sector finish

@@ -113,10 +113,10 @@ hold, flat timing on sign-off's extraction:
      - -0.232 ns
      - +0.270 ns (view 6.396 ns)
      - +0.746 ns
-   * - Flat setup, hold
-     - -0.285 ns, +0.220 ns
-     - +0.340 ns, +0.215 ns
-     - 
+   * - Flat setup (slow), hold (fast)
+     - -0.285 ns, not timed
+     - +0.340 ns, +0.061 ns
+     - +0.816 ns, +0.061 ns
    * - Flat insertion, skew
      - 2.735 ns, 0.418 ns
      - 2.478 ns, 0.396 ns
