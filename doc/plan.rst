@@ -46,8 +46,9 @@ flow's extraction with capacitance scaled as sign-off scales it (1.12 at the
 slow corner). Port paths and recovery checks do not enter it. The sector is
 therefore closed on that timing. Its routed repair aims at 0.5 ns of setup
 slack on one unscaled extraction, because slow edges on long nets lose up to
-0.44 ns to the scaling. Its ECO stage repairs to 0.05 ns on the scaled
-extraction wherever a path still fails. Hold is closed to 0.05 ns at the
+0.44 ns to the scaling. Its ECO stage repairs to 0.1 ns on the scaled
+extraction wherever a path still fails, since the min period that the top
+reads lies about 0.09 ns under the sector's own setup slack. Hold is closed to 0.05 ns at the
 fast corner on the same extraction scaled by 0.88.
 
 Speed grades
@@ -892,9 +893,10 @@ The plan's 83,000 cells counted registers, clock gates and synthesized logic
 with a share for the layout's additions. The layout added more than that
 share, mostly in setup repair and the clock trees, so the planned size is
 corrected here to the measured one. Release 1.1 had 97,328 cells without
-fill. Release 1.2 has 90,531, 18,726 in each sector and 15,627 of the top's
-own. The counts below come from the final layouts of release 1.2 (``make
-cell-breakdown``, which sorts cells by the step that made them).
+fill, release 1.2 90,531. Release 2.0, closed at 150 MHz, has 89,251:
+18,463 in each sector and 15,399 of the top's own. The counts below come
+from the final layouts of release 2.0 (``make cell-breakdown``, which sorts
+cells by the step that made them).
 
 .. list-table::
    :header-rows: 1
@@ -912,33 +914,33 @@ cell-breakdown``, which sorts cells by the step that made them).
      - 23
      - 363
    * - Synthesized logic
-     - 10,116
-     - 6,045
-     - 46,509
+     - 10,364
+     - 6,174
+     - 47,630
    * - Setup repair (buffers and rebuilt logic)
-     - 3,179
-     - 3,121
-     - 15,837
+     - 2,656
+     - 2,798
+     - 13,422
    * - Design repair and port buffers
-     - 622
-     - 697
-     - 3,185
+     - 834
+     - 681
+     - 4,017
    * - Hold buffers
-     - 635
-     - 175
-     - 2,715
+     - 457
+     - 89
+     - 1,917
    * - Clock tree buffers
-     - 665
-     - 808
-     - 3,468
+     - 642
+     - 843
+     - 3,411
    * - Tie cells
-     - 125
-     - 24
-     - 524
+     - 123
+     - 26
+     - 518
    * - Antenna diodes
-     - 2
-     - 72
-     - 80
+     - 5
+     - 103
+     - 123
    * - Scan-out buffers
      - 2
      - 1
@@ -948,17 +950,18 @@ cell-breakdown``, which sorts cells by the step that made them).
      - 4
      - 24
    * - Total
-     - 18,726
-     - 15,627
-     - 90,531
+     - 18,463
+     - 15,399
+     - 89,251
 
-Registers, clock gates and synthesized logic make 64,689 cells. The flow
+Registers, clock gates and synthesized logic make 65,810 cells. The flow
 gives each tied test pin of the kit's SRAMs a tie cell of its own, about
 670 in a sector. The tie sharing ECO lets up to eight neighbouring pins of
-one SRAM and one constant share a tie cell. The flow's own ECO stage adds no
-cells in the sector and 24 at the top. The recovery's goal of at most
-87,500 cells is not met (run record 13). No logic is added to reach a size,
-and no function is cut.
+one SRAM and one constant share a tie cell. The flow's own ECO stage resizes
+cells in the sector and adds none at either level. Release 2.0's goals of at
+most 19,650 placed cells a sector, 16,400 for the top's own and 95,000 in all
+(release 1.2 plus 5%) are met. No logic is added to reach a size, and no
+function is cut.
 
 Sector floorplan
 ~~~~~~~~~~~~~~~~
