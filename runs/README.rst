@@ -357,3 +357,43 @@ the last recorded sign-off.
      - 14
      - \-
      - 397,746
+   * - :doc:`16_close_150`
+     - ``f8d4e45``
+     - sector
+     - record run, both grades, PASS
+     - +0.339
+     - 0
+     - +0.074
+     - 72
+     - 0
+     - 356,306
+   * - :doc:`16_close_150`
+     - ``f8d4e45``
+     - top
+     - record run, both grades, PASS
+     - +0.656
+     - 0
+     - +0.061
+     - 14
+     - 0
+     - 397,746
+   * - :doc:`17_release_2_0`
+     - ``6b5ac64``
+     - sector
+     - release 2.0, clean checkout, PASS at 150 and 140 MHz
+     - +0.339
+     - 0
+     - +0.074
+     - 72
+     - 0
+     - 356,306
+   * - :doc:`17_release_2_0`
+     - ``6b5ac64``
+     - top
+     - release 2.0, clean checkout, PASS at 150 and 140 MHz
+     - +0.656
+     - 0
+     - +0.061
+     - 14
+     - 0
+     - 397,746
