@@ -60,12 +60,14 @@ equiv-selftest:
 	  else echo "equivalence self-check: FAIL, exit $$status on a broken netlist"; exit 1; fi
 
 # AGAINST THE RELEASED RTL
-# The clock gates of release 1.2 must leave every output as release 1.1 gave
-# it. The placed sector netlist is proved equal to release 1.1's RTL, which is
-# rtl/ with the recovery's patch taken out again, with registers free, so
-# that the gated flags need not pair with the released ones. The self-check
-# synthesizes the RTL with the hit map's clear left out of one gate's enable,
-# which must be found.
+# Release 2.1's capture ECO (eco/capture) must leave every output as release
+# 1.1 gave it, once release 1.1's clock gates take the same test enable. The
+# ECO's final sector netlist is proved equal to release 1.1's RTL, which is
+# rtl/ with the recovery's patch taken out again and the capture patch put
+# in, with registers free, so that the gated flags need not pair with the
+# released ones. The self-check synthesizes the capture RTL with the hit
+# map's clear left out of one gate's enable, which must be found.
+EQUIV_RELEASED_DB ?= $(SECTOR_WORK)/results/ihp-sg13g2/abe_sector/capture/6_final.odb
 EQUIV_RELEASED_RTL = $(EQUIV_DIR)/released_rtl
 EQUIV_RELEASED_FILES = $(addprefix $(EQUIV_RELEASED_RTL)/,$(notdir $(SECTOR_RTL)))
 
@@ -75,16 +77,18 @@ equiv-released-rtl:
 	@rm -rf $(EQUIV_RELEASED_RTL) && mkdir -p $(EQUIV_DIR) && cp -r $(ABE_RTL) $(EQUIV_RELEASED_RTL)
 	@patch --quiet --reverse --batch -p2 -d $(EQUIV_RELEASED_RTL) -i $(abspath $(RECOVERY_PATCH)) || { \
 	  echo "equivalence with the released RTL: FAIL, $(RECOVERY_PATCH) does not come out of rtl/"; exit 1; }
+	@patch --quiet --forward --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- -p2 -d $(EQUIV_RELEASED_RTL) \
+	  -i $(abspath $(CAPTURE_PATCH)) || { echo "equivalence with the released RTL: FAIL, $(CAPTURE_PATCH) does not apply"; exit 1; }
 
 # $(call equiv_against_released,FOLDER)
 equiv_against_released = $(SYNTH_EXE) ref --top abe_sector $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
   -o $(1)/in/ref.v --findings $(1)/in/ref.findings $(EQUIV_RELEASED_FILES) > $(1)/out/reference.log 2>&1 || { \
   grep -m 5 -i error $(1)/out/reference.log; echo "equivalence with the released RTL: FAIL, no reference"; exit 1; }
 
-equiv-released: sector-place equiv-released-rtl
-	@test -f $(EQUIV_SECTOR_DB) || { echo "equivalence with the released RTL: FAIL, no placed database $(EQUIV_SECTOR_DB)"; exit 1; }
+equiv-released: equiv-released-rtl
+	@test -f $(EQUIV_RELEASED_DB) || { echo "equivalence with the released RTL: FAIL, no final database $(EQUIV_RELEASED_DB)"; exit 1; }
 	@rm -rf $(EQUIV_DIR)/released && mkdir -p $(EQUIV_DIR)/released/in $(EQUIV_DIR)/released/out
-	@NETLIST_DB=$(EQUIV_SECTOR_DB) NETLIST_FILE=$(EQUIV_DIR)/released/in/net.v NETLIST_REMOVE_PORTS='scan_out*' \
+	@NETLIST_DB=$(EQUIV_RELEASED_DB) NETLIST_FILE=$(EQUIV_DIR)/released/in/net.v NETLIST_REMOVE_PORTS='scan_out*' \
 	  $(PNR_EXE) -exit scripts/write_netlist.tcl > $(EQUIV_DIR)/released/out/netlist.log 2>&1 || { \
 	  tail -5 $(EQUIV_DIR)/released/out/netlist.log; echo "equivalence with the released RTL: FAIL, no netlist"; exit 1; }
 	@$(call equiv_against_released,$(EQUIV_DIR)/released)
@@ -95,6 +99,8 @@ EQUIV_FAULT_RTL = $(EQUIV_DIR)/released_fault/rtl
 equiv-released-selftest: equiv-released-rtl
 	@rm -rf $(EQUIV_DIR)/released_fault && mkdir -p $(EQUIV_DIR)/released_fault/in $(EQUIV_DIR)/released_fault/out $(EQUIV_FAULT_RTL)
 	@cp $(SECTOR_RTL) $(EQUIV_FAULT_RTL)/
+	@patch --quiet --forward --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- -p2 -d $(EQUIV_FAULT_RTL) \
+	  -i $(abspath $(CAPTURE_PATCH)) || { echo "equivalence self-check: FAIL, $(CAPTURE_PATCH) does not apply"; exit 1; }
 	@sed -i 's/|| (slot_start \&\& block \/ 4 != int.(slot_buffer));/;/' $(EQUIV_FAULT_RTL)/abe_hit_map.sv
 	@! cmp -s $(ABE_RTL)/abe_hit_map.sv $(EQUIV_FAULT_RTL)/abe_hit_map.sv || { echo "equivalence self-check: FAIL, the fault did not apply"; exit 1; }
 	@PLATFORM_DIR=$(PLATFORM_COPY) SRAM_DIR=$(PLATFORM_COPY) NUM_CORES=$(EQUIV_THREADS) \
