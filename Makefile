@@ -27,9 +27,12 @@ include flow/top.mk
 include tools/xprop.mk
 include tools/reset_assert.mk
 include tools/scan.mk
+include tools/capture.mk
 include tools/equiv.mk
 include flow/handoff.mk
 include eco/ties/ties.mk
+include eco/capture/rtl.mk
+include eco/capture/capture.mk
 include eco/recovery/recovery.mk
 include flow/measure.mk
 
@@ -200,28 +203,33 @@ SIGNOFF_RECORD ?=
 SIGNOFF_RELEASE ?= --release
 OWN_CHECKS = lint unit-tests top-timing sector-rules top-rules channels cell-breakdown scan-sector scan-top xprop xprop-netlist reset-assert reset-assert-netlist pin-grid handoff
 
-# Since release 1.0 the delivered design is the released one with the tie
-# sharing ECO (eco/ties), so that is what is signed off and checked. Since
-# release 2.0 each level's one layout is signed off at 140 MHz and at the
-# 150 MHz grade: the layouts are built first, then the four sign-off runs go
-# SIGNOFF_PARALLEL at a time (each top after its sector), then the own checks,
-# the proof against release 1.1's RTL (eco/recovery) and the whole design's
-# placed cells. Every step runs even when one before it failed, and the
-# target fails if any did.
+# Since release 2.1 the delivered design is release 2.0's (the released flow
+# with the tie sharing ECO, eco/ties) with the capture ECO (eco/capture) on
+# top. The databases are built first, then the four sign-off runs go
+# SIGNOFF_PARALLEL at a time (each top after its sector), then the own checks
+# on the ECO's layouts, the proof against release 1.1's RTL (eco/recovery),
+# the whole design's placed cells and the scan capture test with its
+# self-check. Every step runs even when one before it failed, and the target
+# fails if any did.
 SIGNOFF_PARALLEL ?= 2
-SIGNOFF_RUNS = ties-signoff-sector ties-signoff-sector-150 ties-signoff-top ties-signoff-top-150
+SIGNOFF_RUNS = capture-signoff-sector capture-signoff-sector-150 capture-signoff-top capture-signoff-top-150
+SIGNOFF_CHECKS = capture-checks equiv-released equiv-released-selftest design-cells \
+  capture-scan-sector capture-scan-top capture-scan-selftest capture-designs-check
 
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory ties || status=1; \
+	$(MAKE) --no-print-directory ties capture capture-synth || status=1; \
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) --output-sync=target $(SIGNOFF_RUNS) || status=1; \
-	$(MAKE) --no-print-directory -k ties-checks equiv-released equiv-released-selftest design-cells || status=1; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every step passed"; else echo "make signoff: FAIL, a step failed (above)"; fi; \
 	exit $$status
 
-# A recording run writes runs/signoff.csv, one sign-off run at a time.
+# A recording run writes runs/signoff.csv, one sign-off run at a time unless
+# SIGNOFF_RECORD_PARALLEL says otherwise. With two at a time, count the rows
+# of each configuration in the file afterwards.
+SIGNOFF_RECORD_PARALLEL ?= 1
 signoff-record:
-	$(MAKE) signoff SIGNOFF_RELEASE= SIGNOFF_RECORD=--record SIGNOFF_PARALLEL=1
+	$(MAKE) signoff SIGNOFF_RELEASE= SIGNOFF_RECORD=--record SIGNOFF_PARALLEL=$(SIGNOFF_RECORD_PARALLEL)
 
 signoff-released:
 	$(MAKE) -k signoff-sector signoff-top $(OWN_CHECKS)
