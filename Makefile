@@ -81,22 +81,34 @@ clean:
 # CONTINUOUS INTEGRATION
 # Each step runs even when one before it failed. A step that fails while
 # signoff/pending lists it under its own name (a key without a colon) counts
-# as open, so a known miss stays visible without stopping a landing.
+# as open, so a known miss stays visible without stopping a landing. The
+# testbench's mutants take most of the time, so ci-function runs beside the
+# other steps, which go one after another, and its log is printed at the end.
 CI_OUT = build/ci
-CI_STEPS = ci-model ci-lint ci-unit-tests ci-function ci-sector-function ci-top-early ci-sector-place ci-sector-checks ci-sector-early ci-equiv ci-xprop ci-reset-assert ci-rules
+CI_BESIDE = ci-function
+CI_STEPS = ci-model ci-lint ci-unit-tests ci-sector-function ci-top-early ci-sector-place ci-sector-checks ci-sector-early ci-equiv ci-xprop ci-reset-assert ci-rules
+CI_FUNCTION_JOBS ?= 10
 SECTOR_PLACED_DEF = $(SECTOR_WORK)/pictures/3_place.def
 
 ci:
 	@mkdir -p $(CI_OUT); passed=0; failed=0; open=0; failures=""; \
+	step_result() { \
+	  if [ $$2 -eq 0 ]; then passed=$$((passed + 1)); \
+	  elif grep -q "^$$1[[:space:]]" signoff/pending 2>/dev/null; then open=$$((open + 1)); echo "=== $$1 is open in signoff/pending"; \
+	  else failed=$$((failed + 1)); failures="$$failures $$1"; fi; \
+	}; \
+	start=$$(date +%s); \
+	rm -f $(CI_OUT)/$(CI_BESIDE).status; \
+	( status=0; $(MAKE) --no-print-directory $(CI_BESIDE) > $(CI_OUT)/$(CI_BESIDE).log 2>&1 || status=$$?; echo $$status > $(CI_OUT)/$(CI_BESIDE).status ) & beside=$$!; \
 	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  elif grep -q "^$$step[[:space:]]" signoff/pending 2>/dev/null; then open=$$((open + 1)); echo "=== $$step is open in signoff/pending"; \
-	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	  echo "=== $$step"; status=0; $(MAKE) --no-print-directory $$step || status=$$?; step_result $$step $$status; \
 	done; \
+	wait $$beside || true; \
+	echo "=== $(CI_BESIDE) (ran beside the steps above)"; cat $(CI_OUT)/$(CI_BESIDE).log; \
+	step_result $(CI_BESIDE) $$(cat $(CI_OUT)/$(CI_BESIDE).status 2>/dev/null || echo 1); \
 	test -z "$$failures" || echo "failed steps:$$failures"; \
 	echo "open: $$open"; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$failed failed, $$(( $$(date +%s) - start )) s"; \
 	test $$failed -eq 0
 
 ci-model: model-test
@@ -106,7 +118,7 @@ ci-lint: lint
 ci-unit-tests: unit-tests
 
 ci-function:
-	$(SIGNOFF) run signoff/abe.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/function
+	$(SIGNOFF) run signoff/abe.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS) --out $(CI_OUT)/function
 
 ci-sector-function:
 	$(SIGNOFF) run signoff/abe_sector.toml --only lock,design,bench -j 8 --out $(CI_OUT)/sector-function
