@@ -383,12 +383,13 @@ the ungated release 1.1 RTL in every cycle of every input sequence.
        an enable cone (for example the GATE pin of one block stuck at 0) is
        not seen by scan patterns, while in use that block never loads.
      - medium
-     - None in this release. Every gate of the design, the 61 of release
-       1.1 included, is held open by ``test_mode``, and changing that is a
-       change to the scan scheme of both levels. The project generates no
-       test patterns. Listed as an open item in the README.
-     - Open. The scan shift simulation (``make scan-sector scan-top``)
-       covers only shift.
+     - Fixed in release 2.1 by the capture ECO: the test enable is
+       ``scan_en`` alone, so in capture each gate follows its functional
+       enable. Release 1.2 and 2.0 left it open. The project generates no
+       test patterns.
+     - Scan capture test on the final netlists of both levels (``make
+       capture-scan-sector capture-scan-top``), which fails on release
+       2.0's netlists (``make capture-scan-selftest``).
    * - G4
      - The text granted each bank to one rasterizer a cycle. With per-bank
        round robin, two rasterizers could each hold one bank of a pair and
@@ -567,3 +568,156 @@ check now covers.
      - low
      - Text. Run records are cited by title.
      - Specification only.
+
+Review of the capture test enable ECO (release 2.1)
+---------------------------------------------------
+
+The plan of the capture ECO raised four findings before the work started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - The nets that a moved ``test_mode`` pin would join are full. The
+       sector has 3,375 ``scan_en`` pins on a fanout-8 tree, and no buffer
+       may be added in a metal-only change.
+     - high
+     - Synthesis had merged the test-enable ORs into one OR gate a level.
+       In the sector the OR's own ``scan_en`` net and its driver's net hold
+       8 loads each, so ``_11694_/A`` moves to ``net1002``, the ``scan_en``
+       port buffer's output (2 loads, then 3). In the top ``_07061_/B``
+       moves to ``net6090``, the OR's other input's net (6 loads, then 7).
+       ``eco/capture/find_moves.tcl`` takes the nearest net of the tree
+       with room and the same polarity.
+     - Sign-off ``electrical`` and ``frozen`` at both levels (run record
+       18).
+   * - E2
+     - An incremental route disturbs Metal4 and above.
+     - high
+     - Only the two changed nets of each level are routed, in a scratch
+       design in which every other net is special wiring. The splice fails
+       if a wire or via above Metal3 is added or removed. A first try with
+       the router held to Metal2 and Metal3 routed the top's ``net6090``
+       anew and took its Metal4 wires away, which the splice refused. The
+       layer range now takes in the net's own upper wires, which the
+       router then keeps.
+     - ``[frozen]`` with Metal4 to TopMetal2 and Via3 to TopVia2 at both
+       levels, and the splice's own check (run record 18).
+   * - E3
+     - The sector's ``test_mode`` becomes an unread input.
+     - medium
+     - Listed under ``[[allow]]`` as an unread input, with the reason that
+       the pin stays for the released abstract and the top's wiring.
+     - Sign-off ``structure`` at the sector.
+   * - E4
+     - A capture test can pass on release 2.0, because flag groups reload
+       their own value and read-capture groups load unknown SRAM data.
+     - medium
+     - The test checks a claim bank's last word and last address (no write,
+       data the inverse of the shifted value) and, in the top, the output
+       stage's queue and a track-table bank, whose next states come from
+       scan registers and differ from the held values in every bit.
+     - ``make capture-scan-selftest``: release 2.0 fails with 72 of 144
+       bits wrong in the sector and 1,155 of 1,710 in the top.
+
+
+The changed sections (Clocks, scan and power and Resets in the
+specification, the scan controls in the interface notes, Scan in the
+integration notes and the capture ECO's notes) were then read against the
+requirements by a reader who saw only those texts, with shift to capture and
+back, a core reset in test, a gate whose enable comes from a register in the
+same chain and functional use after scan worked cycle by cycle. The text
+was corrected as listed. No finding needed a change of the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - ``scan_en`` now reaches the gates' SCE pins, and the text called it
+       static. A change at a clock edge could make gated registers miss the
+       last shift or the first unload shift.
+     - high
+     - Text. The controls change 3 ns to 30 ns after a rising ``clk_core``
+       edge at the pin, with both clocks in phase, which is the window that
+       flat timing checks.
+     - Flat timing's scan-control check (setup at 50 ns, hold at the fast
+       corner, every path from ``scan_en`` and ``test_mode``).
+   * - C2
+     - After scan a core reset alone leaves the register port's front end
+       with a random request, which the core would serve once after it.
+     - high
+     - Text. Both resets are asserted together with both clocks running,
+       the scan controls fall while they are low, and the resets are held
+       for 160 ns.
+     - Not simulated. The reset bench covers resets asserted in every cycle
+       of a transfer from functional states only.
+   * - C3
+     - The gate model did not say whether SCE is ORed before or after the
+       latch.
+     - medium
+     - Text. The cell latches ``GATE | SCE`` while its clock is low.
+     - The project's gate model in the scan and capture runs.
+   * - C4
+     - Resets in test: a low reset with the bypass on stops the chains, and
+       a reset released through the bypass has no timing check.
+     - medium
+     - Text. The resets stay high through shift and capture, so scan does
+       not cover the reset network.
+     - Not covered by scan (stated).
+   * - C5
+     - The gated-groups table listed 24 gates a sector while the RTL has 85
+       a sector and 23 in the top.
+     - medium
+     - Text. The table lists release 1.2's gates, and the other gates are
+       named with their groups.
+     - Specification only.
+   * - C6
+     - ``scan_en`` high with ``test_mode`` low shifts through the reset
+       synchronizers and resets their domains.
+     - medium
+     - Text. The combination is not allowed, and ``test_mode`` rises
+       before ``scan_en``.
+     - Specification and integration notes only.
+   * - C7
+     - No capture period was given.
+     - low
+     - Text. Capture runs at the 50 ns shift period, not at speed.
+     - Flat timing at 6.666 ns covers the functional paths that capture
+       uses, with the synchronizers in use.
+   * - C8
+     - Every register that loads SRAM data captures an unknown, not only
+       gated ones, and a gate enable from SRAM data would make its group
+       unknown.
+     - low
+     - Text. Which enables depend on SRAM read data has not been listed.
+     - Open.
+   * - C9
+     - The block's ``test_mode`` is still needed, and the sector's pin has
+       no timing arc.
+     - low
+     - Text, in the integration notes.
+     - Sign-off ``structure`` at the sector (E3).
+   * - C10
+     - Chain lengths were given for release 2.0 only.
+     - low
+     - Text. Release 2.1 keeps the chains, since no flop moved.
+     - Scan shift in ``make signoff``.
+   * - C11
+     - The capture test runs one pattern in zero-delay simulation, so it
+       shows no race at a change of ``scan_en``, and it does not exercise
+       the gates' reset-open term, a reset in capture or the exit sequence.
+     - low
+     - None in this release. The race is covered by timing (C1).
+     - Listed as not covered in run record 18.

@@ -47,8 +47,12 @@ views are not kept in the repository.
      - ``abe_rule_report.txt``
      - ``abe_sector_rule_report.txt``
 
-The views come from the final databases of release 2.0, with the tie
-sharing applied to the sector. One layout of each level serves both grades:
+The views come from the final databases of release 2.1: release 2.0's
+layouts, with the tie sharing applied to the sector, and the capture ECO on
+both levels. The ECO moved one pin and rerouted two nets on Metal2 and
+Metal3 at each level, and added, removed, resized or moved no cell, so the
+figures of release 2.0 below still describe the layouts. Sign-off's figures
+of release 2.1 are in run record 18. One layout of each level serves both grades:
 the 150 MHz grade (``clk_core`` at 6.666 ns) and the specification's
 140 MHz part (7.142 ns). The timing views do not depend on the period, so
 the same Liberty files serve both, and only the functional SDC differs.
@@ -414,8 +418,8 @@ Scan
 
 The block is full scan in nine chains of the kit's scan flops, shifted at
 20 MHz (50 ns on both clocks) with ``scan_en`` and ``test_mode`` at 1. With
-``test_mode`` high the clock gates are held open and the reset synchronizers
-are bypassed. The SRAMs are in no chain, and their BIST pins are tied off.
+``scan_en`` high every clock gate is held open, and with ``test_mode`` high
+the reset synchronizers are bypassed. The SRAMs are in no chain, and their BIST pins are tied off.
 
 * Chain k (0 to 7) runs from ``scan_in[k]`` through chain k mod 2 of sector
   k / 2 and then through a segment of ``clk_core`` flops in the spine to
@@ -432,10 +436,70 @@ flops each and chain 8 holds 67, and each of the sector's two chains 1,645
 (``make scan-top`` and ``make scan-sector``, which also shift every chain
 in simulation).
 
-Every clock gate is held open while ``scan_en`` or ``test_mode`` is high,
-so shift and capture clock every register, and the gates' enables are not
-observed by scan patterns. After scan, functional use starts with a core
-reset.
+Capture is one edge, or more, of ``clk_core`` and ``clk_cfg`` at 50 ns with
+``scan_en`` low and ``test_mode`` high. It is not at speed. Since release
+2.1 a clock gate's test enable is ``scan_en`` alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_en``
+     - ``test_mode``
+     - Clock gates
+     - Reset synchronizers
+   * - 0
+     - 0
+     - functional enable (functional mode)
+     - in use
+   * - 1
+     - 1
+     - open (shift)
+     - bypassed
+   * - 0
+     - 1
+     - functional enable (capture)
+     - bypassed
+   * - 1
+     - 0
+     - not allowed: shifting through the synchronizers resets their domains
+     -
+
+* The gate cell (sg13g2_slgcp_1) latches ``GATE | SCE`` while its clock is
+  low and gives ``GCLK = CLK & latch``, with SCE driven from ``scan_en``. The
+  enable for an edge is therefore the value just before that edge reaches
+  the gate, and a change while the clock is high takes effect one edge
+  later.
+* ``scan_en`` and ``test_mode`` change only between 3 ns and 30 ns after a
+  rising ``clk_core`` edge at the pin, with both clocks in phase. Flat timing
+  checks every path from them, clock-gate enables included, for setup at
+  50 ns and for hold at the fast corner (about 2.5 ns of clock insertion at
+  the pins, a change from 0 to 2.0 ns after the clock's arrival at the
+  registers).
+* Scan is entered with both resets high and ``test_mode`` raised before
+  ``scan_en``. The resets stay high through shift and capture, so the reset
+  network and the asynchronous clears are not covered by scan.
+* In capture a gated register keeps its shifted value unless its gate's
+  enable, computed from the shifted state, is high, so patterns observe the
+  enable cones. Pattern generation must model the gates as above.
+* Every register that loads SRAM read data captures an unknown, since the
+  SRAMs are in no chain. Which gate enables, if any, depend on SRAM read
+  data has not been listed; such a group would capture an unknown too.
+* The block's ``test_mode`` is still needed for the reset bypass. The
+  sector's ``test_mode`` pin is read by nothing since release 2.1 and has no
+  timing arc in the sector's views. Each level keeps its test-enable OR, now
+  with both inputs on ``scan_en``.
+* Release 2.1 keeps release 2.0's chains and their lengths, since the ECO
+  moved no flop. A pattern set generated for release 2.0 or earlier, in
+  which every gate was open in capture, is not valid for release 2.1.
+* After scan, assert both resets together with both clocks running, lower
+  ``scan_en`` and ``test_mode`` while the resets are low, and release the
+  resets after at least 160 ns. A core reset alone is not enough, because
+  the chains leave the register port's front end with a random request,
+  which the core would serve after its reset.
+
+The scan capture test (``make capture-scan-sector capture-scan-top``) shifts
+a pattern in, gives one capture edge and shifts it out, and checks a held
+and a loaded gated group at each level (run record 18).
 
 Registers
 ---------

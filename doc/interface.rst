@@ -135,9 +135,13 @@ Ports
    * - ``scan_en``, ``test_mode``
      - 1
      - in
-     - static
+     - test only
      - south
-     - 0 in functional mode
+     - 0 in functional mode. In test they change 3 to 30 ns after a rising
+       ``clk_core`` edge (integration notes, Scan). ``scan_en`` high shifts the chains and holds
+       every clock gate open. ``test_mode`` high bypasses the reset
+       synchronizers. In capture (``scan_en`` low, ``test_mode`` high) each
+       gate follows its functional enable (since release 2.1)
    * - ``scan_in``, ``scan_out``
      - 9
      - in, out

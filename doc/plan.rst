@@ -467,7 +467,8 @@ once and scan never shifts through a control.
    * - ``scan_en``, ``test_mode``
      - 1
      - in
-     - scan controls
+     - scan controls. Since release 2.1 the sector reads no ``test_mode``,
+       and the pin stays for the abstract and the top's wiring
    * - ``scan_in``, ``scan_out``
      - 2
      - in, out
@@ -561,7 +562,12 @@ setup at that period and for hold at the fast corner. The flow leaves
 ``scan_en`` free for hold repair and does not repair its setup at the
 functional period. Capture (``scan_en`` low, ``test_mode`` high) is not a
 mode of its own: its paths are the functional ones at 50 ns and the reset
-bypass.
+bypass. Since release 2.1 the clock gates' test enable is ``scan_en`` alone,
+so in capture the gates follow their functional enables and the gated
+registers' paths are functional paths too. The check times a change of
+either control from 0 to 2.0 ns after the clock's mean arrival at the
+registers (about 2.5 ns after the edge at the pin), so a tester changes them
+between 3 ns and 30 ns after a rising ``clk_core`` edge at the pin.
 
 Resets
 ------
@@ -789,7 +795,7 @@ Clocks, scan and power
   the gate opens in every cycle in which any register of the group may
   change. A gated register holds exactly the value that it would hold
   ungated in every cycle, and a cycle in which the gate opens without a load
-  reloads the same value. The gated groups are:
+  reloads the same value. The gated groups that release 1.2 added are:
 
   .. list-table::
      :header-rows: 1
@@ -818,8 +824,25 @@ Clocks, scan and power
   every edge, gives that term, since the reset tree itself arrives too late
   for the gates. A gate's enable is sampled in the cycle of the load, from the same
   decision and grant signals that drive the registers. Every gate is open
-  while ``scan_en`` or ``test_mode`` is high, so shift and capture clock
-  every register. Functional use after scan starts with a core reset.
+  while ``scan_en`` is high, so shift clocks every register. In capture
+  (``scan_en`` low) a gate opens only on its functional enable, so a gated
+  register keeps its shifted value unless its enable is high, and scan
+  patterns observe the enable cones. ``test_mode`` plays no part in the
+  gates since release 2.1 (it held them open in capture until release 2.0).
+  The other gates of the RTL (61 a sector and 23 in the top) each clock a
+  group that loads only under its enable, such as a claim bank's last word
+  or the output stage's queue. Every ``abe_clock_gate`` instance names its
+  group and enable.
+* Scan is entered with both resets high, ``test_mode`` raised before
+  ``scan_en``, and both clocks at 50 ns and in phase. ``scan_en`` high with
+  ``test_mode`` low is not allowed, because the reset synchronizers are in
+  the chains. Capture uses the same 50 ns period and is not at speed. The
+  resets stay high through shift and capture, so scan does not cover the
+  reset network.
+* After scan, both resets are asserted together with both clocks running,
+  ``scan_en`` and ``test_mode`` fall while they are low, and the resets are
+  released after at least 160 ns. A core reset alone is not enough, because
+  the chains leave the register port's front end with a random request.
 * Full scan, with clock gates of the kit's test-enable type (sg13g2_slgcp_1).
   Each sector has two chains. Top chain k (0 to 7) is chain k mod 2 of sector
   k / 2 followed by a top segment, so that a sector's scan inputs keep the

@@ -36,6 +36,63 @@ Liberty and belong to the released clock tree.
   placed cells. ``signoff/abe_ties.toml`` holds the top to its released
   netlist.
 
-No RTL or testbench change belongs to it, so there is no patch. ``make
-signoff`` builds the released databases, applies this ECO and signs off its
-result (run record 09).
+No RTL or testbench change belongs to it, so there is no patch. Releases 1.0
+to 2.0 signed off its result (run records 09 to 17), and release 2.1 builds
+on it.
+
+Capture test enable
+-------------------
+
+Release 2.0 opened every clock gate while ``scan_en`` or ``test_mode`` was
+high, so in capture no scan pattern could observe a fault in a gate's enable
+cone (design review G3). The ECO ``eco/capture`` makes the test enable
+``scan_en`` alone. Shift still opens every gate, in capture a gated register
+loads only when its functional enable is high, and functional mode does not
+change. In the top ``test_mode`` keeps the reset bypass. In the sector it is
+then read by nothing, and its pin stays for the released abstract and the
+top's wiring.
+
+Synthesis had merged the 85 wrappers' ORs of a sector into one OR gate, and
+the top's 23 into one, each driving a buffer tree to the gates' SCE pins. So
+one pin moves at each level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Pin
+     - From
+     - To
+     - Why that net
+   * - sector
+     - ``_11694_/A`` (sg13g2_or2_1)
+     - ``test_mode``
+     - ``net1002``, the ``scan_en`` port buffer's output (2 loads, then 3)
+     - the OR's own ``scan_en`` net and its driver's net already carry 8 loads
+   * - top
+     - ``_07061_/B`` (sg13g2_or2_2)
+     - ``test_mode``
+     - ``net6090``, the net of the OR's other input (6 loads, then 7)
+     - the OR then passes ``scan_en`` alone
+
+* ``find_moves.tcl`` finds the pins in release 2.0's database: every load of
+  ``test_mode`` whose cell feeds clock-gate SCE pins alone, through buffers,
+  inverters and ORs, moves to the nearest ``scan_en`` net of the same
+  polarity with room under the fanout limit of 8, the OR's own input first.
+* ``def_eco.py scratch`` writes a scratch DEF in which every other net is
+  special wiring, so that the router can move nothing else, and prunes the
+  wire that led only to the moved pin. ``route_scratch.tcl`` routes the nets
+  that gained a pin. The router keeps their sound wires and adds the missing
+  connection.
+* ``def_eco.py splice`` takes the new wiring and fails if any wire or via on
+  Metal4 or above, or Via3 and above, was added or removed.
+  ``apply_wiring.tcl`` makes the same pin moves in release 2.0's database and
+  gives the changed nets that wiring, so that every other object of the
+  database (obstructions and blockages, which the DEF lacks) stays as it was.
+* ``capture.mk`` runs the sector, writes its views, runs the top on them and
+  signs off the four ``-capture`` configurations. ``rtl.mk`` applies
+  ``test_enable.patch`` to a copy of ``rtl/`` and synthesizes it again for
+  the design, bench, ``rtl`` and ``equiv`` checks.
+
+``make signoff`` builds release 2.0's databases, the tie sharing and this ECO,
+and signs off the result (run record 18).
