@@ -397,3 +397,23 @@ the last recorded sign-off.
      - 14
      - 0
      - 397,746
+   * - :doc:`18_capture_eco`
+     - ``2ba42e9``
+     - sector
+     - capture ECO, record run, PASS at 150 and 140 MHz
+     - +0.339
+     - 0
+     - +0.074
+     - 72
+     - 0
+     - 356,306
+   * - :doc:`18_capture_eco`
+     - ``2ba42e9``
+     - top
+     - capture ECO, record run, PASS at 150 and 140 MHz
+     - +0.656
+     - 0
+     - +0.061
+     - 14
+     - 0
+     - 397,746

@@ -1,1 +1,71 @@
 name,figure,value
+abe-capture,bench_late_tracks,0
+abe-capture,bench_latency_cycles,8192
+abe-capture,bench_rasterizers,1
+abe-capture,bench_slot_cycles,4096
+abe-capture,cell_area_um2,397746
+abe-capture,core_area_um2,5.54873e+06
+abe-capture,die_area_um2,5.57134e+06
+abe-capture,excepted_endpoints,9748
+abe-capture,exceptions,10
+abe-capture,hold_slack_ns,0.061055
+abe-capture,latency_excess,0
+abe-capture,max_delays_ns,82.142
+abe-capture,period_ns,7.142
+abe-capture,power_mw,42.6201
+abe-capture,setup_slack_ns,1.13202
+abe-capture,slot_rate,4096
+abe-capture,synth_cells,11278
+abe-capture,timed_endpoints,28750
+abe-capture,wire_length_um,1.30628e+06
+abe_150-capture,bench_late_tracks,0
+abe_150-capture,bench_latency_cycles,8192
+abe_150-capture,bench_rasterizers,1
+abe_150-capture,bench_slot_cycles,4096
+abe_150-capture,cell_area_um2,397746
+abe_150-capture,core_area_um2,5.54873e+06
+abe_150-capture,die_area_um2,5.57134e+06
+abe_150-capture,excepted_endpoints,9748
+abe_150-capture,exceptions,10
+abe_150-capture,hold_slack_ns,0.061055
+abe_150-capture,latency_excess,0
+abe_150-capture,max_delays_ns,81.666
+abe_150-capture,period_ns,6.666
+abe_150-capture,power_mw,45.6477
+abe_150-capture,setup_slack_ns,0.656023
+abe_150-capture,slot_rate,4096
+abe_150-capture,synth_cells,11278
+abe_150-capture,timed_endpoints,28750
+abe_150-capture,wire_length_um,1.30628e+06
+abe_sector-capture,bench_late_tracks,0
+abe_sector-capture,bench_latency_cycles,8192
+abe_sector-capture,bench_rasterizers,1
+abe_sector-capture,bench_slot_cycles,4096
+abe_sector-capture,cell_area_um2,356306
+abe_sector-capture,core_area_um2,1.09094e+06
+abe_sector-capture,die_area_um2,1.14591e+06
+abe_sector-capture,excepted_endpoints,0
+abe_sector-capture,exceptions,4
+abe_sector-capture,hold_slack_ns,0.074375
+abe_sector-capture,period_ns,7.142
+abe_sector-capture,power_mw,8.26225
+abe_sector-capture,setup_slack_ns,0.815487
+abe_sector-capture,synth_cells,14816
+abe_sector-capture,timed_endpoints,20534
+abe_sector-capture,wire_length_um,1.27043e+06
+abe_sector_150-capture,bench_late_tracks,0
+abe_sector_150-capture,bench_latency_cycles,8192
+abe_sector_150-capture,bench_rasterizers,1
+abe_sector_150-capture,bench_slot_cycles,4096
+abe_sector_150-capture,cell_area_um2,356306
+abe_sector_150-capture,core_area_um2,1.09094e+06
+abe_sector_150-capture,die_area_um2,1.14591e+06
+abe_sector_150-capture,excepted_endpoints,0
+abe_sector_150-capture,exceptions,4
+abe_sector_150-capture,hold_slack_ns,0.074375
+abe_sector_150-capture,period_ns,6.666
+abe_sector_150-capture,power_mw,8.85071
+abe_sector_150-capture,setup_slack_ns,0.339487
+abe_sector_150-capture,synth_cells,14816
+abe_sector_150-capture,timed_endpoints,20534
+abe_sector_150-capture,wire_length_um,1.27043e+06
