@@ -155,6 +155,16 @@ generator checks from the cells' functions that the enables come out as
 intended and that no reset or scan enable of a checked register is active
 in capture.
 
+Layouts
+-------
+
+.. image:: top_release_2_1.png
+
+The top and the sector (``sector_release_2_1.png``), drawn by
+``flow/common/gds_picture.py`` from the GDS of the record run. The change is
+a few microns of Metal2 and Metal3 at each level and does not show at this
+scale.
+
 Proof against release 1.1
 -------------------------
 
