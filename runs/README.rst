@@ -417,3 +417,23 @@ the last recorded sign-off.
      - 14
      - 0
      - 397,746
+   * - :doc:`19_release_2_1`
+     - ``20fb03b``
+     - sector
+     - release 2.1, clean checkout, PASS at 150 and 140 MHz
+     - +0.339
+     - 0
+     - +0.074
+     - 72
+     - 0
+     - 356,306
+   * - :doc:`19_release_2_1`
+     - ``20fb03b``
+     - top
+     - release 2.1, clean checkout, PASS at 150 and 140 MHz
+     - +0.656
+     - 0
+     - +0.061
+     - 14
+     - 0
+     - 397,746
