@@ -701,8 +701,13 @@ was corrected as listed. No finding needed a change of the design.
        gated ones, and a gate enable from SRAM data would make its group
        unknown.
      - low
-     - Text. Which enables depend on SRAM read data has not been listed.
-     - Open.
+     - Text. No gate enable depends on SRAM read data: at both levels of
+       release 2.1 the fan-in of every gate's enable ends at registers
+       alone (85 gates a sector, 23 in the top). The integration notes say
+       so.
+     - A trace of the final netlists from each gate's enable, run by hand
+       and seen to fail on a gate fed from SRAM read data (run record 20).
+       It is not part of ``make signoff``.
    * - C9
      - The block's ``test_mode`` is still needed, and the sector's pin has
        no timing arc.

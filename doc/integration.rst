@@ -482,8 +482,10 @@ Capture is one edge, or more, of ``clk_core`` and ``clk_cfg`` at 50 ns with
   enable, computed from the shifted state, is high, so patterns observe the
   enable cones. Pattern generation must model the gates as above.
 * Every register that loads SRAM read data captures an unknown, since the
-  SRAMs are in no chain. Which gate enables, if any, depend on SRAM read
-  data has not been listed; such a group would capture an unknown too.
+  SRAMs are in no chain. No gate enable depends on SRAM read data: the
+  fan-in of every gate's enable ends at scan registers at both levels, so
+  each gate opens or holds in capture by values that were shifted in (run
+  record 20).
 * The block's ``test_mode`` is still needed for the reset bypass. The
   sector's ``test_mode`` pin is read by nothing since release 2.1 and has no
   timing arc in the sector's views. Each level keeps its test-enable OR, now
@@ -528,15 +530,17 @@ Open items
 ----------
 
 Both levels give SIGNOFF PASS under the release bars at 150 MHz and at
-140 MHz in the run of release 2.0 (run record 17), and ``signoff/pending``
-is empty. What the checks left out is written down here:
+140 MHz in the release runs of release 2.0 and release 2.1 (run records 17
+and 19), and ``signoff/pending`` is empty. What the checks left out is
+written down here:
 
 * The block carries no metal or active fill. Without it the sector fails the
   kit's density rules (AFil.g, M1.j to M5.j, M2Fil.h to M5Fil.h, TM1.c,
   TM2.c), so the chip must fill the block and check density after fill.
 * The kit's extra DRC rules were run by hand, and the release bars leave
-  them out of sign-off. The sector's GDS of releases 1.0 and 1.1 gave no
-  marker. They were not run on release 1.2's or 2.0's GDS. The merged top of release 1.1 gave two M2.c1 markers (Metal2
+  them out of sign-off. The sector's GDS of releases 1.0, 1.1 and 2.1 gave
+  no marker. On the merged top of release 2.1 the maximal set had not
+  finished after 3 h 40 min (run record 20). The merged top of release 1.1 gave two M2.c1 markers (Metal2
   endcap enclosure of Via1), both inside ``RM_IHPSG13_2P_ROWDEC6``, the row
   decoder of the kit's two-port SRAM. The kit's SRAM placed alone in four
   orientations gives the same markers, so the chip's deck will report them
@@ -546,11 +550,11 @@ is empty. What the checks left out is written down here:
   Metal1 pin shapes of the kit's SRAMs 1 nm off the 5 nm grid and all inside
   the SRAMs' outlines. ``make pin-grid`` checks every other Metal1 pin shape
   of the top's GDS, and finds them on the grid.
-* The stricter antenna deck of the kit found no marker in the merged top
-  of release 1.2 (run record 13), run by hand; it was not run on release
-  2.0's. The top's diodes stand only where the open tool's antenna check,
-  which counts the metal inside the sectors' pins, finds a pin over a ratio
-  (one in release 2.0), besides the router's own repairs.
+* The stricter antenna deck of the kit, run by hand, found no marker in the
+  merged top of release 1.2 (run record 13) and at both levels of release
+  2.1 (run record 20). The top's diodes stand only where the open tool's
+  antenna check, which counts the metal inside the sectors' pins, finds a
+  pin over a ratio (one in release 2.0), besides the router's own repairs.
 * Hold into and out of the SRAMs at -40 C rests on their -55 C view, as
   above.
 * Sixteen workload tracks all centred in the middle of one sector finish

@@ -12,8 +12,10 @@ ECO at both levels, ran the sign-off command with the release bars
 (``--release``) on the four ``-capture`` configurations, two at a time with
 each top after its sector, and then the project's own checks. It ended with
 exit status 0 after 98 min 10 s (16:46:18 to 18:24:28 UTC, 5,890 s) of wall
-time on 15 cores. Nothing else ran beside it but the kit's extra rules
-(below), one thread each for most of the run. The closing lines of the four
+time on 15 cores. Nothing else ran beside it but the kit's extra rules on
+the record run's GDS, one thread each for most of the run. The machine was
+shut down before their results were recorded, and run record 20 repeats
+them on a rebuild of the same layouts. The closing lines of the four
 sign-offs::
 
     SIGNOFF PASS abe_sector_150-capture: 31 passed; not applicable: rebuilt, levels, faults
@@ -162,4 +164,5 @@ Not run
 -------
 
 ``make measure`` was not run on this build. The capture test is one
-zero-delay pattern (design review C11).
+zero-delay pattern (design review C11). The kit's decks by hand are in run
+record 20.

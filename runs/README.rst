@@ -437,3 +437,14 @@ the last recorded sign-off.
      - 14
      - 0
      - 397,746
+   * - :doc:`20_by_hand_2_1`
+     - ``2adadca``
+     - both
+     - release 2.1's layouts rebuilt; the kit's decks and the gate-enable
+       trace by hand
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
