@@ -540,7 +540,8 @@ written down here:
 * The kit's extra DRC rules were run by hand, and the release bars leave
   them out of sign-off. The sector's GDS of releases 1.0, 1.1 and 2.1 gave
   no marker. On the merged top of release 2.1 the maximal set had not
-  finished after 3 h 40 min (run record 20). The merged top of release 1.1 gave two M2.c1 markers (Metal2
+  finished after 5 h 5 min, when it was stopped, so it has no result (run
+  record 20). The merged top of release 1.1 gave two M2.c1 markers (Metal2
   endcap enclosure of Via1), both inside ``RM_IHPSG13_2P_ROWDEC6``, the row
   decoder of the kit's two-port SRAM. The kit's SRAM placed alone in four
   orientations gives the same markers, so the chip's deck will report them

@@ -53,7 +53,7 @@ The kit's decks
      - top
      - 0 in the forbidden-layer and pin tables; the maximal set not
        finished (below)
-     - more than 13,200 s
+     - more than 18,300 s, stopped
    * - Stricter antenna deck (the kit's antenna rules changed, as the
        sign-off notes give, so that a driver joined only on a higher metal
        does not count)
@@ -71,9 +71,12 @@ one core. The sector's extra rules ran beside a first run of the top's,
 which the machine's shutdown ended after more than 1 h 50 min. The top's
 second run started at 21:44:43 UTC, alone on the machine; its forbidden-layer
 and pin tables ended within two minutes with no marker, and its maximal set
-was still running, at 4 GB, 3 h 40 min later, when this record was
-written. The deck prints its rule counts only at its end, so how far it had
-got is not known.
+was still running, at 5.5 GB, 5 h 5 min later, when we stopped it to land
+this record within the session. The deck prints its rule counts only at its
+end, so how far it had got is not known, and the top's extra rules on
+release 2.1 have no result. The sector's took 79 min; the top's need more
+than five hours on this machine, so a further attempt should start at the
+beginning of a session with nothing else to wait for.
 
 The kit's main deck was not run again on this GDS. On the record run's GDS,
 which has the same layout, it gave the sector 2,080 markers: 2,048
@@ -265,3 +268,5 @@ Not checked
   ``ff``, ``latch``, ``memory`` or ``statetable`` group as a register.
 * The kit's main deck and its density rules after fill were not run on this
   GDS.
+* The top's extra rules have no result: the maximal set was stopped
+  unfinished after 5 h 5 min (above).
