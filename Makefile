@@ -35,6 +35,7 @@ include eco/capture/rtl.mk
 include eco/capture/capture.mk
 include eco/recovery/recovery.mk
 include flow/measure.mk
+include flow/r2.mk
 
 SIGNOFF ?= signoff
 PYTHON ?= python3
