@@ -1,6 +1,8 @@
+import contextlib
 import os
 import random
 import sys
+import tempfile
 import unittest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -207,15 +209,52 @@ class DeadlineCases(unittest.TestCase):
                 self.assertIn((local_row - seed.radius - 3) % 8, (4, 5))
                 self.assertGreaterEqual(local_row - seed.radius - 3, 4)
 
-    def test_events_fill_the_load_window(self):
-        slot = 4096
-        low, high = (fraction * (slot - 100) for fraction in model.DEADLINE_LOAD)
-        for case in model.deadline_cases(random.Random(5), slot, 1):
+    def check_load_window(self, rasterizers):
+        slot = model.slot_cycles(rasterizers)
+        low, high = (fraction * (slot - 100) for fraction in model.LOAD_WINDOWS[rasterizers][1])
+        for case in model.deadline_cases(random.Random(5), slot, rasterizers):
             events, counts = model.frame(case.stream, slot)
             self.assertEqual(len(events), 1)
             self.assertEqual(counts["dropped"], 0)
-            load = model.sector_load(events[0].seeds, *case.bands, 1)
+            load = model.sector_load(events[0].seeds, *case.bands, rasterizers)
             self.assertTrue(low <= load <= high, "%s has a load of %d" % (case.name, load))
+
+    def test_events_fill_the_load_window(self):
+        self.check_load_window(1)
+
+    def test_events_fill_the_load_window_two_rasterizers(self):
+        self.check_load_window(2)
+
+
+class CaseFiles(unittest.TestCase):
+
+    def regenerate(self, rasterizers):
+        root = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+        with tempfile.TemporaryDirectory() as directory:
+            model.write_cases(directory, 1, rasterizers)
+            for group in ("arith", "framing", "deadline"):
+                name = model.case_file_name(group, rasterizers)
+                with open(os.path.join(directory, name)) as handle:
+                    written = handle.read().split("\n", 1)
+                with open(os.path.join(root, "tests", "cases", name)) as handle:
+                    committed = handle.read().split("\n", 1)
+                # the first line names the output folder
+                self.assertEqual(written[1], committed[1], "tests/cases/%s differs from the model" % name)
+
+    def test_released_files(self):
+        self.assertEqual(model.slot_cycles(1), 4096)
+        self.regenerate(1)
+
+    def test_rasterizers_option(self):
+        with tempfile.TemporaryDirectory() as directory, open(os.devnull, "w") as quiet:
+            with contextlib.redirect_stderr(quiet), self.assertRaises(SystemExit):
+                model.main(["cases", directory, "--rasterizers", "4"])
+
+    def test_load_estimate_by_rasterizers(self):
+        seeds = [encode_seed(k, 50, 20, 32, 32) for k in range(4)]
+        one = model.sector_load(seeds, 1, 3, 1)
+        two = model.sector_load(seeds, 1, 3, 2)
+        self.assertLess(two, one)
 
 
 if __name__ == "__main__":
