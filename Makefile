@@ -36,6 +36,7 @@ include eco/capture/capture.mk
 include eco/recovery/recovery.mk
 include flow/measure.mk
 include flow/r2.mk
+include flow/released.mk
 
 SIGNOFF ?= signoff
 PYTHON ?= python3

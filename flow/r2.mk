@@ -3,8 +3,8 @@
 # RASTERIZERS = 2, set in a copy at build time, so that rtl/ and release
 # 2.1's netlists stay as released. Its layouts, views and sign-off live in
 # build/r2, built by the same flow as release 2.0 with the derivative's
-# settings (ABE_PRODUCT = r2: outline, macro and pin places, see
-# flow/sector/product_r2.mk and flow/top/product_r2.mk).
+# settings (outline in flow/sector/config_r2.mk and flow/top/config_r2.mk; the
+# floorplan, pin, grid and scan scripts place by query from it).
 R2_BUILD = build/r2
 R2_RTL = $(R2_BUILD)/rtl
 R2_RASTERIZERS = 2
@@ -47,9 +47,40 @@ r2-designs-check:
 # FLOW
 # make r2-TARGET runs TARGET of the released flow (sector-place, top, ...)
 # on the derivative's copy, settings and build folder.
-R2_MAKE = $(MAKE) --no-print-directory ABE_BUILD=$(R2_BUILD) ABE_RTL=$(R2_RTL) ABE_PRODUCT=r2 CORE_PERIOD_NS=7.142 \
+R2_MAKE = $(MAKE) --no-print-directory ABE_BUILD=$(R2_BUILD) ABE_RTL=$(R2_RTL) CORE_PERIOD_NS=7.142 \
   SECTOR_DESIGN=designs/abe_sector_r2.json TOP_DESIGN=designs/abe_r2.json \
-  SECTOR_CORES=$(R2_CORES) TOP_CORES=$(R2_CORES)
+  SECTOR_CORES=$(R2_CORES) TOP_CORES=$(R2_CORES) \
+  SECTOR_CONFIG=flow/sector/config_r2.mk TOP_CONFIG=flow/top/config_r2.mk SECTOR_OUTLINE="1523.76 888.3" \
+  TOP_FLAT_PERIODS=7.142 \
+  CAPTURE_SCAN_SECTOR_NETLIST=$(R2_BUILD)/abe_sector/results/ihp-sg13g2/abe_sector/eco/6_final.v \
+  CAPTURE_SCAN_TOP_NETLIST=$(R2_BUILD)/abe/results/ihp-sg13g2/abe/eco/6_final.v
 
 r2-%: $(R2_BUILD)/rtl.done
 	$(R2_MAKE) $*
+
+# SIGN-OFF
+# Both levels to GDS, the sign-off command on each in every mode, then the
+# project's own checks on the derivative's layouts. -k keeps going past a
+# failure, so that one run shows every miss.
+R2_CHECKS = lint unit-tests top-timing sector-rules top-rules channels cell-breakdown \
+  scan-sector scan-top capture-scan-sector capture-scan-top xprop xprop-netlist \
+  reset-assert reset-assert-netlist pin-grid
+R2_SIGNOFF_JOBS ?= 6
+
+.PHONY: signoff-r2 signoff-r2-sector signoff-r2-top r2-checks
+
+signoff-r2:
+	@status=0; \
+	$(MAKE) --no-print-directory r2-sector r2-top || status=1; \
+	$(MAKE) --no-print-directory -k signoff-r2-sector signoff-r2-top r2-checks || status=1; \
+	if [ $$status -eq 0 ]; then echo "make signoff-r2: every step passed"; else echo "make signoff-r2: FAIL, a step failed (above)"; fi; \
+	exit $$status
+
+signoff-r2-sector:
+	$(SIGNOFF) run signoff/abe_sector_r2.toml -j $(R2_SIGNOFF_JOBS) --out $(R2_BUILD)/signoff/abe_sector_r2
+
+signoff-r2-top: signoff-r2-sector
+	$(SIGNOFF) run signoff/abe_r2.toml -j $(R2_SIGNOFF_JOBS) --out $(R2_BUILD)/signoff/abe_r2
+
+r2-checks: $(R2_BUILD)/rtl.done
+	$(R2_MAKE) -k $(R2_CHECKS)

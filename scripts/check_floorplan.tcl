@@ -38,11 +38,13 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 
 # OUTLINE
+# The product's outline comes in CHECK_OUTLINE as width and height in um.
 rule outline {
+  lassign $::env(CHECK_OUTLINE) planned_width planned_height
   set width [expr {[$die dx] / double($units)}]
   set height [expr {[$die dy] / double($units)}]
-  set exact [expr {abs($width - 1410) < 0.001 && abs($height - 812.7) < 0.001}]
-  result $exact outline "die $width x $height um"
+  set exact [expr {abs($width - $planned_width) < 0.001 && abs($height - $planned_height) < 0.001}]
+  result $exact outline "die $width x $height um (planned $planned_width x $planned_height um)"
 }
 
 # UTILIZATION

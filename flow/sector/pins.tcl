@@ -32,10 +32,14 @@ place_pin_row {scan_in[0]} 9.6 0 Metal2
 place_pin_row $inputs 19.2 2.4 Metal2
 
 # MIDDLE
-place_pin_row {scan_out[0]} 681.12 0 Metal2
-place_pin_row {rst_core_n scan_en test_mode} 693.12 4.8 Metal2
-place_pin_row {clk_core} 705.12 0 Metal4
-place_pin_row {scan_in[1]} 729.12 0 Metal2
+# Positions count in hundredths of a micron from the die's width, so that the
+# clock pin lands on the first 0.48 um track at or east of the middle.
+set die_width [expr {[[$block getDieArea] dx] / ([$block getDbUnitsPerMicron] / 100)}]
+set clock_x [expr {(($die_width / 2 + 47) / 48) * 48}]
+place_pin_row {scan_out[0]} [expr {($clock_x - 2400) / 100.0}] 0 Metal2
+place_pin_row {rst_core_n scan_en test_mode} [expr {($clock_x - 1200) / 100.0}] 4.8 Metal2
+place_pin_row {clk_core} [expr {$clock_x / 100.0}] 0 Metal4
+place_pin_row {scan_in[1]} [expr {($clock_x + 2400) / 100.0}] 0 Metal2
 
 # EAST END
 set outputs {}
@@ -43,8 +47,9 @@ foreach pattern {sum_valid sum_index* sum_signal* sum_sideband_hits* sum_signal_
                  sum_sideband_area* sum_overflow} {
   lappend outputs {*}[bus_bits $block $pattern]
 }
-place_pin_row $outputs [expr {1392.0 - 2.4 * ([llength $outputs] - 1)}] 2.4 Metal2
-place_pin_row {scan_out[1]} 1401.6 0 Metal2
+set last_output [expr {($die_width - 1800) / 100.0}]
+place_pin_row $outputs [expr {$last_output - 2.4 * ([llength $outputs] - 1)}] 2.4 Metal2
+place_pin_row {scan_out[1]} [expr {($die_width - 840) / 100.0}] 0 Metal2
 
 set unplaced {}
 foreach bterm [$block getBTerms] {
