@@ -217,8 +217,10 @@ then reads 1 (or 2, for two dropped words).
    * - 0x0002
      - SLOT
      - RO
-     - 0x00011000
-     - [15:0] slot length S in cycles, [19:16] RASTERIZERS
+     - 0x00011000 (one rasterizer), 0x00020800 (two)
+     - [15:0] slot length S in cycles, [19:16] RASTERIZERS. Release 2.1 reads
+       S = 4,096 with one rasterizer, the two-rasterizer derivative S = 2,048
+       with two.
    * - 0x0003
      - EVENTS
      - RO, write clears

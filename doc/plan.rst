@@ -1025,3 +1025,103 @@ Power grid
 * Top: the same in the spine and channels, with TopMetal2 straps over
   everything joining the sectors' TopMetal1 pins. The top is fed at its
   TopMetal2 pins.
+
+Two-rasterizer derivative
+-------------------------
+
+The derivative has two rasterizers in each sector, as the plan first
+intended, so the slot is S = floor(4096 / 2) = 2,048 cycles at 140 MHz and
+the event rate doubles. Only here do two rasterizers contend for the four
+claim banks and for the hit map's two ports. Release 2.1 stays the released
+one-rasterizer product. The derivative keeps its module names, ports, pin
+order, clocks, modes, port budgets and manufacturability rules, so chip
+integration wires both alike. Only the SLOT register reads differently
+(interface notes, Registers). It is signed off under ``abe_sector_r2`` and
+``abe_r2``, the 140 MHz limits with the same cell ceilings, a workload of
+exactly two rasterizers and a slot of at most 2,048 cycles.
+
+RTL
+~~~
+
+The derivative is release 2.1's RTL, that is ``rtl/`` with the capture
+ECO's patch, with ``RASTERIZERS`` set to 2 in a copy at build time
+(``flow/r2.mk``). Its clock gates' test enable is therefore ``scan_en``
+alone, and the sector's ``test_mode`` is an unread input, listed with its
+reason as at release 2.1. A change that the derivative's timing calls for
+is made under the parameter, so that the one-rasterizer netlists stay as
+released. CI compares them with release 2.1's by their SHA-256 sums.
+
+Slot and budget
+~~~~~~~~~~~~~~~
+
+At S = 2,048 the deadline falls 1,984 cycles after the slot start, so a
+sector has about 1,950 cycles for its claim and collect passes. The claim
+pass stays bound by the banks, since both rasterizers share them, and the
+collect pass runs one tile a cycle on each rasterizer.
+
+Sizes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Sector
+     - Top's own
+   * - Cells, first synthesis
+     - 22,367 (4,331 registers)
+     - 11,203 (4,655 registers)
+   * - Cell area, first synthesis
+     - 380,740 um2
+     - \-
+   * - SRAM area
+     - 294,221 um2
+     - \-
+   * - Placed cells without fill, first pass
+     - 27,311
+     - 15,665
+
+The placed design has 4 x 27,311 + 15,665 = 124,909 cells, against the
+plan's estimate of about 126,000. The limits allow 34,000 a sector and
+30,000 for the top's own.
+
+Outline
+~~~~~~~
+
+The sector's core must hold its synthesized cells and SRAMs, 674,961 um2,
+at 52% starting utilization, so it needs about 1,298,000 um2. Heights stay
+multiples of 18.9 um and the core keeps the released margins (18.9 um at
+the north and south edges, 0.96 um at the west edge and 1.2 um at the east
+edge).
+
+* A sector 47 x 18.9 = 888.3 um high has a core 850.5 um high. 46 units
+  would put the core at 54% with the die at 3:2, and 48 units at 50%.
+* The die is 20.16 + 2 x 1,523.76 + 30 + 19.84 = 3,117.52 um wide and
+  2 x 18.9 + 2 x 888.3 + 264.6 = 2,079 um high, 3:2 within 0.1%. The
+  channels and the spine are the released ones. The spine's 264.6 um hold
+  the top's own logic, which is about as large as at release 2.1.
+* The sector is then 1,523.76 x 888.3 um, and its core of 1,521.6 x
+  850.5 um = 1,294,121 um2 starts at 52.2%.
+
+The floorplan check (``scripts/check_floorplan.tcl``) holds the sector to
+this outline until it joins the locked limits.
+
+Floorplan
+~~~~~~~~~
+
+The arrangement is release 2.1's. The SRAM rows keep their places from the
+west edge, so the inner row ends at 1,191 um and leaves a passage about
+330 um wide at its east end. The placer puts the second rasterizer and its
+collect lanes beside the first in the main region. Hit-map port A now
+reads, and its capture registers are moved to the hit map's pin edge with
+those of port B. The clock pin lands on the first vertical track at or
+east of the sector's middle (762.24 um), and the other pins keep their
+offsets from it and from the east edge.
+
+Scan chains
+~~~~~~~~~~~
+
+Each sector's two chains hold 2,165 and 2,166 flops. Top chains 0 to 7 are
+573 or 574 top flops followed by a sector chain, up to 2,740 flops, and
+chain 8 holds the 67 ``clk_cfg`` flops. A full load at 20 MHz takes
+137 us.
