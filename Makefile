@@ -88,7 +88,7 @@ clean:
 # other steps, which go one after another, and its log is printed at the end.
 CI_OUT = build/ci
 CI_BESIDE = ci-function
-CI_STEPS = ci-model ci-lint ci-unit-tests ci-sector-function ci-top-early ci-sector-place ci-sector-checks ci-sector-early ci-equiv ci-xprop ci-reset-assert ci-rules
+CI_STEPS = ci-model ci-lint ci-unit-tests ci-released-sums ci-designs ci-sector-function ci-top-early ci-sector-place ci-sector-checks ci-sector-early ci-equiv ci-xprop ci-reset-assert ci-rules
 CI_FUNCTION_JOBS ?= 10
 SECTOR_PLACED_DEF = $(SECTOR_WORK)/pictures/3_place.def
 
@@ -100,6 +100,7 @@ ci:
 	  else failed=$$((failed + 1)); failures="$$failures $$1"; fi; \
 	}; \
 	start=$$(date +%s); \
+	$(MAKE) --no-print-directory r2-rtl > $(CI_OUT)/r2-rtl.log 2>&1 || { cat $(CI_OUT)/r2-rtl.log; echo "ci: the derivative's RTL copy failed"; exit 1; }; \
 	rm -f $(CI_OUT)/$(CI_BESIDE).status; \
 	( status=0; $(MAKE) --no-print-directory $(CI_BESIDE) > $(CI_OUT)/$(CI_BESIDE).log 2>&1 || status=$$?; echo $$status > $(CI_OUT)/$(CI_BESIDE).status ) & beside=$$!; \
 	for step in $(CI_STEPS); do \
@@ -113,41 +114,65 @@ ci:
 	echo "$$passed passed, $$failed failed, $$(( $$(date +%s) - start )) s"; \
 	test $$failed -eq 0
 
+# The requirements' checks run on the product under work, the two-rasterizer
+# derivative (build/r2, signoff/*_r2.toml). Release 2.1 is guarded by its
+# netlists' sums, and its one-rasterizer lint and unit tests run beside the
+# derivative's.
+CI_SECTOR_CONFIG = signoff/abe_sector_r2.toml
+CI_TOP_CONFIG = signoff/abe_r2.toml
+
 ci-model: model-test
 
-ci-lint: lint
+ci-lint: r2-rtl
+	$(MAKE) --no-print-directory lint
+	$(R2_MAKE) lint
 
-ci-unit-tests: unit-tests
+ci-unit-tests: r2-rtl
+	$(MAKE) --no-print-directory unit-tests
+	$(R2_MAKE) unit-tests
 
-ci-function:
-	$(SIGNOFF) run signoff/abe.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS) --out $(CI_OUT)/function
+ci-released-sums: released-sums released-sums-selftest
 
-ci-sector-function:
-	$(SIGNOFF) run signoff/abe_sector.toml --only lock,design,bench -j 8 --out $(CI_OUT)/sector-function
+ci-designs: r2-designs-check capture-designs-check
+
+ci-function: r2-rtl
+	$(SIGNOFF) run $(CI_TOP_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS) --out $(CI_OUT)/function
+
+ci-sector-function: r2-rtl
+	$(SIGNOFF) run $(CI_SECTOR_CONFIG) --only lock,design,bench -j 8 --out $(CI_OUT)/sector-function
 
 # The top is synthesized with the sector as a black box, since CI builds no
 # sector views, and its constraints are judged on that netlist.
 CI_TOP_SYNTH = $(CI_OUT)/top-synth
-ci-top-early: | $(PLATFORM_COPY)/config.mk
+ci-top-early: r2-rtl
+	$(R2_MAKE) ci-level-top-early
+
+ci-level-top-early: | $(PLATFORM_COPY)/config.mk
 	mkdir -p $(CI_TOP_SYNTH)
 	PLATFORM_DIR=$(PLATFORM_COPY) SRAM_DIR=$(PLATFORM_COPY) NUM_CORES=8 SYNTH_BLACKBOXES=abe_sector \
 	  $(call run_synth,abe,$(CI_TOP_SYNTH),$(TOP_SDC_FILE),$(TOP_FILES))
-	$(SIGNOFF) run signoff/abe.toml --early $(CI_TOP_SYNTH)/abe.v --out $(CI_OUT)/top-early
+	$(SIGNOFF) run $(CI_TOP_CONFIG) --early $(CI_TOP_SYNTH)/abe.v --out $(CI_OUT)/top-early
 
-ci-sector-place: sector-place
+ci-sector-place: r2-sector-place
 
-ci-sector-checks: $(SECTOR_RESULTS)/3_place.odb
+ci-sector-checks: r2-rtl
+	$(R2_MAKE) ci-level-sector-checks
+
+ci-level-sector-checks: $(SECTOR_RESULTS)/3_place.odb
 	CHECK_DB=$< $(PNR_EXE) -exit scripts/check_placed.tcl
 	$(MAKE) --no-print-directory sector-check
 
-ci-sector-early: $(SECTOR_PLACED_DEF)
-	$(SIGNOFF) run signoff/abe_sector.toml --early $< --out $(CI_OUT)/sector-early
+ci-sector-early: r2-rtl
+	$(R2_MAKE) ci-level-sector-early
 
-ci-equiv: equiv-sector
+ci-level-sector-early: $(SECTOR_PLACED_DEF)
+	$(SIGNOFF) run $(CI_SECTOR_CONFIG) --early $< --out $(CI_OUT)/sector-early
 
-ci-xprop: xprop
+ci-equiv: r2-equiv-sector
 
-ci-reset-assert: reset-assert
+ci-xprop: r2-xprop
+
+ci-reset-assert: r2-reset-assert
 
 ci-rules:
 	$(PYTHON) -m unittest tests/rules/test_rule_report.py tests/rules/test_abstract.py
