@@ -39,6 +39,32 @@ module abe_tb;
   localparam int EDGE_EVENTS [4][4] = '{'{72, 0, 182, 32}, '{117, 1, 182, 41}, '{98, 2, 152, 15}, '{55, 3, 203, 5}};
   localparam int OVERRUN_PAIRS = 3;
 
+  // TWO RASTERIZERS
+  // The events above end late in the slot of 2,048 cycles, so a second set was measured on the
+  // two-rasterizer RTL in the same way. The bound events (hs = 2, hb = 4, centres in sectors 3, 2,
+  // 3, 3) had their last record sampled 1,875, 1,866, 1,855 and 1,896 cycles after the slot start,
+  // 84 to 125 cycles before the last cycle that counts. Sixteen packed tracks of radius 12 to 32
+  // need about 2,900 cycles there, because the claim pass does not speed up, so the edge events
+  // draw radii of 12 to 14. One pixel more takes their last record (track 15) one to four cycles
+  // past T0 + 2S - 68.
+  localparam bit TWO_RASTERIZERS = abe_pkg::RASTERIZERS == 2;
+  localparam logic [36:0] BOUND_SEEDS_R2 [4][16] = '{
+    '{37'h00114e2064, 37'h00256ebb4b, 37'h0045ce6c5f, 37'h00796c61d7, 37'h009d73627b, 37'h00bdd1f8c0,
+      37'h00c232e3d7, 37'h00f531b769, 37'h0110542265, 37'h0123b3ab55, 37'h0155913bde, 37'h016871f05e,
+      37'h01886aae7f, 37'h01b2712cc6, 37'h01c4f3abe9, 37'h01f9f0e17f},
+    '{37'h000a6d7815, 37'h00310eb8b6, 37'h004f2ef187, 37'h0074cc6726, 37'h0098316b07, 37'h00bd2aa13d,
+      37'h00c66cf40d, 37'h00f2edf69b, 37'h010e4cfe1c, 37'h0125aef1b3, 37'h014fb07ea1, 37'h016f8db58b,
+      37'h01870c3986, 37'h01b94af8a3, 37'h01dc11af01, 37'h01f98df7b9},
+    '{37'h000131a66f, 37'h003e90377d, 37'h004c133f41, 37'h007635e6c0, 37'h008bd636df, 37'h00a6d637e6,
+      37'h00c61463e8, 37'h00e1cde7ec, 37'h0112f0ede0, 37'h012cedfb6f, 37'h0142d2f24c, 37'h016aad2e60,
+      37'h019a4ef453, 37'h01a1f47264, 37'h01d40de372, 37'h01f48ce8eb},
+    '{37'h0013ccba62, 37'h002ab1b37a, 37'h004dcd37fb, 37'h00762d2c4b, 37'h0087f4625b, 37'h00a155e9d1,
+      37'h00df75f24b, 37'h00e031fc6c, 37'h01098f6543, 37'h013fcdf2d4, 37'h0142756df3, 37'h01602eef6f,
+      37'h018a312e55, 37'h01b5153ded, 37'h01da936dd7, 37'h01e52e686d}
+  };
+  localparam int EDGE_EVENTS_R2 [4][4] = '{'{72, 0, 185, 61}, '{117, 1, 191, 65}, '{98, 2, 188, 19}, '{55, 3, 206, 67}};
+  localparam int EDGE_RADIUS_R2 = 14;
+
   // Claims that meet in a claim bank (tile row, tile column, radius, far), each sector taking each
   // in turn. Measured on the RTL at hs = 1: without far the second claim on the tile is granted one
   // cycle after the first and takes the bypass from the write stage, with far two cycles after and
@@ -637,8 +663,12 @@ module abe_tb;
       start = first + longint'(e) * slot;
       sector = e % 4;
       if (e >= 4) model.late_expected[start] = 16'h8000;
-      stimulus.plan_packed_event(start, EDGE_EVENTS[sector][0], EDGE_EVENTS[sector][1], EDGE_EVENTS[sector][2],
-                                 EDGE_EVENTS[sector][3] + e / 4, cycle);
+      if (TWO_RASTERIZERS)
+        stimulus.plan_packed_event(start, EDGE_EVENTS_R2[sector][0], EDGE_EVENTS_R2[sector][1],
+                                   EDGE_EVENTS_R2[sector][2], EDGE_EVENTS_R2[sector][3] + e / 4, cycle, EDGE_RADIUS_R2);
+      else
+        stimulus.plan_packed_event(start, EDGE_EVENTS[sector][0], EDGE_EVENTS[sector][1], EDGE_EVENTS[sector][2],
+                                   EDGE_EVENTS[sector][3] + e / 4, cycle);
     end
   endtask
 
@@ -1250,7 +1280,7 @@ module abe_tb;
     write_register(ADDRESS_BANDS, 32'h0000_0402);
     if (next_start < cycle + 20) next_start = cycle + 20;
     for (int e = 0; e < 4; e++) begin
-      for (int k = 0; k < TRACKS; k++) seeds[k] = BOUND_SEEDS[e][k];
+      for (int k = 0; k < TRACKS; k++) seeds[k] = TWO_RASTERIZERS ? BOUND_SEEDS_R2[e][k] : BOUND_SEEDS[e][k];
       stimulus.plan_given_event(next_start, seeds, TRACKS, cycle);
       next_start += slot;
       planned++;

@@ -1068,11 +1068,11 @@ package abe_tb_pkg;
     endfunction
 
     // Sixteen budget tracks packed into one sector, drawn from their own pattern number so that they
-    // do not depend on the stimulus before them: radius 12 to 32, centres in rows and columns 16 to
-    // 48 of the sector, three cycles apart, and the sector's 128 half-rows on consecutive cycles at
-    // the given density. The first extra half-rows that are not full get their lowest clear pixel.
+    // do not depend on the stimulus before them: radius 12 to radius_high, centres in rows and columns
+    // 16 to 48 of the sector, three cycles apart, and the sector's 128 half-rows on consecutive cycles
+    // at the given density. The first extra half-rows that are not full get their lowest clear pixel.
     function void plan_packed_event(input longint start, input int pattern, input int sector, input int density,
-                                    input int extra, input longint cycle);
+                                    input int extra, input longint cycle, input int radius_high = 32);
       longint unsigned saved;
       int more;
       saved = state;
@@ -1087,7 +1087,7 @@ package abe_tb_pkg;
         int col;
         col = 64 * (sector % 2) + pick(16, 48);
         row = 64 * (sector / 2) + pick(16, 48);
-        radius = pick(12, 32);
+        radius = pick(12, radius_high);
         weight = pick(1, 254);
         plan_word(1'b1, start + 3 * k, k == 0, {4'd0, seed_word(k, weight, radius, row, col)}, cycle);
       end
