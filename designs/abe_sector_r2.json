@@ -60,9 +60,9 @@
     "instance": "dut.u_sector0",
     "plusargs": [
       "+test=workload",
-      "+test=cases",
-      "+test=framing",
-      "+test=deadline",
+      "+test=cases +cases=tests/cases/r2_arith.txt",
+      "+test=framing +cases=tests/cases/r2_framing.txt",
+      "+test=deadline +cases=tests/cases/r2_deadline.txt",
       "+test=registers",
       "+test=resets",
       "+test=random +seed=1",

@@ -16,7 +16,10 @@ RESET_BANDS = (1, 3)
 # stay under the first value, and deadline cases fall in the window of the second. With
 # RASTERIZERS = 1 the sector sends the last record of a deadline case 2,990 to 3,240
 # cycles after the slot start, about 800 cycles before records stop counting at S - 69.
-LOAD_WINDOWS = {1: (0.6, (0.6, 0.66)), 2: (0.6, (0.6, 0.66))}
+# With 2 the sector took 1.04 to 1.15 times the estimate on 40 deadline events (1.23 at
+# 1), so the window sits higher: the last record comes 1,458 to 1,547 cycles after the
+# slot start, 430 to 520 cycles before the last cycle that counts (S - 68).
+LOAD_WINDOWS = {1: (0.6, (0.6, 0.66)), 2: (0.6, (0.70, 0.76))}
 
 SIGNAL_MAX = 65535
 BACKGROUND_MAX = 16383

@@ -245,6 +245,10 @@ class CaseFiles(unittest.TestCase):
         self.assertEqual(model.slot_cycles(1), 4096)
         self.regenerate(1)
 
+    def test_two_rasterizer_files(self):
+        self.assertEqual(model.slot_cycles(2), 2048)
+        self.regenerate(2)
+
     def test_rasterizers_option(self):
         with tempfile.TemporaryDirectory() as directory, open(os.devnull, "w") as quiet:
             with contextlib.redirect_stderr(quiet), self.assertRaises(SystemExit):

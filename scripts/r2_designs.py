@@ -15,8 +15,22 @@ RELEASED = "rtl/"
 DERIVED = "build/r2/rtl/"
 
 # Bench runs at two rasterizers: the released list, with the case files of
-# the derivative's slot (S = 2,048) in place of those at S = 4,096.
-R2_BENCH_RUNS = None
+# the derivative's slot (S = 2,048) in place of those at S = 4,096. Each
+# design keeps the runs that its released file names.
+R2_BENCH_RUNS = [
+    "+test=workload",
+    "+test=cases +cases=tests/cases/r2_arith.txt",
+    "+test=framing +cases=tests/cases/r2_framing.txt",
+    "+test=deadline +cases=tests/cases/r2_deadline.txt",
+    "+test=registers",
+    "+test=resets",
+    "+test=random +seed=1",
+    "+test=random +seed=2",
+    "+test=stress +seed=3",
+    "+test=realign",
+    "+test=soak",
+    "+test=reset_race",
+]
 
 
 def point(value, moved):
@@ -41,8 +55,12 @@ def main():
         derived = point(design, moved)
         if not moved:
             sys.exit(f"r2 designs: designs/{name}.json names no {RELEASED} path")
-        if R2_BENCH_RUNS is not None and "bench" in derived:
-            derived["bench"]["plusargs"] = list(R2_BENCH_RUNS)
+        if "bench" in derived:
+            released = design["bench"]["plusargs"]
+            runs = [run for run in R2_BENCH_RUNS if run.split(" +cases=")[0] in released]
+            if [run.split(" +cases=")[0] for run in runs] != released:
+                sys.exit(f"r2 designs: R2_BENCH_RUNS does not cover the runs of designs/{name}.json")
+            derived["bench"]["plusargs"] = runs
         (output / f"{name}_r2.json").write_text(json.dumps(derived, indent=2) + "\n")
         print(f"designs/{name}_r2.json: {len(moved)} paths into {DERIVED}")
 
