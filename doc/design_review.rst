@@ -726,3 +726,76 @@ was corrected as listed. No finding needed a change of the design.
      - low
      - None in this release. The race is covered by timing (C1).
      - Listed as not covered in run record 18.
+
+Review of the two-rasterizer derivative (release 3.0)
+-----------------------------------------------------
+
+The derivative's plan was worked through by reading, with the requirements,
+the plan, the derivative's limits and the released project. The outline,
+cell ceilings, IR drop and insertion delay were recomputed and found sound.
+Four findings were raised before the work started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - D1
+     - The testbench cannot pass at two rasterizers. The deadline run's edge
+       events were tuned on the one-rasterizer RTL until the last record
+       came 4,028 cycles after the slot start, and the soak's
+       deadline-bound events end 3,894 to 3,960 cycles after it. At S =
+       2,048 records count only to 1,984 cycles, so events that must be
+       exact come out late.
+     - high
+     - The testbench leaves the lock and gains a second set of edge and
+       bound events, chosen by ``RASTERIZERS`` and tuned on the
+       two-rasterizer RTL, with the one-rasterizer constants and every check
+       unchanged. The model's load estimate is calibrated at two before it
+       writes the derivative's case files (``tests/cases/r2_*.txt``). The new
+       testbench is locked before closure.
+     - The bench at both settings, and the testbench's diff against
+       release 2.1 (run record 21).
+   * - D2
+     - Built from ``rtl/``, the derivative would lose release 2.1's test
+       enable, and every clock gate would be open in capture again.
+     - medium
+     - The derivative is built from ``rtl/`` with the capture ECO's patch,
+       in a copy with ``RASTERIZERS`` = 2 (``flow/r2.mk``).
+     - The scan capture test on the derivative's final netlists, and
+       sign-off ``structure`` at the sector with ``test_mode`` listed (run
+       record 21).
+   * - D3
+     - Release 2.1's rebuild command fails beside the new lock, because its
+       tree lacks the derivative's limits files, and its rows would leave
+       ``runs/signoff.csv``.
+     - medium
+     - Release 2.1's four configurations, their rows and ``make signoff``,
+       which rebuilds and signs them off, stay at HEAD. The derivative has
+       ``make signoff-r2``.
+     - One run of ``make signoff`` at HEAD in the derivative's release
+       record (not yet run). Its layouts rebuilt at HEAD with ``make ties
+       capture`` give the final DEF sums of run record 20 (run record 21).
+   * - D4
+     - Nothing would check on each landing that the one-rasterizer netlists
+       stay as released, so a change under the parameter could rename a
+       one-rasterizer instance unseen.
+     - medium
+     - CI synthesizes the one-rasterizer netlists as release 2.1 built them
+       and compares their SHA-256 sums with those in run record 21
+       (``make released-sums``), and runs the requirements' checks on the
+       derivative.
+     - ``make released-sums-selftest``, in which a changed netlist fails,
+       and CI's time alone (run record 21).
+
+Three lesser points were fixed in the plan. The old budget of 500 to 700
+cycles at two rasterizers gave way to the measured figures (Budget). The
+model takes ``RASTERIZERS`` as an argument instead of reading the package's
+text. A spine register stage for the far sectors would have to go on every
+input bus of that sector alike, or an event's first hit would reach the
+sector before the slot start clears its flags. The first pass needs no such
+stage (run record 21).
