@@ -1503,7 +1503,8 @@ module abe_tb;
     else if (test_name == "resets") watchdog = 30 * slot;
     else if (test_name == "realign") watchdog = (16 + 5 * REALIGN_OFFSETS) * slot;
     else if (test_name == "soak") watchdog = (SOAK_EVENTS + 10) * slot;
-    else if (test_name == "reset_race") watchdog = 40 * slot;
+    // Its register accesses take the same time whatever the slot, about 87,500 cycles.
+    else if (test_name == "reset_race") watchdog = 40 * 4096;
     else watchdog = 20 * slot;
     fork
       begin
