@@ -233,6 +233,76 @@ module abe_claim_bank_tb;
     end
   end
 
+  // ARBITRATION
+  // Every cycle the pair grants the first requesting rasterizer at or after the one that
+  // follows its last grant, and nothing while a modify in stage 3 owns the next cycle.
+  typedef struct packed {
+    int unsigned cycle;
+    int          requester;
+    logic [7:0]  address;
+  } grant_t;
+
+  typedef struct packed {
+    int requester;
+    int path;                                // 0 read data, 1 write stage, 2 last write
+  } source_t;
+
+  int unsigned now = 0;
+  int          next_turn = 0;
+  int          waiting [RASTERIZERS];
+  int          longest_wait = 0;
+  int          order_errors = 0;
+  int          latency_errors = 0;
+  int unsigned modify_grants [$];
+  grant_t      grant_log [$];
+  source_t     source_log [$];
+
+  always @(negedge clk) now <= now + 1;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      logic                     blocked;
+      logic [RASTERIZERS-1:0]   expected_grant;
+      expected_grant = '0;
+      blocked = dut.stage3_valid && dut.stage3_modify;
+      for (int offset = 0; offset < RASTERIZERS; offset++) begin
+        int candidate;
+        candidate = (next_turn + offset) % RASTERIZERS;
+        if (!blocked && expected_grant == '0 && request_valid[candidate]) expected_grant[candidate] = 1'b1;
+      end
+      if (grant !== expected_grant) begin
+        if (order_errors < 10)
+          $display("ERROR: cycle %0d requests %b granted %b, expected %b", now, request_valid, grant, expected_grant);
+        order_errors++;
+      end
+      for (int requester = 0; requester < RASTERIZERS; requester++) begin
+        if (grant[requester]) begin
+          next_turn = (requester + 1) % RASTERIZERS;
+          if (waiting[requester] > longest_wait) longest_wait = waiting[requester];
+          waiting[requester] = 0;
+          grant_log.push_back('{now, requester, request_address[requester]});
+          if (!collect && !dut.first_touch) modify_grants.push_back(now);
+        end else if (request_valid[requester]) begin
+          waiting[requester]++;
+        end
+      end
+
+      // A read-modify-write writes in the cycle after stage 3, at most five cycles after its request.
+      if (blocked) begin
+        int path;
+        path = (dut.memory_write && dut.memory_address == dut.stage3_address) ? 1 :
+               (dut.last_valid && dut.last_address == dut.stage3_address) ? 2 : 0;
+        source_log.push_back('{int'(dut.stage3_requester), path});
+        if (modify_grants.size() == 0 || now + 1 - modify_grants[0] + 1 > 5) begin
+          $display("ERROR: a read-modify-write writes in cycle %0d, granted in cycle %0d", now + 1,
+                   (modify_grants.size() == 0) ? 0 : modify_grants[0]);
+          latency_errors++;
+        end
+        if (modify_grants.size() != 0) void'(modify_grants.pop_front());
+      end
+    end
+  end
+
   // CHECKS
   task automatic run_claims();
     int cycles;
@@ -284,6 +354,64 @@ module abe_claim_bank_tb;
     reference_clear();
   endtask
 
+  // TWO RASTERIZERS ON ONE WORD
+  // The first claim from one rasterizer reads a touched word, and the other claims the same
+  // pixels one or two cycles later, so its sum must come through the bypass from the write
+  // stage or from the last write. Seen to fail on a copy of the RTL whose claim bank selects
+  // read_word in place of either bypass word.
+  function automatic claim_t full_claim(input logic [7:0] address, input logic [7:0] weight);
+    claim_t claim;
+    claim.idle = 1'b0;
+    claim.address = address;
+    claim.mask = 8'hff;
+    claim.weight = weight;
+    return claim;
+  endfunction
+
+  int meeting_errors = 0;
+
+  task automatic meeting(input int first, input int distance, input logic [7:0] word);
+    int     other;
+    claim_t idle;
+    other = (first + 1) % RASTERIZERS;
+    idle = '0;
+    idle.idle = 1'b1;
+    push_claim(other, full_claim(word, 8'd3));
+    run_claims();
+    grant_log.delete();
+    source_log.delete();
+    push_claim(first, full_claim(word, 8'(10 + distance)));
+    for (int gap = 0; gap < distance; gap++) push_claim(other, idle);
+    push_claim(other, full_claim(word, 8'(20 + first)));
+    run_claims();
+    if (grant_log.size() != 2 || grant_log[0].requester != first || grant_log[1].requester != other ||
+        grant_log[1].cycle - grant_log[0].cycle != distance || grant_log[1].address != word) begin
+      $display("ERROR: claims of rasterizers %0d and %0d on word %0d were not granted %0d cycles apart",
+               first, other, word, distance);
+      meeting_errors++;
+    end else if (source_log.size() != 2 || source_log[1].requester != other || source_log[1].path != distance) begin
+      $display("ERROR: the claim of rasterizer %0d on word %0d did not take the bypass %0d cycles after the first",
+               other, word, distance);
+      meeting_errors++;
+    end
+  endtask
+
+  // Both rasterizers claim one pair's words in every cycle for a long run, half of the
+  // claims on four words, so that most of them are read-modify-writes.
+  task automatic contention(input int claims);
+    for (int requester = 0; requester < RASTERIZERS; requester++) begin
+      script_head[requester] = 0;
+      script_tail[requester] = 0;
+    end
+    for (int index = 0; index < claims; index++) begin
+      for (int requester = 0; requester < RASTERIZERS; requester++) begin
+        logic [7:0] word;
+        word = ($urandom_range(0, 1) == 0) ? 8'($urandom_range(0, 3)) : 8'($urandom_range(0, 255));
+        push_claim(requester, make_claim(word, 8'($urandom_range(0, 12))));
+      end
+    end
+  endtask
+
   initial begin
     request_valid = '0;
     request_address = '0;
@@ -313,6 +441,21 @@ module abe_claim_bank_tb;
     run_claims();
     check_sums("spread");
 
+    if (RASTERIZERS > 1) begin
+      new_slot();
+      for (int word = 0; word < 8; word++) begin
+        meeting(word % 2, 1 + word / 4, 8'(37 * word));
+      end
+      check_sums("meetings");
+      $display("meetings: %0d pairs of claims from two rasterizers, one and two cycles apart", 8);
+
+      new_slot();
+      contention(5000);
+      run_claims();
+      check_sums("contention");
+    end
+    $display("longest wait for a grant: %0d cycles", longest_wait);
+
     $display("bypass from the write stage %0d, from the last write %0d", near_bypasses, far_bypasses);
     if (overflows != 0) begin
       $display("ERROR: %0d claims did not fit the scripts", overflows);
@@ -320,6 +463,11 @@ module abe_claim_bank_tb;
     end
     if (near_bypasses == 0 || far_bypasses == 0) begin
       $display("ERROR: a bypass path was never used");
+      stalls++;
+    end
+    if (order_errors != 0 || latency_errors != 0 || meeting_errors != 0) begin
+      $display("ERROR: %0d grants out of order, %0d late writes, %0d meetings missed", order_errors, latency_errors,
+               meeting_errors);
       stalls++;
     end
     if (errors == 0 && stalls == 0) begin

@@ -218,6 +218,70 @@ module abe_sector_tb;
     end
   end
 
+  // HIT-MAP FETCHES
+  // Every row fetch is checked against the event whose buffer it reads. When both rasterizers
+  // fetch in a cycle without a hit write, port B serves one and port A the other. Seen to fail
+  // on copies of the RTL whose port A reads port B's address or never reads.
+  typedef struct packed {
+    int event_index;
+    int tag;
+    int address;
+  } fetch_t;
+
+  // A ring of fetches per rasterizer, since an array of one queue loses pushes in Verilator.
+  localparam int FETCH_DEPTH = 64;
+
+  fetch_t fetches [RASTERIZERS][FETCH_DEPTH];
+  int     fetch_head [RASTERIZERS];
+  int     fetch_tail [RASTERIZERS];
+  int     reading = 0;
+  int     starting = 0;
+  int     fetch_errors = 0;
+  int     fetches_checked = 0;
+  int     double_fetches = 0;
+
+  always @(posedge clk_core) begin
+    if (rst_core_n) begin
+      for (int port = 0; port < 2; port++) begin
+        if (dut.load_valid[port]) begin
+          int     requester;
+          fetch_t fetch;
+          requester = int'(dut.load_requester[port]);
+          if (fetch_head[requester] == fetch_tail[requester]) begin
+            $display("ERROR: port %0d loads a row that rasterizer %0d did not fetch", port, requester);
+            fetch_errors++;
+          end else begin
+            logic [31:0] word;
+            fetch = fetches[requester][fetch_head[requester] % FETCH_DEPTH];
+            fetch_head[requester]++;
+            word = events[fetch.event_index].written[fetch.address] ? events[fetch.event_index].words[fetch.address] : '0;
+            if (int'(dut.load_tag[port]) != fetch.tag || dut.load_data[port] !== word) begin
+              $display("ERROR: rasterizer %0d loaded %h with tag %0d from port %0d, expected %h with tag %0d",
+                       requester, dut.load_data[port], dut.load_tag[port], port, word, fetch.tag);
+              fetch_errors++;
+            end
+            fetches_checked++;
+          end
+        end
+      end
+      if (RASTERIZERS > 1 && &dut.fetch_valid && !dut.u_hit_map.hit_valid) begin
+        if (!(&dut.fetch_grant)) begin
+          $display("ERROR: both rasterizers fetch without a hit write, granted %b", dut.fetch_grant);
+          fetch_errors++;
+        end
+      end
+      if ($countones(dut.fetch_grant) == 2) double_fetches++;
+      for (int requester = 0; requester < RASTERIZERS; requester++) begin
+        if (dut.fetch_grant[requester]) begin
+          fetches[requester][fetch_tail[requester] % FETCH_DEPTH] =
+            '{reading, int'(dut.fetch_tag[requester]), int'(dut.fetch_address[requester])};
+          fetch_tail[requester]++;
+        end
+      end
+      if (slot_start) reading = starting;
+    end
+  end
+
   // DRIVERS
   task automatic write_hits(input event_t made, input logic buffer, input int spread);
     for (int word = 0; word < 128; word++) begin
@@ -264,6 +328,10 @@ module abe_sector_tb;
   initial begin
     logic buffer;
     buffer = 1'b0;
+    for (int requester = 0; requester < RASTERIZERS; requester++) begin
+      fetch_head[requester] = 0;
+      fetch_tail[requester] = 0;
+    end
     void'($value$plusargs("sector=%d", sector));
     void'($value$plusargs("events=%d", event_count));
     workload_only = $test$plusargs("workload");
@@ -278,6 +346,7 @@ module abe_sector_tb;
     for (int index = 0; index < event_count; index++) begin
       @(negedge clk_core);
       model(events[index]);
+      starting = index;
       slot_start = 1'b1;
       slot_buffer = buffer;
       slot_signal_width = 4'(events[index].signal_width);
@@ -314,6 +383,12 @@ module abe_sector_tb;
     end
     $display("workload events: last record at cycle %0d of the slot", slowest);
     $display("late tracks of heavier events: %0d", late);
+    $display("hit-map fetches: %0d rows checked, %0d cycles with both rasterizers granted", fetches_checked,
+             double_fetches);
+    if (fetch_errors != 0 || fetches_checked == 0 || (RASTERIZERS > 1 && double_fetches == 0)) begin
+      $display("ERROR: %0d fetch errors", fetch_errors);
+      errors++;
+    end
     if (errors == 0) begin
       $display("SECTOR TEST PASS");
     end else begin
