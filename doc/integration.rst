@@ -526,6 +526,55 @@ hold still fails. Hold slack at the fast corner is +0.074 ns in the sector,
 +0.061 ns in the top and +0.061 ns by flat timing (release 2.0). A chip sign-off that needs a true -40 C SRAM view will have to
 obtain one, since the kit has none.
 
+Two-rasterizer derivative
+-------------------------
+
+The derivative (specification, Two-rasterizer derivative) keeps release
+2.1's ports, pin order, clocks, modes and port budgets, so it is wired
+like the released block. Its outline is larger: the sector is 1,523.76 x
+888.3 um and the block 3,117.52 x 2,079 um. The SLOT register reads
+0x00020800. ``make r2-handoff`` writes its views into ``build/r2/handoff``
+in the same set as above. Both functional SDC files of the derivative are
+at 140 MHz, since it has no 150 MHz grade. Its first pass gives the views
+below (``scripts/view_arcs.py`` on that set, over every table entry). They
+are a first pass and not signed off (run record 21).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Clock to output
+     - Largest setup
+     - Largest hold
+   * - ``abe_sector`` slow
+     - 1.633 to 1.991 ns
+     - 2.250 ns (``rst_core_n``)
+     - 0.809 ns
+   * - ``abe_sector`` typical
+     - 1.031 to 1.240 ns
+     - 1.378 ns (``rst_core_n``)
+     - 0.509 ns
+   * - ``abe_sector`` fast
+     - 0.688 to 0.822 ns
+     - 0.876 ns (``rst_core_n``)
+     - 0.352 ns
+   * - ``abe`` slow
+     - 1.391 to 4.910 ns
+     - 3.029 ns
+     - 1.629 ns
+   * - ``abe`` typical
+     - 0.854 to 2.942 ns
+     - 1.665 ns
+     - 1.007 ns
+   * - ``abe`` fast
+     - 0.562 to 1.824 ns
+     - 0.935 ns
+     - 0.648 ns
+
+The top's largest clock-to-output is ``scan_out[1]``, a shift path, and
+its largest setup is ``cfg_addr[8]``, a register-port input with a 16 ns
+budget. A full scan load takes 2,740 shift cycles, 137 us at 20 MHz.
+
 Open items
 ----------
 

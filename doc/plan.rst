@@ -1079,11 +1079,58 @@ Sizes
      - \-
    * - Placed cells without fill, first pass
      - 27,311
-     - 15,665
+     - 15,671
 
-The placed design has 4 x 27,311 + 15,665 = 124,909 cells, against the
+The placed design has 4 x 27,311 + 15,671 = 124,915 cells, against the
 plan's estimate of about 126,000. The limits allow 34,000 a sector and
-30,000 for the top's own.
+30,000 for the top's own. By cause (``make r2-cell-breakdown`` on the first
+pass's final layouts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Sector
+     - Top's own
+   * - Registers (scan flip-flops)
+     - 4,331
+     - 4,655
+   * - Clock gates
+     - 117
+     - 23
+   * - Synthesized logic
+     - 16,285
+     - 6,199
+   * - Setup repair (buffers and rebuilt logic)
+     - 3,601
+     - 2,770
+   * - Design repair and port buffers
+     - 777
+     - 782
+   * - Hold buffers
+     - 624
+     - 63
+   * - Clock tree buffers
+     - 893
+     - 880
+   * - Tie cells
+     - 670
+     - 33
+   * - Antenna diodes
+     - 6
+     - 261
+   * - Scan-out buffers
+     - 2
+     - 1
+   * - SRAMs and partitions
+     - 5
+     - 4
+   * - Total
+     - 27,311
+     - 15,671
+
+The tie sharing of release 2.0 is not applied to the derivative, whose
+sector is well under its ceiling.
 
 Outline
 ~~~~~~~

@@ -3,7 +3,8 @@ Runs
 
 Each row is one run that decided something. Slack is sign-off's, at the slow
 corner for setup and the fast corner for hold, in ns, at 7.142 ns up to run
-14 and at the 150 MHz grade's 6.666 ns from run 15 on. TNS is the sum of
+14 and at the 150 MHz grade's 6.666 ns from run 15 to run 20, and at 7.142 ns again
+for the two-rasterizer derivative from run 21 on. TNS is the sum of
 negative setup slack over endpoints. Overflow is the global router's. Up to
 run 05 it is the count of gcell edges short of tracks after the first pass.
 From run 07 on it is the tracks over the adjusted capacity after the last
@@ -448,3 +449,23 @@ the last recorded sign-off.
      - \-
      - \-
      - \-
+   * - :doc:`21_derivative_first`
+     - ``889db3b``
+     - sector
+     - two rasterizers, first pass to GDS and sign-off at 7.142 ns
+     - +0.472
+     - 0
+     - +0.060
+     - 34
+     - 0
+     - 495,170
+   * - :doc:`21_derivative_first`
+     - ``889db3b``
+     - top
+     - two rasterizers, first pass to GDS and sign-off at 7.142 ns
+     - +0.686
+     - 0
+     - +0.074
+     - 33
+     - 0
+     - 398,570
