@@ -66,8 +66,10 @@ R2_CHECKS = lint unit-tests top-timing sector-rules top-rules channels cell-brea
   scan-sector scan-top capture-scan-sector capture-scan-top xprop xprop-netlist \
   reset-assert reset-assert-netlist pin-grid
 R2_SIGNOFF_JOBS ?= 6
+# --record writes the derivative's rows of runs/signoff.csv (make signoff-r2-record).
+R2_SIGNOFF_FLAGS ?=
 
-.PHONY: signoff-r2 signoff-r2-sector signoff-r2-top r2-checks
+.PHONY: signoff-r2 signoff-r2-record signoff-r2-sector signoff-r2-top r2-checks
 
 signoff-r2:
 	@status=0; \
@@ -77,10 +79,13 @@ signoff-r2:
 	exit $$status
 
 signoff-r2-sector:
-	$(SIGNOFF) run signoff/abe_sector_r2.toml -j $(R2_SIGNOFF_JOBS) --out $(R2_BUILD)/signoff/abe_sector_r2
+	$(SIGNOFF) run signoff/abe_sector_r2.toml -j $(R2_SIGNOFF_JOBS) $(R2_SIGNOFF_FLAGS) --out $(R2_BUILD)/signoff/abe_sector_r2
 
 signoff-r2-top: signoff-r2-sector
-	$(SIGNOFF) run signoff/abe_r2.toml -j $(R2_SIGNOFF_JOBS) --out $(R2_BUILD)/signoff/abe_r2
+	$(SIGNOFF) run signoff/abe_r2.toml -j $(R2_SIGNOFF_JOBS) $(R2_SIGNOFF_FLAGS) --out $(R2_BUILD)/signoff/abe_r2
+
+signoff-r2-record:
+	$(MAKE) --no-print-directory signoff-r2 R2_SIGNOFF_FLAGS=--record
 
 r2-checks: $(R2_BUILD)/rtl.done
 	$(R2_MAKE) -k $(R2_CHECKS)
