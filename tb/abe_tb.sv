@@ -65,6 +65,14 @@ module abe_tb;
   localparam int EDGE_EVENTS_R2 [4][4] = '{'{72, 0, 185, 61}, '{117, 1, 191, 65}, '{98, 2, 188, 19}, '{55, 3, 206, 67}};
   localparam int EDGE_RADIUS_R2 = 14;
 
+  // Track 1 of a packed event in sector 0, which the second rasterizer takes, is replaced by a
+  // ring of radius 127 centred at row 32, column 127, so that the edge of its hole crosses the
+  // sector and the hole's span reads a radicand of 8,192 or more. The event ends at 1,809 on the
+  // RTL. Clearing bit 13 of the second rasterizer's radicand (sector mutant 17) narrows the hole,
+  // walks about 200 more tiles and makes tracks 14 and 15 late.
+  localparam int HOLE_EVENT [4] = '{72, 0, 150, 0};
+  localparam logic [36:0] HOLE_SEED = 37'h002c9fd07f;
+
   // Claims that meet in a claim bank (tile row, tile column, radius, far), each sector taking each
   // in turn. Measured on the RTL at hs = 1: without far the second claim on the tile is granted one
   // cycle after the first and takes the bypass from the write stage, with far two cycles after and
@@ -669,6 +677,13 @@ module abe_tb;
       else
         stimulus.plan_packed_event(start, EDGE_EVENTS[sector][0], EDGE_EVENTS[sector][1], EDGE_EVENTS[sector][2],
                                    EDGE_EVENTS[sector][3] + e / 4, cycle);
+    end
+    if (TWO_RASTERIZERS) begin
+      longint start;
+      start = first + 8 * longint'(slot);
+      stimulus.plan_packed_event(start, HOLE_EVENT[0], HOLE_EVENT[1], HOLE_EVENT[2], HOLE_EVENT[3], cycle,
+                                 EDGE_RADIUS_R2);
+      stimulus.plan_word(1'b1, start + 3, 1'b0, {4'd0, HOLE_SEED}, cycle);
     end
   endtask
 
