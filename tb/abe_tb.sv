@@ -44,8 +44,8 @@ module abe_tb;
   // two-rasterizer RTL in the same way. The bound events (hs = 2, hb = 4, centres in sectors 3, 2,
   // 3, 3) had their last record sampled 1,875, 1,866, 1,855 and 1,896 cycles after the slot start,
   // 84 to 125 cycles before the last cycle that counts. Sixteen packed tracks of radius 12 to 32
-  // need about 2,900 cycles there, because the claim pass does not speed up, so the edge events
-  // draw radii of 12 to 14. One pixel more takes their last record (track 15) one to four cycles
+  // leave 2 to 6 tracks late there at any density, because the claim pass does not speed up, so
+  // the edge events draw radii of 12 to 14. One pixel more takes their last record (track 15) one to four cycles
   // past T0 + 2S - 68.
   localparam bit TWO_RASTERIZERS = abe_pkg::RASTERIZERS == 2;
   localparam logic [36:0] BOUND_SEEDS_R2 [4][16] = '{
