@@ -354,6 +354,16 @@ top's four sectors. With the four held registers of the top, they make its
   named by the clock gate input that it drives, and ``g_data[0].held_word``
   never loads because its gated clock never runs.
 
+With ``RASTERIZERS = 2`` none of these is constant. Both pointers advance,
+every requester stage carries either rasterizer, and port A reads whenever
+both rasterizers fetch in a cycle without a hit write. ``make
+r2-reset-assert-sector`` saw all 405 variables of the two-rasterizer sector
+away from reset (41,525 bits over 34 trials, 30 of them hunts), against 241
+of 256 in the one-rasterizer sector. The checks that hold these registers at
+two rasterizers are the bank and sector unit tests (Two-rasterizer
+derivative) and the derivative's mutants. The top's reset check was not run
+at two rasterizers.
+
 On the netlists each flop counts alone, and 281 flops of the sector and 2301
 of the top (57 of them held) are left. Their lists are in each run's log.
 Besides the flops above, most are high bits of sums, squares, counts and seed
@@ -557,3 +567,248 @@ period and hold at the fast corner. With ``FLAT_SHIFT_PERIOD=3`` the check
 failed, as it must (-10.53 ns at 3 ns against +36.47 ns at 50 ns on run 2's
 layouts, with the delay then counted from the clock's source; +34.20 ns once
 counted from the mean arrival, as the final check does).
+
+
+Two-rasterizer derivative
+-------------------------
+
+The derivative runs the same testbench on its RTL copy (``build/r2/rtl``,
+``RASTERIZERS = 2``, S = 2,048). Its design files list the released runs,
+with case files written for the shorter slot and passed with ``+cases``.
+``abe_pkg::RASTERIZERS`` chooses the edge events of ``deadline``, adds its
+hole event and chooses the bound events of ``soak``. Every other constant
+and check is the one-rasterizer bench's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Runs
+     - Case files
+   * - ``abe_r2``
+     - the twelve runs above
+     - ``tests/cases/r2_arith.txt``, ``r2_framing.txt``, ``r2_deadline.txt``
+   * - ``abe_sector_r2``
+     - the first nine
+     - the same
+
+Case files
+~~~~~~~~~~
+
+``python3 model/abe_model.py cases tests/cases --rasterizers 2`` writes the
+three files, and the model tests regenerate them and the released ones. We
+calibrated the model's load estimate on 40 deadline events at two
+rasterizers. The busiest sector took 1.04 to 1.15 times the estimate there,
+against about 1.23 at one, so the deadline window moves up to 0.70 to 0.76
+of S - 100. The five deadline events then send their last record 1,458 to
+1,547 cycles after the slot start, 433 to 522 cycles before the last cycle
+that counts (1,980). Ordinary cases stay under 0.6 of S - 100, as released.
+
+Edge and bound events
+~~~~~~~~~~~~~~~~~~~~~
+
+Sixteen packed tracks of radius 12 to 32 do not fit the shorter slot, since
+the claim pass is bound by the banks and does not speed up. At every density
+tried (0 to 203) such events left 2 to 6 tracks late. The two-rasterizer
+edge events keep sixteen tracks and draw radii of 12 to 14. With two
+rasterizers a hit pixel can cost more than one cycle at the end, so density
+and pixel count were searched for each sector until the last record came
+exactly at 1,980.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sector
+     - Pattern
+     - Density
+     - Added pixels
+     - Last record
+     - With one pixel more
+   * - 0
+     - 72
+     - 185
+     - 61
+     - 1,980
+     - 1,981, track 15 late
+   * - 1
+     - 117
+     - 191
+     - 65
+     - 1,980
+     - 1,984, track 15 late
+   * - 2
+     - 98
+     - 188
+     - 19
+     - 1,980
+     - 1,982, track 15 late
+   * - 3
+     - 55
+     - 206
+     - 67
+     - 1,980
+     - 1,981, track 15 late
+
+The four bound events of ``soak`` keep 16 tracks at hs = 2 and hb = 4, with
+radii of 40 to 90. In the ``soak`` run their last records come 1,875, 1,866,
+1,855 and 1,896 cycles after the slot start, 84 to 125 cycles before the
+last cycle that counts. The same seeds ended up to 39 cycles earlier or 10
+later after other events, so they were measured in the run itself.
+
+All cycles in this section are those at which the top's lane registers
+sample the record. They were read by a probe on the sectors' sum buses in a
+copy of the testbench outside the repository. On the one-rasterizer RTL the
+probe reads the released edge events at 4,028 (T0 + 2S - 68), as measured
+for them, and one pixel more at 4,029.
+
+After the edge events, ``deadline`` at two rasterizers has one more event
+in sector 0. It is a packed event (pattern 72, density 150, radii 12 to 14)
+whose track 1, which the second rasterizer takes, is replaced by a ring of
+radius 127 centred at row 32, column 127. The edge of that ring's hole
+crosses the sector, so the hole's span is taken from radicands of 8,192 and
+more, which no other run reaches with a checked deadline. The event ends at
+1,809 and must be exact. With bit 13 of the second rasterizer's radicand
+cleared (sector mutant 17 below) the hole narrows, the walk takes about 200
+more tiles and tracks 14 and 15 are late.
+
+The ``reset_race`` watchdog is 163,840 cycles at both settings, because its
+register accesses take about 87,500 cycles whatever the slot. At 40 slots
+of 2,048 the run was stopped before its end.
+
+Unit tests
+~~~~~~~~~~
+
+The bank and sector unit tests take ``RASTERIZERS`` from the RTL that they
+are given, so ``make r2-unit-tests`` runs them at two rasterizers.
+
+* Bank: in every cycle the pair must grant the first requesting rasterizer
+  at or after the one that follows its last grant, and nothing while a
+  modify owns the next cycle. Every read-modify-write must write within five
+  cycles of its grant. At two rasterizers eight pairs of claims from
+  different rasterizers meet on one touched word, granted one and two cycles
+  apart, and must take the bypass from the write stage or the last write.
+  Then each rasterizer sends 5,000 claims to one pair, half of them on four
+  words.
+* Sector: every row fetched from the hit map is compared with the event in
+  the buffer that it reads. When both rasterizers fetch in a cycle without a
+  hit write, both must be granted, one on each port. The default run has 702
+  such cycles.
+
+The specification states no longest wait for a grant under contention, only
+the round-robin order and five cycles from request to write without
+contention. The bank test prints the longest wait it saw: 4 cycles at two
+rasterizers and 3 at one, where the write of a read-modify-write holds the
+pair.
+
+Each new check failed on a copy of the two-rasterizer RTL with one fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Result
+   * - claim bank uses the read word in place of the write-stage bypass
+     - the four one-cycle meetings read back wrong sums
+   * - claim bank uses the read word in place of the last-write bypass
+     - the four two-cycle meetings read back wrong sums
+   * - arbiter pointer held at 0
+     - 13,003 grants out of order, one request waits 9,744 cycles
+   * - five-cycle bound lowered to four in a copy of the bank test
+     - 28,041 writes flagged late
+   * - hit map port A reads port B's row
+     - rows differ from the event
+   * - hit map port A never granted
+     - both rasterizers fetch and one is granted
+
+Budget at two rasterizers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the ``workload`` run the busiest sector of each of the twelve events sent
+its last record 696 to 1,002 cycles after the slot start (1,156 to 1,646 at
+one rasterizer). The sector unit test's workload (``+workload +events=12``)
+finished in 270 to 1,031 cycles in sectors 0 to 3. Sixteen workload tracks
+centred in the middle of one sector (rows and columns 16 to 48, half the
+pixels hit) sent their last record 2,333 to 2,544 cycles after the slot
+start in five events, past the deadline, with 5 to 7 tracks late. At one
+rasterizer that case took about 4,090 cycles.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+At two rasterizers the second rasterizer, the requester stages and hit-map
+port A are live, so sign-off's coverage and mutants checks were run on the
+derivative (``signoff run signoff/abe_r2.toml --only
+lock,design,bench,coverage,mutants -j 6``, and the same for
+``abe_sector_r2``). The bars are 90% of lines and branches, 85% (26 of 30)
+of all mutants and 70% (14 of 20) of those in control logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - All logic
+     - Control logic
+     - Survivors
+   * - ``abe_sector_r2``
+     - 100% (958)
+     - 99.7% (378 of 379)
+     - 28 of 30 (93.3%)
+     - 18 of 20 (90%)
+     - 27, 28; 91, 96
+   * - ``abe_r2``
+     - 100% (1,467)
+     - 99.6% (532 of 534)
+     - 27 of 30 (90%)
+     - 18 of 20 (90%)
+     - 10, 17, 25; 90, 97
+
+The branches not reached are the ``test_mode`` arm of the reset
+synchronizer at the top and the else arm of ``if (!banks_busy)`` in the
+control's BARRIER state. The first sector run caught 27 of 30 and left mutant 17 alive, a stuck
+bit 13 in the second rasterizer's inner-span radicand. It only costs
+cycles, and the hole event of ``deadline`` (Edge and bound events) now
+catches it. The top's figures are from the run before that event was
+added. The other
+survivors are the kinds argued for release 1.2 above, which no input
+sequence can tell apart at the ports:
+
+* Sector 27 (context 1's ``held_column`` without reset) and 28
+  (``sum_index`` without reset) are sector mutants 7 and 8.
+* Sector 91 (first-touch flags of block 7 set without the block test) is
+  sector mutant 90.
+* Sector 96 and top 10 (track store loading hb or hs in every cycle except
+  the slot start) are sector mutant 93 and top mutant 9.
+* Top 25 (finalize's ``scaled_divisor`` without reset) and 90 (entry 14 of
+  sector 3's track store written whenever the index bus is 14) are top
+  mutants 25 and 90.
+* Top 17, the hit map's ``read_requester`` without reset, is new because the
+  register now varies. It loads at every ``clk_core`` edge from the port
+  arbiter, which a reset holds at requester 0 with no fetch, so it is at its
+  reset value from the first edge of a reset of at least 22 edges, and it is
+  read only together with ``read_valid``.
+* Top 97 keeps the collect stage of sector 3's second rasterizer from
+  dropping a read delivered in the slot-start cycle. The read then adds a
+  share to its context's signal sum, which is cleared when the context's
+  first track of the new event is dealt, about 30 cycles later. The busy
+  bit it raises for a cycle only delays DRAIN, and both contexts are FREE
+  after the flush. This is sector mutant 107's argument.
+
+Not covered
+~~~~~~~~~~~
+
+* The claim meetings of ``cases`` were placed by their grant cycles at one
+  rasterizer. At two, a probe saw no bypass in those four events, although
+  the arithmetic cases before them took 10 from the write stage and 19 from
+  the last write. The bank unit test drives both paths from two
+  rasterizers directly.
+* In two of the three overrun pairs of ``deadline`` no sector sent a record
+  before the flush at two rasterizers, so the flush may fall in the claim
+  pass rather than in the collect pass that the pairs were made for.
+* ``tests/top_smoke`` reads the case files at S = 4,096, so ``make
+  r2-unit-tests`` fails there. With ``r2_arith.txt`` and ``r2_framing.txt``
+  given by hand it passes at two rasterizers.
+* The derivative's gate-level runs, power workload and scan capture test
+  need its netlists and were not run with this testbench. The testbench is
+  to be locked again before the derivative's closure.
