@@ -359,10 +359,10 @@ every requester stage carries either rasterizer, and port A reads whenever
 both rasterizers fetch in a cycle without a hit write. ``make
 r2-reset-assert-sector`` saw all 405 variables of the two-rasterizer sector
 away from reset (41,525 bits over 34 trials, 30 of them hunts), against 241
-of 256 in the one-rasterizer sector. The checks that hold these registers at
-two rasterizers are the bank and sector unit tests (Two-rasterizer
-derivative) and the derivative's mutants. The top's reset check was not run
-at two rasterizers.
+of 256 for the one-rasterizer sector in run record 11. The checks that hold
+these registers at two rasterizers are the bank and sector unit tests
+(Two-rasterizer derivative) and the derivative's mutants. The top's reset
+check was not run at two rasterizers.
 
 On the netlists each flop counts alone, and 281 flops of the sector and 2301
 of the top (57 of them held) are left. Their lists are in each run's log.
@@ -769,8 +769,8 @@ synchronizer at the top and the else arm of ``if (!banks_busy)`` in the
 control's BARRIER state. The first sector run caught 27 of 30 and left mutant 17 alive, a stuck
 bit 13 in the second rasterizer's inner-span radicand. It only costs
 cycles, and the hole event of ``deadline`` (Edge and bound events) now
-catches it. The top's figures are from the run before that event was
-added. The other
+catches it. The top gave the same figures and survivors with and without
+that event. The other
 survivors are the kinds argued for release 1.2 above, which no input
 sequence can tell apart at the ports:
 
