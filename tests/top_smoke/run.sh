@@ -8,6 +8,24 @@ top="abe_pkg abe_clock_gate abe_sync abe_reset_sync abe_counter abe_input_stage 
      abe_hit_steer abe_accumulate abe_event_timer abe_divider abe_finalize abe_output_stage abe_regs
      abe_cfg_port abe"
 sources=$(for module in $top; do echo "$rtl/$module.sv"; done)
+
+# CASE FILES
+# The case files are written for one slot length, so they are taken from the RASTERIZERS of the
+# RTL under test. A setting without case files stops the test rather than skipping it.
+rasterizers=$(sed -n 's/^ *localparam int RASTERIZERS = \([0-9][0-9]*\);.*/\1/p' "$rtl/abe_pkg.sv")
+case $rasterizers in
+  1) prefix= ;;
+  2) prefix=r2_ ;;
+  *) echo "top_smoke: FAIL, no case files for RASTERIZERS '$rasterizers' in $rtl/abe_pkg.sv"; exit 1 ;;
+esac
+for cases in framing arith; do
+  file=$root/tests/cases/$prefix$cases.txt
+  if ! grep -qx "slot $((4096 / rasterizers))" "$file"; then
+    echo "top_smoke: FAIL, $file is missing or not written for a slot of $((4096 / rasterizers)) cycles"
+    exit 1
+  fi
+done
+
 options="--binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style"
 
 # FINALIZE
@@ -23,6 +41,6 @@ verilator $options --top-module top_smoke_tb --Mdir "$work/top" -o top_test $sou
   "$root/tests/top_smoke/abe_sector.sv" "$root/tests/sector/sg13g2_slgcp_1.sv" \
   "$root/tests/top_smoke/top_smoke_tb.sv" > "$work/top_build.log"
 for cases in framing arith; do
-  "$work/top/top_test" +cases="$root/tests/cases/$cases.txt" | tee "$work/top_$cases.log"
+  "$work/top/top_test" +cases="$root/tests/cases/$prefix$cases.txt" | tee "$work/top_$cases.log"
   grep -q "^1 passed, 0 failed$" "$work/top_$cases.log"
 done
