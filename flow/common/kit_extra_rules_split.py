@@ -76,8 +76,10 @@ def clip_tiles(gds, top, out, nx, ny, halo_um):
 
 
 def run_part(name, gds, top, out, threads, latchup):
-    rep = os.path.join(out, f"{name}.lyrdb")
-    log = os.path.join(out, f"{name}.log")
+    # The deck resolves a relative report path against the layout's folder.
+    gds = os.path.abspath(gds)
+    rep = os.path.abspath(os.path.join(out, f"{name}.lyrdb"))
+    log = os.path.abspath(os.path.join(out, f"{name}.log"))
     json = JSON_TECH if os.path.isfile(JSON_TECH) else JSON_DEFAULT
     cmd = ["klayout", "-b", "-r", DECK,
            "-rd", f"input={gds}", "-rd", f"topcell={top}",
