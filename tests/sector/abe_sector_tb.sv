@@ -1,13 +1,24 @@
-// Smoke test of one sector: random and workload events against a pixel-by-pixel model.
+// Smoke test of one sector: random, workload and centred events against a pixel-by-pixel model.
 module abe_sector_tb;
   import abe_pkg::*;
 
   localparam int MAX_EVENTS = 64;
 
-  // Run options: +sector=S (0 to 3), +events=N, +workload for the sustained workload only.
+  // Run options: +sector=S (0 to 3), +events=N, +seed=N, +workload for the sustained workload
+  // only, +centred for workload events whose sixteen tracks are all centred in rows and columns
+  // 16 to 48 of sector N % 4 in event N.
   int sector = 0;
   int event_count = 12;
+  int seed = 0;
   bit workload_only = 1'b0;
+  bit centred_only = 1'b0;
+
+  // TOP'S SLOT
+  // The top's spine brings the slot start to sectors 0 and 2 two cycles late and to sectors 1 and
+  // 3 three cycles late, and the top takes a record sampled at or before cycle S - 69 of its slot.
+  // Cycles of this bench are reported on the top's count so that they compare with the deadline.
+  localparam int WINDOW_LAST = SLOT_CYCLES - DEADLINE - 5;
+  int spine_delay = 2;
 
   logic clk_core = 1'b0;
   logic rst_core_n = 1'b0;
@@ -63,7 +74,9 @@ module abe_sector_tb;
 
   // EVENT CONTENTS
   typedef struct {
+    int       kind;
     int       count;
+    int       key;                // same in every sector's run of one seed
     bit       sent [16];
     int       weight [16];
     int       radius [16];
@@ -87,10 +100,14 @@ module abe_sector_tb;
   record_t expected [16];
   bit      outstanding [16];
   int      errors = 0;
-  int      slowest = 0;
   int      finish = 0;
   int      late = 0;
   int      slot_cycle = 0;
+  bit [15:0] late_tracks = '0;
+  int      first_cycle = -1;
+  int      last_cycle = -1;
+  int      fewest_late = -1;
+  int      most_late = -1;
 
   function automatic int reciprocal(input int sum);
     return (sum == 0) ? 0 : (1024 + sum / 2) / sum;
@@ -159,30 +176,45 @@ module abe_sector_tb;
   endtask
 
   // EVENT GENERATION
-  function automatic event_t make_event(input int kind);
+  localparam int WORKLOAD = 0;
+  localparam int SPARSE = 1;
+  localparam int HEAVY = 2;
+  localparam int CENTRED = 3;
+
+  function automatic event_t make_event(input int kind, input int centre_sector);
     event_t made;
+    bit     workload;
     made = '{default: 0};
-    made.signal_width = (kind == 0) ? 1 : $urandom_range(0, 6);
-    made.sideband_width = (kind == 0) ? 3 : $urandom_range(0, 9);
+    made.kind = kind;
+    workload = kind == WORKLOAD || kind == CENTRED;
+    made.signal_width = workload ? 1 : $urandom_range(0, 6);
+    made.sideband_width = workload ? 3 : $urandom_range(0, 9);
     for (int track = 0; track < 16; track++) begin
       int global_row;
       int global_column;
       int reach;
-      made.weight[track] = (kind == 2) ? $urandom_range(150, 255) : $urandom_range(0, 255);
-      made.radius[track] = (kind == 0) ? $urandom_range(12, 32) : $urandom_range(0, 50);
-      global_row = $urandom_range(0, 127);
-      global_column = $urandom_range(0, 127);
+      made.weight[track] = (kind == HEAVY) ? $urandom_range(150, 255) : $urandom_range(0, 255);
+      made.radius[track] = workload ? $urandom_range(12, 32) : $urandom_range(0, 50);
+      if (kind == CENTRED) begin
+        global_row = 64 * (centre_sector / 2) + $urandom_range(16, 48);
+        global_column = 64 * (centre_sector % 2) + $urandom_range(16, 48);
+      end else begin
+        global_row = $urandom_range(0, 127);
+        global_column = $urandom_range(0, 127);
+      end
+      made.key = made.key * 31 + ((made.weight[track] * 128 + made.radius[track]) * 128 + global_row) * 128
+               + global_column;
       reach = made.radius[track] + ((made.sideband_width > made.signal_width) ? made.sideband_width : made.signal_width);
       made.row[track] = global_row - 64 * (sector / 2);
       made.column[track] = global_column - 64 * (sector % 2);
       made.sent[track] = made.row[track] - reach <= 63 && made.row[track] + reach >= 0
                       && made.column[track] - reach <= 63 && made.column[track] + reach >= 0
-                      && (kind != 1 || $urandom_range(0, 2) != 0);
+                      && (kind != SPARSE || $urandom_range(0, 2) != 0);
       made.count += int'(made.sent[track]);
     end
     for (int word = 0; word < 128; word++) begin
-      made.words[word] = (kind == 1) ? $urandom() & $urandom() : $urandom();
-      made.written[word] = (kind == 0) || $urandom_range(0, 3) != 0;
+      made.words[word] = (kind == SPARSE) ? $urandom() & $urandom() : $urandom();
+      made.written[word] = workload || $urandom_range(0, 3) != 0;
     end
     return made;
   endfunction
@@ -212,6 +244,9 @@ module abe_sector_tb;
                  expected[track].signal, expected[track].sideband_hits, expected[track].signal_area,
                  expected[track].sideband_area, expected[track].overflow);
         errors++;
+      end
+      if (slot_cycle + spine_delay > WINDOW_LAST) begin
+        late_tracks[track] = 1'b1;
       end
       outstanding[track] = 1'b0;
       finish = slot_cycle;
@@ -334,9 +369,17 @@ module abe_sector_tb;
     end
     void'($value$plusargs("sector=%d", sector));
     void'($value$plusargs("events=%d", event_count));
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
     workload_only = $test$plusargs("workload");
+    centred_only = $test$plusargs("centred");
+    if (sector < 0 || sector > 3 || event_count < 1 || event_count > MAX_EVENTS || (workload_only && centred_only)) begin
+      $fatal(1, "give +sector=0 to 3, +events=1 to %0d, and at most one of +workload and +centred", MAX_EVENTS);
+    end
+    spine_delay = 2 + sector % 2;
     for (int index = 0; index <= event_count; index++) begin
-      events[index] = make_event(workload_only ? 0 : index % 3);
+      events[index] = make_event(centred_only ? CENTRED : workload_only ? WORKLOAD : index % 3, index % 4);
     end
     repeat (4) @(negedge clk_core);
     rst_core_n = 1'b1;
@@ -344,9 +387,14 @@ module abe_sector_tb;
 
     write_hits(events[0], buffer, 2);
     for (int index = 0; index < event_count; index++) begin
+      bit counted;
+      int record_cycle;
+      int late_count;
       @(negedge clk_core);
       model(events[index]);
       starting = index;
+      finish = -1;
+      late_tracks = '0;
       slot_start = 1'b1;
       slot_buffer = buffer;
       slot_signal_width = 4'(events[index].signal_width);
@@ -361,28 +409,55 @@ module abe_sector_tb;
       while (slot_cycle < SLOT_CYCLES - 2) begin
         @(negedge clk_core);
       end
-      $display("event %0d: %0d tracks, last record at cycle %0d", index, events[index].count, finish);
-      if ((workload_only || index % 3 == 0) && finish > slowest) begin
-        slowest = finish;
+
+      // Centred events hold the next slot start until their last record, up to a second slot,
+      // because they are expected to run past the deadline and their finish is the figure wanted.
+      if (events[index].kind == CENTRED) begin
+        while (outstanding.or() && slot_cycle < 2 * SLOT_CYCLES) begin
+          @(negedge clk_core);
+        end
       end
+
       // A sector still busy at the slot end is late, which only the sustained workload must never be.
       for (int track = 0; track < 16; track++) begin
         if (outstanding[track]) begin
-          if (dut.u_control.state == 0 && !(workload_only || index % 3 == 0)) begin
+          if ((dut.u_control.state == 0 && events[index].kind != WORKLOAD) || events[index].kind == CENTRED) begin
             $display("ERROR: event %0d track %0d sent no record", index, track);
             errors++;
-          end else if (workload_only || index % 3 == 0) begin
-            $display("ERROR: workload event %0d track %0d is late", index, track);
+          end else if (events[index].kind == WORKLOAD) begin
+            $display("ERROR: workload event %0d track %0d sent no record in its slot", index, track);
             errors++;
           end else begin
             late++;
           end
+          late_tracks[track] = 1'b1;
           outstanding[track] = 1'b0;
         end
       end
+      late_count = $countones(late_tracks);
+      if (events[index].kind == WORKLOAD && late_count != 0) begin
+        $display("ERROR: workload event %0d has %0d tracks past cycle %0d", index, late_count, WINDOW_LAST);
+        errors++;
+      end
+
+      // The summary takes workload events, and in a centred run only those centred in this sector.
+      counted = events[index].kind == WORKLOAD || (events[index].kind == CENTRED && index % 4 == sector);
+      record_cycle = (finish < 0) ? -1 : finish + spine_delay;
+      $display("event %0d: kind %0d, key %08h, %0d tracks, last record at cycle %0d, %0d late (%04h)", index,
+               events[index].kind, events[index].key, events[index].count, record_cycle, late_count, late_tracks);
+      if (counted && record_cycle >= 0) begin
+        first_cycle = (first_cycle < 0 || record_cycle < first_cycle) ? record_cycle : first_cycle;
+        last_cycle = (record_cycle > last_cycle) ? record_cycle : last_cycle;
+      end
+      if (counted) begin
+        fewest_late = (fewest_late < 0 || late_count < fewest_late) ? late_count : fewest_late;
+        most_late = (late_count > most_late) ? late_count : most_late;
+      end
     end
-    $display("workload events: last record at cycle %0d of the slot", slowest);
     $display("late tracks of heavier events: %0d", late);
+    $display("summary of sector %0d at %0d rasterizers, %0s events: last record at cycle %0d to %0d, %0d to %0d tracks late",
+             sector, RASTERIZERS, centred_only ? "centred" : "workload", first_cycle, last_cycle, fewest_late,
+             most_late);
     $display("hit-map fetches: %0d rows checked, %0d cycles with both rasterizers granted", fetches_checked,
              double_fetches);
     if (fetch_errors != 0 || fetches_checked == 0 || (RASTERIZERS > 1 && double_fetches == 0)) begin
