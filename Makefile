@@ -42,7 +42,7 @@ SIGNOFF ?= signoff
 PYTHON ?= python3
 PYTHON_EXE ?= /opt/eda/bin/python
 
-.PHONY: help lint model-test ci signoff signoff-record signoff-released signoff-sector signoff-top pin-grid pin-grid-selftest channels channels-selftest cell-breakdown unit-tests clean
+.PHONY: help lint model-test sector-budget ci signoff signoff-record signoff-released signoff-sector signoff-top pin-grid pin-grid-selftest channels channels-selftest cell-breakdown unit-tests clean
 
 help:
 	@echo "make lint          Verilator lint of both levels"
@@ -230,6 +230,12 @@ unit-tests:
 	  then echo "unit test $$test: PASS"; \
 	  else echo "unit test $$test: FAIL, see $(ABE_BUILD)/unit/$$test.log"; status=1; fi; \
 	done; exit $$status
+
+# BUDGET
+# The busiest sector's cycles and the sixteen-centred case on the sector
+# unit test, at the RASTERIZERS of ABE_RTL (make r2-sector-budget at two).
+sector-budget:
+	WORK=$(abspath $(ABE_BUILD))/unit/measure RTL_DIR=$(abspath $(ABE_RTL)) sh tests/sector/measure.sh
 
 # SIGN-OFF
 # Both levels from their sources to GDS, ECOs included, the sign-off command on each, then

@@ -1057,7 +1057,13 @@ Slot and budget
 At S = 2,048 the deadline falls 1,984 cycles after the slot start, so a
 sector has about 1,950 cycles for its claim and collect passes. The claim
 pass stays bound by the banks, since both rasterizers share them, and the
-collect pass runs one tile a cycle on each rasterizer.
+collect pass runs one tile a cycle on each rasterizer. On twelve random
+workload events the busiest sector sends its last record 727 to 1,087
+cycles after the slot start, and no track is late (1,116 to 1,615 at one
+rasterizer). Sixteen workload tracks centred in the middle of one sector
+take 2,188 to 2,777 cycles, past the deadline, and 4 to 8 of them come
+late, as at one rasterizer they take up to 4,574 cycles (verification
+plan, Budget at two rasterizers).
 
 Sizes
 ~~~~~

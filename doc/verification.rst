@@ -723,14 +723,35 @@ Each new check failed on a copy of the two-rasterizer RTL with one fault.
 Budget at two rasterizers
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In the ``workload`` run the busiest sector of each of the twelve events sent
-its last record 696 to 1,002 cycles after the slot start (1,156 to 1,646 at
-one rasterizer). The sector unit test's workload (``+workload +events=12``)
-finished in 270 to 1,031 cycles in sectors 0 to 3. Sixteen workload tracks
-centred in the middle of one sector (rows and columns 16 to 48, half the
-pixels hit) sent their last record 2,333 to 2,544 cycles after the slot
-start in five events, past the deadline, with 5 to 7 tracks late. At one
-rasterizer that case took about 4,090 cycles.
+``tests/sector/measure.sh`` measures the budget on the sector unit test,
+with fixed seeds, in sectors 0 to 3 at the ``RASTERIZERS`` of the RTL it is
+given. It prints the cycle, counted from the top's slot start, at which the
+busiest sector sends its last record, and the tracks that come late. Run at
+``cae469d`` by ``make r2-sector-budget`` (two rasterizers) and ``make
+sector-budget`` (one), about 20 s each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Two rasterizers, S = 2,048
+     - One rasterizer, S = 4,096
+   * - Busiest sector, 12 workload events
+     - 727 to 1,087 cycles, none late
+     - 1,116 to 1,615 cycles, none late
+   * - Sixteen workload tracks centred in one sector, 20 events
+     - 2,188 to 2,777 cycles, 4 to 8 tracks late
+     - 3,630 to 4,574 cycles, 0 to 4 tracks late
+
+Records count up to 1,979 cycles after the slot start at two rasterizers
+(S - 69). In the centred case the unit test lets the sector run on past
+the slot, so that its finish is seen. The cycles rest on the spine's
+delays of the slot start (2 cycles to sectors 0 and 2, 3 cycles to 1 and
+3) and the top's sampling window, as read from the RTL. They were not
+compared with a top-level simulation. An earlier probe in a copy of the
+testbench outside the repository read 696 to 1,002 cycles on the
+``workload`` run's own events and 2,333 to 2,544 on five centred events.
+Those figures cannot be rebuilt and are not used.
 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
@@ -806,9 +827,9 @@ Not covered
 * In two of the three overrun pairs of ``deadline`` no sector sent a record
   before the flush at two rasterizers, so the flush may fall in the claim
   pass rather than in the collect pass that the pairs were made for.
-* ``tests/top_smoke`` reads the case files at S = 4,096, so ``make
-  r2-unit-tests`` fails there. With ``r2_arith.txt`` and ``r2_framing.txt``
-  given by hand it passes at two rasterizers.
+* The cycles of the edge and bound events above were read by a probe in a
+  copy of the testbench outside the repository. The bench checks the
+  events' results, not those cycles.
 * The derivative's gate-level runs, power workload and scan capture test
   need its netlists and were not run with this testbench. The testbench is
   to be locked again before the derivative's closure.
