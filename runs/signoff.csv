@@ -37,6 +37,25 @@ abe_150-capture,slot_rate,4096
 abe_150-capture,synth_cells,11278
 abe_150-capture,timed_endpoints,28750
 abe_150-capture,wire_length_um,1.30628e+06
+abe_r2,bench_late_tracks,0
+abe_r2,bench_latency_cycles,4096
+abe_r2,bench_rasterizers,2
+abe_r2,bench_slot_cycles,2048
+abe_r2,cell_area_um2,398571
+abe_r2,core_area_um2,6.45693e+06
+abe_r2,die_area_um2,6.48132e+06
+abe_r2,excepted_endpoints,9740
+abe_r2,exceptions,10
+abe_r2,hold_slack_ns,0.074398
+abe_r2,latency_excess,0
+abe_r2,max_delays_ns,82.142
+abe_r2,period_ns,7.142
+abe_r2,power_mw,64.48
+abe_r2,setup_slack_ns,0.68585
+abe_r2,slot_rate,4096
+abe_r2,synth_cells,11199
+abe_r2,timed_endpoints,28738
+abe_r2,wire_length_um,1.43941e+06
 abe_sector-capture,bench_late_tracks,0
 abe_sector-capture,bench_latency_cycles,8192
 abe_sector-capture,bench_rasterizers,1
@@ -69,3 +88,19 @@ abe_sector_150-capture,setup_slack_ns,0.339487
 abe_sector_150-capture,synth_cells,14816
 abe_sector_150-capture,timed_endpoints,20534
 abe_sector_150-capture,wire_length_um,1.27043e+06
+abe_sector_r2,bench_late_tracks,0
+abe_sector_r2,bench_latency_cycles,4096
+abe_sector_r2,bench_rasterizers,2
+abe_sector_r2,bench_slot_cycles,2048
+abe_sector_r2,cell_area_um2,495173
+abe_sector_r2,core_area_um2,1.29412e+06
+abe_sector_r2,die_area_um2,1.35356e+06
+abe_sector_r2,excepted_endpoints,0
+abe_sector_r2,exceptions,4
+abe_sector_r2,hold_slack_ns,0.059822
+abe_sector_r2,period_ns,7.142
+abe_sector_r2,power_mw,13.5197
+abe_sector_r2,setup_slack_ns,0.471989
+abe_sector_r2,synth_cells,22362
+abe_sector_r2,timed_endpoints,26844
+abe_sector_r2,wire_length_um,1.63702e+06
