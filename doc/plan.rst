@@ -1051,6 +1051,12 @@ reason as at release 2.1. A change that the derivative's timing calls for
 is made under the parameter, so that the one-rasterizer netlists stay as
 released. CI compares them with release 2.1's by their SHA-256 sums.
 
+The derivative's RTL is frozen at commit ``0c1ecc7``: ``rtl/`` and the
+capture patch as released in 2.1, and ``RASTERIZERS`` = 2 as
+``flow/r2.mk`` sets it. Its first pass met timing at both levels without
+an RTL change. A later change needs a reason from a report, a review or a
+failing test.
+
 Slot and budget
 ~~~~~~~~~~~~~~~
 

@@ -137,3 +137,212 @@ Own checks
        Two-rasterizer derivative)
 
 All passed (``make r2-checks`` ended with exit status 0 after 1,089 s).
+
+Sign-off
+--------
+
+The sign-off command on both levels in both modes (``func`` and
+``shift``), first on the layout's checks alone, then in full with
+``--record`` once the testbench passed at two rasterizers (testbench and
+design files as at ``f619394``, layouts as above). Both full runs give
+SIGNOFF PASS, the sector's in 1,820 s and the top's in 2,054 s with 6 jobs::
+
+    SIGNOFF PASS abe_sector_r2: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS abe_r2: 30 passed; not applicable: frozen, rebuilt, faults, record
+    slack | setup/func/slow_1p08V_125C | pass | 0.47199 ns, g_rasterizer[0].u_rasterizer.u_collect.request_pair to g_pair[1].u_claim_bank.memory_data[45]
+    slack | setup/func/slow_1p08V_125C | pass | 0.68585 ns, u_event_timer.finalize_count[4] to u_accumulate.g_track[4].entry[84]
+    slack | min_period/func/slow_1p08V_125C | pass | 0.44747 ns, u_sector0/clk_core
+    goals | bench_rasterizers/min | pass | 2 (at least 2)
+    goals | bench_slot_cycles | pass | 2048 (at most 2048)
+    ir | drop/VDD | pass | 0.08475 % (at most 2), sector
+    ir | drop/VDD | pass | 0.07525 % (at most 1), top
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``abe_sector_r2``
+     - ``abe_r2``
+   * - Setup, slow corner
+     - +0.472 ns
+     - +0.686 ns
+   * - Hold, fast corner
+     - +0.060 ns
+     - +0.074 ns
+   * - Scan shift setup, slow corner
+     - +43.330 ns
+     - +14.840 ns
+   * - Clock latency, skew
+     - 1.294 ns, 0.204 ns
+     - 2.129 ns, 0.178 ns
+   * - Static IR drop
+     - 0.085%
+     - 0.075%
+   * - Power, sustained workload (typical)
+     - 13.52 mW
+     - 64.48 mW with the sectors
+   * - Placed cells (sign-off's count)
+     - 27,306
+     - 15,667 own, 97,082 in all levels' logic
+   * - Coverage, lines and branches
+     - 100%, 99.7%
+     - 100%, 99.6%
+   * - Mutants, all and control
+     - 93.3%, 90.0%
+     - 90.0%, 90.0%
+   * - Workload
+     - 2 rasterizers, S = 2,048, latency 4,096, 0 late
+     - the same
+   * - DRC, LVS
+     - 0, clean
+     - 0, clean
+
+The derivative's rows of ``runs/signoff.csv`` come from these runs. The
+sector's ``test_mode`` is listed as an unread input with its reason, and
+sign-off's ``structure`` check passes on it. The first sector run, before
+the rows existed, failed only its ``record`` check. Sign-off's equivalence
+rests on random cycles for 20 of 13,985 compare points in the sector (the
+classifier's ``row_square``) and 23 of 14,412 in the top (the divider's
+``scaled_product``), as at release 2.1.
+
+Testbench against release 2.1
+-----------------------------
+
+The testbench gained a second set of edge and bound events and a hole event
+for two rasterizers, and a fixed ``reset_race`` watchdog. The
+one-rasterizer constants and checks are unchanged, and the one-rasterizer
+bench passes on it (16 of 16 items). Its whole diff against ``20fb03b``::
+
+    diff --git a/tb/abe_tb.sv b/tb/abe_tb.sv
+    index 9c578f5..cf59497 100644
+    --- a/tb/abe_tb.sv
+    +++ b/tb/abe_tb.sv
+    @@ -39,6 +39,40 @@ module abe_tb;
+       localparam int EDGE_EVENTS [4][4] = '{'{72, 0, 182, 32}, '{117, 1, 182, 41}, '{98, 2, 152, 15}, '{55, 3, 203, 5}};
+       localparam int OVERRUN_PAIRS = 3;
+     
+    +  // TWO RASTERIZERS
+    +  // The events above end late in the slot of 2,048 cycles, so a second set was measured on the
+    +  // two-rasterizer RTL in the same way. The bound events (hs = 2, hb = 4, centres in sectors 3, 2,
+    +  // 3, 3) had their last record sampled 1,875, 1,866, 1,855 and 1,896 cycles after the slot start,
+    +  // 84 to 125 cycles before the last cycle that counts. Sixteen packed tracks of radius 12 to 32
+    +  // leave 2 to 6 tracks late there at any density, because the claim pass does not speed up, so
+    +  // the edge events draw radii of 12 to 14. One pixel more takes their last record (track 15) one to four cycles
+    +  // past T0 + 2S - 68.
+    +  localparam bit TWO_RASTERIZERS = abe_pkg::RASTERIZERS == 2;
+    +  localparam logic [36:0] BOUND_SEEDS_R2 [4][16] = '{
+    +    '{37'h00114e2064, 37'h00256ebb4b, 37'h0045ce6c5f, 37'h00796c61d7, 37'h009d73627b, 37'h00bdd1f8c0,
+    +      37'h00c232e3d7, 37'h00f531b769, 37'h0110542265, 37'h0123b3ab55, 37'h0155913bde, 37'h016871f05e,
+    +      37'h01886aae7f, 37'h01b2712cc6, 37'h01c4f3abe9, 37'h01f9f0e17f},
+    +    '{37'h000a6d7815, 37'h00310eb8b6, 37'h004f2ef187, 37'h0074cc6726, 37'h0098316b07, 37'h00bd2aa13d,
+    +      37'h00c66cf40d, 37'h00f2edf69b, 37'h010e4cfe1c, 37'h0125aef1b3, 37'h014fb07ea1, 37'h016f8db58b,
+    +      37'h01870c3986, 37'h01b94af8a3, 37'h01dc11af01, 37'h01f98df7b9},
+    +    '{37'h000131a66f, 37'h003e90377d, 37'h004c133f41, 37'h007635e6c0, 37'h008bd636df, 37'h00a6d637e6,
+    +      37'h00c61463e8, 37'h00e1cde7ec, 37'h0112f0ede0, 37'h012cedfb6f, 37'h0142d2f24c, 37'h016aad2e60,
+    +      37'h019a4ef453, 37'h01a1f47264, 37'h01d40de372, 37'h01f48ce8eb},
+    +    '{37'h0013ccba62, 37'h002ab1b37a, 37'h004dcd37fb, 37'h00762d2c4b, 37'h0087f4625b, 37'h00a155e9d1,
+    +      37'h00df75f24b, 37'h00e031fc6c, 37'h01098f6543, 37'h013fcdf2d4, 37'h0142756df3, 37'h01602eef6f,
+    +      37'h018a312e55, 37'h01b5153ded, 37'h01da936dd7, 37'h01e52e686d}
+    +  };
+    +  localparam int EDGE_EVENTS_R2 [4][4] = '{'{72, 0, 185, 61}, '{117, 1, 191, 65}, '{98, 2, 188, 19}, '{55, 3, 206, 67}};
+    +  localparam int EDGE_RADIUS_R2 = 14;
+    +
+    +  // Track 1 of a packed event in sector 0, which the second rasterizer takes, is replaced by a
+    +  // ring of radius 127 centred at row 32, column 127, so that the edge of its hole crosses the
+    +  // sector and the hole's span reads a radicand of 8,192 or more. The event ends at 1,809 on the
+    +  // RTL. Clearing bit 13 of the second rasterizer's radicand (sector mutant 17) narrows the hole,
+    +  // walks about 200 more tiles and makes tracks 14 and 15 late.
+    +  localparam int HOLE_EVENT [4] = '{72, 0, 150, 0};
+    +  localparam logic [36:0] HOLE_SEED = 37'h002c9fd07f;
+    +
+       // Claims that meet in a claim bank (tile row, tile column, radius, far), each sector taking each
+       // in turn. Measured on the RTL at hs = 1: without far the second claim on the tile is granted one
+       // cycle after the first and takes the bypass from the write stage, with far two cycles after and
+    @@ -637,8 +671,19 @@ module abe_tb;
+           start = first + longint'(e) * slot;
+           sector = e % 4;
+           if (e >= 4) model.late_expected[start] = 16'h8000;
+    -      stimulus.plan_packed_event(start, EDGE_EVENTS[sector][0], EDGE_EVENTS[sector][1], EDGE_EVENTS[sector][2],
+    -                                 EDGE_EVENTS[sector][3] + e / 4, cycle);
+    +      if (TWO_RASTERIZERS)
+    +        stimulus.plan_packed_event(start, EDGE_EVENTS_R2[sector][0], EDGE_EVENTS_R2[sector][1],
+    +                                   EDGE_EVENTS_R2[sector][2], EDGE_EVENTS_R2[sector][3] + e / 4, cycle, EDGE_RADIUS_R2);
+    +      else
+    +        stimulus.plan_packed_event(start, EDGE_EVENTS[sector][0], EDGE_EVENTS[sector][1], EDGE_EVENTS[sector][2],
+    +                                   EDGE_EVENTS[sector][3] + e / 4, cycle);
+    +    end
+    +    if (TWO_RASTERIZERS) begin
+    +      longint start;
+    +      start = first + 8 * longint'(slot);
+    +      stimulus.plan_packed_event(start, HOLE_EVENT[0], HOLE_EVENT[1], HOLE_EVENT[2], HOLE_EVENT[3], cycle,
+    +                                 EDGE_RADIUS_R2);
+    +      stimulus.plan_word(1'b1, start + 3, 1'b0, {4'd0, HOLE_SEED}, cycle);
+         end
+       endtask
+     
+    @@ -1250,7 +1295,7 @@ module abe_tb;
+         write_register(ADDRESS_BANDS, 32'h0000_0402);
+         if (next_start < cycle + 20) next_start = cycle + 20;
+         for (int e = 0; e < 4; e++) begin
+    -      for (int k = 0; k < TRACKS; k++) seeds[k] = BOUND_SEEDS[e][k];
+    +      for (int k = 0; k < TRACKS; k++) seeds[k] = TWO_RASTERIZERS ? BOUND_SEEDS_R2[e][k] : BOUND_SEEDS[e][k];
+           stimulus.plan_given_event(next_start, seeds, TRACKS, cycle);
+           next_start += slot;
+           planned++;
+    @@ -1473,7 +1518,8 @@ module abe_tb;
+         else if (test_name == "resets") watchdog = 30 * slot;
+         else if (test_name == "realign") watchdog = (16 + 5 * REALIGN_OFFSETS) * slot;
+         else if (test_name == "soak") watchdog = (SOAK_EVENTS + 10) * slot;
+    -    else if (test_name == "reset_race") watchdog = 40 * slot;
+    +    // Its register accesses take the same time whatever the slot, about 87,500 cycles.
+    +    else if (test_name == "reset_race") watchdog = 40 * 4096;
+         else watchdog = 20 * slot;
+         fork
+           begin
+    diff --git a/tb/abe_tb_pkg.sv b/tb/abe_tb_pkg.sv
+    index 6bca01e..6a4c425 100644
+    --- a/tb/abe_tb_pkg.sv
+    +++ b/tb/abe_tb_pkg.sv
+    @@ -1068,11 +1068,11 @@ package abe_tb_pkg;
+         endfunction
+     
+         // Sixteen budget tracks packed into one sector, drawn from their own pattern number so that they
+    -    // do not depend on the stimulus before them: radius 12 to 32, centres in rows and columns 16 to
+    -    // 48 of the sector, three cycles apart, and the sector's 128 half-rows on consecutive cycles at
+    -    // the given density. The first extra half-rows that are not full get their lowest clear pixel.
+    +    // do not depend on the stimulus before them: radius 12 to radius_high, centres in rows and columns
+    +    // 16 to 48 of the sector, three cycles apart, and the sector's 128 half-rows on consecutive cycles
+    +    // at the given density. The first extra half-rows that are not full get their lowest clear pixel.
+         function void plan_packed_event(input longint start, input int pattern, input int sector, input int density,
+    -                                    input int extra, input longint cycle);
+    +                                    input int extra, input longint cycle, input int radius_high = 32);
+           longint unsigned saved;
+           int more;
+           saved = state;
+    @@ -1087,7 +1087,7 @@ package abe_tb_pkg;
+             int col;
+             col = 64 * (sector % 2) + pick(16, 48);
+             row = 64 * (sector / 2) + pick(16, 48);
+    -        radius = pick(12, 32);
+    +        radius = pick(12, radius_high);
+             weight = pick(1, 254);
+             plan_word(1'b1, start + 3 * k, k == 0, {4'd0, seed_word(k, weight, radius, row, col)}, cycle);
+           end
+
+The two-rasterizer edge events use radii of 12 to 14, where the released
+ones use the workload's 12 to 32. Sixteen packed tracks of radius 12 to 32
+leave 2 to 6 tracks late in a slot of 2,048 cycles at every density tried,
+because the claim pass is bound by the banks.
+
+Release 2.1's layouts at HEAD
+-----------------------------
+
+The sector's pin script now places its pins from the die's width. After
+that change (the tree of ``889db3b``), ``make ties capture`` rebuilt
+release 2.1's layouts in run record 20's build folder from the floorplan
+on, in 504 s, and gave its final DEF files byte for byte::
+
+    bf44490b025e4c14391c18638e09f097cf0d91b8f9b2bb59376c24e433466eb8  abe_sector capture/6_final.def
+    7e10d42998b02ae2d5f4d626043af0eff3d3d4fd7492398a353f119a158d8b49  abe capture/6_final.def
+
+No input of those stages has changed since.
