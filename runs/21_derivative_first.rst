@@ -346,3 +346,12 @@ on, in 504 s, and gave its final DEF files byte for byte::
     7e10d42998b02ae2d5f4d626043af0eff3d3d4fd7492398a353f119a158d8b49  abe capture/6_final.def
 
 No input of those stages has changed since.
+
+The kit's stricter antenna deck
+-------------------------------
+
+The kit's antenna rules, changed as the sign-off notes give so that a driver
+joined only on a higher metal does not count, were run by hand on the
+derivative's final GDS of each level: no marker in the sector (892 s) or in
+the merged top (1,911 s), 31 rule categories reported in each. The kit's
+extra rules and main deck were not run on the derivative.
