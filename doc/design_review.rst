@@ -790,7 +790,7 @@ Four findings were raised before the work started.
        (``make released-sums``), and runs the requirements' checks on the
        derivative.
      - ``make released-sums-selftest``, in which a changed netlist fails,
-       and CI's time alone (run record 21).
+       and CI's time alone, 837 s (run record 21).
 
 Three lesser points were fixed in the plan. The old budget of 500 to 700
 cycles at two rasterizers gave way to the measured figures (Budget). The

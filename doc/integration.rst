@@ -588,9 +588,11 @@ written down here:
   TM2.c), so the chip must fill the block and check density after fill.
 * The kit's extra DRC rules were run by hand, and the release bars leave
   them out of sign-off. The sector's GDS of releases 1.0, 1.1 and 2.1 gave
-  no marker. On the merged top of release 2.1 the maximal set had not
-  finished after 5 h 5 min, when it was stopped, so it has no result (run
-  record 20). The merged top of release 1.1 gave two M2.c1 markers (Metal2
+  no marker. On the merged top of release 2.1 the maximal set run as one
+  process had not finished after 5 h 5 min (run record 20). Split into
+  region tiles, its latch-up rules gave no marker, and 45 of its other
+  rules gave none on the whole die before that part was stopped; the
+  remaining 242 have no result on the top (run record 21). The merged top of release 1.1 gave two M2.c1 markers (Metal2
   endcap enclosure of Via1), both inside ``RM_IHPSG13_2P_ROWDEC6``, the row
   decoder of the kit's two-port SRAM. The kit's SRAM placed alone in four
   orientations gives the same markers, so the chip's deck will report them

@@ -355,3 +355,83 @@ joined only on a higher metal does not count, were run by hand on the
 derivative's final GDS of each level: no marker in the sector (892 s) or in
 the merged top (1,911 s), 31 rule categories reported in each. The kit's
 extra rules and main deck were not run on the derivative.
+
+Release 2.1's top: the kit's extra rules in parts
+-------------------------------------------------
+
+Run as one process, the kit's maximal rule set had not ended on release
+2.1's merged top after 5 h 5 min (run record 20). Its latch-up rule LU.a
+grows every NWell tie 20 um inside NWell in 0.1 um steps over the whole
+die. ``flow/common/kit_extra_rules_split.py`` splits the deck, and was
+started at the beginning of this session on the top's GDS of run record
+20's build (the same final DEF as the rebuild at HEAD):
+
+* six region tiles (3 x 2) of the die, each clipped with a 30 um halo and
+  without Metal2 and above and their vias, with every rule of the deck,
+  of which only the latch-up group counts (its largest distance is
+  20 um, and the path inside NWell is no shorter than the straight line);
+* the whole die with every rule except the latch-up group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Result
+     - Wall time
+   * - Six tiles, latch-up rules (LU.a, LU.c, LU.c1, LU.d, LU.d1)
+     - 0 markers in every tile, halo included
+     - 7,379 to 7,884 s each, side by side
+   * - Whole die, every other rule
+     - 45 of 287 rules ended, all with 0 markers (NW, PWB, NBL, NBLB, Act,
+       AFil, TGO, Gat, GFil, pSD.a to pSD.d1); stopped after 4 h 18 min
+     - not ended
+
+The tiles' report files were lost, because the deck resolves a relative
+report path against the layout's folder; the script now gives absolute
+paths. Their counts come from the deck's own line for each rule, which
+every tile printed for all 292 rules. With no latch-up marker anywhere in
+a tile, no marker needs its place to be told from the halo's. The other
+rules gave markers in the tiles (for example NW.c and Act.c), all of the
+kind that a clip leaves at a tile's edge, and are not counted from tiles.
+Removing the upper layers and clipping can only add latch-up markers (a
+tie cut off at a tile's edge), never hide one, so the latch-up group is
+clean on release 2.1's top.
+
+The whole-die part ran as one process at one core and got through 45
+rules in 4 h 18 min, so the other rules need the same split: tiles with
+every layer, a halo of at least 50 um (the largest distance of those
+rules), and markers counted only where they touch the tile's own region.
+We stopped it to time CI alone on the machine. The top's extra rules
+other than latch-up therefore still have no full result on release 2.1.
+The script was seen to fail on a bad input: a P+ active 106 um inside
+NWell from its only tie gives LU.a in its tile and exit status 2.
+
+CI
+--
+
+CI now runs the requirements' checks on the derivative and compares
+release 2.1's netlists with the sums above. ``.ci/run`` with an empty
+``HOME`` in a fresh clone of ``6663433``, alone on the machine, ended
+``15 passed, 0 failed, 837 s`` (13 min 58 s in all, 635% of a core on
+average, 9.2 GB at most), within the aim of 20 minutes. The testbench's
+sign-off step with mutants on the derivative's top, which runs beside the
+other steps, is the longest. An earlier run of the same steps at
+``aa36a1c``, with one DRC process beside it, took 1,066 s. In the fresh
+clone the four release 2.1 netlists matched their sums and the self-check
+failed on the changed netlist, as it must.
+
+Not run or open
+---------------
+
+* The derivative's outline has not yet joined the locked limits, and its
+  testbench is not locked again. Both come before its closure.
+* The sector's capture of hit-map port A, the second rasterizer's place
+  beside the first and the absence of a spine stage were judged from the
+  timing reports and the picture, not by a check of their own.
+* Placement before the tree's repair was 5.9% short of the period, and the
+  first timing figure within it came at global route.
+* The busiest-sector figures rest on the sector unit test, not on a
+  top-level simulation (verification plan, Budget at two rasterizers).
+* The kit's extra rules and main deck were not run on the derivative, and
+  on release 2.1's top 242 rules of the maximal set have no result (above).
+* ``make measure`` was not run on the derivative.
