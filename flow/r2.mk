@@ -50,7 +50,8 @@ r2-designs-check:
 R2_MAKE = $(MAKE) --no-print-directory ABE_BUILD=$(R2_BUILD) ABE_RTL=$(R2_RTL) CORE_PERIOD_NS=7.142 \
   SECTOR_DESIGN=designs/abe_sector_r2.json TOP_DESIGN=designs/abe_r2.json \
   SECTOR_CORES=$(R2_CORES) TOP_CORES=$(R2_CORES) \
-  SECTOR_CONFIG=flow/sector/config_r2.mk TOP_CONFIG=flow/top/config_r2.mk SECTOR_OUTLINE="1523.76 888.3" \
+  SECTOR_CONFIG=flow/sector/config_r2.mk TOP_CONFIG=flow/top/config_r2.mk \
+  SECTOR_CONFIG_MORE=flow/sector/config.mk TOP_CONFIG_MORE=flow/top/config.mk SECTOR_OUTLINE="1523.76 888.3" \
   TOP_FLAT_PERIODS=7.142 \
   CAPTURE_SCAN_SECTOR_NETLIST=$(R2_BUILD)/abe_sector/results/ihp-sg13g2/abe_sector/eco/6_final.v \
   CAPTURE_SCAN_TOP_NETLIST=$(R2_BUILD)/abe/results/ihp-sg13g2/abe/eco/6_final.v

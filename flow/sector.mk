@@ -127,7 +127,7 @@ $(SECTOR_WORK)/pictures/%.png: $(SECTOR_WORK)/pictures/%.def
 # The outline is the specification's for each product.
 SECTOR_OUTLINE ?= 1410 812.7
 sector-check: $(SECTOR_RESULTS)/3_place.odb
-	CHECK_DB=$< CHECK_OUTLINE="$(SECTOR_OUTLINE)" $(PNR_EXE) -exit scripts/check_floorplan.tcl
+	CHECK_DB=$< CHECK_LEVEL=abe_sector CHECK_OUTLINE="$(SECTOR_OUTLINE)" $(PNR_EXE) -exit scripts/check_floorplan.tcl
 
 # VIEWS
 # GDS, LEF abstract and one Liberty view per corner, each written in a

@@ -47,6 +47,66 @@ rule outline {
   result $exact outline "die $width x $height um (planned $planned_width x $planned_height um)"
 }
 
+# TOP LEVEL
+# The hit and track buses sit on the west edge, the results on the east edge
+# and every other pin on the south edge, with both clocks on Metal4. The
+# sector's own rules follow for CHECK_LEVEL abe_sector.
+if {![info exists ::env(CHECK_LEVEL)] || $::env(CHECK_LEVEL) ni {abe abe_sector}} {
+  result 0 level "CHECK_LEVEL must be abe or abe_sector"
+  puts "$passed passed, $failed failed"
+  exit 1
+}
+
+if {$::env(CHECK_LEVEL) eq "abe"} {
+  rule pin-sides {
+    set problems {}
+    set sides {west 0 east 0 south 0}
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set name [$bterm getName]
+      set bpins [$bterm getBPins]
+      if {[llength $bpins] == 0} {
+        lappend problems "$name unplaced"
+        continue
+      }
+      if {[string match hit_* $name] || [string match trk_* $name]} {
+        set side west
+      } elseif {[string match res_* $name]} {
+        set side east
+      } else {
+        set side south
+      }
+      dict incr sides $side
+      foreach bpin $bpins {
+        foreach box [$bpin getBoxes] {
+          switch $side {
+            west { set on_edge [expr {[$box xMin] == [$die xMin]}] }
+            east { set on_edge [expr {[$box xMax] == [$die xMax]}] }
+            south { set on_edge [expr {[$box yMin] == [$die yMin]}] }
+          }
+          if {!$on_edge} {
+            lappend problems "$name off the $side edge at [um [$box xMin]] [um [$box yMin]]"
+          }
+          if {$name in {clk_core clk_cfg} && [[$box getTechLayer] getName] ne "Metal4"} {
+            lappend problems "$name not on Metal4"
+          }
+        }
+      }
+    }
+
+    set detail "[dict get $sides west] west, [dict get $sides east] east, [dict get $sides south] south, clocks on Metal4"
+    if {[llength $problems] > 0} {
+      set detail "[llength $problems] problems: [join [lrange $problems 0 9] {; }]"
+    }
+    result [expr {[llength $problems] == 0 && [dict get $sides south] > 0}] pin-sides $detail
+  }
+
+  puts "$passed passed, $failed failed"
+  exit [expr {$failed > 0}]
+}
+
 # UTILIZATION
 # Fill and tap cells are left out, as sign-off counts it.
 rule utilization {

@@ -42,6 +42,9 @@ export MAKE_TRACKS = $(COMMON_DIR)/make_tracks.tcl
 export FASTROUTE_TCL = $(TOP_DIR)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(TOP_DIR)/hooks/post_floorplan.tcl
 export IO_CONSTRAINTS = $(TOP_DIR)/pins.tcl
+# Release 2.0's top keeps its scan data pins on the west and east edges, and
+# the scan pin ECO (eco/scanpins) moves them to the south edge.
+export SCAN_DATA_PINS ?= sides
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
 export MACRO_PLACE_HALO = 0 0
 export MIN_ROUTING_LAYER = Metal2

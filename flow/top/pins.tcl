@@ -20,6 +20,7 @@ set spine_top $die_height
 set lowest_sector $die_height
 set west_column_end 0.0
 set east_column_start $die_width
+set east_column_end 0.0
 foreach box $boxes {
     set x_min [expr {[$box xMin] / double($dbu)}]
     set x_max [expr {[$box xMax] / double($dbu)}]
@@ -35,8 +36,10 @@ foreach box $boxes {
         set west_column_end [expr {max($west_column_end, $x_max)}]
     } else {
         set east_column_start [expr {min($east_column_start, $x_min)}]
+        set east_column_end [expr {max($east_column_end, $x_max)}]
     }
 }
+set west_edge_x [expr {$west_edge / double($dbu)}]
 set spine_centre [expr {($spine_bottom + $spine_top) / 2.0}]
 set channel_centre [expr {($west_column_end + $east_column_start) / 2.0}]
 
@@ -123,10 +126,37 @@ set first [lindex [centred_tracks horizontal $spine_centre [llength $result_pins
 place_column $result_pins $die_width $first $edge_step Metal3
 
 # SCAN DATA
-# Chain inputs and outputs climb the edge channels from the south corners.
-set scan_first [expr {$lowest_sector + 3.0}]
-place_column [bits scan_in 9] 0.0 $scan_first $edge_step Metal3
-place_column [bits scan_out 9] $die_width $scan_first $edge_step Metal3
+# SCAN_DATA_PINS, from the top's configuration, places the chains' inputs and
+# outputs. south: on the south edge on Metal2, two tracks apart and clear of
+# the straps, scan_in at the foot of the west edge channel and scan_out at
+# the foot of the east one, from which the chains climb the channels. sides:
+# the placement of release 2.0's top, on Metal3 up the west and east edges
+# from 3 um above the southern sectors' lower edge, on which the scan pin ECO
+# (eco/scanpins) moves them to the south placement.
+proc place_foot {names low high} {
+    set tracks [vertical_tracks [expr {$low + 2.0}] [llength $names] 2]
+    if {[lindex $tracks end] > $high - 2.0} {
+        error "[llength $names] pins do not fit in the channel from $low to $high um"
+    }
+    foreach name $names x $tracks {
+        place_pin -pin_name $name -layer Metal2 -location [list $x 0.0] -force_to_die_boundary
+    }
+}
+
+switch -- $::env(SCAN_DATA_PINS) {
+    south {
+        place_foot [bits scan_in 9] 0.0 $west_edge_x
+        place_foot [bits scan_out 9] $east_column_end $die_width
+    }
+    sides {
+        set scan_first [expr {$lowest_sector + 3.0}]
+        place_column [bits scan_in 9] 0.0 $scan_first $edge_step Metal3
+        place_column [bits scan_out 9] $die_width $scan_first $edge_step Metal3
+    }
+    default {
+        error "SCAN_DATA_PINS is $::env(SCAN_DATA_PINS), not south or sides"
+    }
+}
 
 # SOUTH EDGE
 # Clocks sit in the central channel on Metal4, with resets and test controls
