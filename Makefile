@@ -33,6 +33,7 @@ include flow/handoff.mk
 include eco/ties/ties.mk
 include eco/capture/rtl.mk
 include eco/capture/capture.mk
+include eco/scanpins/scanpins.mk
 include eco/recovery/recovery.mk
 include flow/measure.mk
 include flow/r2.mk
@@ -42,7 +43,7 @@ SIGNOFF ?= signoff
 PYTHON ?= python3
 PYTHON_EXE ?= /opt/eda/bin/python
 
-.PHONY: help lint model-test sector-budget ci signoff signoff-record signoff-released signoff-sector signoff-top pin-grid pin-grid-selftest channels channels-selftest cell-breakdown unit-tests clean
+.PHONY: help lint model-test sector-budget top-check ci signoff signoff-record signoff-released signoff-sector signoff-top pin-grid pin-grid-selftest channels channels-selftest cell-breakdown unit-tests clean
 
 help:
 	@echo "make lint          Verilator lint of both levels"
@@ -188,6 +189,14 @@ pin-grid: $(TOP_FINAL)/6_final.gds
 pin-grid-selftest:
 	$(PYTHON_EXE) -m unittest tests/pin_grid/test_pin_grid.py
 
+# TOP FLOORPLAN CHECK
+# The top's outline and pin sides on its routed database.
+TOP_OUTLINE ?= 2890 1927.8
+TOP_CHECK_DB ?= $(TOP_FINAL)/6_final.odb
+
+top-check: $(TOP_CHECK_DB)
+	CHECK_DB=$< CHECK_LEVEL=abe CHECK_OUTLINE="$(TOP_OUTLINE)" $(PNR_EXE) -exit scripts/check_floorplan.tcl
+
 # CHANNELS
 # The channel limit of the specification holds at the top, between the
 # sectors and the die's edge. The sector's gaps between SRAMs are reported.
@@ -248,22 +257,23 @@ SIGNOFF_RECORD ?=
 SIGNOFF_RELEASE ?= --release
 OWN_CHECKS = lint unit-tests top-timing sector-rules top-rules channels cell-breakdown scan-sector scan-top xprop xprop-netlist reset-assert reset-assert-netlist pin-grid handoff
 
-# Since release 2.1 the delivered design is release 2.0's (the released flow
-# with the tie sharing ECO, eco/ties) with the capture ECO (eco/capture) on
-# top. The databases are built first, then the four sign-off runs go
-# SIGNOFF_PARALLEL at a time (each top after its sector), then the own checks
-# on the ECO's layouts, the proof against release 1.1's RTL (eco/recovery),
-# the whole design's placed cells and the scan capture test with its
-# self-check. Every step runs even when one before it failed, and the target
-# fails if any did.
+# The delivered design (release 2.2) is release 2.0's (the released flow with
+# the tie sharing ECO, eco/ties), the capture ECO (eco/capture) on both levels
+# and the scan pin ECO (eco/scanpins) on the top. The databases are built
+# first, then the four sign-off runs go SIGNOFF_PARALLEL at a time (each top
+# after its sector), then the own checks on the ECOs' layouts, the top's
+# floorplan check and its self-check, the proof against release 1.1's RTL
+# (eco/recovery), the whole design's placed cells and the scan capture test
+# with its self-check. Every step runs even when one before it failed, and
+# the target fails if any did.
 SIGNOFF_PARALLEL ?= 2
-SIGNOFF_RUNS = capture-signoff-sector capture-signoff-sector-150 capture-signoff-top capture-signoff-top-150
-SIGNOFF_CHECKS = capture-checks equiv-released equiv-released-selftest design-cells \
-  capture-scan-sector capture-scan-top capture-scan-selftest capture-designs-check
+SIGNOFF_RUNS = capture-signoff-sector capture-signoff-sector-150 scanpins-signoff-top scanpins-signoff-top-150
+SIGNOFF_CHECKS = scanpins-checks scanpins-check-selftest equiv-released equiv-released-selftest design-cells \
+  capture-scan-sector capture-scan-selftest capture-designs-check
 
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory ties capture capture-synth || status=1; \
+	$(MAKE) --no-print-directory ties capture scanpins capture-synth || status=1; \
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) --output-sync=target $(SIGNOFF_RUNS) || status=1; \
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every step passed"; else echo "make signoff: FAIL, a step failed (above)"; fi; \
