@@ -37,6 +37,7 @@ include eco/scanpins/scanpins.mk
 include eco/recovery/recovery.mk
 include flow/measure.mk
 include flow/r2.mk
+include tools/top_budget.mk
 include flow/released.mk
 
 SIGNOFF ?= signoff
