@@ -128,21 +128,22 @@ Outline and pins
      - 2,890 x 1,927.8 um
      - ``hit_`` and ``trk_`` on the west edge, centred on the spine, with the
        hit bus below the track bus. ``res_`` on the east edge, centred on the
-       spine. ``scan_in`` on the west edge and ``scan_out`` on the east edge,
-       climbing from 3 um above the lower edge of the southern sectors. The
-       register port, clocks, resets, ``scan_en`` and ``test_mode`` on the
-       south edge.
+       spine. The register port, clocks, resets, ``scan_en``,
+       ``test_mode`` and the scan data pins on the south edge.
    * - ``abe_sector``
      - 1,410 x 812.7 um
      - Every pin on the south edge, which faces the spine. Inputs are at the
        west end, ``sum_`` at the east end, and clock, reset and scan controls
        in the middle.
 
-The west, east and scan pins of ``abe`` are on Metal3. The south pins sit in
-a window about 300 um wide at the centre of the channel between the sector
-columns, with the inputs of the register port to the west of the clocks and
-its outputs to the east. They alternate between Metal2 and Metal4, and both
-clock pins are on Metal4. Every signal pin of ``abe_sector`` is on Metal2 except
+The west and east pins of ``abe`` are on Metal3. The south pins of the
+register port, clocks, resets and scan controls sit in a window about 300 um
+wide at the centre of the channel between the sector columns, with the
+inputs of the register port to the west of the clocks and its outputs to the
+east. They alternate between Metal2 and Metal4, and both clock pins are on
+Metal4. ``scan_in`` sits at the foot of the west edge channel and
+``scan_out`` at the foot of the east one, on Metal2, two vertical tracks
+apart and clear of the Metal4 straps. Every signal pin of ``abe_sector`` is on Metal2 except
 ``clk_core``, which is on Metal4.
 
 The top places sectors 2 and 3 in R0 and sectors 0 and 1 mirrored (MX), with

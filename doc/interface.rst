@@ -146,7 +146,7 @@ Ports
      - 9
      - in, out
      - shift
-     - west, east
+     - south
      - scan chains 0 to 8
 
 Port timing budgets are 2.5 ns of input delay on the west buses, 3.2 ns of

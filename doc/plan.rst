@@ -1009,8 +1009,9 @@ holds the input stage and track table in its west quarter, the hit steering
 along it, and accumulation, divider and output stage in its east quarter.
 South pins sit in a window about 300 um wide centred on the central channel,
 which carries the register port, clocks, resets, ``scan_en`` and
-``test_mode``. The 18 scan data pins sit further out and climb the west and
-east edge channels.
+``test_mode``. The 18 scan data pins are on the south edge too, at the foot
+of the west edge channel (``scan_in``) and of the east one (``scan_out``),
+and their chains climb those channels.
 
 Power grid
 ~~~~~~~~~~

@@ -96,3 +96,36 @@ one pin moves at each level:
 
 ``make signoff`` builds release 2.0's databases, the tie sharing and this ECO,
 and signs off the result (run record 18).
+
+Scan pins
+---------
+
+Release 2.0's top placed ``scan_in[8:0]`` on the west edge and
+``scan_out[8:0]`` on the east edge, climbing the edge channels, while the
+specification's floorplan puts every pin but the buses' on the south edge.
+The ECO ``eco/scanpins`` moves those 18 pins to the south edge of release
+2.1's routed top. The sector does not change.
+
+* ``move_pins.tcl`` places the top's pins again with the layout's own pin
+  script (``flow/top/pins.tcl``) in its south placement. ``scan_in`` lands
+  at the foot of the west edge channel and ``scan_out`` at the foot of the
+  east one, on Metal2, two vertical tracks apart and clear of the Metal4
+  straps. Every other pin keeps its place.
+* ``scanpins.py scratch`` fails unless only scan data pins moved, and
+  writes a scratch DEF in which every other net is special wiring. The 18
+  nets keep their wiring, and ``eco/capture/route_scratch.tcl`` routes them
+  on Metal2 to Metal5, which extends their climbs down to the new pins.
+* ``scanpins.py splice`` fails if a routed net gained or lost a pin (an
+  antenna diode, say) or is left without wiring, and writes the wiring for
+  ``eco/capture/apply_wiring.tcl``, which gives it to the 18 nets in the
+  moved database.
+* ``scanpins.mk`` builds the flow variant ``scanpins`` from it and signs off
+  ``abe-scanpins`` and ``abe_150-scanpins``. Their ``[frozen]`` table holds
+  the ports, clock tree, placement, base layers and outline, and Metal4 and
+  above of every net but the 18, against release 2.1's top.
+
+``make top-check`` holds the top's pin sides on its routed database, and
+``make scanpins-check-selftest`` shows it failing on release 2.1's top on
+the 18 pins. New layouts (the two-rasterizer derivative) place the pins on
+the south edge from the start (``SCAN_DATA_PINS`` in the top's
+configuration).
