@@ -90,7 +90,7 @@ clean:
 # other steps, which go one after another, and its log is printed at the end.
 CI_OUT = build/ci
 CI_BESIDE = ci-function
-CI_STEPS = ci-model ci-lint ci-unit-tests ci-released-sums ci-designs ci-sector-function ci-top-early ci-sector-place ci-sector-checks ci-sector-early ci-equiv ci-xprop ci-reset-assert ci-rules
+CI_STEPS = ci-model ci-lint ci-unit-tests ci-released-sums ci-designs ci-sector-function ci-top-early ci-sector-place ci-top-pins ci-sector-checks ci-sector-early ci-equiv ci-xprop ci-reset-assert ci-rules
 CI_FUNCTION_JOBS ?= 10
 SECTOR_PLACED_DEF = $(SECTOR_WORK)/pictures/3_place.def
 
@@ -154,6 +154,25 @@ ci-level-top-early: | $(PLATFORM_COPY)/config.mk
 	PLATFORM_DIR=$(PLATFORM_COPY) SRAM_DIR=$(PLATFORM_COPY) NUM_CORES=8 SYNTH_BLACKBOXES=abe_sector \
 	  $(call run_synth,abe,$(CI_TOP_SYNTH),$(TOP_SDC_FILE),$(TOP_FILES))
 	$(SIGNOFF) run $(CI_TOP_CONFIG) --early $(CI_TOP_SYNTH)/abe.v --out $(CI_OUT)/top-early
+
+# TOP PINS
+# The top's floorplan and pin scripts run on the early check's black-box
+# netlist and an abstract of the placed sector, and the floorplan check holds
+# the top's pin sides on the result.
+CI_TOP_PLAN = $(CI_OUT)/top-plan
+CI_TOP_PLAN_LEFS = sg13g2_tech.lef sg13g2_stdcell.lef RM_IHPSG13_1P_256x32_c2_bm_bist.lef RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+ci-top-pins: r2-rtl
+	$(R2_MAKE) ci-level-top-pins
+
+ci-level-top-pins: $(SECTOR_RESULTS)/3_place.odb
+	@test -s $(CI_TOP_SYNTH)/abe.v || { echo "top pins: FAIL, no netlist $(CI_TOP_SYNTH)/abe.v (ci-top-early)"; exit 1; }
+	rm -rf $(CI_TOP_PLAN) && mkdir -p $(CI_TOP_PLAN)
+	VIEW_DB=$< VIEW_LEF=$(CI_TOP_PLAN)/abe_sector.lef $(PNR_EXE) -exit flow/sector/views.tcl > $(CI_TOP_PLAN)/abstract.log 2>&1 \
+	  || { tail -5 $(CI_TOP_PLAN)/abstract.log; exit 1; }
+	$(MAKE) --no-print-directory -f $(TOP_CONFIG) -f flow/top/plan.mk PNR_EXE=$(PNR_EXE) PLAN_NETLIST=$(abspath $(CI_TOP_SYNTH))/abe.v \
+	  PLAN_LEFS="$(addprefix $(PLATFORM_COPY)/lef/,$(CI_TOP_PLAN_LEFS)) $(abspath $(CI_TOP_PLAN))/abe_sector.lef" \
+	  PLAN_OUTPUT=$(abspath $(CI_TOP_PLAN))/plan.odb plan > $(CI_TOP_PLAN)/plan.log 2>&1 || { tail -5 $(CI_TOP_PLAN)/plan.log; exit 1; }
+	$(MAKE) --no-print-directory TOP_CHECK_DB=$(CI_TOP_PLAN)/plan.odb top-check
 
 ci-sector-place: r2-sector-place
 

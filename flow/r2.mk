@@ -51,7 +51,7 @@ R2_MAKE = $(MAKE) --no-print-directory ABE_BUILD=$(R2_BUILD) ABE_RTL=$(R2_RTL) C
   SECTOR_DESIGN=designs/abe_sector_r2.json TOP_DESIGN=designs/abe_r2.json \
   SECTOR_CORES=$(R2_CORES) TOP_CORES=$(R2_CORES) \
   SECTOR_CONFIG=flow/sector/config_r2.mk TOP_CONFIG=flow/top/config_r2.mk \
-  SECTOR_CONFIG_MORE=flow/sector/config.mk TOP_CONFIG_MORE=flow/top/config.mk SECTOR_OUTLINE="1523.76 888.3" \
+  SECTOR_CONFIG_MORE=flow/sector/config.mk TOP_CONFIG_MORE=flow/top/config.mk TOP_OUTLINE="3117.52 2079" SECTOR_OUTLINE="1523.76 888.3" \
   TOP_FLAT_PERIODS=7.142 \
   CAPTURE_SCAN_SECTOR_NETLIST=$(R2_BUILD)/abe_sector/results/ihp-sg13g2/abe_sector/eco/6_final.v \
   CAPTURE_SCAN_TOP_NETLIST=$(R2_BUILD)/abe/results/ihp-sg13g2/abe/eco/6_final.v
@@ -63,7 +63,7 @@ r2-%: $(R2_BUILD)/rtl.done
 # Both levels to GDS, the sign-off command on each in every mode, then the
 # project's own checks on the derivative's layouts. -k keeps going past a
 # failure, so that one run shows every miss.
-R2_CHECKS = lint unit-tests top-timing sector-rules top-rules channels cell-breakdown \
+R2_CHECKS = lint unit-tests top-check top-timing sector-rules top-rules channels cell-breakdown \
   scan-sector scan-top capture-scan-sector capture-scan-top xprop xprop-netlist \
   reset-assert reset-assert-netlist pin-grid
 R2_SIGNOFF_JOBS ?= 6
