@@ -38,6 +38,7 @@ include eco/recovery/recovery.mk
 include flow/measure.mk
 include flow/r2.mk
 include tools/top_budget.mk
+include tests/sector_bound/bound.mk
 include flow/released.mk
 
 SIGNOFF ?= signoff
