@@ -45,7 +45,7 @@ SIGNOFF ?= signoff
 PYTHON ?= python3
 PYTHON_EXE ?= /opt/eda/bin/python
 
-.PHONY: help lint model-test sector-budget top-check ci signoff signoff-record signoff-released signoff-sector signoff-top pin-grid pin-grid-selftest channels channels-selftest cell-breakdown unit-tests clean
+.PHONY: help lint model-test sector-budget top-check release-handoff ci signoff signoff-record signoff-released signoff-sector signoff-top pin-grid pin-grid-selftest channels channels-selftest cell-breakdown unit-tests clean
 
 help:
 	@echo "make lint          Verilator lint of both levels"
@@ -299,6 +299,14 @@ signoff:
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every step passed"; else echo "make signoff: FAIL, a step failed (above)"; fi; \
 	exit $$status
+
+# HAND-OFF SET OF THE RELEASE
+# The capture ECO's sector and the scan pin ECO's top, as make signoff writes
+# them. A plain make handoff takes the released flow's own databases.
+release-handoff: capture scanpins
+	$(MAKE) --no-print-directory TIES_CHECKS=1 CAPTURE_CHECKS=1 SCANPINS_CHECKS=1 \
+	  SECTOR_FINAL=$(CAPTURE_SECTOR) SECTOR_VIEWS=$(CAPTURE_VIEWS) TOP_FINAL=$(SCANPINS_TOP) \
+	  TOP_SECTOR_VIEWS=$(CAPTURE_VIEWS) TOP_SECTOR_DEPS= TOP_SECTOR_GDS_DEP= handoff
 
 # A recording run writes runs/signoff.csv, one sign-off run at a time unless
 # SIGNOFF_RECORD_PARALLEL says otherwise. With two at a time, count the rows

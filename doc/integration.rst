@@ -12,8 +12,9 @@ function in the specification (Function).
 Views
 -----
 
-``make handoff`` writes the views below into ``build/handoff/abe/`` and
-``build/handoff/abe_sector/``, from the final routed database of each level,
+``make release-handoff`` (and ``make signoff``) writes the views below into
+``build/handoff/abe/`` and ``build/handoff/abe_sector/``, from the final
+routed database of each level,
 and lists them in ``build/handoff/MANIFEST.txt`` with their level, kind,
 corner or mode and checksum. The target fails if any file is missing. The
 views are not kept in the repository.
@@ -47,12 +48,15 @@ views are not kept in the repository.
      - ``abe_rule_report.txt``
      - ``abe_sector_rule_report.txt``
 
-The views come from the final databases of release 2.1: release 2.0's
-layouts, with the tie sharing applied to the sector, and the capture ECO on
-both levels. The ECO moved one pin and rerouted two nets on Metal2 and
-Metal3 at each level, and added, removed, resized or moved no cell, so the
-figures of release 2.0 below still describe the layouts. Sign-off's figures
-of release 2.1 are in run record 18. One layout of each level serves both grades:
+The views come from the final databases of release 2.2: release 2.0's
+layouts, with the tie sharing applied to the sector, the capture ECO on
+both levels and the scan pin ECO on the top. The capture ECO moved one pin
+and rerouted two nets on Metal2 and Metal3 at each level. The scan pin ECO
+moved the top's 18 scan data pins to the south edge and routed their nets
+again from the new pins into their released climbs. Neither added,
+removed, resized or moved a cell, so the figures of release 2.0 below still
+describe the layouts. Sign-off's figures of release 2.1 are in run record
+18 and those of release 2.2 in run record 22. One layout of each level serves both grades:
 the 150 MHz grade (``clk_core`` at 6.666 ns) and the specification's
 140 MHz part (7.142 ns). The timing views do not depend on the period, so
 the same Liberty files serve both, and only the functional SDC differs.
@@ -477,8 +481,11 @@ Capture is one edge, or more, of ``clk_core`` and ``clk_cfg`` at 50 ns with
   the pins, a change from 0 to 2.0 ns after the clock's arrival at the
   registers).
 * Scan is entered with both resets high and ``test_mode`` raised before
-  ``scan_en``. The resets stay high through shift and capture, so the reset
-  network and the asynchronous clears are not covered by scan.
+  ``scan_en``. Patterns keep the resets high through shift and capture, so
+  the reset network and the asynchronous clears are not covered by scan. A
+  reset pulsed while ``test_mode`` is high, at the 50 ns period, acts at once
+  and releases at edge 1, and the register port's first request reaches the
+  core at edge 3 (specification, Resets).
 * In capture a gated register keeps its shifted value unless its gate's
   enable, computed from the shifted state, is high, so patterns observe the
   enable cones. Pattern generation must model the gates as above.

@@ -181,9 +181,16 @@ The register port is a four-phase handshake in the ``clk_cfg`` domain:
    cycle after it sees ``cfg_ack`` low.
 
 Address, write enable and data must stay stable from the rise of ``cfg_req``
-until ``cfg_ack`` rises. An access takes about six ``clk_cfg`` cycles. Every
-access is performed exactly once, except across a reset (the specification,
-Resets). ``cfg_rdata`` is 0 while ``cfg_ack`` is low.
+until ``cfg_ack`` rises. Counting the first ``clk_cfg`` edge that samples
+``cfg_req`` high as edge 1, the block raises ``cfg_ack`` at edge 5, at
+140 MHz and at 150 MHz. Counting likewise from the first edge that samples
+``cfg_req`` low, it lowers ``cfg_ack`` at the second edge, or at the third
+when that first edge is edge 6 (``cfg_req`` lowered in the cycle in which
+``cfg_ack`` rose). Every access is performed exactly once, except across a
+reset (the specification, Resets). ``cfg_rdata`` is 0 while ``cfg_ack`` is
+low. ``clk_cfg`` may stop while no access is open (``cfg_req`` and
+``cfg_ack`` low), since processing does not use it. An access then waits
+until it runs again, and ``rst_cfg_n`` is released only by its edges.
 For a write, ``cfg_rdata`` returns the register's value before the write.
 
 Registers
@@ -193,7 +200,11 @@ Addresses are word addresses, and all 16 bits are decoded. An address that is
 not listed reads 0 and ignores writes. Writes to read-only registers are
 ignored. Counters are 16 bits and stop at 65,535. A write of any value to a
 counter clears it. An event counted in the same cycle is kept, so the counter
-then reads 1 (or 2, for two dropped words).
+then reads 1 (or 2, for two dropped words). EVENTS, DROPPED and EARLY step
+at the ``clk_core`` edge after the one that samples the word, and LATE at
+the edge at which the late result is on the bus. A read returns the counts
+as they stood at one ``clk_core`` edge between the rise of ``cfg_req`` and
+the rise of ``cfg_ack``.
 
 .. list-table::
    :header-rows: 1

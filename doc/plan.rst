@@ -233,6 +233,19 @@ signal, background and overflow at 0 and the ID kept. A result is late when its
 event lost words (see below), or when the partial sums of some sector that its
 annulus box touches did not reach the top by the deadline.
 
+A sector always ends in time when 51 + aN + 2(Y + Y_s) + T + 2T_s + P/2 +
+bW <= S - 69, with a = 45 and b = 0 at one rasterizer and a = 55 and b = 1
+at two. N counts the tracks sent to the sector, T and T_s the tiles of
+their whole and signal bands that lie in it, and Y and Y_s the tile rows of
+those bands' boxes, each counted per track. P counts the sector's
+signal-band hit pixels per track, and W the hit words written into the
+sector during its passes. An event above the bound may be late. Of the
+constant, 43 cycles come from the RTL (slot start, dispatch, barrier and
+last record). The other 8 and the drain of each track's pipeline, which is
+part of a, are the largest seen in the sector unit test, where one
+rasterizer came within 0.5 cycles of the bound. The bound is checked at
+hs = 1 and hb = 3 (``make sector-bound``, run record 22).
+
 Event framing
 -------------
 
@@ -332,30 +345,53 @@ is allowed.
 Budget
 ~~~~~~
 
-The sustained workload is 16 tracks of radius 12 to 32 with centres anywhere,
-hs = 1, hb = 3 and 512 hit words, in every slot. A track of radius 22 touches
-about 80 tiles of its signal band and 150 of its whole band. The claim pass is
-bound by the banks, at about two tiles a cycle per sector where rings do not
-overlap and one where they do. The collect pass runs one tile a cycle per
-rasterizer.
+The sustained workload is 16 tracks of radius 12 to 32 with centres spread
+over the plane, hs = 1, hb = 3 and 512 hit words with any bitmaps, in every
+slot. A track of radius 22 touches about 80 tiles of its signal band and 150
+of its whole band. The claim pass takes one tile a cycle on each rasterizer,
+and a claim waits a cycle where the write of an earlier claim holds its bank
+pair. At two rasterizers both share the banks. The collect pass takes two
+signal-band hit pixels a cycle on each rasterizer, and at least one cycle
+for every tile of the band, sideband tiles and tiles without hits included.
 
 RASTERIZERS sets both the size and the slot. The first synthesis of the
 sector gave 14,956 cells with one rasterizer, 22,348 with two and 29,934 with
 three, and the top's own logic 10,934 in that first synthesis. With clock trees, scan and repair
 added, one rasterizer brings the placed design nearest to the planned 83,000
-cells, so RASTERIZERS is 1 and S is 4,096. The busiest sector of a random
-workload event then finishes in about 1,680 cycles, against about 3,990
-available (S - 32 - 64 less the pipelines). At 2, S is 2,048 and the busiest
-sector took 960 to 1,170 cycles of about 1,950; at 3, S is 1,365 and it takes
-820 to 1,000 of about 1,269. Every accepted setting therefore holds the
-workload.
+cells, so RASTERIZERS is 1 and S is 4,096. A sector's records count up to
+S - 69 cycles after the slot start. On twelve workload events in the sector
+unit test, the busiest sector sends its last record 1,116 to 1,615 cycles
+after the slot start, against 4,027 available. At 2, S is 2,048 and it takes
+727 to 1,087 cycles of 1,979, and at 3, S is 1,365 and it takes 580 to
+936 of 1,296 (run record 22). Over the 384 workload events of ``make
+sector-bound`` the last record came at most 2,539 cycles after the slot
+start at one rasterizer and 1,487 at two, and with every pixel hit at most
+2,303 and 1,437. Every accepted setting therefore holds the workload.
 
-The budget assumes centres spread over the plane. When all 16 workload tracks
-are centred in the middle of one sector (rows and columns 16 to 48 of it), that
-sector sent its last record about 4,090 cycles after the slot start, past the
-deadline, and the event's results were late. Five such events with the centres
-spread over the whole of one sector finish 2,988 to 3,235 cycles after the
-slot start, which the bench's ``deadline`` run checks.
+Sixteen workload tracks all centred in rows and columns 16 to 48 of one
+sector overload it. Measured at the top level in back-to-back events whose
+hit words reach that sector over the next slot, while it runs the previous
+event's passes (``make top-budget``, 120 events a case, run record 22):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hit words of each event
+     - Late results an event, two rasterizers
+     - One rasterizer
+   * - 256 on the rings and 256 anywhere, random bitmaps
+     - 4 to 10 (mean 7.4)
+     - 0 to 5 (mean 1.6)
+   * - All 512 in the busy sector, every bitmap bit set
+     - 6 to 12 (mean 9.0)
+     - 0 to 6 (mean 3.4)
+
+Every other result is exact. With each next event cut to one hit word, the
+late count of an event changed by one in at most 6 of the 120 events, so the
+sector's own load makes these results late, not the next event's hit
+writes. Five events with the centres spread over the whole of one sector
+finish 2,988 to 3,235 cycles after the slot start at one rasterizer, which
+the bench's ``deadline`` run checks.
 
 Top level (``abe``)
 -------------------
@@ -699,7 +735,9 @@ the rise of its reset port.
      - its reset port, through the synchronizer's bypass
      - as above
      - at once
-     - edge 1, since no synchronizer stage is passed
+     - edge 1, since no synchronizer stage is passed. The register port's
+       core-ready flag keeps its two stages, so its first request reaches
+       the core at edge 3.
 
 * ``rst_core_n`` clears all of the processing: open events and events in
   flight are discarded and send no results, the counters clear and BANDS
@@ -836,9 +874,9 @@ Clocks, scan and power
 * Scan is entered with both resets high, ``test_mode`` raised before
   ``scan_en``, and both clocks at 50 ns and in phase. ``scan_en`` high with
   ``test_mode`` low is not allowed, because the reset synchronizers are in
-  the chains. Capture uses the same 50 ns period and is not at speed. The
-  resets stay high through shift and capture, so scan does not cover the
-  reset network.
+  the chains. Capture uses the same 50 ns period and is not at speed.
+  Patterns keep the resets high through shift and capture, so scan does
+  not cover the reset network.
 * After scan, both resets are asserted together with both clocks running,
   ``scan_en`` and ``test_mode`` fall while they are low, and the resets are
   released after at least 160 ns. A core reset alone is not enough, because
@@ -1061,16 +1099,11 @@ failing test.
 Slot and budget
 ~~~~~~~~~~~~~~~
 
-At S = 2,048 the deadline falls 1,984 cycles after the slot start, so a
-sector has about 1,950 cycles for its claim and collect passes. The claim
-pass stays bound by the banks, since both rasterizers share them, and the
-collect pass runs one tile a cycle on each rasterizer. On twelve random
-workload events the busiest sector sends its last record 727 to 1,087
-cycles after the slot start, and no track is late (1,116 to 1,615 at one
-rasterizer). Sixteen workload tracks centred in the middle of one sector
-take 2,188 to 2,777 cycles, past the deadline, and 4 to 8 of them come
-late, as at one rasterizer they take up to 4,574 cycles (verification
-plan, Budget at two rasterizers).
+At S = 2,048 the deadline falls 1,984 cycles after the slot start, and a
+sector's records count up to 1,979 cycles after it. Both rasterizers share
+the claim banks, and each takes two signal-band hit pixels a cycle in the
+collect pass. The Budget gives the busiest workload sector and the centred
+case at both settings.
 
 Sizes
 ~~~~~

@@ -720,38 +720,34 @@ Each new check failed on a copy of the two-rasterizer RTL with one fault.
    * - hit map port A never granted
      - both rasterizers fetch and one is granted
 
-Budget at two rasterizers
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Budget
+~~~~~~
 
-``tests/sector/measure.sh`` measures the budget on the sector unit test,
-with fixed seeds, in sectors 0 to 3 at the ``RASTERIZERS`` of the RTL it is
-given. It prints the cycle, counted from the top's slot start, at which the
-busiest sector sends its last record, and the tracks that come late. Run at
-``cae469d`` by ``make r2-sector-budget`` (two rasterizers) and ``make
-sector-budget`` (one), about 20 s each:
+Three measurements give the figures of the specification's Budget and
+Late results, with fixed seeds so that runs repeat exactly:
 
-.. list-table::
-   :header-rows: 1
-
-   * - Case
-     - Two rasterizers, S = 2,048
-     - One rasterizer, S = 4,096
-   * - Busiest sector, 12 workload events
-     - 727 to 1,087 cycles, none late
-     - 1,116 to 1,615 cycles, none late
-   * - Sixteen workload tracks centred in one sector, 20 events
-     - 2,188 to 2,777 cycles, 4 to 8 tracks late
-     - 3,630 to 4,574 cycles, 0 to 4 tracks late
-
-Records count up to 1,979 cycles after the slot start at two rasterizers
-(S - 69). In the centred case the unit test lets the sector run on past
-the slot, so that its finish is seen. The cycles rest on the spine's
-delays of the slot start (2 cycles to sectors 0 and 2, 3 cycles to 1 and
-3) and the top's sampling window, as read from the RTL. They were not
-compared with a top-level simulation. An earlier probe in a copy of the
-testbench outside the repository read 696 to 1,002 cycles on the
-``workload`` run's own events and 2,333 to 2,544 on five centred events.
-Those figures cannot be rebuilt and are not used.
+* ``tests/sector/measure.sh`` (``make sector-budget``, ``make
+  r2-sector-budget`` and ``make sector-budget-r3``) runs twelve workload
+  events in each of sectors 0 to 3 of the sector unit test and prints the
+  cycle, counted from the top's slot start, at which the busiest sector
+  sends its last record. Its twenty centred events have no hit words of a
+  next event, and the top-level measurement below gives that case instead. The cycles rest on the spine's delays of the slot
+  start (2 cycles to sectors 0 and 2, 3 cycles to 1 and 3) and the top's
+  sampling window, as read from the RTL.
+* ``tests/top_budget`` (``make top-budget``) runs 120 back-to-back events a
+  case at the top level at two rasterizers and at one, with sixteen tracks
+  centred in rows and columns 16 to 48 of sector 0 and each event's hit
+  words reaching that sector over the next slot. It counts the late results
+  of each event and fails unless every other result equals the reference
+  model at its cycle and no word is dropped. The same streams with each next
+  event cut to one hit word separate the next event's hit writes from the
+  sector's own load. ``make top-budget-selftest`` plants a wrong expected
+  value and must fail on it.
+* ``tests/sector_bound`` (``make sector-bound``, ``make r2-sector-bound``)
+  computes the bound of Late results for every event and sector of the
+  sector unit test from the seeds, band widths and hit words it drives, and
+  fails if a sector's last record comes after it. ``make
+  sector-bound-selftest`` tightens a constant and must fail.
 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
