@@ -774,12 +774,14 @@ Four findings were raised before the work started.
        tree lacks the derivative's limits files, and its rows would leave
        ``runs/signoff.csv``.
      - medium
-     - Release 2.1's four configurations, their rows and ``make signoff``,
-       which rebuilds and signs them off, stay at HEAD. The derivative has
+     - Release 2.1's four configurations and their rows stay at HEAD.
+       ``make signoff`` signs off release 2.2, which takes release 2.1's
+       sector runs and its top with the scan pin ECO. The derivative has
        ``make signoff-r2``.
-     - One run of ``make signoff`` at HEAD in the derivative's release
-       record (not yet run). Its layouts rebuilt at HEAD with ``make ties
-       capture`` give the final DEF sums of run record 20 (run record 21).
+     - Release 2.1's layouts rebuilt at HEAD with ``make ties capture``
+       give the final DEF sums of run record 20 (run records 21 and 22),
+       and ``make signoff`` of release 2.2 from a clean checkout (run
+       record 22).
    * - D4
      - Nothing would check on each landing that the one-rasterizer netlists
        stay as released, so a change under the parameter could rename a
@@ -799,3 +801,59 @@ text. A spine register stage for the far sectors would have to go on every
 input bus of that sector alike, or an event's first hit would reach the
 sector before the slot start clears its flags. The first pass needs no such
 stage (run record 21).
+
+Review of the scan pins and the budget (release 2.2)
+----------------------------------------------------
+
+Release 2.1's top and documents were read against the requirements'
+floorplan and against the design's behaviour at its ports. Four findings
+were raised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - B1
+     - The top's 18 scan data pins sit on the west and east edges, while
+       the floorplan puts every pin but the buses' on the south edge. The
+       floorplan check held only the sector's pin sides.
+     - medium
+     - The scan pin ECO moves them to the south edge of release 2.1's top
+       (``eco/scanpins``), and new layouts place them there. The floorplan
+       check holds the top's pin sides.
+     - ``make top-check`` and its self-check on release 2.1's top, CI's
+       ``ci-top-pins``, and the sign-off of ``abe-scanpins``,
+       ``abe_150-scanpins`` and ``abe_r2`` (run record 22).
+   * - B2
+     - The sixteen-centred figure came from the sector unit test, which has
+       no hit words of a next event, and understated the late results at
+       two rasterizers.
+     - low
+     - The specification gives the figure measured at the top level with
+       the next event's words arriving, at two densities and both
+       settings.
+     - ``make top-budget`` and its self-check (run record 22).
+   * - B3
+     - The Budget gave the collect pass one tile a cycle, the claim pass
+       two tiles a cycle at one rasterizer, and busiest-sector figures of
+       an earlier RTL, and Late results gave no bound seen at the ports.
+     - low
+     - The rates are restated from the RTL, the figures are measured
+       again, and Late results gives a bound on each sector's finish.
+     - ``make sector-bound`` at both settings with its self-check, ``make
+       sector-budget``, ``make r2-sector-budget`` and ``make
+       sector-budget-r3`` (run record 22).
+   * - B4
+     - The interface notes gave no bound for an access, no timing for the
+       counters and nothing on ``clk_cfg`` stopping, and the Resets table's
+       ``test_mode`` row missed the register port's synchronizer.
+     - low
+     - The interface notes and the Resets table give the figures.
+     - Short simulations outside the repository (run record 22). No
+       committed test repeats them.
+

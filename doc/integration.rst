@@ -587,8 +587,8 @@ Open items
 ----------
 
 Both levels give SIGNOFF PASS under the release bars at 150 MHz and at
-140 MHz in the release runs of release 2.0 and release 2.1 (run records 17
-and 19), and ``signoff/pending`` is empty. What the checks left out is
+140 MHz in the release runs of releases 2.0, 2.1 and 2.2 (run records 17,
+19 and 22), and ``signoff/pending`` is empty. What the checks left out is
 written down here:
 
 * The block carries no metal or active fill. Without it the sector fails the
@@ -612,7 +612,9 @@ written down here:
   of the top's GDS, and finds them on the grid.
 * The stricter antenna deck of the kit, run by hand, found no marker in the
   merged top of release 1.2 (run record 13) and at both levels of release
-  2.1 (run record 20). The top's diodes stand only where the open tool's
+  2.1 (run record 20). None of the kit's decks was run on release 2.2's
+  top, whose change is the wiring of the 18 scan nets at the south
+  corners. The top's diodes stand only where the open tool's
   antenna check, which counts the metal inside the sectors' pins, finds a
   pin over a ratio (one in release 2.0), besides the router's own repairs.
 * Hold into and out of the SRAMs at -40 C rests on their -55 C view, as

@@ -1123,14 +1123,14 @@ Sizes
    * - SRAM area
      - 294,221 um2
      - \-
-   * - Placed cells without fill, first pass
+   * - Placed cells without fill
      - 27,311
-     - 15,671
+     - 15,591
 
-The placed design has 4 x 27,311 + 15,671 = 124,915 cells, against the
+The placed design has 4 x 27,311 + 15,591 = 124,835 cells, against the
 plan's estimate of about 126,000. The limits allow 34,000 a sector and
-30,000 for the top's own. By cause (``make r2-cell-breakdown`` on the first
-pass's final layouts):
+30,000 for the top's own. By cause (``make r2-cell-breakdown`` on the final
+layouts, the sector of run record 21 and the top of run record 22):
 
 .. list-table::
    :header-rows: 1
@@ -1146,25 +1146,25 @@ pass's final layouts):
      - 23
    * - Synthesized logic
      - 16,285
-     - 6,199
+     - 5,991
    * - Setup repair (buffers and rebuilt logic)
      - 3,601
-     - 2,770
+     - 2,988
    * - Design repair and port buffers
      - 777
-     - 782
+     - 699
    * - Hold buffers
      - 624
-     - 63
+     - 70
    * - Clock tree buffers
      - 893
-     - 880
+     - 930
    * - Tie cells
      - 670
      - 33
    * - Antenna diodes
      - 6
-     - 261
+     - 197
    * - Scan-out buffers
      - 2
      - 1
@@ -1173,7 +1173,7 @@ pass's final layouts):
      - 4
    * - Total
      - 27,311
-     - 15,671
+     - 15,591
 
 The tie sharing of release 2.0 is not applied to the derivative, whose
 sector is well under its ceiling.

@@ -3,8 +3,9 @@ Runs
 
 Each row is one run that decided something. Slack is sign-off's, at the slow
 corner for setup and the fast corner for hold, in ns, at 7.142 ns up to run
-14 and at the 150 MHz grade's 6.666 ns from run 15 to run 20, and at 7.142 ns again
-for the two-rasterizer derivative from run 21 on. TNS is the sum of
+14 and at the 150 MHz grade's 6.666 ns from run 15 to run 20 and for
+release 2.2's row of run 22, and at 7.142 ns again for the two-rasterizer
+derivative from run 21 on. TNS is the sum of
 negative setup slack over endpoints. Overflow is the global router's. Up to
 run 05 it is the count of gcell edges short of tracks after the first pass.
 From run 07 on it is the tracks over the adjusted capacity after the last
@@ -469,3 +470,23 @@ the last recorded sign-off.
      - 33
      - 0
      - 398,570
+   * - :doc:`22_scan_pins_budget`
+     - ``9b679af``
+     - top
+     - release 2.2: scan pin ECO on release 2.1's top, sign-off
+     - +0.656
+     - 0
+     - +0.061
+     - \-
+     - 0
+     - 397,746
+   * - :doc:`22_scan_pins_budget`
+     - ``9b679af``
+     - top
+     - two rasterizers, top laid out again with the scan data pins south
+     - +0.885
+     - 0
+     - +0.080
+     - 105 (0)
+     - 0
+     - 397,854
